@@ -1,0 +1,56 @@
+{
+  "top": "knifefish",
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/async_fifo.sv",
+    "rtl/ddr_output.sv",
+    "rtl/pixel_receiver.sv",
+    "rtl/link_receiver.sv",
+    "rtl/command_decoder.sv",
+    "rtl/register_file.sv",
+    "rtl/link_transmitter.sv",
+    "rtl/frame_writer.sv",
+    "rtl/roi_queue.sv",
+    "rtl/extractor.sv",
+    "rtl/hazard_unit.sv",
+    "rtl/sram_bank.sv",
+    "rtl/read_mux.sv",
+    "rtl/column_packer.sv",
+    "rtl/output_fifo.sv",
+    "rtl/crc32.sv",
+    "rtl/framer.sv",
+    "rtl/mbist.sv",
+    "rtl/tap_controller.sv",
+    "rtl/test_control.sv",
+    "rtl/scan_tail.sv",
+    "rtl/knifefish_core.sv",
+    "rtl/knifefish.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.333, "target_ns": 8.333},
+    {"port": "pix_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "link_clk", "period_ns": 20.0, "target_ns": 20.0},
+    {"port": "tck", "period_ns": 100.0, "target_ns": 100.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "knifefish_tb",
+    "files": ["tb/knifefish_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/knifefish_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.tcl", "sdc": ["flow/sdc/func.sdc"]},
+  "goal": {"figure": "bench_extract_words_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["March SS: A Test for All Static Simple RAM Faults"]}
+}
