@@ -225,8 +225,8 @@ At the head of the queue the ROI is resolved once against the frame store:
      - expired record, unaligned flag set
    * - row_first > row_last, row_last > 767 or col_first > col_last
      - error record
-   * - ``d = (frame - F) mod 256`` is 0 to 127, where F is the number of the frame being
-       written, or of the last frame started when none is being written
+   * - the frame is being written, or ``d = (frame - N) mod 256`` is 0 to 127, where N is
+       the number that the next pix_sof will take
      - wait
    * - the frame is held in its ring, complete, short or being overwritten
      - walk
@@ -493,7 +493,10 @@ Captured in Capture-DR and shifted out least significant bit first.
    * - 31:22
      - zero
 
-The status holds until the next run starts and is cleared by rst_n.
+The status reads zero while a run is going on and shows the result once the run's done
+flag has crossed to tck. It holds until the next run starts and is cleared by rst_n. A
+core soft reset does not touch BIST. rst_n while MBIST_RUN or MBIST_STATUS is held starts
+a new run after the reset.
 
 BIST run
 ~~~~~~~~

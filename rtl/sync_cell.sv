@@ -1,6 +1,5 @@
 module sync_cell #(
-  parameter int WIDTH = 1,
-  parameter logic [WIDTH-1:0] RESET_VALUE = '0
+  parameter int WIDTH = 1
 ) (
   input  logic             clock,
   input  logic             reset_n,
@@ -12,8 +11,8 @@ module sync_cell #(
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      stage <= RESET_VALUE;
-      data_out <= RESET_VALUE;
+      stage <= '0;
+      data_out <= '0;
     end else begin
       stage <= data_in;
       data_out <= stage;

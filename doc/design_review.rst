@@ -1,0 +1,140 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases through it:
+area and pin counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. A second review of the plan added
+the cases R1 to R5. Each finding below gives the failing case, its severity, the fix now in
+the specification, and the test or run that covers it. The testbench runs are named by
+their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A walk resolved once at the queue head outlives its frame. An ROI for frame 40 read
+       under the hazard rule at write row 700 goes on after the ring completes as frame 42,
+       so rows 643 to 767 of frame 42 go out as frame 40. A free walk of a full-width ROI
+       overtaken by the writer of frame n+2 does the same.
+     - serious
+     - Validity is decided for every read in its grant cycle from the ROI's frame, the row
+       and the ring state. The head decides only whether to start.
+     - bench run ``overtake``; Murphi models
+   * - DR2
+     - The payload held only kept rows, so a receiver could not find the map, the CRC or
+       the next header of back-to-back records with lost rows. link_out_valid also drops
+       inside a record when the record FIFO runs empty.
+     - serious
+     - Every ROI row takes its payload place, lost rows filled with zero, so the length
+       follows from the header. Expired and error records carry no payload. Beats with
+       link_out_valid low carry nothing.
+     - bench runs ``overtake`` and ``narrow``
+   * - DR3
+     - BIST entered under live traffic: a functional A_MEN in the guard cycle, rows counted
+       as written but not stored during a run, and rings that still claim complete frames
+       after the final r0 element and return zeros unmarked.
+     - serious
+     - In bist the writer, extractor, queue and the whole read path are held in reset,
+       A_MEN is low, one idle cycle lies on each side of A_BIST_EN, and on exit both rings
+       are empty until the next pix_sof.
+     - bench run ``bist_traffic``
+   * - DR4
+     - A toggle start crossing from the TAP starts BIST after trst_n, after five TMS-high
+       clocks or after a core soft reset alone.
+     - serious
+     - Modes are levels held while the instruction is loaded and cleared by trst_n and
+       Test-Logic-Reset. A run starts on the synchronized level's rising edge.
+     - bench run ``bist_traffic``
+   * - DR5
+     - A link soft-reset bit written over the link holds the link in reset, so the write
+       that would clear it is never received.
+     - serious
+     - Soft resets are self-clearing pulses of 32 core cycles. The write that starts one
+       gets no reply.
+     - bench run ``resets``
+   * - DR6
+     - A 769-row frame writes row 768 over row 0. A frame cut short at row 500 leaves rows
+       500 to 767 of an older frame readable as the new one, or an ROI waiting for it hangs.
+       A stopped stream fills the queue.
+     - serious
+     - Beats past row 767 are dropped and flagged. Each ring keeps its count of complete
+       rows. An early pix_sof ends a short frame whose missing rows are lost. A waiting
+       ROI is released at frame end, abort or two frame periods.
+     - bench run ``frames``
+   * - DR7
+     - The core sized from synthesized area at 52% is at about 54% once scan flops, 1,548
+       tie cells, the clock tree, hold and repeater cells are placed.
+     - serious
+     - Utilization is measured on the placed database. The core is sized at RTL freeze
+       from the first full pass.
+     - ``scripts/check_floorplan.tcl`` on the placed database, in CI
+   * - DR8
+     - Extractor-limited ROIs were stated as one column only. Two columns that straddle a
+       word boundary also give one byte per read.
+     - minor
+     - Stated as fewer than 1.67 selected bytes per word read. The link-utilization
+       workload uses wider ROIs.
+     - bench runs ``workload`` and ``narrow``
+   * - DR9
+     - set_max_delay -datapath_only does not exist in OpenSTA, so the constraints would
+       not load.
+     - minor
+     - -ignore_clock_latency with set_false_path -hold.
+     - ``signoff run --early`` in CI
+   * - DR10
+     - 5 pF on every output exceeds the output pads' 2.1 pF limit and 1.2 ns default
+       transition, so the electrical check fails on 19 outputs.
+     - minor
+     - The pad pins are listed under [[timing.macro_pin]] with the board-load reason.
+     - sign-off timing, electrical check
+   * - DR11
+     - SRAM setup and hold were read at the Liberty's 8 ps slew corner. A_ADDR hold is
+       about 0.98 ns at realistic slews, and hold sized from the old figures misses.
+     - minor
+     - Budgets are read at the macro clock-slew target (0.15 ns) and the worst data slew.
+     - sign-off timing, hold at slow and fast
+   * - R1
+     - Frame 10 is cut short after row 399, so ring 0 still holds rows 400 to 767 of frame
+       8. Once frame 12 starts in ring 0, a read of row 500 of frame 10 met the second
+       validity condition and sent frame 8's pixels as valid.
+     - serious
+     - The previous frame's count of complete rows is kept with its number and applies in
+       the second validity condition. An aborted frame is treated alike.
+     - bench run ``frames``; Murphi models
+   * - R2
+     - The pixel bus carries no frame number. A pixel reset that hides a pix_sof, a core
+       reset or a BIST run shifts the chip's count against the trigger system's, and
+       every later ROI returns the wrong frame with a good CRC.
+     - serious
+     - The number after each reset is specified. FRAME_NEXT loads the number of the next
+       pix_sof. Until it is written after such an event, ROIs are answered as expired with
+       the unaligned flag.
+     - bench run ``resets``
+   * - R3
+     - After a reset cuts a record the receiver cannot find the next header, because
+       nothing marks one.
+     - serious
+     - Every record starts with a marker cycle whose rising beat alone is valid. The core
+       discards the rest of a record cut by a link reset.
+     - bench runs ``resets`` and ``bist_traffic``
+   * - R4
+     - No production test observes the functional macro inputs (76 per macro) or the
+       port mux and grant logic in front of them, so a stuck A_DIN bit escapes.
+     - serious
+     - Each bank captures XOR trees of its functional macro inputs in eight observation
+       flip-flops that are in the scan chains. Their parity is readable in the BIST status.
+     - scan shift simulation on the final netlist
+   * - R5
+     - BIST entry left rows of an ROI in the output FIFO, which shifted every later record.
+     - serious
+     - bist mode holds the whole read path in reset, column packer and output FIFO too.
+     - bench run ``bist_traffic``
+
+Two cases were not worked in the review and are settled in the interface manual: a link
+reset that cuts a record in progress, and a core reset alone in mid-frame.

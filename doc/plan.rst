@@ -1,0 +1,351 @@
+Knifefish-DHP specification
+===========================
+
+Knifefish-DHP is the region-of-interest data-handling chip of a DEPFET pixel vertex
+detector. It stores the frames of one readout chip and returns the regions of interest
+(ROIs) that the trigger system asks for. The detector carries 160 of these chips, four at
+each end of a sensor module. Each chip serves 32 columns by 768 rows of 8-bit pixels.
+
+Rows arrive on a 32-bit pixel bus at 100 MHz and are written into a frame store of twelve
+512x64 SRAMs. ROI requests arrive later on an 8-bit, 50 MHz link, wait in a queue, and are
+answered by ROI records with CRC-32 on a 16-bit DDR output. The chip is one flat level,
+``knifefish``, with its pad ring, in IHP SG13G2. Everything seen at the pins is given in
+the interface manual (Knifefish-DHP interface), which this specification does not repeat.
+
+Rates
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - derivation
+   * - row
+     - 256 bits, 8 beats, 80 ns
+     - 32 columns x 8 bits on 32 bits at 100 MHz
+   * - row period
+     - 9.6 core cycles
+     - 80 ns / 8.333 ns
+   * - frame
+     - 768 rows, 61.44 us, 7,373 core cycles
+     -
+   * - store writes
+     - 4 words per row, 42% of core cycles
+     - one bank of one ring at a time
+   * - extractor peak
+     - one 64-bit word per core cycle, 7.68 Gb/s
+     - one read per cycle
+   * - output link
+     - 32 bits per link cycle, 1.6 Gb/s
+     - 16 bits on each edge of 50 MHz
+
+The output link limits a sustained readout whenever an ROI selects at least 1.67 bytes per
+word read (200 MB/s over 120 M reads per second). ROIs that select fewer, such as one
+column or two columns that straddle a word boundary, are limited by the extractor. A
+record costs one marker cycle on the link in addition to its words.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - pixel_receiver
+     - pix_clk
+     - input registers, row assembly into four 64-bit words, row counting, overrun and short frames
+   * - async_fifo
+     - two
+     - Gray-pointer FIFO: pixel words (pixel to core), commands (link to core), record words (core to link)
+   * - frame_writer
+     - core_clk
+     - frame numbers, ring state, bank and address of each word, write pointer
+   * - link_receiver
+     - link_clk
+     - packet parser: ROI, register write, register read, malformed packets
+   * - command_decoder
+     - core_clk
+     - ROI push or drop, register writes, register read requests
+   * - register_file
+     - core_clk
+     - control and status registers, soft-reset pulses, the aligned flag
+   * - roi_queue
+     - core_clk
+     - ROI descriptors, depth ROI_QUEUE_DEPTH
+   * - extractor
+     - core_clk
+     - resolution at the queue head, rectangle walk, one word address per cycle
+   * - hazard_unit
+     - core_clk
+     - bank grant with the write first, read validity, stall
+   * - sram_bank (12)
+     - core_clk
+     - macro wrapper: port mux, read capture register, BIST compare, observation register
+   * - read_mux
+     - core_clk
+     - bank mux of the twelve captured words
+   * - column_packer
+     - core_clk
+     - column select, byte packing, row staging and commit
+   * - output_fifo
+     - core_clk
+     - packed words and row marks for the framer
+   * - framer
+     - core_clk
+     - header, payload, row map, CRC-32 (crc32)
+   * - link_transmitter
+     - link_clk
+     - record marker, 32-bit words to two 16-bit DDR beats, forwarded link_out_clk
+   * - mbist
+     - core_clk
+     - March SS on all twelve macros through their BIST ports
+   * - tap_controller
+     - tck
+     - IEEE 1149.1 state machine, instruction register, BYPASS, IDCODE, mode and BIST registers
+   * - test_control
+     - none
+     - scan-mode muxes, reset bypass, pad sharing, mode synchronizer
+
+Every SRAM sits in ``sram_bank``, every clock gate in ``clock_gate`` (kit cell
+sg13g2_slgcp_1), every synchronizer in ``sync_cell`` or ``reset_sync`` and every DDR
+output in ``ddr_output``.
+
+Frame store
+-----------
+
+Frame n is written into ring n mod 2. Ring 0 is banks 0 to 5 and ring 1 is banks 6 to 11.
+Row r goes to bank r mod 6 of its ring at address 4(r div 6) + k, where word k holds
+columns 8k to 8k+7 and byte j of the word is column 8k+j. A bank holds 128 rows, so a ring
+holds exactly one frame. Counters, not dividers, track r mod 6 and r div 6.
+
+For each ring the frame writer keeps the frame number it holds, its count of complete
+rows and whether the frame ended complete, short or aborted. For the ring being written it
+also keeps the previous frame's number and its count of complete rows, and the write
+pointer (row, word). Frame numbers are 8 bits and are compared modulo 256.
+
+A row is complete when its word 3 has been written. A pix_sof before row 768 ends a short
+frame, and a rising pixel reset aborts the frame being written. In both cases the count of
+complete rows stands and the other rows are lost. Beats beyond row 767 are dropped and
+flagged, never written, so a long frame cannot wrap onto row 0.
+
+Read pipeline
+-------------
+
+One stage per core cycle:
+
+1. address register (extractor)
+2. grant, validity check and macro enable (hazard_unit)
+3. SRAM access, captured at the macro (sram_bank)
+4. read bus and bank mux (read_mux)
+5. column select (column_packer)
+6. pack and row commit (column_packer)
+7. output FIFO write (output_fifo)
+
+From the address of a row's last word to that row's entry in the output FIFO the latency is
+at most 8 core cycles without contention. The column packer stalls the extractor early
+enough that every read in flight finds room.
+
+ROI resolution and read validity
+--------------------------------
+
+At the head of the queue the extractor resolves the ROI once, to decide whether to start,
+by the table in the interface manual (section "ROI requests"). A walk can outlive its frame
+(a link-limited walk of a full frame takes 123 us, two frame periods), so validity is
+decided again for every read, in its grant cycle, by the rule of the interface manual
+(section "Walk and lost rows"). The rule keeps the previous frame's count of complete rows,
+so a short or aborted frame whose ring is being overwritten still reads its missing rows
+as lost.
+
+In every cycle the hazard unit takes at most one write and one read. The write always
+gets its bank in the cycle it asks, and a read of the same bank stalls. A read that is not
+valid is not performed. The column packer stages one row until its last read has been
+granted and then commits either its bytes or, for a lost row, zero bytes of the same
+count, so the marks are exact and a record's length follows from its header.
+
+Clocks, resets and crossings
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+   * - core_clk
+     - pad, west
+     - 8.333 ns
+   * - pix_clk
+     - forwarded, pad in the pixel bus
+     - 10 ns
+   * - link_clk
+     - pad in the link-in bus
+     - 20 ns
+   * - link_out_clk
+     - generated from link_clk on its output pad
+     - 20 ns
+   * - tck
+     - pad, west
+     - 100 ns
+
+All four sources are asynchronous. Words cross in the three async FIFOs and levels through
+two-flop synchronizers. Gray pointers are bounded by set_max_delay -ignore_clock_latency at
+the smaller of the two periods, with set_false_path -hold. Test modes cross from the TAP as
+levels, never as toggles, so that a reset of either side alone cannot start a mode. BIST
+status is read by the TAP only after its done flag has been synchronized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - source
+     - resets
+   * - core_por_n
+     - rst_n
+     - soft-reset pulse generator, aligned flag, mbist
+   * - core_reset_n
+     - rst_n or core soft reset
+     - register file, command decoder, BIST side of the banks
+   * - core_func_reset_n
+     - core_reset_n, bist mode or A_BIST_EN
+     - frame writer, ROI queue, extractor, hazard unit, banks, read mux, column packer, output FIFO, framer
+   * - pixel_reset_n
+     - rst_n, pixel or core soft reset
+     - pixel receiver, pixel FIFO
+   * - link_reset_n
+     - rst_n or link soft reset
+     - link receiver, link transmitter, command and record FIFOs
+   * - trst_n
+     - pad or Test-Logic-Reset
+     - TAP
+
+Each reset asserts asynchronously and releases through a ``reset_sync`` in its own clock.
+A soft reset is a self-clearing pulse of 32 core cycles, which covers at least eight cycles
+of the slowest functional clock, so a link reset cannot hold the link that would clear it.
+An async FIFO is reset as a whole when either of its domains resets, and the other side
+sees it empty or full until the release has crossed. What each reset does at the pins is
+given in the interface manual (section "Resets").
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - selected by
+     - clocks
+   * - func
+     - TAP in IDCODE, BYPASS or another functional instruction
+     - as above
+   * - shift
+     - TAP SCAN_MODE, scan_en high
+     - core_clk, pix_clk and link_clk at 40 ns from their pads, tck 100 ns
+   * - capture
+     - TAP SCAN_MODE, scan_en low
+     - functional periods
+   * - bist
+     - TAP MBIST_RUN or MBIST_STATUS
+     - core_clk 8.333 ns, tck 100 ns
+
+Each mode is a level that the TAP holds while its instruction is in the instruction
+register, and that trst_n and Test-Logic-Reset clear. The core synchronizes it. On entering
+bist the frame writer, ROI queue, extractor, read path and framer are held in reset, every
+functional A_MEN is low, at least one idle cycle lies on each side of every A_BIST_EN
+change, and a run starts on the rising edge of the synchronized level. On leaving bist both
+rings are empty and the writer starts again at the next pix_sof, since March SS leaves
+zeros in every word.
+
+Full scan covers every flip-flop outside the TAP in eight chains, stitched in placement
+order after global placement, with chain lengths within 10 flops. Scan inputs share
+pix_data[7:0] and scan outputs share link_out_data[7:0] after the DDR mux. A lockup latch
+is placed where a chain passes from one clock to another, and negative-edge flops sit at
+chain heads. In scan mode rst_n drives the asynchronous resets directly and scan_en drives
+every clock gate's test enable.
+
+Scan observes flip-flops only, and BIST drives the macros through their BIST pins. To
+reach the functional macro inputs as well, each ``sram_bank`` captures XOR trees of its
+A_DIN, A_ADDR, A_MEN, A_WEN and A_REN pins in eight observation flip-flops, which are in
+the scan chains and are clocked only in scan mode. A stuck functional input of a macro
+therefore shows in capture.
+
+``mbist`` runs March SS from "March SS: A Test for All Static Simple RAM Faults" (section
+4.2), one operation per core cycle on all twelve macros with solid backgrounds, which is
+22 x 512 = 11,264 cycles plus the A_BIST_EN guard cycles and the pipeline. Each
+``sram_bank`` compares its captured word with the expected one. The first failure in time
+is kept, with the lowest bank index among banks failing in that cycle, its address and its
+operation.
+
+Floorplan
+---------
+
+The die is about 6,400 x 1,600 um. From the die edge inward lie the seal-ring offset
+(70 um), the bond pads (70 um) and the pad cells (180 um), so the core is about
+5,700 x 900 um. Utilization is standard cells and macros over the core, measured on the
+placed database after scan replacement, ties, clock tree and repair. The twelve macros take
+1.80 mm2 (784.48 x 191.34 um each).
+
+The macros form two rows along the long edges: ring 1 (banks 6 to 11) on the north edge in
+orientation R0 and ring 0 (banks 0 to 5) on the south edge in MX, so that every pin edge
+faces the central channel. Each row has three macros west and three east of a central gap
+through which the pixel bus enters from the south and the link buses from the north. Along
+each macro's pin edge lie its port mux, capture register and BIST compare. The hazard unit,
+read mux, extractor, packer, output FIFO and framer sit at the channel's centre, so no read
+bus is longer than half the core. The pixel receiver and frame writer sit at the south gap,
+the link units and ROI queue at the north gap, and the TAP, clock entry and reset logic at
+the west end.
+
+The core ring is on TopMetal1 and TopMetal2, with TopMetal1 vertical and TopMetal2
+horizontal straps over the core, Metal5 straps across each macro's Metal4 supply pins, and
+Metal1 rails. Signals stay on Metal1 to Metal5.
+
+Timing budgets
+--------------
+
+Budgets are at the slow corner (1.08 V, 125 C) with a 5% derate and 0.25 ns of setup
+uncertainty on core_clk. The SRAM figures are read from the kit's Liberty at the clock slew
+set for macro pins (0.15 ns) and the worst data slew up to 0.6 ns, as
+``scripts/sram_budgets.py 0.15`` prints them, not at the tables' 8 ps corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path or pin
+     - figure
+     - consequence
+   * - A_CLK to A_DOUT
+     - 6.49 ns, 6.81 ns derated
+     - about 1.27 ns left for wire, setup and clock arrival, so the capture register sits at
+       the pin edge and is clocked no earlier than the macro
+   * - capture register to read data register
+     - one cycle
+     - up to 2.8 mm of read bus and the bank mux
+   * - bank grant
+     - one cycle
+     - registered row and write pointers, compare, grant, port mux and A_MEN/A_WEN/A_REN
+       across half the core
+   * - A_MEN, A_WEN setup
+     - up to 0.84 ns
+     -
+   * - A_ADDR hold
+     - up to 0.98 ns slow, 0.46 ns fast
+     - hold buffers on the address bus
+   * - A_DIN hold
+     - up to 1.09 ns slow, 0.44 ns fast
+     - hold buffers on the data bus
+   * - A_BM, A_BIST_BM, A_DLY
+     - tied high
+     - 1,548 tie connections
+   * - DDR output
+     - 10 ns per edge less 4.0 ns
+     - pad to pad against link_out_clk through sg13g2_IOPadOut16mA at 5 pF, matched on data and clock
+
+Size
+----
+
+``ROI_QUEUE_DEPTH`` (16 to 40, planned 32) moves the cell count most. The flat-level cell
+limit is 62,000. Static IR drop is held to 1.6% at the heavier of two loads, which is the
+specification's 2% at 1.25 times that load. BIST on all twelve macros at once (about 11 mW
+each at 120 MHz, typical) is expected to outweigh a readout.

@@ -1,0 +1,44 @@
+module ddr_output #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clock,
+  input  logic             reset_n,
+  input  logic [WIDTH-1:0] rise_data,
+  input  logic [WIDTH-1:0] fall_data,
+  output logic [WIDTH-1:0] ddr_data
+);
+
+  logic             inverted_clock;
+  logic [WIDTH-1:0] rise_held;
+  logic [WIDTH-1:0] fall_held;
+
+  assign inverted_clock = ~clock;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      rise_held <= '0;
+    end else begin
+      rise_held <= rise_data;
+    end
+  end
+
+  always_ff @(posedge inverted_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fall_held <= '0;
+    end else begin
+      fall_held <= fall_data;
+    end
+  end
+
+  // the clock selects the beat through a kit mux, so that the select path is the
+  // same cell for data and the forwarded clock and is never restructured
+  for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : gen_bit
+    sg13g2_mux2_1 u_mux (
+      .A0 (fall_held[bit_index]),
+      .A1 (rise_held[bit_index]),
+      .S  (clock),
+      .X  (ddr_data[bit_index])
+    );
+  end
+
+endmodule
