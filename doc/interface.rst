@@ -402,7 +402,7 @@ accepts transfers from the fourth rising edge of its clock after rst_n rises.
 A write of SOFT_RESET starts a reset of one or more domains. The write itself gets no
 reply. The reset ends at most 1.0 us after the last byte of its packet, and a transfer that
 begins at that time or later is accepted. No port accepts a transfer while the logic
-behind it is in reset.
+behind it is in reset. A core soft reset clears every register, SCRATCH and the counters too.
 
 .. list-table::
    :header-rows: 1
@@ -549,3 +549,11 @@ Requests that meet
      - the frame ends short; the row in progress is dropped
    * - beat after row 767
      - dropped and counted once per frame in PIXEL_ERRORS
+   * - ROI while bist mode holds
+     - dropped and counted in ROI_DROPPED
+   * - register read while bist mode holds
+     - dropped without a reply
+   * - SOFT_RESET write while a soft reset is running
+     - its domains join the reset, and the 32-cycle count starts again
+   * - packet at a full command FIFO while the core is in reset
+     - dropped, and counted in LINK_ERRORS bits 31:16 once the reset ends

@@ -144,8 +144,10 @@ module column_packer #(
     end
   end
 
-  // read_stall is registered from the next level, so it is high in every cycle
-  // whose level is STALL_LEVEL or more
+  // read_stall is high in every cycle whose level is STALL_LEVEL or more. A read
+  // requested while it was low arrives at most 9 cycles later (the extractor's
+  // request register and 8 cycles of read latency), so at most STALL_LEVEL + 9
+  // slots are ever filled and SLOT_COUNT must not be smaller
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       slot_write_pointer <= '0;
@@ -165,15 +167,15 @@ module column_packer #(
   end
 
   // row status, one entry for each row whose last read has arrived
-  logic                 row_lost_seen;
-  logic                 row_lost_now;
-  logic                 row_push;
-  logic                 row_pop;
-  logic [SLOT_BITS-1:0] row_write_pointer;
-  logic [SLOT_BITS-1:0] row_read_pointer;
-  logic [SLOT_BITS:0]   row_level;
+  logic                  row_lost_seen;
+  logic                  row_lost_now;
+  logic                  row_push;
+  logic                  row_pop;
+  logic [SLOT_BITS-1:0]  row_write_pointer;
+  logic [SLOT_BITS-1:0]  row_read_pointer;
+  logic [SLOT_BITS:0]    row_level;
   logic [SLOT_COUNT-1:0] row_lost;
-  logic                 head_lost;
+  logic                  head_lost;
 
   assign row_lost_now = row_lost_seen || read_lost;
   assign row_push = read_valid && read_row_last;
@@ -207,8 +209,8 @@ module column_packer #(
 
   // byte packing
   // a read is taken only when its whole row has arrived, so the row is known lost
-  // or kept before its first byte goes out; the last byte of every row carries
-  // the row's mark into the output word that holds it
+  // or kept before its first byte goes out. The last byte of every row carries
+  // the row's mark into the output word that holds it.
   logic [63:0] head_bytes;
   logic [2:0]  head_span;
   logic        head_row_last;

@@ -51,7 +51,7 @@ module framer #(
 
   logic        pending_valid;
   logic [3:0]  pending_type;
-  logic [3:0]  pending_flags;
+  logic [1:0]  pending_flags;
   logic [45:0] pending_descriptor;
   logic        accept;
 
@@ -74,7 +74,6 @@ module framer #(
   logic        start;
   logic [31:0] header_word;
   logic        header_load;
-  logic        payload_load;
   logic        map_load;
   logic        checksum_load;
   logic [31:0] checksum;
@@ -103,14 +102,14 @@ module framer #(
       running <= 1'b0;
       pending_valid <= 1'b0;
       pending_type <= 4'd0;
-      pending_flags <= 4'd0;
+      pending_flags <= 2'd0;
       pending_descriptor <= '0;
     end else begin
       running <= 1'b1;
       if (accept) begin
         pending_valid <= 1'b1;
         pending_type <= record_type;
-        pending_flags <= record_flags;
+        pending_flags <= record_flags[1:0];
         pending_descriptor <= record_descriptor;
       end else if (start_record) begin
         pending_valid <= 1'b0;
@@ -140,13 +139,12 @@ module framer #(
     if (start_read) begin
       header_word = {TYPE_REGISTER, 4'd0, read_request_address, 8'd0, dropped_count};
     end else begin
-      header_word = {pending_type, 2'b00, pending_flags[1:0], pending_descriptor[45:30], dropped_count};
+      header_word = {pending_type, 2'b00, pending_flags, pending_descriptor[45:30], dropped_count};
     end
   end
 
   assign header_load = phase == PHASE_HEADER && load;
   assign entry_pop = phase == PHASE_PAYLOAD && entry_available && load;
-  assign payload_load = entry_pop;
   assign map_load = phase == PHASE_MAP && load;
   assign checksum_load = phase == PHASE_CHECKSUM && load && !out_fresh;
 
@@ -167,8 +165,8 @@ module framer #(
         discard <= 1'b1;
       end
 
-      out_fresh <= start || header_load || payload_load || map_load;
-      if (start || header_load || payload_load || map_load || checksum_load) begin
+      out_fresh <= start || header_load || entry_pop || map_load;
+      if (start || header_load || entry_pop || map_load || checksum_load) begin
         out_valid <= 1'b1;
       end else if (out_taken) begin
         out_valid <= 1'b0;
@@ -179,7 +177,7 @@ module framer #(
         out_word <= header_word;
       end else if (header_load) begin
         out_word <= second_word;
-      end else if (payload_load) begin
+      end else if (entry_pop) begin
         out_word <= entry_word;
       end else if (map_load) begin
         out_word <= map_index == map_written ? map_bits : map_word[map_index];
@@ -249,10 +247,10 @@ module framer #(
   );
 
   // row map
-  // an entry carries the marks of up to four rows, which are packed in row order
-  // and placed after the marks already in the map word; the window holds that
+  // an entry carries the marks of up to four rows. They are packed in row order
+  // and placed after the marks already in the map word. The window holds that
   // word and the next, so marks that cross a word boundary store the full word
-  // and carry the rest
+  // and carry the rest.
   always_comb begin
     mark_lost_packed = 4'd0;
     mark_number = 3'd0;
@@ -266,7 +264,7 @@ module framer #(
 
   assign map_window = {map_bits, 32'd0} | ({mark_lost_packed, 60'd0} >> mark_count[4:0]);
   assign mark_total = {1'b0, mark_count[4:0]} + {3'd0, mark_number};
-  assign map_write = entry_pop && mark_total[5];
+  assign map_write = entry_pop && mark_total >= 6'd32;
   assign map_last = map_index == map_written || (map_index + 5'd1 == map_written && mark_count[4:0] == 5'd0);
 
   always_ff @(posedge clock or negedge reset_n) begin

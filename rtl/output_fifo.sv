@@ -29,12 +29,15 @@ module output_fifo #(
   logic [POINTER_WIDTH:0]   level_next;
   logic                     write_accept;
   logic                     read_accept;
+  logic                     stored;
   logic [ENTRY_WIDTH-1:0]   push_entry;
   logic [ENTRY_WIDTH-1:0]   head_entry;
   logic [ENTRY_WIDTH-1:0]   storage [DEPTH];
 
+  // the head entry sits in its own register, so the framer sees it straight
+  // from flip-flops and not through the storage read mux
   assign write_accept = push && !full;
-  assign read_accept = pop && available;
+  assign read_accept = stored && (!available || pop);
 
   always_comb begin
     level_next = level;
@@ -52,6 +55,7 @@ module output_fifo #(
       read_pointer <= '0;
       level <= '0;
       full <= 1'b0;
+      stored <= 1'b0;
       available <= 1'b0;
     end else begin
       if (write_accept) begin
@@ -62,7 +66,18 @@ module output_fifo #(
       end
       level <= level_next;
       full <= level_next == (POINTER_WIDTH + 1)'(DEPTH);
-      available <= level_next != '0;
+      stored <= level_next != '0;
+      if (read_accept) begin
+        available <= 1'b1;
+      end else if (pop) begin
+        available <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clock) begin
+    if (read_accept) begin
+      head_entry <= storage[read_pointer];
     end
   end
 
@@ -87,7 +102,6 @@ module output_fifo #(
     assign storage[entry] = entry_data;
   end
 
-  assign head_entry = storage[read_pointer];
   assign head_word = head_entry[31:0];
   assign head_row_end = head_entry[35:32];
   assign head_row_lost = head_entry[39:36];
