@@ -225,8 +225,8 @@ At the head of the queue the ROI is resolved once against the frame store:
      - expired record, unaligned flag set
    * - row_first > row_last, row_last > 767 or col_first > col_last
      - error record
-   * - the frame is being written, or ``d = (frame - N) mod 256`` is 0 to 127, where N is
-       the number that the next pix_sof will take
+   * - ``d = (frame - F) mod 256`` is 0 to 127, where F is the number of the frame being
+       written or, when none is being written, the number that the next pix_sof will take
      - wait
    * - the frame is held in its ring, complete, short or being overwritten
      - walk

@@ -165,6 +165,180 @@ valid is not performed. The column packer stages one row until its last read has
 granted and then commits either its bytes or, for a lost row, zero bytes of the same
 count, so the marks are exact and a record's length follows from its header.
 
+Protocol models
+---------------
+
+The frame store's read protocol is checked in two Murphi models. The message model (``model/murphi/store_messages.m``) holds the frame
+writer, the ring table, ROI resolution at the queue head, the per-read validity
+check and the record back end as separate processes that exchange messages. A
+message that arrives in a state that does not expect it is an error. The
+pipeline model (``model/murphi/store_pipeline.m``) advances the grant, stall and
+mark pipeline one core cycle per rule, with frame start, row word write and
+pixel reset as the writer's action in that cycle.
+
+``make model`` generates each verifier with rumur, compiles it with
+``cc -O2 -mcx16`` and runs it with four threads. A model fails when it reports an
+error, when rumur or the compiler is missing, or when it runs longer than 300 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - size
+     - states
+     - run time
+   * - message
+     - 2 rings, 2 rows of 2 words, frame numbers modulo 4, one ROI in flight,
+       one frame start during a walk
+     - 983,352
+     - 18 s
+   * - pipeline
+     - 2 rings of 2 banks, 4 rows of 2 words (row r in bank r mod 2), frame
+       numbers modulo 6, one ROI walk, two frame starts during a walk
+     - 637,757
+     - 15 s
+
+Both models store a state with the next frame number at 0, because renumbering
+every frame by one and swapping the rings gives an equivalent state. Each word
+of the store carries a checker tag (written by its ring's current frame, by the
+frame before it, or older), so a read can be judged without the frame number
+coming round.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - check
+   * - data
+     - a row committed as valid holds only words written by the ROI's frame
+   * - exact marks
+     - a row is committed as lost exactly when one of its reads was lost in its
+       grant cycle
+   * - order
+     - read results reach the column packer in row and word order of the walk,
+       inside an open record, after its record command
+   * - stall bound
+     - a read waits no more consecutive cycles than a row has words
+   * - answer
+     - from every state a waiting or walking ROI is answered, also after the pixel
+       stream stops for good (message model)
+   * - no needless wait
+     - an ROI never waits for a frame that its ring holds and is not writing
+       (message model)
+
+Rules fixed by the models
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL follows these rules, which the models needed and which complete the
+interface manual's sections on ROI requests and lost rows.
+
+* An ROI waits when (frame − F) mod 256 is 0 to 127, where F is the frame being
+  written or, when none is, the number that the next pix_sof will take. A frame
+  that has ended, complete, short or aborted, is resolved at once. Measuring the
+  distance from the last frame started, as a first draft of the interface
+  manual did, makes an ROI for a frame that has just ended wait for the next
+  frame or for the wait limit.
+* When frame n starts in ring n mod 2, the ring's frame number and written-row
+  count are copied to its previous-frame entry before the ring is cleared. A
+  ring that held nothing leaves the entry empty, and every read of that ring is
+  then lost while it is written.
+* A short frame keeps its complete rows as its written-row count. A pixel reset
+  does the same for the frame it aborts. A row that was partly written is not
+  counted, although its written words have already replaced the older frame's.
+* Row r has been begun once the write pointer is past (r, word 0). With the
+  pointer at (r, 0) the row is not begun, and the write of that word in the same
+  cycle stalls any read of the bank.
+* The grant cycle uses the registered ring table and write pointer. They are
+  updated at the clock edge that performs the write they record, and a frame
+  start changes the ring table at the edge that writes row 0, word 0 of the new
+  frame.
+* Reads of a frame that is still being written are lost, also for rows already
+  written. This happens only to a walk started by the wait limit.
+* A waiting ROI is resolved again after every frame end, short end and pixel
+  reset, with the ring table after that event. After a pixel reset it is
+  answered with an expired record with the unaligned flag set. A walk in
+  progress goes on and its reads are checked as usual.
+* The framer takes a record command before the extractor issues the first read
+  of that record.
+* A core reset and a BIST run reset the address register, every read in flight,
+  the column packer's staged row, the output FIFO and the framer together with
+  the frame writer and ring table.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message model has no ROI queue, dropped ROIs, register reads, overrun beats,
+link reset or read_stall. It writes FRAME_NEXT only with the next number or the
+one after it. The wait limit may expire at any time, which includes its real
+length of 14,746 cycles. Of the error cases only a reversed row range is sent.
+
+The pipeline model starts a walk for any frame number without resolution, which
+includes walks started by the wait limit. It has no FRAME_NEXT writes, aligned
+flag or read_stall. The SRAM access, capture register, bank mux and column select
+are one stage, and a row is committed as a whole rather than as packed bytes.
+The writer may write in every cycle, more often than the 42% of cycles that the
+pixel rate allows.
+
+Both models keep the writer from starting a frame whose successor number is
+still held by its ring, and limit the frame starts during one walk. In the chip
+either takes 256 frames (15.7 ms), far longer than a wait and a walk together.
+
+Counterexamples and tests
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each rule above was removed in turn, and the checker then gave the
+counterexample below. Each one is a testbench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule removed
+     - counterexample
+     - test
+   * - previous frame's written-row count
+     - frame 0 and frame 1 end short with no rows and frame 2 starts in ring 0.
+       An ROI for frame 0 row 0 is read before the writer reaches row 0, and the
+       older contents go out as valid.
+     - frame n cut short at row 500 by pix_sof (and again aborted by a pixel soft
+       reset at row 500, then FRAME_NEXT written), frame n+1 full, then an ROI for
+       frame n rows 490 to 520 issued just after the pix_sof of frame n+2. Rows
+       490 to 499 are valid and rows 500 to 520 are lost.
+   * - validity in the grant cycle (decided at the address register instead)
+     - frame 0 ends short with one row, frame 1 starts and the read of frame 0
+       row 0 is registered. In the next cycle frame 2 starts and writes row 0,
+       word 0 of ring 0, so the read stalls. In the cycle after, it is granted
+       and returns frame 2's word as frame 0.
+     - walks of frame n whose start is swept over 200 cycles around the pix_sof
+       of frame n+2, so that reads meet the writer's first word of a row on
+       their bank. Every valid row must equal frame n.
+   * - per-read frame check (ring and mode fixed at the queue head, the plan
+       before review)
+     - a walk of frame 0, held short in ring 0, starts. Frame 2 starts and writes
+       row 0 of ring 0, and the stalled read of row 0 is then granted as valid
+       and returns frame 2's word.
+     - a free walk of frame n overtaken by the writer of frame n+2, and a walk
+       of frame n under the hazard while frame n+2 completes and n+3 starts.
+       Rows the writer has begun are lost.
+   * - resolution from the frame number that FRAME_NEXT gives
+     - frame 0 starts and is aborted by a pixel reset, FRAME_NEXT is written, an
+       ROI for frame 0 waits although ring 0 holds it
+     - frame n completes and the pixel bus stays idle. An ROI for frame n gets
+       a data record at once, without the wait-limit flag.
+   * - wait limit
+     - an ROI for the next frame waits, the pixel stream stops, the ROI is never
+       answered
+     - an ROI for frame n+1 with the pixel bus stopped after frame n is answered
+       within 14,746 core cycles with the wait-limit flag and every row lost
+   * - read path held in reset with the writer
+     - a read is in flight when a core reset or BIST run starts, and it reaches
+       the column packer with no record open
+     - a BIST run entered during a walk with reads in flight, then a frame
+       written after exit and an ROI for it. The record is correct and nothing
+       of the cut record follows it.
+
 Clocks, resets and crossings
 ----------------------------
 
