@@ -1,5 +1,6 @@
 module ddr_output #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter int DELAY_STAGES = 0
 ) (
   input  logic             clock,
   input  logic             reset_n,
@@ -32,13 +33,36 @@ module ddr_output #(
 
   // the clock selects the beat through a kit mux, so that the select path is the
   // same cell for data and the forwarded clock and is never restructured
+  logic [WIDTH-1:0] selected;
+
   for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : gen_bit
     sg13g2_mux2_1 u_mux (
       .A0 (fall_held[bit_index]),
       .A1 (rise_held[bit_index]),
       .S  (clock),
-      .X  (ddr_data[bit_index])
+      .X  (selected[bit_index])
     );
+  end
+
+  // data and forwarded clock leave through equal paths, so the receiver's hold at
+  // the launching edge has no margin; delay cells on the data side give it about
+  // about 2 ns at the slow corner and 0.9 ns at the fast one, which setup can spare
+  if (DELAY_STAGES == 0) begin : gen_direct
+    assign ddr_data = selected;
+  end else begin : gen_delayed
+    for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : gen_bit
+      logic [DELAY_STAGES:0] chain;
+
+      assign chain[0] = selected[bit_index];
+      assign ddr_data[bit_index] = chain[DELAY_STAGES];
+
+      for (genvar stage = 0; stage < DELAY_STAGES; stage++) begin : gen_stage
+        sg13g2_dlygate4sd3_1 u_delay (
+          .A (chain[stage]),
+          .X (chain[stage + 1])
+        );
+      end
+    end
   end
 
 endmodule

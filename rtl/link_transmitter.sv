@@ -65,7 +65,8 @@ module link_transmitter (
 
   // ddr outputs
   ddr_output #(
-    .WIDTH (17)
+    .WIDTH        (17),
+    .DELAY_STAGES (3)
   ) u_ddr_data (
     .clock     (clock),
     .reset_n   (reset_n),

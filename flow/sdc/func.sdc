@@ -1,0 +1,17 @@
+set mode func
+set core_period 8.333
+set pixel_period 10.0
+set link_period 20.0
+set test_period 100.0
+source [file join [file dirname [info script]] clocks.sdc]
+
+# mode levels
+# the tap holds a functional instruction or bypass, so scan mode is off and scan_en,
+# which is read only in scan mode, is held low. The bist mode level is left free,
+# because MBIST_RUN is loaded while the functional clocks run and its crossing into
+# the core is timed here.
+set_case_analysis 0 [get_pins u_core.u_tap_controller.scan_mode_tck_reg/Q]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] ports.sdc]
+source [file join [file dirname [info script]] crossings.sdc]

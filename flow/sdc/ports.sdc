@@ -1,0 +1,38 @@
+# budgets
+# func takes the specification's budgets and every test mode allows 0 to 40% of the
+# period of the port's clock. Delays count from the clock's edge at its pad, as the
+# interface specifies, so they name no reference pin.
+set test_budget 0.4
+if {$mode eq "func"} {
+  set pixel_budget {0.0 4.5}
+  set link_input_budget {2.0 10.0}
+  set link_output_budget {0.0 4.0}
+} else {
+  set pixel_budget [list 0.0 [expr {$test_budget * $pixel_period}]]
+  set link_input_budget [list 0.0 [expr {$test_budget * $link_period}]]
+  set link_output_budget [list 0.0 [expr {$test_budget * $link_period}]]
+}
+
+# pixel bus, scan inputs on pix_data[7:0]
+set pixel_inputs [get_ports {pix_valid pix_sof pix_data*}]
+set_input_delay -clock pix_clk -min [lindex $pixel_budget 0] $pixel_inputs
+set_input_delay -clock pix_clk -max [lindex $pixel_budget 1] $pixel_inputs
+
+# link input
+set link_inputs [get_ports {link_in_valid link_in_data*}]
+set_input_delay -clock link_clk -min [lindex $link_input_budget 0] $link_inputs
+set_input_delay -clock link_clk -max [lindex $link_input_budget 1] $link_inputs
+
+# link output, a beat on each edge of link_out_clk, scan outputs on link_out_data[7:0]
+set link_outputs [get_ports {link_out_valid link_out_data*}]
+set_output_delay -clock link_out_clk -min [lindex $link_output_budget 0] $link_outputs
+set_output_delay -clock link_out_clk -max [lindex $link_output_budget 1] $link_outputs
+set_output_delay -clock link_out_clk -clock_fall -min [lindex $link_output_budget 0] -add_delay $link_outputs
+set_output_delay -clock link_out_clk -clock_fall -max [lindex $link_output_budget 1] -add_delay $link_outputs
+
+# test access port
+set tap_budget [list 0.0 [expr {$test_budget * $test_period}]]
+set_input_delay -clock tck -min [lindex $tap_budget 0] [get_ports {tms tdi}]
+set_input_delay -clock tck -max [lindex $tap_budget 1] [get_ports {tms tdi}]
+set_output_delay -clock tck -min [lindex $tap_budget 0] [get_ports tdo]
+set_output_delay -clock tck -max [lindex $tap_budget 1] [get_ports tdo]
