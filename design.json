@@ -39,12 +39,14 @@
   "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "knifefish_tb",
-    "files": ["tb/knifefish_tb.sv"],
-    "inc": [],
+    "files": ["tb/record_model_pkg.sv", "tb/sram_macro_model.sv", "tb/knifefish_tb.sv"],
+    "inc": ["tb", "tests/cases"],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=extract", "+test=registers", "+test=frames", "+test=boundary",
+                 "+test=resets", "+test=link_reset", "+test=bist_pass",
+                 "+test=bist_fault +sram_fault=9,77,5,1:4,77,60,1:2,200,0,1", "+test=bist_traffic"]
   },
   "spec": "doc/plan.rst",
   "model": "model/knifefish_model.py",

@@ -25,7 +25,7 @@ their ``+test`` argument.
      - serious
      - Validity is decided for every read in its grant cycle from the ROI's frame, the row
        and the ring state. The head decides only whether to start.
-     - bench run ``overtake``; Murphi models
+     - bench run ``boundary``; Murphi models
    * - DR2
      - The payload held only kept rows, so a receiver could not find the map, the CRC or
        the next header of back-to-back records with lost rows. link_out_valid also drops
@@ -34,7 +34,7 @@ their ``+test`` argument.
      - Every ROI row takes its payload place, lost rows filled with zero, so the length
        follows from the header. Expired and error records carry no payload. Beats with
        link_out_valid low carry nothing.
-     - bench runs ``overtake`` and ``narrow``
+     - bench runs ``boundary`` and ``extract``
    * - DR3
      - BIST entered under live traffic: a functional A_MEN in the guard cycle, rows counted
        as written but not stored during a run, and rings that still claim complete frames
@@ -50,7 +50,7 @@ their ``+test`` argument.
      - serious
      - Modes are levels held while the instruction is loaded and cleared by trst_n and
        Test-Logic-Reset. A run starts on the synchronized level's rising edge.
-     - bench run ``bist_traffic``
+     - bench run ``bist_pass``
    * - DR5
      - A link soft-reset bit written over the link holds the link in reset, so the write
        that would clear it is never received.
@@ -80,7 +80,7 @@ their ``+test`` argument.
      - minor
      - Stated as fewer than 1.67 selected bytes per word read. The link-utilization
        workload uses wider ROIs.
-     - bench runs ``workload`` and ``narrow``
+     - bench runs ``workload`` and ``extract``
    * - DR9
      - set_max_delay -datapath_only does not exist in OpenSTA, so the constraints would
        not load.
@@ -122,7 +122,7 @@ their ``+test`` argument.
      - serious
      - Every record starts with a marker cycle whose rising beat alone is valid. The core
        discards the rest of a record cut by a link reset.
-     - bench runs ``resets`` and ``bist_traffic``
+     - bench runs ``link_reset``, ``resets`` and ``bist_traffic``
    * - R4
      - No production test observes the functional macro inputs (76 per macro) or the
        port mux and grant logic in front of them, so a stuck A_DIN bit escapes.

@@ -210,8 +210,9 @@ ROI requests
 ~~~~~~~~~~~~
 
 An ROI asks for the rectangle of rows row_first to row_last and columns col_first to
-col_last of frame ``frame``. Accepted ROIs wait in the ROI queue of 32 entries and are
-answered in order. An ROI that finds the queue full is dropped. It is counted in
+col_last of frame ``frame``. Accepted ROIs wait in the ROI queue of 40 entries and are
+answered in order. The ROI at the head counts among the 40 while it waits or is
+resolved, until its record starts. An ROI that finds the queue full is dropped. It is counted in
 ROI_DROPPED and in the dropped count of the next record.
 
 At the head of the queue the ROI is resolved once against the frame store:
@@ -294,8 +295,8 @@ Counters saturate at their largest value and are cleared by rst_n and by a core 
      - STATUS
      - RO
      - 
-     - bit 0 aligned, bit 1 ring 0 holds a frame, bit 2 ring 1 holds a frame, bit 3 a frame
-       is being written, bit 4 ring being written, bits 15:8 frame in ring 0, bits 23:16
+     - bit 0 aligned, bit 1 ring 0 holds an ended frame and is not being written, bit 2
+       the same for ring 1, bit 3 a frame is being written, bit 4 ring being written, bits 15:8 frame in ring 0, bits 23:16
        frame in ring 1, bits 29:24 ROI queue occupancy
    * - 0x05
      - ROI_DROPPED
@@ -544,7 +545,8 @@ Requests that meet
    * - BIST entry with a record in flight
      - the record is cut and not completed; the next record starts with a marker
    * - link reset with a record in flight
-     - the record is cut and the rest of it is discarded in the core
+     - the record is cut; the rest of it is still read and discarded in the core, so
+       later records follow after that walk
    * - pix_sof before row 768
      - the frame ends short; the row in progress is dropped
    * - beat after row 767

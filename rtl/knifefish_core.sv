@@ -1,5 +1,5 @@
 module knifefish_core #(
-  parameter int ROI_QUEUE_DEPTH = 32,
+  parameter int ROI_QUEUE_DEPTH = 40,
   parameter int PIXEL_FIFO_DEPTH = 8,
   parameter int COMMAND_FIFO_DEPTH = 8,
   parameter int RECORD_FIFO_DEPTH = 8,

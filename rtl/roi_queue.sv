@@ -1,5 +1,5 @@
 module roi_queue #(
-  parameter int ROI_QUEUE_DEPTH = 32
+  parameter int ROI_QUEUE_DEPTH = 40
 ) (
   input  logic        clock,
   input  logic        reset_n,
