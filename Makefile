@@ -1,0 +1,118 @@
+NUM_CORES ?= 4
+DESIGN_JSON ?= design.json
+SDC_FUNC ?= flow/sdc/func.sdc
+SDC_FILES = $(sort $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))*.sdc))
+
+BUILD := build/knifefish
+STAMPS := $(BUILD)/stamps
+LOGS := $(BUILD)/logs
+OPENROAD := openroad -threads $(NUM_CORES) -exit -no_init
+TIME = /usr/bin/time -f '%e s, %M kB' -o $(LOGS)/$(1).time
+
+export DESIGN_JSON SDC_FUNC NUM_CORES
+
+.DELETE_ON_ERROR:
+
+.PHONY: synth floorplan pdn place cts route finish check-floorplan test-floorplan clean FORCE
+.PHONY: ci ci-function ci-flow model
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_1_floorplan.odb
+pdn: $(BUILD)/2_2_pdn.odb
+place: $(BUILD)/3_place.odb
+
+cts route finish:
+	@echo "$@: stage not built yet" >&2
+	@exit 1
+
+# A stage reruns when the hash of its settings and input files changes; the stamp file is
+# rewritten only then, so dates alone never trigger a stage. Settings count by stage, so a
+# change to the placement settings leaves synthesis alone.
+define stamp
+	@mkdir -p $(STAMPS) $(LOGS)
+	@tclsh flow/stamp.tcl "$(1)" $(2) > $(STAMPS)/$(3).new
+	@cmp -s $(STAMPS)/$(3).new $(STAMPS)/$(3).hash || mv $(STAMPS)/$(3).new $(STAMPS)/$(3).hash
+	@rm -f $(STAMPS)/$(3).new
+endef
+
+SYNTH_INPUTS := flow/synth.tcl flow/abc.script $(DESIGN_JSON)
+FLOORPLAN_INPUTS := flow/floorplan.tcl $(BUILD)/1_synth.v
+PDN_INPUTS := flow/pdn.tcl $(BUILD)/2_1_floorplan.odb
+GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/layers.tcl $(BUILD)/2_2_pdn.odb
+SCAN_INPUTS := flow/scan.tcl $(BUILD)/3_1_global_place.odb
+DETAIL_PLACE_INPUTS := flow/detail_place.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/3_2_scan.odb
+
+$(STAMPS)/synth.hash: FORCE
+	$(call stamp,kit synth,$(SYNTH_INPUTS),synth)
+
+$(STAMPS)/floorplan.hash: $(BUILD)/1_synth.v FORCE
+	$(call stamp,kit floorplan scan,$(FLOORPLAN_INPUTS),floorplan)
+
+$(STAMPS)/pdn.hash: $(BUILD)/2_1_floorplan.odb FORCE
+	$(call stamp,floorplan pdn,$(PDN_INPUTS),pdn)
+
+$(STAMPS)/global_place.hash: $(BUILD)/2_2_pdn.odb FORCE
+	$(call stamp,kit place scan,$(GLOBAL_PLACE_INPUTS) NUM_CORES=$(NUM_CORES),global_place)
+
+$(STAMPS)/scan.hash: $(BUILD)/3_1_global_place.odb FORCE
+	$(call stamp,kit scan,$(SCAN_INPUTS),scan)
+
+$(STAMPS)/detail_place.hash: $(BUILD)/3_2_scan.odb FORCE
+	$(call stamp,kit place,$(DETAIL_PLACE_INPUTS) NUM_CORES=$(NUM_CORES),detail_place)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.hash
+	TMPDIR=/tmp $(call TIME,synth) yosys -c flow/synth.tcl > $(LOGS)/synth.log 2>&1
+
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.hash
+	$(call TIME,floorplan) $(OPENROAD) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1
+
+$(BUILD)/2_2_pdn.odb: $(STAMPS)/pdn.hash
+	$(call TIME,pdn) $(OPENROAD) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1
+
+$(BUILD)/3_1_global_place.odb: $(STAMPS)/global_place.hash
+	$(call TIME,global_place) $(OPENROAD) flow/global_place.tcl > $(LOGS)/global_place.log 2>&1
+
+$(BUILD)/3_2_scan.odb: $(STAMPS)/scan.hash
+	$(call TIME,scan) $(OPENROAD) flow/scan.tcl > $(LOGS)/scan.log 2>&1
+
+$(BUILD)/3_place.odb: $(STAMPS)/detail_place.hash
+	$(call TIME,detail_place) $(OPENROAD) flow/detail_place.tcl > $(LOGS)/detail_place.log 2>&1
+
+check-floorplan: $(BUILD)/3_place.odb
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# every case is a damaged copy of the placed design and must fail the check
+test-floorplan: $(BUILD)/3_place.odb
+	@for case in tests/cases/floorplan_*.tcl; do \
+	  if FLOORPLAN_CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/$$(basename $$case .tcl).log 2>&1; then \
+	    echo "$$case: passed the check but must fail"; exit 1; \
+	  else \
+	    echo "$$case: fails as it must"; grep -h '^FAIL' $(LOGS)/$$(basename $$case .tcl).log; \
+	  fi; \
+	done
+
+clean:
+	rm -rf $(BUILD)
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model/murphi
+
+# continuous integration
+# The function checks and the flow share no files, so they run side by side.
+SIGNOFF_OUT := build/signoff
+
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+
+ci-function:
+	signoff run signoff/knifefish.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+
+ci-flow:
+	$(MAKE) place
+	signoff run signoff/knifefish.toml --early $(BUILD)/3_place.odb --out $(SIGNOFF_OUT)/ci_early
+	$(MAKE) check-floorplan test-floorplan
+	$(MAKE) reset-xcheck test-reset-xcheck
+
+include scripts/reset_xcheck.mk
+

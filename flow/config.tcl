@@ -1,0 +1,100 @@
+set design knifefish
+set build build/$design
+
+# kit
+set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set kit(tech_lef) $kit_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set kit(lefs) [list \
+  $kit_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $kit_ref/sg13g2_io/lef/sg13g2_io.lef \
+  $kit_ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
+  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef]
+set kit(slow_libs) [list \
+  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit_ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $kit_ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib]
+set kit(fast_libs) [list \
+  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $kit_ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib]
+set kit(site) CoreSite
+set kit(tie_high) {sg13g2_tiehi L_HI}
+set kit(tie_low) {sg13g2_tielo L_LO}
+
+# synthesis
+set synth(clock_period_ps) 8333
+# pads would serve ABC as buffers, probe and multi-supply cells are not for logic
+set synth(dont_use) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+set synth(abc_driver) sg13g2_buf_4
+set synth(abc_load_ff) 6.0
+set synth(units) {
+  u_core.u_pixel_receiver u_core.u_pixel_fifo u_core.u_frame_writer u_core.u_link_receiver
+  u_core.u_command_fifo u_core.u_command_decoder u_core.u_register_file u_core.u_roi_queue
+  u_core.u_extractor u_core.u_hazard_unit u_core.gen_bank u_core.u_read_mux u_core.u_column_packer
+  u_core.u_output_fifo u_core.u_framer u_core.u_record_fifo u_core.u_link_transmitter u_core.u_mbist
+  u_core.u_tap_controller u_core.u_test_control u_core.u_reset u_core.gen_scan_tail
+}
+
+# floorplan
+set floorplan(sealring_um) 70.0
+set floorplan(bondpad_um) 70.0
+set floorplan(pad_height_um) 180.0
+set floorplan(pad_width_um) 80.0
+# space between pad ring and rows for the core ring and the pad wires
+set floorplan(core_margin_um) 30.0
+set floorplan(utilization_pct) 52.0
+# standard-cell area grows from the scan netlist to the placed database by one tie for every
+# pin placed, shared after placement, and by repair buffers; the clock tree comes on top
+set floorplan(cell_growth) 1.15
+set floorplan(channel_um) 500.0
+set floorplan(centre_gap_um) 500.0
+set floorplan(macro_master) RM_IHPSG13_1P_512x64_c2_bm_bist
+set floorplan(macro_gap_um) 20.0
+set floorplan(macro_halo_um) 20.0
+set floorplan(pad_pitch_um) 100.0
+set floorplan(west_pad_pitch_um) 90.0
+set floorplan(south_pads) {pix_data[31:16] pix_valid pix_clk pix_sof pix_data[15:0]}
+set floorplan(north_pads) {link_in_data[7:0] link_in_valid link_clk link_out_valid link_out_data[15:8] link_out_clk link_out_data[7:0]}
+set floorplan(west_pads) {core_clk rst_n scan_en trst_n tck tms tdi tdo}
+set floorplan(core_supply_pads) {vdd vss}
+set floorplan(io_supply_pads) {iovdd iovss}
+set floorplan(io_fillers) {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+set floorplan(tie_separation_um) 5.0
+
+# power grid
+set pdn(ring_width_um) 10.0
+set pdn(ring_spacing_um) 3.0
+set pdn(ring_offset_um) 4.0
+set pdn(strap_width_um) 6.0
+set pdn(strap_pitch_um) 75.6
+set pdn(rail_width_um) 0.44
+set pdn(macro_strap_offset_um) 4.0
+set pdn(macro_strap_width_um) 3.0
+set pdn(macro_strap_spacing_um) 3.0
+set pdn(macro_strap_pitch_um) 24.0
+
+# placement
+set place(density) 0.60
+set place(signal_layers) Metal1-Metal5
+set place(min_route_layer) Metal2
+set place(max_route_layer) Metal5
+set place(route_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set place(tie_bin_um) 30.0
+set place(tie_fanout) 8
+# the case analysis of the functional constraints, lifted while the design is repaired
+set place(repair_free) {ports scan_en 0 pins u_core.u_tap_controller.scan_mode_tck_reg/Q 0}
+set place(max_utilization_pct) 60
+# repeaters on the long bank buses; the fanout repair alone left 4 mm wires
+set place(max_wire_length_um) 600
+set place(derate) 0.05
+set place(worst_paths) 10
+
+# scan
+set scan(chains) 8
+set scan(balance_flops) 10
+set scan(in_port) {pix_data[%d]}
+set scan(out_port) {link_out_data[%d]}
+set scan(tail_regexp) {^u_core\.gen_scan_tail\\?\[(\d+)\\?\]\.u_scan_tail\.}
+set scan(excluded_regexp) {^u_core\.u_tap_controller\.}
+set scan(first_stage_regexp) {^u_core\.u_reset_\w+\.stage\\?\[0\\?\]}
+set scan(lockup_master) sg13g2_dllrq_1
