@@ -1,0 +1,51 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command that decided something. Slacks
+are at the slow corner (1.08 V, 125 C) in func mode with a 5% derate. Before the clock tree
+they are taken with ideal clocks and placement parasitics. Overflow is the global router's
+on the placed design. Area is standard cells and macros over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - R01
+     - c27458a
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 28,526 cells, 0.582 mm2
+     - `first synthesis <r01_first_synthesis.rst>`_
+   * - R02
+     - 49c38b7
+     - detailed placement
+     - -0.944 (link_out_clk), +0.028 (core_clk)
+     - -13.89
+     - -0.42
+     - 0
+     - not run
+     - 52.40%
+     - `first placement <r02_first_placement.rst>`_
+   * - B01
+     - 4706e1e
+     - sign-off lock, design, bench
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `first bench <b01_first_bench.rst>`_
