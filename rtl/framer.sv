@@ -77,6 +77,7 @@ module framer #(
   logic        map_load;
   logic        checksum_load;
   logic [31:0] checksum;
+  logic        checksum_busy;
 
   logic [9:0]  mark_count;
   logic [3:0]  mark_lost_packed;
@@ -146,7 +147,7 @@ module framer #(
   assign header_load = phase == PHASE_HEADER && load;
   assign entry_pop = phase == PHASE_PAYLOAD && entry_available && load;
   assign map_load = phase == PHASE_MAP && load;
-  assign checksum_load = phase == PHASE_CHECKSUM && load && !out_fresh;
+  assign checksum_load = phase == PHASE_CHECKSUM && load && !out_fresh && !checksum_busy;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
@@ -236,14 +237,16 @@ module framer #(
     end
   end
 
-  // CRC over the words in out_word, taken in the cycle after each is loaded
+  // CRC over the words in out_word, taken in the cycle after each is loaded and
+  // ready two cycles after the last
   crc32 u_crc32 (
     .clock      (clock),
     .reset_n    (reset_n),
     .initialize (start),
     .update     (out_fresh),
     .data       (out_word),
-    .checksum   (checksum)
+    .checksum   (checksum),
+    .busy       (checksum_busy)
   );
 
   // row map
