@@ -515,7 +515,8 @@ BIST entry is not completed.
 Scan mode
 ~~~~~~~~~
 
-In SCAN_MODE every flip-flop outside the TAP is in one of eight scan chains. Chain i
+In SCAN_MODE every flip-flop outside the tck domain (the TAP and the BIST status crossing)
+is in one of eight scan chains. Chain i
 shifts in from pix_data[i] and out on link_out_data[i] on the rising edges of the three
 functional clocks while scan_en is high. rst_n drives every asynchronous reset directly.
 The chain order is given by the netlist that is handed over.

@@ -432,7 +432,8 @@ change, and a run starts on the rising edge of the synchronized level. On leavin
 rings are empty and the writer starts again at the next pix_sof, since March SS leaves
 zeros in every word.
 
-Full scan covers every flip-flop outside the TAP in eight chains, stitched in placement
+Full scan covers every flip-flop outside the tck domain (the TAP, the BIST status crossing
+and its reset synchronizer) in eight chains, stitched in placement
 order after global placement, with chain lengths within 10 flops. Scan inputs share
 pix_data[7:0] and scan outputs share link_out_data[7:0] after the DDR mux. A lockup latch
 is placed where a chain passes from one clock to another, and negative-edge flops sit at

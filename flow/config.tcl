@@ -95,6 +95,8 @@ set scan(balance_flops) 10
 set scan(in_port) {pix_data[%d]}
 set scan(out_port) {link_out_data[%d]}
 set scan(tail_regexp) {^u_core\.gen_scan_tail\\?\[(\d+)\\?\]\.u_scan_tail\.}
-set scan(excluded_regexp) {^u_core\.u_tap_controller\.}
+# the tck domain stays out of the chains, since tck does not run with the shift clocks: the
+# TAP, the BIST status crossing and its reset synchronizer
+set scan(excluded_regexp) {^u_core\.(u_tap_controller\.|u_reset_test\.|u_mbist\.(status_open|u_done_sync\.))}
 set scan(first_stage_regexp) {^u_core\.u_reset_\w+\.stage\\?\[0\\?\]}
 set scan(lockup_master) sg13g2_dllrq_1

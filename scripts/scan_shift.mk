@@ -1,0 +1,17 @@
+SCAN_SHIFT_DB ?= $(BUILD)/3_place.odb
+
+.PHONY: scan-shift test-scan-shift
+
+scan-shift: $(SCAN_SHIFT_DB)
+	python3 scripts/scan_shift.py --work $(BUILD)/scan_shift $(SCAN_SHIFT_DB)
+
+# the netlist with the deliberate bug must fail, and on the length of chain 3
+test-scan-shift: $(SCAN_SHIFT_DB)
+	@if python3 scripts/scan_shift.py --work $(BUILD)/scan_shift_broken \
+	  --edit tests/cases/scan_shift_broken_chain.sed $(SCAN_SHIFT_DB) > $(BUILD)/scan_shift_broken.log 2>&1; then \
+	  echo "tests/cases/scan_shift_broken_chain.sed: passed the check but must fail"; exit 1; \
+	fi
+	@grep -E '^FAIL chain 3: measured [0-9]+ flops' $(BUILD)/scan_shift_broken.log || { \
+	  echo "tests/cases/scan_shift_broken_chain.sed: did not fail on the length of chain 3"; \
+	  tail -12 $(BUILD)/scan_shift_broken.log; exit 1; }
+	@echo "tests/cases/scan_shift_broken_chain.sed: fails as it must"
