@@ -88,8 +88,25 @@ module column_packer #(
   logic [63:0] aligned;
   logic [63:0] selected;
 
-  assign current_first = bound_first[bound_read_pointer];
-  assign current_last = bound_last[bound_read_pointer];
+  // the bounds at the head are held in registers, so that the pointer's mux lies
+  // ahead of them and not on the path from a read into its slot
+  logic [BOUND_BITS-1:0] bound_head_next;
+
+  assign bound_head_next = bound_read_pointer + BOUND_BITS'(bound_pop);
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      current_first <= 5'd0;
+      current_last <= 5'd0;
+    end else if (column_valid && bound_write_pointer == bound_head_next) begin
+      current_first <= column_first;
+      current_last <= column_last;
+    end else begin
+      current_first <= bound_first[bound_head_next];
+      current_last <= bound_last[bound_head_next];
+    end
+  end
+
   assign byte_start = read_word == current_first[4:3] ? current_first[2:0] : 3'd0;
   assign byte_end = read_word == current_last[4:3] ? current_last[2:0] : 3'd7;
   assign byte_span = byte_end - byte_start;
