@@ -49,3 +49,24 @@ on the placed design. Area is standard cells and macros over the core.
      - 
      - 
      - `first bench <b01_first_bench.rst>`_
+   * - R03
+     - cda6ea2
+     - detailed placement
+     - -0.94 (link_out_clk), -0.066 (core_clk)
+     - -14.35
+     - -0.42
+     - 0
+     - not run
+     - 52.37%
+     - `placement after the CRC and scan changes <r03_core_paths.rst>`_
+   * - R04
+     - 0fef6c5
+     - detailed placement
+     - -0.94 (link_out_clk), +0.034 (core_clk)
+     - 
+     - -0.42
+     - 
+     - not run
+     - 
+     - `placement after the CRC and scan changes <r03_core_paths.rst>`_
+

@@ -22,15 +22,15 @@ corner with a 5% derate; before the clock tree it uses ideal clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz | +0.028 ns setup slack, ideal clocks | R02 |
-| pixel clock | 100 MHz | +2.575 ns | R02 |
-| link clock | 50 MHz | +2.266 ns | R02 |
-| TCK | 10 MHz | +2.393 ns | R02 |
+| core clock | 120 MHz | +0.034 ns setup slack after repair, ideal clocks | R04 |
+| pixel clock | 100 MHz | +2.551 ns | R04 |
+| link clock | 50 MHz | +2.007 ns | R04 |
+| TCK | 10 MHz | +2.380 ns | R04 |
 | link output | 4.0 ns per DDR edge | -0.944 ns with an ideal forwarded clock, not yet judged | R02 |
 | hold | 50 ps uncertainty, slow and fast | -0.42 ns before hold repair | R02 |
-| cells | about 31,000 | 29,459 synthesized (ROI_QUEUE_DEPTH 40) | R01 |
-| core utilization | 52% | 52.40% placed, before the clock tree | R02 |
-| scan chains | within 10 flops | 8 chains of 1,051 or 1,052 flops | R02 |
+| cells | about 31,000 | 29,907 synthesized (ROI_QUEUE_DEPTH 40) | R03 |
+| core utilization | 52% | 52.37% placed, before the clock tree | R03 |
+| scan chains | within 10 flops | 8 chains of 1,054 or 1,055 flops, all shifting in simulation | R03 |
 | BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | B01 |
 | extraction | 0.95 words per cycle | 0.9984 | B01 |
 | link utilization | 90% | 98.83% | B01 |
@@ -47,10 +47,11 @@ also needs rumur (Debian package).
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | sign-off lock, design, bench, coverage and mutants, beside the flow to placement, the early sign-off on the placed database, the floorplan check and the reset four-state check |
+| `make ci` | sign-off lock, design, bench, coverage and mutants, beside the flow to placement, the early sign-off on the placed database, the floorplan check, the reset four-state check and the scan shift simulation |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching into `build/knifefish/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make reset-xcheck` | four-state reset simulation in Icarus, RTL and synthesized netlist |
+| `make scan-shift` | scan shift through all eight chains on the placed netlist |
 | `make model` | the Murphi models of the frame store, outside CI |
 
 ## Documents
@@ -68,5 +69,3 @@ also needs rumur (Debian package).
 - Four mutants in test logic survive (see run B01): the functional bench cannot reach the
   observation registers, the clock gates' test enable or the reset bypass. The scan shift
   simulation on the netlist is the test meant to reach them.
-- The macro input observation registers are covered only by scan, and no scan simulation
-  has run yet.
