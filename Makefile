@@ -113,7 +113,7 @@ ci-flow:
 	signoff run signoff/knifefish.toml --early $(BUILD)/3_place.odb --out $(SIGNOFF_OUT)/ci_early
 	$(MAKE) check-floorplan test-floorplan
 	$(MAKE) reset-xcheck test-reset-xcheck
-	$(MAKE) scan-shift test-scan-shift
+	$(MAKE) scan-shift test-scan-shift scan-observe
 
 include scripts/reset_xcheck.mk
 include scripts/scan_shift.mk

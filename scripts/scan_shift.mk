@@ -1,6 +1,6 @@
 SCAN_SHIFT_DB ?= $(BUILD)/3_place.odb
 
-.PHONY: scan-shift test-scan-shift
+.PHONY: scan-shift test-scan-shift scan-observe
 
 scan-shift: $(SCAN_SHIFT_DB)
 	python3 scripts/scan_shift.py --work $(BUILD)/scan_shift $(SCAN_SHIFT_DB)
@@ -15,3 +15,8 @@ test-scan-shift: $(SCAN_SHIFT_DB)
 	  echo "tests/cases/scan_shift_broken_chain.sed: did not fail on the length of chain 3"; \
 	  tail -12 $(BUILD)/scan_shift_broken.log; exit 1; }
 	@echo "tests/cases/scan_shift_broken_chain.sed: fails as it must"
+
+# stuck functional inputs of bank 3's macro, each compared in capture against the fault-free netlist
+scan-observe: $(SCAN_SHIFT_DB)
+	python3 scripts/scan_shift.py --work $(BUILD)/scan_observe --budget 1200 \
+	  --fault tests/cases/scan_observe_din5.fault --fault tests/cases/scan_observe_din32.fault $(SCAN_SHIFT_DB)
