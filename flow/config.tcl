@@ -44,8 +44,12 @@ set floorplan(pad_width_um) 80.0
 set floorplan(core_margin_um) 30.0
 set floorplan(utilization_pct) 52.0
 # standard-cell area grows from the scan netlist to the placed database by one tie for every
-# pin placed, shared after placement, and by repair buffers; the clock tree comes on top
+# pin placed, shared after placement, and by repair buffers
 set floorplan(cell_growth) 1.15
+# and again from placement to the routed database by the clock tree, hold buffers and the
+# repair after global routing (R02 to the first routed pass: 0.870 to 0.998 mm2); the core
+# is sized for the specification's utilization on the routed database
+set floorplan(route_growth) 1.16
 set floorplan(channel_um) 500.0
 set floorplan(centre_gap_um) 500.0
 set floorplan(macro_master) RM_IHPSG13_1P_512x64_c2_bm_bist

@@ -60,7 +60,8 @@ foreach library [[ord::get_db] getLibs] {
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set row_height [expr {[$site getHeight] / double($dbu)}]
-set target_area [expr {($cell_area * $floorplan(cell_growth) + $macro_area) * 100.0 / $floorplan(utilization_pct)}]
+set cell_growth [expr {$floorplan(cell_growth) * $floorplan(route_growth)}]
+set target_area [expr {($cell_area * $cell_growth + $macro_area) * 100.0 / $floorplan(utilization_pct)}]
 set min_width [expr {6 * $macro_width + 4 * $floorplan(macro_gap_um) + $floorplan(centre_gap_um) \
   + 2 * $floorplan(macro_halo_um)}]
 set nominal_height [expr {2 * $macro_height + $floorplan(channel_um)}]
@@ -393,8 +394,8 @@ puts $report [format "%-34s %10.1f um" "pad ring depth" $ring_depth]
 puts $report [format "%-34s %10.1f um" "core margin" [expr {$core_x - $ring_depth}]]
 puts $report [format "%-34s %10.0f um2" "cell area after scan replacement" $cell_area]
 puts $report [format "%-34s %10.0f um2" "macro area" $macro_area]
-puts $report [format "%-34s %10.1f %%" "planned placed utilization" \
-  [expr {100.0 * ($cell_area * $floorplan(cell_growth) + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "%-34s %10.1f %%" "planned routed utilization" \
+  [expr {100.0 * ($cell_area * $cell_growth + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "%-34s %10.1f um" "channel between macro rows" [expr {$core_height - 2 * $macro_height}]]
 puts $report [format "%-34s %10.1f um" "centre gap" $floorplan(centre_gap_um)]
 puts $report ""

@@ -50,8 +50,22 @@ foreach inst [$block getInsts] {
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "utilization %.2f %% (cells %.0f um2, macros %.0f um2, core %.2f x %.2f um)" \
   $utilization $cell_area $macro_area [um [$core dx]] [um [$core dy]]]
-if {abs($utilization - $floorplan(utilization_pct)) > 2.0} {
-  fail [format "utilization %.2f %% is outside %.0f +- 2 %%" $utilization $floorplan(utilization_pct)]
+
+# a placed database is held to the routed target through the growth that the tree and the
+# repairs still add; a routed one is held to the target as it stands
+set expected_growth $floorplan(route_growth)
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set expected_growth 1.0
+    break
+  }
+}
+set projected [expr {100.0 * ($cell_area * $expected_growth + $macro_area) / $core_area}]
+if {$expected_growth != 1.0} {
+  puts [format "utilization %.2f %% projected to the routed database" $projected]
+}
+if {abs($projected - $floorplan(utilization_pct)) > 2.0} {
+  fail [format "utilization %.2f %% is outside %.0f +- 2 %%" $projected $floorplan(utilization_pct)]
 }
 
 # macros in their rows and orientations, pin edges to the channel, keep-outs clear
