@@ -14,7 +14,7 @@ export DESIGN_JSON SDC_FUNC NUM_CORES
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan pdn place cts route finish check-floorplan test-floorplan clean FORCE
-.PHONY: ci ci-function ci-flow model
+.PHONY: ci ci-function ci-flow model clock-report
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -93,6 +93,14 @@ test-floorplan: $(BUILD)/3_place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# insertion delay and skew of each clock, at both corners
+CLOCK_REPORT_DB ?= $(BUILD)/3_place.odb
+
+clock-report: $(CLOCK_REPORT_DB)
+	for corner in slow fast; do \
+	  DATABASE=$(CLOCK_REPORT_DB) CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done | tee $(BUILD)/reports/clock_report.txt | grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components'
 
 # protocol models, outside CI
 model:

@@ -1,0 +1,73 @@
+# usage: DATABASE=... CORNER=slow|fast [SPEF=...] openroad -exit -no_init scripts/clock_report.tcl
+# Insertion delay and skew of each clock at its registers' clock pins, over all of them and
+# over those on port paths, at one corner.
+source flow/config.tcl
+
+proc fail {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+if {![info exists ::env(DATABASE)] || ![file exists $::env(DATABASE)]} {
+  fail "no database given in DATABASE"
+}
+read_db $::env(DATABASE)
+
+set corner $::env(CORNER)
+if {![info exists kit(${corner}_libs)]} {
+  fail "no corner $corner"
+}
+foreach lib $kit(${corner}_libs) {
+  read_liberty $lib
+}
+read_sdc flow/sdc/func.sdc
+set_propagated_clock [all_clocks]
+source flow/layers.tcl
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# registers that take an input port or drive an output port
+set port_registers {}
+foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  foreach cell [get_cells -of_objects $pin] {
+    dict set port_registers [get_full_name $cell] 1
+  }
+}
+
+foreach clock {core_clk pix_clk link_clk tck} {
+  set all {}
+  set ports {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    # a register behind a clock inverter sees the clock's falling edge as its rising one,
+    # so its insertion delay is the earlier of the two arrivals; unclocked pins (gated off
+    # in func mode) have none
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    if {![string is double -strict $rise] || ![string is double -strict $fall] \
+        || [string match -nocase *inf* $rise] || [string match -nocase *inf* $fall]} {
+      continue
+    }
+    set arrival [expr {min($rise, $fall)}]
+    lappend all $arrival
+    if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
+      lappend ports $arrival
+    }
+  }
+  if {[llength $all] == 0} {
+    fail "$corner $clock: no register arrival"
+  }
+  set all [lsort -real $all]
+  set line [format "%-5s %-9s registers %5d  insertion %.3f to %.3f ns  skew %.3f ns" $corner $clock \
+    [llength $all] [lindex $all 0] [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}]]
+  if {[llength $ports] > 0} {
+    set ports [lsort -real $ports]
+    set mean [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}]
+    append line [format "  port registers %d, mean %.3f ns, skew %.3f ns" [llength $ports] $mean \
+      [expr {[lindex $ports end] - [lindex $ports 0]}]]
+  }
+  puts $line
+}
