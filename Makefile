@@ -13,17 +13,14 @@ export DESIGN_JSON SDC_FUNC NUM_CORES
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan pdn place cts route finish check-floorplan test-floorplan clean FORCE
-.PHONY: ci ci-function ci-flow model clock-report
+.PHONY: synth floorplan pdn place check-floorplan test-floorplan clean FORCE
+.PHONY: ci ci-function ci-flow model clock-report power-loads test-power-loads signoff
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
 pdn: $(BUILD)/2_2_pdn.odb
 place: $(BUILD)/3_place.odb
 
-cts route finish:
-	@echo "$@: stage not built yet" >&2
-	@exit 1
 
 # A stage reruns when the hash of its settings and input files changes; the stamp file is
 # rewritten only then, so dates alone never trigger a stage. Settings count by stage, so a
@@ -102,6 +99,34 @@ clock-report: $(CLOCK_REPORT_DB)
 	  DATABASE=$(CLOCK_REPORT_DB) CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || exit 1; \
 	done | tee $(BUILD)/reports/clock_report.txt | grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components'
 
+# power of the two heavy loads; the configuration's own workload is BIST on all macros
+power-loads: $(BUILD)/6_final.gds
+	signoff run signoff/knifefish.toml --only power,ir --out $(SIGNOFF_OUT)/power_bist
+	signoff run signoff/knifefish.toml --only power,ir -D workload=test=workload -D power_mode=func \
+	  -D power_from=readout_start_ns -D power_to=readout_end_ns --out $(SIGNOFF_OUT)/power_readout
+	python3 scripts/power_loads.py $(SIGNOFF_OUT)/power_bist/report.json $(SIGNOFF_OUT)/power_readout/report.json
+
+# a readout heavier than BIST, with its drop over the limit, must fail the comparison
+test-power-loads:
+	@if python3 scripts/power_loads.py tests/cases/power_loads_light_bist.json \
+	  tests/cases/power_loads_heavy_readout.json; then \
+	  echo "tests/cases/power_loads_*.json: passed the check but must fail"; exit 1; \
+	else \
+	  echo "tests/cases/power_loads_*.json: fails as it must"; \
+	fi
+
+# the whole sign-off: the command at every check, then the project's own scripts on the
+# final layout; each step runs even when an earlier one fails, and the target fails if any did
+signoff: $(BUILD)/6_final.gds
+	status=0; \
+	signoff run signoff/knifefish.toml --out $(SIGNOFF_OUT)/knifefish || status=1; \
+	$(MAKE) scan-shift SCAN_SHIFT_DB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) reset-xcheck XCHECK_NETLIST=$(BUILD)/6_final.v || status=1; \
+	$(MAKE) clock-report CLOCK_REPORT_DB=$(BUILD)/6_final.odb || status=1; \
+	FLOORPLAN_DB=$(BUILD)/6_final.odb $(MAKE) check-floorplan || status=1; \
+	$(MAKE) power-loads || status=1; \
+	exit $$status
+
 # protocol models, outside CI
 model:
 	$(MAKE) -C model/murphi
@@ -121,8 +146,9 @@ ci-flow:
 	signoff run signoff/knifefish.toml --early $(BUILD)/3_place.odb --out $(SIGNOFF_OUT)/ci_early
 	$(MAKE) check-floorplan test-floorplan
 	$(MAKE) reset-xcheck test-reset-xcheck
-	$(MAKE) scan-shift test-scan-shift scan-observe
+	$(MAKE) scan-shift test-scan-shift scan-observe test-power-loads
 
+include flow/backend.mk
 include scripts/reset_xcheck.mk
 include scripts/scan_shift.mk
 

@@ -1,6 +1,13 @@
 include = "signoff/knifefish.limits.toml"
 design = "design.json"
 
+# the power and IR workload; the other heavy load is run with -D as make power-loads does
+[vars]
+workload = "test=bist_pass"
+power_mode = "bist"
+power_from = "bist_start_ns"
+power_to = "bist_end_ns"
+
 [files]
 synth = "build/knifefish/1_synth.v"
 odb = "build/knifefish/6_final.odb"
@@ -8,6 +15,12 @@ gds = "build/knifefish/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[power]
+workload = "$workload"
+mode = "$power_mode"
+from_ns = "$power_from"
+to_ns = "$power_to"
 # corners, with the pad library beside the kit's cells
 [[corner]]
 name = "slow_1p08V_125C"

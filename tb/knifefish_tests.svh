@@ -90,6 +90,8 @@ task automatic test_workload();
 
   // four ROIs waiting or walking at all times, always on the frame before the one arriving;
   // after row 450 only rows from 400 up, which the next frame reaches after the queue has drained
+  // the readout window gives the power of a full readout at link rate
+  $display("FIGURE readout_start_ns %0.0f", $realtime);
   count = 0;
   while (pixel_sequence < 2 || rows_sent[2] < 300) begin
     if (roi_expected.size() >= 4) begin
@@ -107,6 +109,7 @@ task automatic test_workload();
     count++;
   end
   wait_records(40000.0);
+  $display("FIGURE readout_end_ns %0.0f", $realtime);
 
   utilization = link_utilization();
   $display("workload: %0d ROI records", count);
@@ -636,7 +639,10 @@ task automatic test_bist_pass();
   #1000;
 
   // a run, then the other BIST instruction, which keeps the result
+  // the window of the full run gives the power of BIST on all macros at once
+  $display("FIGURE bist_start_ns %0.0f", $realtime);
   run_bist(IR_MBIST_RUN, 0, cycles);
+  $display("FIGURE bist_end_ns %0.0f", $realtime);
   $display("FIGURE mbist_cycles %0.0f", cycles);
   if (cycles > 12000.0) begin
     fail($sformatf("BIST took %0.0f core cycles", cycles));

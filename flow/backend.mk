@@ -1,0 +1,66 @@
+ROUTE_CORES ?= 8
+DRC_CORES ?= 4
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KLAYOUT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
+
+.PHONY: cts route eco finish gds drc
+
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
+finish: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
+
+CTS_INPUTS := flow/cts.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/3_place.odb
+GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/4_cts.odb
+DETAIL_ROUTE_INPUTS := flow/detail_route.tcl flow/layers.tcl $(BUILD)/5_1_grt.odb
+ECO_INPUTS := flow/eco.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/5_2_route.odb
+FINISH_INPUTS := flow/finish.tcl $(BUILD)/5_3_eco.odb
+GDS_INPUTS := flow/gds.py $(BUILD)/6_final.def
+
+$(STAMPS)/cts.hash: $(BUILD)/3_place.odb FORCE
+	$(call stamp,kit synth place,$(CTS_INPUTS) NUM_CORES=$(NUM_CORES),cts)
+
+$(STAMPS)/global_route.hash: $(BUILD)/4_cts.odb FORCE
+	$(call stamp,kit synth place,$(GLOBAL_ROUTE_INPUTS) NUM_CORES=$(NUM_CORES),global_route)
+
+$(STAMPS)/detail_route.hash: $(BUILD)/5_1_grt.odb FORCE
+	$(call stamp,place,$(DETAIL_ROUTE_INPUTS) ROUTE_CORES=$(ROUTE_CORES),detail_route)
+
+$(STAMPS)/eco.hash: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,kit synth place,$(ECO_INPUTS) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES),eco)
+
+$(STAMPS)/finish.hash: $(BUILD)/5_3_eco.odb FORCE
+	$(call stamp,kit,$(FINISH_INPUTS),finish)
+
+$(STAMPS)/gds.hash: $(BUILD)/6_final.def FORCE
+	$(call stamp,kit,$(GDS_INPUTS),gds)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.hash
+	$(call TIME,cts) $(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.hash
+	$(call TIME,global_route) $(OPENROAD) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1
+
+# the detailed router is the one stage that runs on more threads
+$(BUILD)/5_2_route.odb: $(STAMPS)/detail_route.hash
+	$(call TIME,detail_route) openroad -threads $(ROUTE_CORES) -exit -no_init flow/detail_route.tcl \
+	  > $(LOGS)/detail_route.log 2>&1
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco.hash
+	$(call TIME,eco) openroad -threads $(ROUTE_CORES) -exit -no_init flow/eco.tcl > $(LOGS)/eco.log 2>&1
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish.hash
+	$(call TIME,finish) $(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1
+
+# cells, seal ring, fill and the layout picture
+$(BUILD)/6_final.gds: $(STAMPS)/gds.hash
+	$(call TIME,gds) $(KLAYOUT) -r flow/gds.py -rd def_file=$(BUILD)/6_final.def -rd output=$@ \
+	  -rd picture=$(BUILD)/reports/final_layout.png > $(LOGS)/gds.log 2>&1
+
+# quick check with the kit's deck, the extra rules left out, density after fill
+drc: $(BUILD)/6_final.gds
+	rm -rf $(BUILD)/drc
+	$(call TIME,drc) python3 $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(abspath $<) --topcell=knifefish \
+	  --run_dir=$(abspath $(BUILD)/drc) --mp=$(DRC_CORES) --density_thr=$(DRC_CORES) \
+	  --disable_extra_rules > $(LOGS)/drc.log 2>&1

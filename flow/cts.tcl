@@ -1,0 +1,121 @@
+source flow/config.tcl
+
+read_db $build/3_place.odb
+define_corners slow fast
+foreach lib $kit(slow_libs) {
+  read_liberty -corner slow $lib
+}
+foreach lib $kit(fast_libs) {
+  read_liberty -corner fast $lib
+}
+read_sdc $::env(SDC_FUNC)
+source flow/layers.tcl
+set_dont_use $synth(dont_use)
+
+# forwarded clock driver beside its pad
+# The placer leaves the clock's output mux some 500 um from link_out_clk's pad, and a mux2_1
+# on that wire arrives 1.8 ns after the data muxes, which sit at their pads behind three
+# delay buffers. The mux is moved to the pad, upsized and given a strong driver for the wire.
+set block [ord::get_db_block]
+set pad_net [[$block findBTerm link_out_clk] getNet]
+foreach iterm [$pad_net getITerms] {
+  set pad [$iterm getInst]
+}
+set clock_mux [[[[$pad findITerm c2p] getNet] getFirstOutput] getInst]
+set clock_mux_name [get_full_name [get_cells -of_objects [get_pins -of_objects \
+  [get_nets -of_objects [get_pins [$pad getName]/c2p]] -filter "direction == output"]]]
+replace_cell [get_cells $clock_mux_name] sg13g2_mux2_2
+set pad_box [$pad getBBox]
+set core_box [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
+set y [expr {[$core_box yMax] - 2 * $row_height}]
+$clock_mux setLocation $x $y
+set dbu [$block getDefUnits]
+insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects [get_pins $clock_mux_name/X]] \
+  -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+  -buffer_name forwarded_clock_driver -net_name forwarded_clock_pad
+detailed_placement
+puts "$clock_mux_name at [$clock_mux getLocation] for [$pad getName]"
+
+# clock tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaves take 8 sinks at most. The
+# trunk is buffered every 250 um, since at 100 um the trunks across the 5.7 mm core grew to
+# 19 levels and 5.6 ns. link_out_clk has no sinks of its own and gets no tree.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 250 \
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16
+report_cts -out_file $build/reports/cts_tree.txt
+
+estimate_parasitics -placement
+detailed_placement
+
+# port budgets and latencies follow the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# forwarded clock select from the earliest data leaf
+# The output muxes' select pins hang on several leaves of the link_clk tree, 0.3 ns apart.
+# The clock mux takes the leaf that reaches a data mux first, so that data follows clock.
+set earliest ""
+set earliest_arrival 1e9
+foreach pin [get_pins -of_objects [get_cells u_core.u_link_transmitter.u_ddr_data*u_mux] -filter "name == S"] {
+  set arrival [get_property $pin arrival_min_rise]
+  if {$arrival < $earliest_arrival} {
+    set earliest_arrival $arrival
+    set earliest [get_full_name [get_nets -of_objects $pin]]
+  }
+}
+set select_pin [get_pins $clock_mux_name/S]
+disconnect_pin [get_full_name [get_nets -of_objects $select_pin]] $select_pin
+connect_pin $earliest $select_pin
+puts "$clock_mux_name select on $earliest"
+estimate_parasitics -placement
+
+report_clock_skew -setup -digits 3 > $build/reports/cts_skew.txt
+report_clock_latency -digits 3 > $build/reports/cts_latency.txt
+foreach corner {slow fast} {
+  puts [format "before repair %s: setup wns %.3f tns %.2f hold wns %.3f tns %.2f" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+
+# setup and hold repair at both corners with the scan enable free
+# Hold is repaired with the scan enable and scan mode free, so that shift paths get their
+# buffers here. The double data rate outputs are left out: with two corners in one session
+# the forwarded clock's latency mixes them, which shows misses of 5 ns that a single corner
+# does not have, and repair would load the matched data paths with delay cells.
+set forwarded_outputs [get_ports {link_out_valid link_out_data*}]
+set_false_path -to $forwarded_outputs
+foreach {kind name value} $place(repair_free) {
+  unset_case_analysis [get_$kind $name]
+}
+repair_timing -setup -repair_tns 100 -max_utilization $place(max_utilization_pct)
+repair_timing -hold -hold_margin 0.1 -max_utilization $place(max_utilization_pct)
+foreach {kind name value} $place(repair_free) {
+  set_case_analysis $value [get_$kind $name]
+}
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  puts [format "after repair, forwarded outputs aside, %s: setup wns %.3f tns %.2f hold wns %.3f tns %.2f" $corner \
+    [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+    [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+}
+unset_path_exceptions -to $forwarded_outputs
+report_design_area
+report_clock_skew -setup -digits 3 >> $build/reports/cts_skew.txt
+report_clock_latency -digits 3 >> $build/reports/cts_latency.txt
+report_checks -path_delay max -group_path_count $place(worst_paths) -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 3 > $build/reports/cts_setup.txt
+report_checks -path_delay min -group_path_count $place(worst_paths) -format full_clock_expanded \
+  -digits 3 > $build/reports/cts_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/cts_electrical.txt
+
+write_db $build/4_cts.odb

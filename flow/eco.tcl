@@ -1,0 +1,108 @@
+source flow/config.tcl
+
+read_db $build/5_2_route.odb
+define_corners slow fast
+foreach lib $kit(slow_libs) {
+  read_liberty -corner slow $lib
+}
+foreach lib $kit(fast_libs) {
+  read_liberty -corner fast $lib
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+source flow/layers.tcl
+set_dont_use $synth(dont_use)
+
+proc report_slack {label} {
+  foreach corner {slow fast} {
+    puts [format "%s %s: setup wns %.3f tns %.2f hold wns %.3f tns %.2f" $label $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+  }
+}
+
+# parasitics of the routed wires
+define_process_corner -ext_model_index 0 nominal
+set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_parasitics -ext_model_file $rc_rules
+
+# the double data rate outputs are judged one corner at a time, as after the tree
+set forwarded_outputs [get_ports {link_out_valid link_out_data*}]
+set_false_path -to $forwarded_outputs
+report_slack "routed, forwarded outputs aside,"
+
+set block [ord::get_db_block]
+if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+
+  # repair on the extracted wires
+  global_route -start_incremental
+  foreach {kind name value} $place(repair_free) {
+    unset_case_analysis [get_$kind $name]
+  }
+  repair_design
+  repair_timing -setup -repair_tns 100 -max_utilization $place(max_utilization_pct)
+  repair_timing -hold -hold_margin 0.05 -max_utilization $place(max_utilization_pct)
+  foreach {kind name value} $place(repair_free) {
+    set_case_analysis $value [get_$kind $name]
+  }
+
+  # legalize new and resized cells only
+  # Every other cell is locked for the placer, so that routed neighbours stay where they are.
+  set changed {}
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set state [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
+      lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $changed] new or changed cells"
+
+  # reroute every net on a changed cell
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+  global_connect
+  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build/reports/eco_drc.rpt
+  check_antennas -report_file $build/reports/eco_antennas.txt
+
+  extract_parasitics -ext_model_file $rc_rules
+  report_slack "after eco, forwarded outputs aside,"
+}
+unset_path_exceptions -to $forwarded_outputs
+report_checks -path_delay max -group_path_count $place(worst_paths) -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 3 > $build/reports/eco_setup.txt
+report_checks -path_delay min -group_path_count $place(worst_paths) -format full_clock_expanded \
+  -digits 3 > $build/reports/eco_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical.txt
+if {![design_is_routed]} {
+  error "unrouted nets remain"
+}
+
+write_db $build/5_3_eco.odb
