@@ -129,7 +129,10 @@ their ``+test`` argument.
      - serious
      - Each bank captures XOR trees of its functional macro inputs in eight observation
        flip-flops that are in the scan chains. Their parity is readable in the BIST status.
-     - scan shift simulation on the final netlist
+       Placement buffering can leave the last segment of a macro input net beyond the XOR
+       tap, and a stuck-at there still escapes (160 of 912 pins at placement).
+     - ``make scan-observe`` on the placed netlist: bank 3's A_DIN[32] stuck at 0 is caught
+       by its observation flop in every pattern
    * - R5
      - BIST entry left rows of an ROI in the output FIFO, which shifted every later record.
      - serious
