@@ -14,7 +14,7 @@ gds: $(BUILD)/6_final.gds
 CTS_INPUTS := flow/cts.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/3_place.odb
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/4_cts.odb
 DETAIL_ROUTE_INPUTS := flow/detail_route.tcl flow/layers.tcl $(BUILD)/5_1_grt.odb
-ECO_INPUTS := flow/eco.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/5_2_route.odb
+ECO_INPUTS := flow/eco.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef
 FINISH_INPUTS := flow/finish.tcl $(BUILD)/5_3_eco.odb
 GDS_INPUTS := flow/gds.py $(BUILD)/6_final.def
 
@@ -27,7 +27,7 @@ $(STAMPS)/global_route.hash: $(BUILD)/4_cts.odb FORCE
 $(STAMPS)/detail_route.hash: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,place,$(DETAIL_ROUTE_INPUTS) ROUTE_CORES=$(ROUTE_CORES),detail_route)
 
-$(STAMPS)/eco.hash: $(BUILD)/5_2_route.odb FORCE
+$(STAMPS)/eco.hash: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef FORCE
 	$(call stamp,kit synth place,$(ECO_INPUTS) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES),eco)
 
 $(STAMPS)/finish.hash: $(BUILD)/5_3_eco.odb FORCE
@@ -46,6 +46,12 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.hash
 $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route.hash
 	$(call TIME,detail_route) openroad -threads $(ROUTE_CORES) -exit -no_init flow/detail_route.tcl \
 	  > $(LOGS)/detail_route.log 2>&1
+
+$(STAMPS)/extract.hash: $(BUILD)/5_2_route.odb FORCE
+	$(call stamp,kit,flow/extract.tcl $(BUILD)/5_2_route.odb,extract)
+
+$(BUILD)/5_2_route.spef: $(STAMPS)/extract.hash
+	$(call TIME,extract) $(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.hash
 	$(call TIME,eco) openroad -threads $(ROUTE_CORES) -exit -no_init flow/eco.tcl > $(LOGS)/eco.log 2>&1

@@ -12,7 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source flow/layers.tcl
-set_dont_use $synth(dont_use)
+set_dont_use [lsearch -all -inline -not -exact $synth(dont_use) sg13g2_antennanp]
 
 proc report_slack {label} {
   foreach corner {slow fast} {
@@ -22,10 +22,9 @@ proc report_slack {label} {
   }
 }
 
-# parasitics of the routed wires
-define_process_corner -ext_model_index 0 nominal
-set rc_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-extract_parasitics -ext_model_file $rc_rules
+# parasitics of the routed wires, extracted after detailed routing
+# Extraction in this session would change the router's wires before they are routed again.
+read_spef $build/5_2_route.spef
 
 # the double data rate outputs are judged one corner at a time, as after the tree
 set forwarded_outputs [get_ports {link_out_valid link_out_data*}]
@@ -89,11 +88,17 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
   }
   global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
   global_connect
-  detailed_route -droute_end_iter 64 -verbose 1 -output_drc $build/reports/eco_drc.rpt
+  set route_arguments [list -droute_end_iter 64 -verbose 1 -output_drc $build/reports/eco_drc.rpt]
+  detailed_route {*}$route_arguments
+  set round 0
+  while {[check_antennas] && $round < 3} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    detailed_route {*}$route_arguments
+    incr round
+  }
   check_antennas -report_file $build/reports/eco_antennas.txt
-
-  extract_parasitics -ext_model_file $rc_rules
-  report_slack "after eco, forwarded outputs aside,"
+  estimate_parasitics -global_routing
+  report_slack "after eco on estimated wires, forwarded outputs aside,"
 }
 unset_path_exceptions -to $forwarded_outputs
 report_checks -path_delay max -group_path_count $place(worst_paths) -format full_clock_expanded \

@@ -98,9 +98,10 @@ for instance in top.each_inst():
 outlines.merge()
 block_outlines.merge()
 
+# the seal ring's own metal reaches 3 um into the ring's inner edge, so it counts too
 def layer_shapes(layer, datatype):
     shapes = top.begin_shapes_rec(layout.layer(layer, datatype))
-    shapes.unselect_cells(blocks + [sealring])
+    shapes.unselect_cells(blocks)
     return pya.Region(shapes)
 
 def fill(name, area, boxes, step_x, step_y, remaining=None, margin=0.0):

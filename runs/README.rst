@@ -69,4 +69,14 @@ on the placed design. Area is standard cells and macros over the core.
      - not run
      - 
      - `placement after the CRC and scan changes <r03_core_paths.rst>`_
+   * - R05
+     - e0a59c5
+     - GDS, quick DRC
+     - +0.05 (DDR outputs aside)
+     - 0
+     - -0.10; DDR outputs -0.54
+     - 0
+     - 0 router; density and fill rules fail
+     - 55%
+     - `first routed pass <r05_first_routed_pass.rst>`_
 
