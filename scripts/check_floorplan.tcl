@@ -229,7 +229,8 @@ foreach net [$block getNets] {
 }
 
 # scan chains, traced from each scan input through SCD pins and lockup latches
-# repair buffers may sit anywhere on a scan path, so the search passes through them
+# repair buffers and hold delay cells may sit anywhere on a scan path, so the search passes
+# through them
 proc successor {net} {
   set nets [list $net]
   while {[llength $nets] > 0} {
@@ -244,7 +245,7 @@ proc successor {net} {
       if {$name eq "D" && $master eq $::scan(lockup_master)} {
         return [list $inst latch]
       }
-      if {$name eq "A" && [string match sg13g2_buf_* $master]} {
+      if {$name eq "A" && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
         set output [[$inst findITerm X] getNet]
         if {$output ne "NULL"} {
           lappend nets $output

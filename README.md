@@ -7,13 +7,14 @@ SRAMs, and answers ROI requests from an 8-bit, 50 MHz link with CRC-protected re
 16-bit DDR output. The core runs at 120 MHz. Production test is full scan in eight chains,
 March SS memory BIST on all twelve macros, and an IEEE 1149.1 TAP.
 
-![placed layout](doc/images/knifefish_placed.png)
+![layout](doc/images/knifefish_layout.png)
 
-The picture is the placed design of run R02: the pad ring, the two macro rows along the
+The picture is the routed chip of run R06 (6,764 x 1,587 um): seal ring, pad ring with the
+pixel bus on the south edge and the link buses on the north, the two macro rows along the
 long edges with their pin edges facing the central channel, and the logic in the channel.
 
-The design is not signed off. It has been placed but not routed, and RTL freeze has not
-been declared.
+The design is not signed off. It has been routed to a GDS with seal ring and fill, and the
+sign-off command has been run on it in groups (run R06); RTL freeze has not been declared.
 
 ## Targets
 
