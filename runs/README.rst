@@ -79,4 +79,14 @@ on the placed design. Area is standard cells and macros over the core.
      - 0 router; density and fill rules fail
      - 55%
      - `first routed pass <r05_first_routed_pass.rst>`_
+   * - R06
+     - 52d1414
+     - GDS, sign-off in groups
+     - -0.627
+     - -2.66
+     - DDR outputs -0.642; shift -2.78
+     - 0
+     - 0 router; drc not finished
+     - 52.19%
+     - `first sign-off run <r06_first_signoff.rst>`_
 

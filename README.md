@@ -23,20 +23,21 @@ corner with a 5% derate; before the clock tree it uses ideal clocks.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz | +0.034 ns setup slack after repair, ideal clocks | R04 |
-| pixel clock | 100 MHz | +2.551 ns | R04 |
-| link clock | 50 MHz | +2.007 ns | R04 |
-| TCK | 10 MHz | +2.380 ns | R04 |
-| link output | 4.0 ns per DDR edge | -0.944 ns with an ideal forwarded clock, not yet judged | R02 |
-| hold | 50 ps uncertainty, slow and fast | -0.42 ns before hold repair | R02 |
-| cells | about 31,000 | 29,907 synthesized (ROI_QUEUE_DEPTH 40) | R03 |
-| core utilization | 52% | 52.37% placed, before the clock tree | R03 |
-| scan chains | within 10 flops | 8 chains of 1,054 or 1,055 flops, all shifting in simulation | R03 |
+| core clock | 120 MHz, slow corner, 5% OCV | -0.627 ns setup slack, 19 endpoints | R06 |
+| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner | R06 |
+| link output | 4.0 ns per DDR edge | setup met in func; hold -0.642 ns slow, -0.534 ns fast | R06 |
+| hold | 50 ps uncertainty, slow and fast | met in func; shift -2.78 ns at the scan inputs | R06 |
+| cells | about 31,000 | 29,907 synthesized (ROI_QUEUE_DEPTH 40), 29,707 by sign-off's count | R03, R06 |
+| core utilization | 52% | 52.19% routed | R06 |
+| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,764 x 1,587 um (4.26:1) | R06 |
+| scan chains | within 10 flops | 8 chains of 1,056 flops, all shifting in simulation | R06 |
 | BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | B01 |
 | extraction | 0.95 words per cycle | 0.9984 | B01 |
 | link utilization | 90% | 98.83% | B01 |
-| static IR drop | 1.6% at the heavier load | not measured | |
-| DRC, LVS | clean | not run | |
+| static IR drop | 1.6% at the heavier load | VDD 3.70%, VSS 5.79% at BIST (120 mW) | R06 |
+| layers | signals on Metal1 to Metal5 | routed so; port terminals on TopMetal2 pad pins | R06 |
+| DRC, LVS | clean | not finished | R06 |
+| equivalence | final netlist equal to RTL | proved, 8,391 registers | R06 |
 
 ## Use
 
@@ -63,10 +64,18 @@ also needs rumur (Debian package).
 
 ## Open items
 
-- Clock tree, routing, GDS, DRC, LVS, power and IR drop have not been run.
+Every miss of run R06 stands in [signoff/pending](signoff/pending) with its figure. The
+main ones:
+
+- The DDR outputs miss hold against the forwarded clock by 0.64 ns, and a 40-way mux at
+  the ROI queue head misses setup by 0.63 ns.
+- Static IR drop is 3.7% (VDD) and 5.8% (VSS) at the BIST load against 1.6%.
+- Hold in shift mode is not repaired, and the SRAM input slews and output loads exceed the
+  macro tables.
 - The link outputs in capture and bist mode have 2 ns per DDR beat under the
-  specification's 40% test-mode budget, against 6 ns in func; they are expected to fail
-  there.
+  specification's 40% test-mode budget, against 6 ns in func.
+- DRC, LVS and the gate-level simulations of R06 had not finished. The density and
+  top-metal fill rules failed in R05.
 - Four mutants in test logic survive (see run B01): the functional bench cannot reach the
   observation registers, the clock gates' test enable or the reset bypass. The scan shift
   simulation on the netlist is the test meant to reach them.
