@@ -73,7 +73,8 @@ their ``+test`` argument.
      - serious
      - Utilization is measured on the placed database. The core is sized at RTL freeze
        from the first full pass.
-     - ``scripts/check_floorplan.tcl`` on the placed database, in CI
+     - ``scripts/check_floorplan.tcl`` on the placed database in CI (projected), and on the
+       routed one: 52.19% in run R06
    * - DR8
      - Extractor-limited ROIs were stated as one column only. Two columns that straddle a
        word boundary also give one byte per read.

@@ -456,11 +456,30 @@ operation.
 Floorplan
 ---------
 
-The die is about 6,400 x 1,600 um. From the die edge inward lie the seal-ring offset
-(70 um), the bond pads (70 um) and the pad cells (180 um), so the core is about
-5,700 x 900 um. Utilization is standard cells and macros over the core, measured on the
-placed database after scan replacement, ties, clock tree and repair. The twelve macros take
-1.80 mm2 (784.48 x 191.34 um each).
+From the die edge inward lie the seal-ring offset (70 um), the bond pads (70 um), the pad
+cells (180 um) and a margin of 30 um for the core ring. Utilization is standard cells and
+macros over the core, measured on the routed database after scan replacement, ties, clock
+tree and repair. The floorplan script sizes the core from the synthesized cell area, grown
+by 1.15 to placement and by 1.16 more to the routed database (the growth measured in the
+first routed pass), for 52%. The twelve macros take 1.80 mm2 (784.48 x 191.34 um each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - die
+     - 6,764 x 1,587 um
+   * - core
+     - 6,063 x 885 um
+   * - channel between the macro rows
+     - 502 um
+   * - centre gap in each row
+     - 500 um
+   * - pads
+     - 71 signal, 5 VDD, 5 VSS, 6 IOVDD, 6 IOVSS
+
+The pad order is in ``doc/pad_order.csv``, written from the final database.
 
 The macros form two rows along the long edges: ring 1 (banks 6 to 11) on the north edge in
 orientation R0 and ring 0 (banks 0 to 5) on the south edge in MX, so that every pin edge
