@@ -12,7 +12,7 @@ ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 TESTBENCH = CASES / "reset_xcheck_tb.sv"
 SIGNAL_LIST = CASES / "reset_xcheck_signals.txt"
-HAND_MODELS = CASES / "reset_xcheck_cells.v"
+HAND_MODELS = CASES / "clock_gate_model.v"
 FAULT_PATCH = CASES / "reset_xcheck_fault.patch"
 SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed$")
 

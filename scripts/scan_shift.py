@@ -13,7 +13,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
 TESTBENCH = CASES / "scan_shift_tb.sv"
-HAND_MODELS = CASES / "scan_shift_cells.v"
+HAND_MODELS = CASES / "clock_gate_model.v"
 CHAINS = 8
 MARGIN = 512
 MIN_WINDOW = 64
