@@ -4,8 +4,14 @@ R06: first sign-off run on the routed chip
 Commit 52d1414 was built from a clean build through GDS with ``make gds`` (core sized for
 the routed utilization, the back-end scripts of R05), and the sign-off command was run on
 the result in four groups side by side: timing, layout, logic, and drc with lvs, with
-gatesim after them. The drc, lvs and gatesim runs had not finished when this record was
-written.
+gatesim after them. The drc and lvs run had not finished when this record was written.
+
+Gatesim first failed one of 20 items: on the final netlist the run ``bist_pass`` found
+nonzero link_out_data on idle beats while SCAN_MODE was loaded. Those are the scan chain
+ends, which the interface manual puts on link_out_data[7:0] in scan mode and which the RTL
+ties low until the chains are stitched, so the bench now masks bits 7:0 of idle beats while
+SCAN_MODE is loaded. The rerun passed every run on the synthesized and the final netlist,
+from three random starts and from all ones, BIST included.
 
 .. code-block:: text
 
@@ -18,6 +24,7 @@ written.
    FAIL  ir           0 of 2 items passed
    PASS  size, structure, equiv, rtl
    FAIL  crossings    16 of 18 items passed
+   PASS  gatesim      20 of 20 items (after the bench fix)
 
 The figures behind each miss:
 

@@ -440,6 +440,8 @@ module knifefish_tb;
 
   record_log_t record_log[$];
   bit monitor_on = 0;
+  // while SCAN_MODE is loaded, link_out_data[7:0] carry the scan chain ends
+  bit scan_mode_loaded = 1'b0;
   longint link_cycle = 0;
   bit in_record = 0;
   word_queue_t record_words;
@@ -469,8 +471,10 @@ module knifefish_tb;
   end
 
   function automatic void take_cycle(logic high_valid, logic [15:0] high_data, logic low_valid, logic [15:0] low_data);
+    logic [15:0] data_mask;
+    data_mask = scan_mode_loaded ? 16'hFF00 : 16'hFFFF;
     if (!high_valid && !low_valid) begin
-      if (high_data != 0 || low_data != 0) begin
+      if ((high_data & data_mask) != 0 || (low_data & data_mask) != 0) begin
         fail($sformatf("link_out_data %04h %04h on beats with link_out_valid low", high_data, low_data));
       end
       if (in_record) begin
@@ -726,6 +730,9 @@ module knifefish_tb;
   task automatic tap_instruction(logic [3:0] code);
     logic out;
     logic [3:0] captured;
+    if (code == IR_SCAN_MODE) begin
+      scan_mode_loaded = 1'b1;
+    end
     tap_step(1'b1, 1'b0, out);
     tap_step(1'b1, 1'b0, out);
     tap_step(1'b0, 1'b0, out);
@@ -739,6 +746,9 @@ module knifefish_tb;
     tap_step(1'b0, 1'b0, out);
     if (captured !== 4'b0001) begin
       fail($sformatf("Capture-IR gave %b, expected 0001", captured));
+    end
+    if (code != IR_SCAN_MODE) begin
+      scan_mode_loaded = 1'b0;
     end
   endtask
 

@@ -38,6 +38,7 @@ corner with a 5% derate; before the clock tree it uses ideal clocks.
 | layers | signals on Metal1 to Metal5 | routed so; port terminals on TopMetal2 pad pins | R06 |
 | DRC, LVS | clean | not finished | R06 |
 | equivalence | final netlist equal to RTL | proved, 8,391 registers | R06 |
+| gate-level simulation | every bench run on both netlists | passed, BIST on the final netlist included | R06 |
 
 ## Use
 
@@ -74,8 +75,8 @@ main ones:
   macro tables.
 - The link outputs in capture and bist mode have 2 ns per DDR beat under the
   specification's 40% test-mode budget, against 6 ns in func.
-- DRC, LVS and the gate-level simulations of R06 had not finished. The density and
-  top-metal fill rules failed in R05.
+- DRC and LVS of R06 had not finished. The density and top-metal fill rules failed in
+  R05.
 - Four mutants in test logic survive (see run B01): the functional bench cannot reach the
   observation registers, the clock gates' test enable or the reset bypass. The scan shift
   simulation on the netlist is the test meant to reach them.
