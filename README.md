@@ -52,6 +52,8 @@ also needs rumur (Debian package).
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | sign-off lock, design, bench, coverage and mutants, beside the flow to placement, the early sign-off on the placed database, the floorplan check, the reset four-state check and the scan shift simulation |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching into `build/knifefish/` |
+| `make gds` | clock tree, routing, extraction, ECO, final database and netlist, GDS with seal ring and fill |
+| `make signoff` | the sign-off command at every check, then the project's own scripts on the final layout |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make reset-xcheck` | four-state reset simulation in Icarus, RTL and synthesized netlist |
 | `make scan-shift` | scan shift through all eight chains on the placed netlist |
@@ -75,6 +77,8 @@ main ones:
   macro tables.
 - The link outputs in capture and bist mode have 2 ns per DDR beat under the
   specification's 40% test-mode budget, against 6 ns in func.
+- make builds the GDS, DEF, netlist and routed SPEF; the hand-off LEF and Liberty views are
+  not written yet.
 - DRC and LVS of R06 had not finished. The density and top-metal fill rules failed in
   R05.
 - Four mutants in test logic survive (see run B01): the functional bench cannot reach the
