@@ -4,7 +4,8 @@ R06: first sign-off run on the routed chip
 Commit 52d1414 was built from a clean build through GDS with ``make gds`` (core sized for
 the routed utilization, the back-end scripts of R05), and the sign-off command was run on
 the result in four groups side by side: timing, layout, logic, and drc with lvs, with
-gatesim after them. The drc and lvs run had not finished when this record was written.
+gatesim after them. LVS passed 25 of 25 items (2,014 s, the macros, pads and fillers taken
+as black boxes); DRC had not finished when this record was written.
 
 Gatesim first failed one of 20 items: on the final netlist the run ``bist_pass`` found
 nonzero link_out_data on idle beats while SCAN_MODE was loaded. Those are the scan chain
@@ -69,6 +70,21 @@ bounds, parasitics on all 46,944 loaded nets, no routing violation, open or shor
 antenna violation, 29,707 cells against the 62,000 limit, the final netlist proved equal to
 the synthesized one and to the RTL register by register (8,514 and 8,391 registers), and
 the power workload annotated at 100%.
+
+The two heavy loads, from sign-off's power and IR checks (``make power-loads``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power (typical)
+     - static IR drop
+   * - BIST on all twelve macros, the main run's workload
+     - 120.0 mW
+     - VDD 3.70%, VSS 5.79%
+   * - full readout at link rate (bench run workload)
+     - 66.6 mW
+     - VSS 2.81%, VDD within 1.6%
 
 The project's own scripts on the same database: utilization 52.19% (cells 0.997 mm2,
 macros 1.801 mm2, core 6,063 x 885 um), eight chains of 1,056 flops each, all shifting in

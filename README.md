@@ -34,9 +34,10 @@ corner with a 5% derate; before the clock tree it uses ideal clocks.
 | BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | B01 |
 | extraction | 0.95 words per cycle | 0.9984 | B01 |
 | link utilization | 90% | 98.83% | B01 |
-| static IR drop | 1.6% at the heavier load | VDD 3.70%, VSS 5.79% at BIST (120 mW) | R06 |
+| static IR drop | 1.6% at the heavier load | VDD 3.70%, VSS 5.79% at BIST (120 mW); VSS 2.81% at readout (66.6 mW) | R06 |
 | layers | signals on Metal1 to Metal5 | routed so; port terminals on TopMetal2 pad pins | R06 |
-| DRC, LVS | clean | not finished | R06 |
+| LVS | clean | passed (25 of 25 items) | R06 |
+| DRC | clean | not finished in R06; density and top-metal fill failed in R05 | R05 |
 | equivalence | final netlist equal to RTL | proved, 8,391 registers | R06 |
 | gate-level simulation | every bench run on both netlists | passed, BIST on the final netlist included | R06 |
 
@@ -79,8 +80,7 @@ main ones:
   specification's 40% test-mode budget, against 6 ns in func.
 - make builds the GDS, DEF, netlist and routed SPEF; the hand-off LEF and Liberty views are
   not written yet.
-- DRC and LVS of R06 had not finished. The density and top-metal fill rules failed in
-  R05.
+- DRC of R06 had not finished. The density and top-metal fill rules failed in R05.
 - Four mutants in test logic survive (see run B01): the functional bench cannot reach the
   observation registers, the clock gates' test enable or the reset bypass. The scan shift
   simulation on the netlist is the test meant to reach them.
