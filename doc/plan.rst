@@ -433,12 +433,12 @@ rings are empty and the writer starts again at the next pix_sof, since March SS 
 zeros in every word.
 
 Full scan covers every flip-flop outside the tck domain (the TAP, the BIST status crossing
-and its reset synchronizer) in eight chains, stitched in placement
-order after global placement, with chain lengths within 10 flops. Scan inputs share
-pix_data[7:0] and scan outputs share link_out_data[7:0] after the DDR mux. A lockup latch
-is placed where a chain passes from one clock to another, and negative-edge flops sit at
-chain heads. In scan mode rst_n drives the asynchronous resets directly and scan_en drives
-every clock gate's test enable.
+and its reset synchronizer) in eight chains, stitched in placement order after global
+placement, with chain lengths within 10 flops. Scan inputs share pix_data[7:0] and scan
+outputs share link_out_data[7:0] after the DDR mux. A lockup latch is placed where a chain
+passes from one clock to another on the same edge, and a flop on the falling edge of
+pix_clk heads each chain. In scan mode rst_n drives the asynchronous resets directly and
+scan_en drives every clock gate's test enable.
 
 Scan observes flip-flops only, and BIST drives the macros through their BIST pins. To
 reach the functional macro inputs as well, each ``sram_bank`` captures XOR trees of its
@@ -479,7 +479,13 @@ first routed pass), for 52%. The twelve macros take 1.80 mm2 (784.48 x 191.34 um
    * - pads
      - 71 signal, 5 VDD, 5 VSS, 6 IOVDD, 6 IOVSS
 
-The pad order is in ``doc/pad_order.csv``, written from the final database.
+The pad order is in ``doc/pad_order.csv``, written from the final database. Signal and I/O
+supply pads keep their order at a pitch of 100 um, centred on each edge. The five core supply
+pads of a long edge are centred instead on equal fifths of the core's length (near x = 956,
+2,169, 3,381, 4,594 and 5,806 um), VDD first on the south edge and VSS first on the north, and
+one that falls among the signal pads takes the nearest slot of their pitch. Each net
+therefore has a pad every fifth of the core on alternate edges, and each core end lies a
+tenth of the core (about 600 um) from a pad of each net.
 
 The macros form two rows along the long edges: ring 1 (banks 6 to 11) on the north edge in
 orientation R0 and ring 0 (banks 0 to 5) on the south edge in MX, so that every pin edge
@@ -494,6 +500,17 @@ the west end.
 The core ring is on TopMetal1 and TopMetal2, with TopMetal1 vertical and TopMetal2
 horizontal straps over the core, Metal5 straps across each macro's Metal4 supply pins, and
 Metal1 rails. Signals stay on Metal1 to Metal5.
+
+The ring meets the pad rows of the short edges along their length, but it would meet the long
+edges only at the corners, through the pad cells' own supply bus (TopMetal1, 18 um wide).
+Each core supply pad on a long edge therefore has its own strap to the ring. A VDD pad joins
+the outer ring with a TopMetal2 strap as wide as its TopMetal2 pin (65 um). A VSS pad joins the
+inner ring with TopMetal1 straps that leave its bus, pass under the VDD ring clear of the core
+straps by 3 um, and land on the ring through TopVia2 arrays. The macro grid's halo is 2 um
+narrower than the placement keep-out, so that the rails along the keep-out keep their vias to
+the TopMetal1 straps. At the BIST load of the routed R06 database (116 mW at 1.2 V) the static
+drop is 0.30% on VDD and 0.33% on VSS with this grid, against 3.70% and 5.79% with the ring
+fed from the corners.
 
 Timing budgets
 --------------
@@ -534,7 +551,9 @@ set for macro pins (0.15 ns) and the worst data slew up to 0.6 ns, as
      - 1,548 tie connections
    * - DDR output
      - 10 ns per edge less 4.0 ns
-     - pad to pad against link_out_clk through sg13g2_IOPadOut16mA at 5 pF, matched on data and clock
+     - pad to pad against link_out_clk through sg13g2_IOPadOut16mA at 5 pF, matched on data and
+       clock. Each beat register is loaded half a cycle before the mux selects it, so every
+       port transition comes from the select, and three delay cells on the data give the hold
 
 Size
 ----

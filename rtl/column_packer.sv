@@ -124,7 +124,7 @@ module column_packer #(
 
   // read slots
   logic [SLOT_BITS-1:0]  slot_write_pointer;
-  logic [SLOT_BITS-1:0]  slot_read_pointer;
+  logic [SLOT_COUNT-1:0] slot_read_select;
   logic [SLOT_BITS:0]    slot_level;
   logic [SLOT_BITS:0]    slot_level_next;
   logic [SLOT_WIDTH-1:0] slot_input;
@@ -168,7 +168,7 @@ module column_packer #(
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       slot_write_pointer <= '0;
-      slot_read_pointer <= '0;
+      slot_read_select <= SLOT_COUNT'(1);
       slot_level <= '0;
       read_stall <= 1'b1;
     end else begin
@@ -176,7 +176,7 @@ module column_packer #(
         slot_write_pointer <= slot_write_pointer + 1'b1;
       end
       if (take) begin
-        slot_read_pointer <= slot_read_pointer + 1'b1;
+        slot_read_select <= {slot_read_select[SLOT_COUNT-2:0], slot_read_select[SLOT_COUNT-1]};
       end
       slot_level <= slot_level_next;
       read_stall <= slot_level_next >= (SLOT_BITS + 1)'(STALL_LEVEL);
@@ -245,7 +245,14 @@ module column_packer #(
   logic        emit;
   logic        final_word;
 
-  assign head_entry = slot_entry[slot_read_pointer];
+  // the read pointer is one-hot, so that the head select is one gate level per slot
+  always_comb begin
+    head_entry = '0;
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      head_entry = head_entry | (slot_entry[slot] & {SLOT_WIDTH{slot_read_select[slot]}});
+    end
+  end
+
   assign head_roi_last = head_entry[68];
   assign head_row_last = head_entry[67];
   assign head_span = head_entry[66:64];

@@ -15,7 +15,9 @@ module ddr_output #(
 
   assign inverted_clock = ~clock;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // each beat is taken in the half cycle before its own, so that a register never
+  // changes while the mux passes it and every port transition comes from the select
+  always_ff @(posedge inverted_clock or negedge reset_n) begin
     if (!reset_n) begin
       rise_held <= '0;
     end else begin
@@ -23,7 +25,7 @@ module ddr_output #(
     end
   end
 
-  always_ff @(posedge inverted_clock or negedge reset_n) begin
+  always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       fall_held <= '0;
     end else begin
@@ -45,8 +47,8 @@ module ddr_output #(
   end
 
   // data and forwarded clock leave through equal paths, so the receiver's hold at
-  // the launching edge has no margin; delay cells on the data side give it about
-  // about 2 ns at the slow corner and 0.9 ns at the fast one, which setup can spare
+  // the launching edge has no margin. Delay cells on the data side give it about
+  // 2 ns at the slow corner and 0.9 ns at the fast one, which setup can spare.
   if (DELAY_STAGES == 0) begin : gen_direct
     assign ddr_data = selected;
   end else begin : gen_delayed

@@ -37,10 +37,11 @@ module link_transmitter (
   end
 
   // beats
-  // the rising beat goes straight into the ddr register, the falling beat is held
-  // here for the half cycle until the falling-edge register takes it
+  // both beats of a word are registered here, the rising beat is then taken on the
+  // falling edge and the falling beat on the next rising edge
   logic [16:0] rise_beat;
   logic [16:0] fall_beat;
+  logic [16:0] rise_beat_held;
   logic [16:0] fall_beat_held;
 
   always_comb begin
@@ -57,8 +58,10 @@ module link_transmitter (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      rise_beat_held <= '0;
       fall_beat_held <= '0;
     end else begin
+      rise_beat_held <= rise_beat;
       fall_beat_held <= fall_beat;
     end
   end
@@ -70,7 +73,7 @@ module link_transmitter (
   ) u_ddr_data (
     .clock     (clock),
     .reset_n   (reset_n),
-    .rise_data (rise_beat),
+    .rise_data (rise_beat_held),
     .fall_data (fall_beat_held),
     .ddr_data  ({link_out_valid, link_out_data})
   );

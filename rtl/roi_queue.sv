@@ -16,14 +16,12 @@ module roi_queue #(
 );
 
   localparam int INDEX_WIDTH = $clog2(ROI_QUEUE_DEPTH);
-  localparam int LEAVES = 1 << INDEX_WIDTH;
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(ROI_QUEUE_DEPTH - 1);
   localparam logic [5:0] CAPACITY = 6'(ROI_QUEUE_DEPTH);
 
-  logic [45:0]            entries [ROI_QUEUE_DEPTH];
-  logic [45:0]            node [1:2*LEAVES-1];
-  logic [INDEX_WIDTH-1:0] write_index;
-  logic [INDEX_WIDTH-1:0] read_index;
+  logic [45:0]                entries [ROI_QUEUE_DEPTH];
+  logic [INDEX_WIDTH-1:0]     write_index;
+  logic [ROI_QUEUE_DEPTH-1:0] read_select;
   logic        accept;
   logic        take;
 
@@ -36,14 +34,14 @@ module roi_queue #(
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       write_index <= '0;
-      read_index <= '0;
+      read_select <= ROI_QUEUE_DEPTH'(1);
       occupancy <= 6'd0;
     end else begin
       if (accept) begin
         write_index <= write_index == LAST_INDEX ? '0 : write_index + 1'b1;
       end
       if (take) begin
-        read_index <= read_index == LAST_INDEX ? '0 : read_index + 1'b1;
+        read_select <= {read_select[ROI_QUEUE_DEPTH-2:0], read_select[ROI_QUEUE_DEPTH-1]};
       end
       if (accept && !take) begin
         occupancy <= occupancy + 6'd1;
@@ -73,21 +71,14 @@ module roi_queue #(
     assign entries[i] = stored;
   end
 
-  // head select as a binary mux tree on the read index
-  for (genvar i = 0; i < LEAVES; i++) begin : gen_leaf
-    if (i < ROI_QUEUE_DEPTH) begin : gen_used
-      assign node[LEAVES+i] = entries[i];
-    end else begin : gen_unused
-      assign node[LEAVES+i] = '0;
+  // head select
+  // The read pointer is one-hot, so that each of its bits drives one entry's 46 gates
+  // and not a level of a 40-way mux tree.
+  always_comb begin
+    head_descriptor = '0;
+    for (int i = 0; i < ROI_QUEUE_DEPTH; i++) begin
+      head_descriptor = head_descriptor | (entries[i] & {46{read_select[i]}});
     end
   end
-
-  for (genvar level = 0; level < INDEX_WIDTH; level++) begin : gen_level
-    for (genvar n = 1 << level; n < 2 << level; n++) begin : gen_node
-      assign node[n] = read_index[INDEX_WIDTH-1-level] ? node[2*n+1] : node[2*n];
-    end
-  end
-
-  assign head_descriptor = node[1];
 
 endmodule
