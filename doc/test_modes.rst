@@ -39,14 +39,18 @@ Scan
 3. With scan_en high, shift on the rising edges of core_clk, pix_clk and link_clk, driven in
    phase at 40 ns (25 MHz). Chain i takes its input on pix_data[i] and drives its output on
    link_out_data[i], for i from 0 to 7. tck and the TAP are not part of any chain.
-4. With scan_en low, pulse the clocks of the domain under test once to capture.
-5. Shift the result out while the next pattern is shifted in.
+4. With scan_en low, pulse the clocks of the domain under test once to capture. The link
+   outputs are masked in the capture cycle.
+5. Shift the result out while the next pattern is shifted in. Outputs are strobed once a
+   shift cycle, before the next rising edge.
 
 The chains are stitched in placement order, so their order and lengths are given by the
 netlist that is handed over and by the flow's chain report (``reports/scan_chains.txt``).
-All eight chains are within 10 flip-flops of each other. A lockup latch sits wherever a
-chain passes from one clock to another, so the three clocks must rise together within the
-latch's half period.
+All eight chains are within 10 flip-flops of each other. Each chain starts with a head
+flip-flop on the falling edge of pix_clk, which takes the scan input half a cycle ahead of
+the chain, so a chain shifts one bit more than it has scan flip-flops. A lockup latch sits
+wherever a chain passes from one clock to another on the same edge, so the three clocks
+must rise together within the latch's half period.
 
 Each SRAM bank holds eight observation flip-flops on XOR trees of the macro's functional
 inputs (A_DIN, A_ADDR, A_MEN, A_WEN, A_REN). They are in the chains and are clocked only in

@@ -3,7 +3,7 @@ DRC_CORES ?= 4
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 
-.PHONY: cts route eco finish gds drc
+.PHONY: cts route eco finish gds drc views
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
@@ -11,7 +11,7 @@ eco: $(BUILD)/5_3_eco.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
-CTS_INPUTS := flow/cts.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/3_place.odb
+CTS_INPUTS := flow/cts.tcl flow/test_hold.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/3_place.odb
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/4_cts.odb
 DETAIL_ROUTE_INPUTS := flow/detail_route.tcl flow/layers.tcl $(BUILD)/5_1_grt.odb
 ECO_INPUTS := flow/eco.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef
@@ -19,7 +19,7 @@ FINISH_INPUTS := flow/finish.tcl $(BUILD)/5_3_eco.odb
 GDS_INPUTS := flow/gds.py $(BUILD)/6_final.def
 
 $(STAMPS)/cts.hash: $(BUILD)/3_place.odb FORCE
-	$(call stamp,kit synth place,$(CTS_INPUTS) NUM_CORES=$(NUM_CORES),cts)
+	$(call stamp,kit synth place cts,$(CTS_INPUTS) NUM_CORES=$(NUM_CORES),cts)
 
 $(STAMPS)/global_route.hash: $(BUILD)/4_cts.odb FORCE
 	$(call stamp,kit synth place,$(GLOBAL_ROUTE_INPUTS) NUM_CORES=$(NUM_CORES),global_route)
@@ -36,8 +36,13 @@ $(STAMPS)/finish.hash: $(BUILD)/5_3_eco.odb FORCE
 $(STAMPS)/gds.hash: $(BUILD)/6_final.def FORCE
 	$(call stamp,kit,$(GDS_INPUTS),gds)
 
+# the tree with functional repair, then hold repair in shift and in capture
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.hash
 	$(call TIME,cts) $(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1
+	HOLD_MODE=shift HOLD_INPUT=$(BUILD)/4_1_cts.odb HOLD_OUTPUT=$(BUILD)/4_2_hold_shift.odb \
+	  $(call TIME,hold_shift) $(OPENROAD) flow/test_hold.tcl > $(LOGS)/hold_shift.log 2>&1
+	HOLD_MODE=capture HOLD_INPUT=$(BUILD)/4_2_hold_shift.odb HOLD_OUTPUT=$@ \
+	  $(call TIME,hold_capture) $(OPENROAD) flow/test_hold.tcl > $(LOGS)/hold_capture.log 2>&1
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.hash
 	$(call TIME,global_route) $(OPENROAD) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1
@@ -70,3 +75,14 @@ drc: $(BUILD)/6_final.gds
 	$(call TIME,drc) python3 $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(abspath $<) --topcell=knifefish \
 	  --run_dir=$(abspath $(BUILD)/drc) --mp=$(DRC_CORES) --density_thr=$(DRC_CORES) \
 	  --disable_extra_rules > $(LOGS)/drc.log 2>&1
+
+# hand-off views: LEF, Liberty and SPEF for each corner, netlist and the constraints by mode
+VIEWS := $(foreach corner,slow typ fast,$(BUILD)/views/knifefish.$(corner).lib)
+
+views: $(VIEWS)
+
+$(STAMPS)/views_%.hash: $(BUILD)/6_final.odb FORCE
+	$(call stamp,kit,flow/views.tcl $(SDC_FILES) $(BUILD)/6_final.odb,views_$*)
+
+$(BUILD)/views/knifefish.%.lib: $(STAMPS)/views_%.hash
+	VIEW_CORNER=$* $(call TIME,views_$*) $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1

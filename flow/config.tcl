@@ -17,6 +17,10 @@ set kit(fast_libs) [list \
   $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $kit_ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
   $kit_ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib]
+set kit(typ_libs) [list \
+  $kit_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit_ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+  $kit_ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib]
 set kit(site) CoreSite
 set kit(tie_high) {sg13g2_tiehi L_HI}
 set kit(tie_low) {sg13g2_tielo L_LO}
@@ -56,6 +60,7 @@ set floorplan(macro_master) RM_IHPSG13_1P_512x64_c2_bm_bist
 set floorplan(macro_gap_um) 20.0
 set floorplan(macro_halo_um) 20.0
 set floorplan(pad_pitch_um) 100.0
+set floorplan(terminal_layer) Metal5
 set floorplan(west_pad_pitch_um) 90.0
 set floorplan(south_pads) {pix_data[31:16] pix_valid pix_clk pix_sof pix_data[15:0]}
 set floorplan(north_pads) {link_in_data[7:0] link_in_valid link_clk link_out_valid link_out_data[15:8] link_out_clk link_out_data[7:0]}
@@ -67,12 +72,16 @@ set floorplan(tie_separation_um) 5.0
 
 # power grid
 set pdn(ring_width_um) 10.0
-set pdn(ring_spacing_um) 3.0
+set pdn(ring_spacing_um) 5.0
 set pdn(ring_offset_um) 4.0
 set pdn(strap_width_um) 6.0
 set pdn(strap_pitch_um) 75.6
 set pdn(rail_width_um) 0.44
+# straps from the supply pads on the long edges to the core ring
+set pdn(pad_strap_spacing_um) 3.0
+set pdn(pad_strap_min_um) 5.0
 set pdn(macro_strap_offset_um) 4.0
+set pdn(macro_grid_inset_um) 2.0
 set pdn(macro_strap_width_um) 3.0
 set pdn(macro_strap_spacing_um) 3.0
 set pdn(macro_strap_pitch_um) 24.0
@@ -93,6 +102,10 @@ set place(max_wire_length_um) 600
 set place(derate) 0.05
 set place(worst_paths) 10
 
+# clock tree
+set cts(max_fanout) 8
+set cts(hold_margin) 0.1
+
 # scan
 set scan(chains) 8
 set scan(balance_flops) 10
@@ -104,3 +117,6 @@ set scan(tail_regexp) {^u_core\.gen_scan_tail\\?\[(\d+)\\?\]\.u_scan_tail\.}
 set scan(excluded_regexp) {^u_core\.(u_tap_controller\.|u_reset_test\.|u_mbist\.(status_open|u_done_sync\.))}
 set scan(first_stage_regexp) {^u_core\.u_reset_\w+\.stage\\?\[0\\?\]}
 set scan(lockup_master) sg13g2_dllrq_1
+set scan(head_master) sg13g2_dfrbpq_1
+set scan(head_inverter) sg13g2_inv_2
+set scan(head_clock_port) pix_clk

@@ -48,6 +48,51 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_b
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16
 report_cts -out_file $build/reports/cts_tree.txt
 
+# clock buffers over the kit's fanout limit
+# The tree builder leaves the roots of some gated branches with 16 sinks. Their loads are
+# split by position into groups of eight, each behind a copy of the buffer.
+set block [ord::get_db_block]
+set split 0
+foreach buffer [$block getInsts] {
+  if {![string match clkbuf_* [$buffer getName]]} {
+    continue
+  }
+  set net [[$buffer findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[[$iterm getInst] getLocation]]
+    }
+  }
+  if {[llength $loads] <= $cts(max_fanout)} {
+    continue
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set groups [expr {int(ceil([llength $loads] / double($cts(max_fanout))))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set group [lrange $loads $first [expr {$first + $size - 1}]]
+    set name "[$buffer getName]_split_$first"
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set branch [odb::dbNet_create $block $name]
+    $branch setSigType CLOCK
+    [$copy findITerm A] connect $net
+    [$copy findITerm X] connect $branch
+    foreach item $group {
+      set iterm [lindex $item 0]
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+  incr split
+}
+global_connect
+puts "clock buffers split for fanout: $split"
+
 estimate_parasitics -placement
 detailed_placement
 
@@ -94,7 +139,7 @@ foreach {kind name value} $place(repair_free) {
   unset_case_analysis [get_$kind $name]
 }
 repair_timing -setup -repair_tns 100 -max_utilization $place(max_utilization_pct)
-repair_timing -hold -hold_margin 0.1 -max_utilization $place(max_utilization_pct)
+repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $place(max_utilization_pct)
 foreach {kind name value} $place(repair_free) {
   set_case_analysis $value [get_$kind $name]
 }
@@ -118,4 +163,4 @@ report_checks -path_delay min -group_path_count $place(worst_paths) -format full
   -digits 3 > $build/reports/cts_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/cts_electrical.txt
 
-write_db $build/4_cts.odb
+write_db $build/4_1_cts.odb

@@ -7,6 +7,15 @@ foreach lib $kit(slow_libs) {
 read_sdc $::env(SDC_FUNC)
 source flow/layers.tcl
 
+# ddr delay cells
+# the delay cells behind the link output muxes set the receiver's hold margin, so no
+# repair may resize or remove them
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match u_core.u_link_transmitter.u_ddr_data.gen_delayed.* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # the pin-edge registers held still for the placer may now be resized and legalized
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isCore] && [$inst getPlacementStatus] eq "FIRM"} {

@@ -24,7 +24,8 @@ proc report_slack {label} {
 
 # parasitics of the routed wires, extracted after detailed routing
 # Extraction in this session would change the router's wires before they are routed again.
-read_spef $build/5_2_route.spef
+read_spef -corner slow $build/5_2_route_slow.spef
+read_spef -corner fast $build/5_2_route_fast.spef
 
 # the double data rate outputs are judged one corner at a time, as after the tree
 set forwarded_outputs [get_ports {link_out_valid link_out_data*}]

@@ -230,28 +230,78 @@ foreach side {south north west} {
     lappend io_supply [lindex $io_power $io_next] [lindex $io_ground $io_next]
     incr io_next
   }
-  set pads [spread [dict get $side_signals $side] $io_supply]
-  if {$side in {south north}} {
-    set pads [spread $pads [set ${side}_supply]]
-  }
-  dict set rows $side $pads
+  dict set rows $side [spread [dict get $side_signals $side] $io_supply]
 }
 
+# The core supply pads of a long edge are centred on equal shares of the core's length, so
+# each net is fed every fifth of the core from alternate edges and no core end is more than
+# a tenth of the core from a pad of each net. The other pads keep their pitch and order, centred
+# on the edge, and a supply pad that falls among them takes the slot nearest its share.
 set pad_report {}
 foreach {side row length pitch} [list \
   south IO_SOUTH [expr {$die_width - 2 * $ring_depth}] $floorplan(pad_pitch_um) \
   north IO_NORTH [expr {$die_width - 2 * $ring_depth}] $floorplan(pad_pitch_um) \
   west IO_WEST [expr {$die_height - 2 * $ring_depth}] $floorplan(west_pad_pitch_um)] {
   set pads [dict get $rows $side]
-  set count [llength $pads]
-  set pitch [expr {min($pitch, floor($length / $count))}]
-  set start [expr {$ring_depth + ($length - $count * $pitch) / 2.0 + ($pitch - $floorplan(pad_width_um)) / 2.0}]
-  set i 0
-  foreach pad $pads {
-    set location [expr {round($start + $i * $pitch)}]
+  set supplies {}
+  if {$side in {south north}} {
+    set supplies [set ${side}_supply]
+  }
+  set targets {}
+  set index 0
+  foreach supply $supplies {
+    lappend targets [expr {$core_x + ($index + 0.5) * $core_width / [llength $supplies]}]
+    incr index
+  }
+
+  set side_report {}
+  set embedded {}
+  while 1 {
+    set count [expr {[llength $pads] + [llength $embedded]}]
+    set pitch [expr {min($pitch, floor($length / $count))}]
+    set first [expr {$ring_depth + ($length - $count * $pitch) / 2.0}]
+    set inside {}
+    foreach supply $supplies target $targets {
+      if {$target > $first && $target < $first + $count * $pitch} {
+        lappend inside $supply
+      }
+    }
+    if {$inside eq $embedded} {
+      break
+    }
+    set embedded $inside
+  }
+
+  set slots {}
+  foreach supply $supplies target $targets {
+    if {$supply in $embedded} {
+      dict set slots [expr {int(($target - $first) / $pitch)}] $supply
+    } else {
+      set centre [expr {$target < $first ? min($target, $first - $pitch / 2.0) \
+        : max($target, $first + ($count + 0.5) * $pitch)}]
+      set location [expr {round($centre - $floorplan(pad_width_um) / 2.0)}]
+      place_pad -row $row -location $location [$supply getName]
+      lappend side_report [list $location [format "%-6s %-32s %6d" $side [$supply getName] $location]]
+    }
+  }
+  if {[dict size $slots] != [llength $embedded]} {
+    error "two core supply pads of the $side edge share a slot"
+  }
+
+  set next 0
+  for {set slot 0} {$slot < $count} {incr slot} {
+    if {[dict exists $slots $slot]} {
+      set pad [dict get $slots $slot]
+    } else {
+      set pad [lindex $pads $next]
+      incr next
+    }
+    set location [expr {round($first + $slot * $pitch + ($pitch - $floorplan(pad_width_um)) / 2.0)}]
     place_pad -row $row -location $location [$pad getName]
-    lappend pad_report [format "%-6s %-32s %6d" $side [$pad getName] $location]
-    incr i
+    lappend side_report [list $location [format "%-6s %-32s %6d" $side [$pad getName] $location]]
+  }
+  foreach item [lsort -integer -index 0 $side_report] {
+    lappend pad_report [lindex $item 1]
   }
 }
 
@@ -262,6 +312,25 @@ foreach row {IO_NORTH IO_SOUTH IO_EAST IO_WEST} {
 connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$floorplan(bondpad_um)}]] \
   [get_cells -filter {ref_name =~ sg13g2_IOPad*} *]
+
+# port terminals on Metal5
+# The bond pads take each port's terminal on their TopMetal2 shape, where signal nets may
+# not go. It moves to the same bond pad's Metal5 shape, which the pad joins to its stack.
+set terminal_layer [[ord::get_db_tech] findLayer $floorplan(terminal_layer)]
+foreach bterm [$block getBTerms] {
+  set boxes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+  }
+  foreach box $boxes {
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $terminal_layer {*}$box
+    $bpin setPlacementStatus FIRM
+  }
+}
 remove_io_rows
 
 # macros

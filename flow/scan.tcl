@@ -94,6 +94,7 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     }
   }
   set scan_in($chain) [[$pad findITerm p2c] getNet]
+  set pad_of($chain) $pad
   lappend heads [list $chain [lindex [centre $pad] 0]]
 }
 
@@ -183,9 +184,20 @@ proc order_run {run from} {
 
 set lockup_master [$db findMaster $scan(lockup_master)]
 set tie_master [$db findMaster [lindex $kit(tie_high) 0]]
+set head_master [$db findMaster $scan(head_master)]
+set inverter_master [$db findMaster $scan(head_inverter)]
 set report [open $build/reports/scan_chains.txt w]
-puts $report [format "%-5s %-16s %-18s %6s %7s  %s" chain input output flops lockups clocks]
+puts $report [format "%-5s %-16s %-18s %4s %6s %7s  %s" chain input output head flops lockups clocks]
 set lockup_total 0
+
+# clock of the chain heads
+foreach iterm [[[$block findBTerm $scan(head_clock_port)] getNet] getITerms] {
+  if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+    set head_clock_pad [$iterm getInst]
+  }
+}
+set head_clock_net [[$head_clock_pad findITerm p2c] getNet]
+set core_box [$block getCoreArea]
 
 for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   set runs {}
@@ -235,13 +247,42 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     }
   }
 
+  # chain head
+  # A flop on the falling edge of pix_clk takes the scan input ahead of the chain, so that
+  # the input, timed from the pixel clock at its pad, has half a shift cycle of hold against
+  # any chain clock's tree. It sits in the first rows above its pad.
+  set name scan_head_$chain
+  set head [odb::dbInst_create $block $head_master $name]
+  set inverter [odb::dbInst_create $block $inverter_master ${name}_clock]
+  set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+  set inverted_net [odb::dbNet_create $block ${name}_clock_n]
+  set tie_net [odb::dbNet_create $block ${name}_reset_n]
+  set head_net [odb::dbNet_create $block ${name}_q]
+  [$inverter findITerm A] connect $head_clock_net
+  [$inverter findITerm Y] connect $inverted_net
+  [$tie findITerm [lindex $kit(tie_high) 1]] connect $tie_net
+  [$head findITerm CLK] connect $inverted_net
+  [$head findITerm D] connect $scan_in($chain)
+  [$head findITerm RESET_B] connect $tie_net
+  [$head findITerm Q] connect $head_net
+  lassign [centre $pad_of($chain)] x y
+  set y [expr {[$core_box yMin] + 2 * [$head_master getHeight]}]
+  foreach cell [list $head $inverter $tie] {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  set clock($head) [$head_clock_pad getName]
+  set edge($head) fall
+
   # stitch
-  set previous_net $scan_in($chain)
-  set previous {}
+  # A lockup latch is needed only where two clocks meet on the same edge, since a path
+  # from a falling edge to a rising one already has half a cycle of hold.
+  set previous_net $head_net
+  set previous $head
   set lockups 0
   set clocks {}
   foreach inst $order {
-    if {$previous ne "" && $clock($previous) ne $clock($inst)} {
+    if {$clock($previous) ne $clock($inst) && $edge($previous) eq $edge($inst)} {
       # lockup latch, open while the launching clock is low, so shifted data crosses half a cycle late
       set name [format "scan_lockup_%d_%d" $chain $lockups]
       set latch [odb::dbInst_create $block $lockup_master $name]
@@ -295,8 +336,8 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   }
 
   incr lockup_total $lockups
-  puts $report [format "%-5d %-16s %-18s %6d %7d  %s" $chain [format $scan(in_port) $chain] \
-    [format $scan(out_port) $chain] [llength $order] $lockups [join $clocks " "]]
+  puts $report [format "%-5d %-16s %-18s %4d %6d %7d  %s" $chain [format $scan(in_port) $chain] \
+    [format $scan(out_port) $chain] 1 [llength $order] $lockups [join $clocks " "]]
 }
 close $report
 puts [exec cat $build/reports/scan_chains.txt]

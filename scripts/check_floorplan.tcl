@@ -228,7 +228,7 @@ foreach net [$block getNets] {
   }
 }
 
-# scan chains, traced from each scan input through SCD pins and lockup latches
+# scan chains, traced from each scan input through the chain head, SCD pins and lockup latches
 # repair buffers and hold delay cells may sit anywhere on a scan path, so the search passes
 # through them
 proc successor {net} {
@@ -244,6 +244,9 @@ proc successor {net} {
       }
       if {$name eq "D" && $master eq $::scan(lockup_master)} {
         return [list $inst latch]
+      }
+      if {$name eq "D" && [string match scan_head_* [$inst getName]]} {
+        return [list $inst head]
       }
       if {$name eq "A" && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
         set output [[$inst findITerm X] getNet]

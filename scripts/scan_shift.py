@@ -17,7 +17,8 @@ HAND_MODELS = CASES / "clock_gate_model.v"
 CHAINS = 8
 MARGIN = 512
 MIN_WINDOW = 64
-REPORT_LINE = re.compile(r"^(\d+)\s+(\S+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(.+)$")
+REPORT_LINE = re.compile(r"^(\d+)\s+(\S+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(.+)$")
+HEAD_NAME = re.compile(r"^scan_head_\d+$")
 INSTANCE_LINE = re.compile(r"^\s*(\w+)\s+(?:\\(\S+)|([A-Za-z_][\w$]*))\s*\(")
 TEST_CLOCK_PAD = "u_pad_tck"
 PATTERNS = 4
@@ -68,15 +69,20 @@ def run_logged(command, log, deadline, cwd=None):
 
 
 def chain_lengths(report):
+    # shift length of each chain (its head flop and scan flops), and the report's totals
     lengths = {}
+    heads = 0
+    scan_flops = 0
     for line in report.read_text().splitlines():
         match = REPORT_LINE.match(line.strip())
         if match:
-            lengths[int(match.group(1))] = int(match.group(4))
+            lengths[int(match.group(1))] = int(match.group(4)) + int(match.group(5))
+            heads += int(match.group(4))
+            scan_flops += int(match.group(5))
     missing = [chain for chain in range(CHAINS) if chain not in lengths]
     if missing:
         give_up(f"{report} has no line for chain {', '.join(map(str, missing))}")
-    return lengths
+    return lengths, heads, scan_flops
 
 
 def flip_flops(liberty, clock_roots):
@@ -108,6 +114,7 @@ def flip_flops(liberty, clock_roots):
     close_cell()
 
     scan = 0
+    heads = 0
     plain = []
     test_clock = 0
     for line in clock_roots.read_text().splitlines():
@@ -118,9 +125,11 @@ def flip_flops(liberty, clock_roots):
             test_clock += 1
         elif master in scan_cells:
             scan += 1
+        elif HEAD_NAME.match(plain_name(name)):
+            heads += 1
         else:
             plain.append(name)
-    return scan, plain, test_clock
+    return scan, heads, plain, test_clock
 
 
 def write_netlist(database, netlist, clock_roots, work, deadline, extra=""):
@@ -277,6 +286,9 @@ for {{set chain 0}} {{$chain < {CHAINS}}} {{incr chain}} {{
 }}
 foreach inst [$block getInsts] {{
   set input [$inst findITerm SCD]
+  if {{[regexp {{^scan_head_\d+$}} [$inst getName]]}} {{
+    set input [$inst findITerm D]
+  }}
   if {{$input eq "NULL" || [$input getNet] eq "NULL"}} {{
     continue
   }}
@@ -657,7 +669,7 @@ def main():
     report = Path(arguments.report) if arguments.report else database.parent / "reports" / "scan_chains.txt"
     if not report.is_file():
         give_up(f"chain report {report} is missing")
-    lengths = chain_lengths(report)
+    lengths, report_heads, report_flops = chain_lengths(report)
     edit = None
     if arguments.edit:
         edit = Path(arguments.edit).resolve()
@@ -691,24 +703,23 @@ def main():
     observed, log_text = simulate(binary_dir, words, work, "", deadline)
     finished = time.monotonic()
 
-    print(f"netlist {netlist.name}, {sum(lengths.values())} flops in the report, {shift_cycles} shift "
-          f"cycles each way, prepared {prepared - started:.0f} s, compiled {compiled - prepared:.0f} s, "
+    print(f"netlist {netlist.name}, {report_flops} scan flops and {report_heads} chain heads in the report, "
+          f"{shift_cycles} shift cycles each way, prepared {prepared - started:.0f} s, compiled {compiled - prepared:.0f} s, "
           f"simulated {finished - compiled:.0f} s")
 
     passed = 0
     failed = 0
 
     # every flop outside the tck domain on a chain
-    scan_flops, plain_flops, test_clock_flops = flip_flops(kit["liberty"], clock_roots)
-    listed = sum(lengths.values())
-    if plain_flops or scan_flops != listed:
+    scan_flops, head_flops, plain_flops, test_clock_flops = flip_flops(kit["liberty"], clock_roots)
+    if plain_flops or scan_flops != report_flops or head_flops != report_heads:
         unscanned = f", {len(plain_flops)} without a scan input (first {plain_flops[0]})" if plain_flops else ""
-        print(f"FAIL coverage: {scan_flops} scan flops outside the tck domain, {listed} in the report"
-              f"{unscanned}, {test_clock_flops} flops on tck")
+        print(f"FAIL coverage: {scan_flops} scan flops and {head_flops} chain heads outside the tck domain, "
+              f"{report_flops} and {report_heads} in the report{unscanned}, {test_clock_flops} flops on tck")
         failed += 1
     else:
-        print(f"PASS coverage: {scan_flops} scan flops outside the tck domain and in the report, "
-              f"no other flop outside it, {test_clock_flops} flops on tck")
+        print(f"PASS coverage: {scan_flops} scan flops and {head_flops} chain heads outside the tck domain and "
+              f"in the report, no other flop outside it, {test_clock_flops} flops on tck")
         passed += 1
 
     # TAP entry

@@ -14,3 +14,11 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] ports.sdc]
 source [file join [file dirname [info script]] crossings.sdc]
+
+# link outputs in capture
+# The tester masks every link output in the capture cycle and strobes the chain ends on
+# link_out_data[7:0] only in shift. Those ends stop on flops of all three functional clocks,
+# so the outputs keep a bound of one link cycle from any launch in place of the edges of
+# link_out_clk, and no hold.
+set_max_delay -ignore_clock_latency $link_period -to [get_ports {link_out_valid link_out_data*}]
+set_false_path -hold -to [get_ports {link_out_valid link_out_data*}]

@@ -14,3 +14,9 @@ set_case_analysis 1 [get_ports scan_en]
 
 source [file join [file dirname [info script]] ports.sdc]
 source [file join [file dirname [info script]] crossings.sdc]
+
+# functional inputs of the scan flops
+# With scan_en high every scan flop takes SCD and never D, but the kit's Liberty checks D
+# without a condition on SCE, so the D checks of the scan flops are cut in this mode. The
+# chain heads and lockup latches keep theirs.
+set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbpq_*" *] -filter "name == D"]
