@@ -16,6 +16,14 @@ gds = "build/knifefish/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# scan mode at RTL, where the chains are not stitched yet, checked at every clock gate
+[[extra_bench]]
+top = "knifefish_internal_tb"
+files = ["tb/record_model_pkg.sv", "tb/sram_macro_model.sv", "tb/knifefish_tb.sv", "tb/knifefish_internal_tb.sv"]
+inc = ["tb", "tests/cases"]
+timescale = "1ns/1ps"
+plusargs = ["+test=modes"]
+
 [power]
 workload = "$workload"
 mode = "$power_mode"

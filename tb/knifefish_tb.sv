@@ -93,6 +93,8 @@ module knifefish_tb;
   wire         tdo;
   logic        trst_n = 1'b0;
   logic        scan_en = 1'b0;
+  // set while SCAN_MODE holds and scan_en has been high for a while
+  bit          shift_window = 1'b0;
 
   knifefish dut (
     .core_clk       (core_clk),
@@ -153,6 +155,7 @@ module knifefish_tb;
     int partial_beats;
     int extra_beats;
     bit gaps;
+    logic [63:0] pattern;
   } frame_plan_t;
 
   frame_plan_t frame_plans[$];
@@ -170,12 +173,15 @@ module knifefish_tb;
             pixel_value(frame_index, row, 4 * beat + 1), pixel_value(frame_index, row, 4 * beat)};
   endfunction
 
-  task automatic plan_frame(int rows, int partial_beats = 0, int extra_beats = 0, bit gaps = 0);
+  // a nonzero pattern replaces every 64-bit word of the frame
+  task automatic plan_frame(int rows, int partial_beats = 0, int extra_beats = 0, bit gaps = 0,
+                            logic [63:0] pattern = '0);
     frame_plan_t plan;
     plan.rows = rows;
     plan.partial_beats = partial_beats;
     plan.extra_beats = extra_beats;
     plan.gaps = gaps;
+    plan.pattern = pattern;
     frame_plans.push_back(plan);
   endtask
 
@@ -207,7 +213,7 @@ module knifefish_tb;
       end
       pix_valid = 1'b1;
       pix_sof = index == 0;
-      pix_data = pixel_beat(frame_index, index / 8, index % 8);
+      pix_data = plan.pattern != 0 ? plan.pattern[32 * (index % 2) +: 32] : pixel_beat(frame_index, index / 8, index % 8);
       if (index == 0) begin
         sof_time[frame_index] = $realtime - 3.0 + pix_period;
       end
@@ -307,6 +313,8 @@ module knifefish_tb;
     bit was_cut;
     logic [31:0] received_word1;
     realtime end_time;
+    int rows_lost;
+    int rows_valid;
 
     function new();
       is_register = 0;
@@ -318,6 +326,8 @@ module knifefish_tb;
       was_cut = 0;
       received_word1 = '0;
       end_time = 0;
+      rows_lost = 0;
+      rows_valid = 0;
     endfunction
   endclass
 
@@ -665,6 +675,8 @@ module knifefish_tb;
         break;
       end
     end
+    entry.rows_lost = lost_count;
+    entry.rows_valid = rows - lost_count;
     if (entry.need_lost && first_lost < 0) begin
       fail($sformatf("%s: no row lost, so the case was not reached", entry.name));
     end
@@ -901,6 +913,8 @@ module knifefish_tb;
       "bist_pass":    test_bist_pass();
       "bist_fault":   test_bist_fault();
       "bist_traffic": test_bist_traffic();
+      "sweep":        test_sweep();
+      "modes":        test_modes();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;

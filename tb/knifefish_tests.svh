@@ -587,9 +587,32 @@ task automatic check_bypass(string name);
   end
 endtask
 
+// parity of the observation flip-flops from their last capture in scan mode; rst_n clears them
+logic observe_expected = 1'b0;
+
+// The flip-flops fold the functional pins of their own macro, so the parity of all of them is the
+// parity of every bank's pins at the last capture edge. The pins must have stood still over that edge.
+task automatic capture_observation();
+  logic parity;
+  parity = 1'b0;
+  for (int bank = 0; bank < macro_pins_pkg::BANKS; bank++) begin
+    if (!macro_pins_pkg::pins_seen[bank]) begin
+      fail($sformatf("macro of bank %0d never clocked", bank));
+    end else if ($realtime - macro_pins_pkg::pins_changed[bank] < 1000.0) begin
+      fail($sformatf("functional pins of bank %0d moved within 1 us of the capture", bank));
+    end
+    parity ^= macro_pins_pkg::pins_parity[bank];
+  end
+  observe_expected = parity;
+  $display("%0.1f ns: observation parity %b expected from the macro pins", $realtime, parity);
+endtask
+
 function automatic void check_status(logic [31:0] status, bit pass, int bank, int address, int operation);
   if (status[0] !== 1'b1 || status[1] !== pass || status[2] !== !pass || status[31:22] !== 10'd0) begin
     fail($sformatf("BIST status %08h: done %b pass %b fail %b", status, status[0], status[1], status[2]));
+  end
+  if (status[21] !== observe_expected) begin
+    fail($sformatf("BIST status %08h: observe bit %b, expected %b", status, status[21], observe_expected));
   end
   if (!pass && (status[6:3] != 4'(bank) || status[15:7] != 9'(address) || status[20:16] != 5'(operation))) begin
     fail($sformatf("BIST status %08h: first failure bank %0d address %0d operation %0d, expected %0d %0d %0d",
@@ -632,7 +655,16 @@ task automatic test_bist_pass();
   check_register(REG_ID, CHIP_ID);
   wait_records(5000.0);
 
-  // a run left halfway
+  // Observation capture in scan mode with the pixel bus idle. Every word of the frame is 0x10, so
+  // the data pins of every macro end on a word with a single bit set.
+  plan_frame(2, 0, 0, 0, 64'h10);
+  wait_rows(0, 2);
+  #2000;
+  tap_instruction(IR_SCAN_MODE);
+  #2000;
+  capture_observation();
+
+  // a run left halfway, entered from scan mode
   tap_instruction(IR_MBIST_RUN);
   #20000;
   tap_instruction(IR_IDCODE);
@@ -660,7 +692,7 @@ task automatic test_bist_pass();
   register_write(REG_FRAME_NEXT, 32'd10);
   plan_frame(100);
   plan_frame(ROWS);
-  wait_rows(1, 10);
+  wait_rows(2, 10);
 
   // TAP reset alone starts no run
   trst_n = 1'b0;
@@ -668,7 +700,7 @@ task automatic test_bist_pass();
   trst_n = 1'b1;
   tap_reset();
   check_idcode();
-  entry = new_roi("frame 10 after TAP reset", 10, 0, 99, 0, 7, 0);
+  entry = new_roi("frame 10 after TAP reset", 10, 0, 99, 0, 7, 1);
   send_roi(entry);
   wait_records(10000.0);
 
@@ -678,10 +710,10 @@ task automatic test_bist_pass();
   soft_reset(3'b001, allowed);
   pixel_cut_at = allowed;
   pixel_not_before = allowed;
-  wait_rows(2, 10);
-  register_write(REG_FRAME_NEXT, 32'd1);
   wait_rows(3, 10);
-  entry = new_roi("frame 0 after core reset", 0, 0, 99, 0, 7, 2);
+  register_write(REG_FRAME_NEXT, 32'd1);
+  wait_rows(4, 10);
+  entry = new_roi("frame 0 after core reset", 0, 0, 99, 0, 7, 3);
   send_roi(entry);
   wait_records(10000.0);
 endtask
@@ -776,4 +808,125 @@ task automatic test_bist_traffic();
   // frame 0 from before the run is gone, although ring 0 is written again
   send_short_roi("frame 0 from before BIST", TYPE_EXPIRED, 4'b0000, 0, 150, 160, 0, 31);
   wait_records(20000.0);
+endtask
+
+// walks started around the pix_sof that rewrites their ring, and a frame that ends on an idle bus
+
+task automatic test_sweep();
+  localparam int SHORT_ROWS = 40;
+  Expected entry;
+  Expected swept[$];
+  realtime sof_rewrite;
+  realtime arrival;
+  realtime frame_end;
+  int writer_row;
+  int row_first;
+  int word;
+  int count;
+  int lost;
+  int valid;
+  watchdog_ns = 150000.0;
+  repeat (7) plan_frame(SHORT_ROWS);
+  plan_frame(ROWS);
+  begin_test();
+
+  // Frame n is short and held, frame n+1 is written, and frame n+2 starts in frame n's ring. A train
+  // of two-row, one-word walks of frame n runs from 1.5 us before that pix_sof to 1.2 us after it.
+  // Its phase moves by 43 ns (about five core cycles) from frame to frame, so five trains cover the
+  // 220 ns between walks. The rows follow the writer, so reads meet its first word of a row on their
+  // bank. Every row sent as valid is checked against frame n.
+  count = 0;
+  for (int frame = 0; frame < 5; frame++) begin
+    wait_rows(frame, 1);
+    sof_rewrite = sof_time[frame] + 2.0 * 8.0 * SHORT_ROWS * pix_period;
+    while ($realtime < sof_rewrite - 1500.0 + 43.0 * frame) begin
+      #(pix_period);
+    end
+    while ($realtime < sof_rewrite + 1200.0) begin
+      arrival = $realtime + 9.0 * link_period;
+      writer_row = arrival < sof_rewrite ? 0 : int'((arrival - sof_rewrite) / (8.0 * pix_period));
+      row_first = writer_row + count % 3 - 1;
+      row_first = row_first < 0 ? 0 : (row_first > SHORT_ROWS - 2 ? SHORT_ROWS - 2 : row_first);
+      word = count % 4;
+      entry = new_roi("walk around the rewriting pix_sof", frame, row_first, row_first + 1, 8 * word, 8 * word + 7,
+                      frame);
+      set_rows(entry, row_first, row_first + 1, ROW_EITHER);
+      send_roi(entry);
+      for (int row = row_first; row <= row_first + 1; row++) begin
+        if (row_taken_before(frame + 2, row, last_byte_time)) begin
+          set_rows(entry, row, row, ROW_LOST);
+        end else if (sof_rewrite + 8.0 * pix_period * row > last_byte_time + 4000.0) begin
+          set_rows(entry, row, row, ROW_VALID);
+        end
+      end
+      swept.push_back(entry);
+      count++;
+    end
+  end
+  wait_records(20000.0);
+
+  lost = 0;
+  valid = 0;
+  foreach (swept[index]) begin
+    lost += swept[index].rows_lost;
+    valid += swept[index].rows_valid;
+  end
+  $display("sweep: %0d walks, %0d rows valid, %0d rows lost", swept.size(), valid, lost);
+  if (lost == 0 || valid == 0) begin
+    fail("the walks did not reach both sides of the writer");
+  end
+
+  // Frame 7 completes and the bus stays idle. An ROI that waits for it is resolved at its end, and
+  // one that arrives just after it is walked at once, both without the wait limit.
+  frame_end = sof_time[7] + (8.0 * ROWS - 1.0) * pix_period;
+  entry = new_roi("ROI waiting at the frame end", 7, 760, 767, 0, 31, 7);
+  send_roi(entry, frame_end - 400.0);
+  entry.deadline = frame_end + 5000.0;
+  entry = new_roi("ROI just after the frame end", 7, 0, 7, 0, 31, 7);
+  send_roi(entry, frame_end + 100.0);
+  entry.deadline = frame_end + 5000.0;
+  entry = new_roi("frame before the idle bus", 6, 0, SHORT_ROWS + 2, 16, 23, 6);
+  set_rows(entry, SHORT_ROWS, SHORT_ROWS + 2, ROW_LOST);
+  send_roi(entry);
+  wait_records(20000.0);
+  if (pixel_sequence != 7 || rows_sent[7] != ROWS || frame_plans.size() != 0) begin
+    fail("the pixel bus did not stay idle after frame 7");
+  end
+endtask
+
+// scan mode with pixel traffic, a shift window and rst_n, then functional again
+
+task automatic test_modes();
+  watchdog_ns = 40000.0;
+  begin_test();
+  tap_reset();
+  check_register(REG_ID, CHIP_ID);
+  wait_records(5000.0);
+
+  tap_instruction(IR_SCAN_MODE);
+  plan_frame(20);
+  pixel_not_before = $realtime;
+  wait_rows(0, 5);
+
+  // shift while the pixel bus runs
+  scan_en = 1'b1;
+  #100;
+  shift_window = 1'b1;
+  #1000;
+  shift_window = 1'b0;
+  #100;
+  scan_en = 1'b0;
+
+  // in scan mode rst_n reaches every domain directly
+  wait_rows(0, 20);
+  #500;
+  rst_n = 1'b0;
+  #300;
+  rst_n = 1'b1;
+  #500;
+
+  tap_instruction(IR_IDCODE);
+  #2000;
+  check_register(REG_ID, CHIP_ID);
+  wait_records(5000.0);
 endtask

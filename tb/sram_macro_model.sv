@@ -1,3 +1,14 @@
+// functional pins of each bank's macro, as its observation flip-flops see them
+package macro_pins_pkg;
+
+  localparam int BANKS = 12;
+
+  bit      pins_seen [BANKS];
+  bit      pins_parity [BANKS];
+  realtime pins_changed [BANKS];
+
+endpackage
+
 // Behaviour of the kit's RM_IHPSG13_1P_512x64_c2_bm_bist model (BIST port mux, bit mask,
 // write-through on a write with A_REN), with stuck-at cells chosen by
 // +sram_fault=BANK,ADDRESS,BIT,VALUE[:BANK,ADDRESS,BIT,VALUE...]. The bank index is taken
@@ -100,6 +111,21 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   end
 
   assign A_DOUT = read_register;
+
+  // parity of A_DIN, A_ADDR, A_MEN, A_WEN and A_REN at each rising edge, and when they last changed
+  logic [75:0] functional_pins;
+  logic [75:0] functional_before = '0;
+  always @(posedge A_CLK) begin
+    functional_pins = {A_REN, A_WEN, A_MEN, A_ADDR, A_DIN};
+    if (bank_index >= 0 && bank_index < macro_pins_pkg::BANKS) begin
+      if (!macro_pins_pkg::pins_seen[bank_index] || functional_pins !== functional_before) begin
+        macro_pins_pkg::pins_changed[bank_index] = $realtime;
+      end
+      macro_pins_pkg::pins_seen[bank_index] = 1'b1;
+      macro_pins_pkg::pins_parity[bank_index] = ^functional_pins;
+    end
+    functional_before = functional_pins;
+  end
 
   // an access in the cycle that A_BIST_EN changes is not defined for the macro
   logic bist_enable_before = 1'b0;
