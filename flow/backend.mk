@@ -73,7 +73,7 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.hash
 drc: $(BUILD)/6_final.gds
 	rm -rf $(BUILD)/drc
 	$(call TIME,drc) python3 $(KIT_KLAYOUT)/tech/drc/run_drc.py --path=$(abspath $<) --topcell=knifefish \
-	  --run_dir=$(abspath $(BUILD)/drc) --mp=$(DRC_CORES) --density_thr=$(DRC_CORES) \
+	  --run_dir=$(abspath $(BUILD)/drc) --mp=$(DRC_CORES) --density_thr=1 \
 	  --disable_extra_rules > $(LOGS)/drc.log 2>&1
 
 # hand-off views: LEF, Liberty and SPEF for each corner, netlist and the constraints by mode

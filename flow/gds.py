@@ -81,22 +81,28 @@ def um(value):
     return int(round(value / layout.dbu))
 
 # fill area
-# Fill stays inside the seal ring. Macros and pad cells carry their own metal and are kept
-# whole, which also keeps their millions of shapes out of the flat operations below.
+# Fill stays inside the seal ring. Pad cells carry their own metal on every layer and the
+# macros on Metal1 to Metal4, so those are kept whole, which also keeps their millions of
+# shapes out of the flat operations below.
 inside = pya.Region(top.begin_shapes_rec(layout.layer(39, 0))).merged().holes()
 inside.size(-um(2.0))
 blocks = [index for index in range(layout.cells())
           if layout.cell(index).name.startswith(("RM_IHPSG13", "sg13g2_IO", "sg13g2_Filler", "sg13g2_Corner", "bondpad"))]
+macros = [index for index in blocks if layout.cell(index).name.startswith("RM_IHPSG13")]
 outlines = pya.Region()
 block_outlines = pya.Region()
+pad_outlines = pya.Region()
 for instance in top.each_inst():
     if instance.cell_index == sealring:
         continue
     outlines.insert(instance.bbox())
     if instance.cell_index in blocks:
         block_outlines.insert(instance.bbox())
+        if instance.cell_index not in macros:
+            pad_outlines.insert(instance.bbox())
 outlines.merge()
 block_outlines.merge()
+pad_outlines.merge()
 
 # the seal ring's own metal reaches 3 um into the ring's inner edge, so it counts too
 def layer_shapes(layer, datatype):
@@ -104,12 +110,16 @@ def layer_shapes(layer, datatype):
     shapes.unselect_cells(blocks)
     return pya.Region(shapes)
 
-def fill(name, area, boxes, step_x, step_y, remaining=None, margin=0.0):
+# Each fill raster is placed to suit each polygon of the area. The footprint is the box that
+# must fit inside the area, the fill shapes themselves unless a cell brings its own margins.
+def fill(name, area, boxes, step_x, step_y, remaining=None, margin=0.0, footprint=None):
     cell = layout.create_cell(name)
     for layer, box in boxes:
         cell.shapes(layout.layer(layer, 22)).insert(box)
-    top.fill_region(area, cell.cell_index(), pya.Box(0, 0, um(step_x), um(step_y)), pya.Point(0, 0),
-                    remaining, pya.Vector(um(margin), um(margin)), None)
+    if footprint is None:
+        footprint = cell.bbox()
+    top.fill_region(area, cell.cell_index(), footprint, pya.Vector(um(step_x), 0), pya.Vector(0, um(step_y)),
+                    None, remaining, pya.Vector(um(margin), um(margin)), None, pya.Box())
     print(f"{name}: {area.area() * layout.dbu ** 2 / 1e6:.3f} mm2 open")
 
 # Activ and GatPoly fill between the cells
@@ -120,32 +130,42 @@ remaining = pya.Region()
 fill("knifefish_feol_fill", inside - outlines.sized(um(1.5)), [
     (1, pya.Box(um(0.8), um(0.8), um(4.2), um(4.2))),
     (5, pya.Box(um(5.3), um(0.8), um(6.7), um(4.2))),
-    (5, pya.Box(um(7.5), um(0.8), um(8.9), um(4.2)))], 10.0, 5.0, remaining, 1.1)
-fill("knifefish_gatpoly_fill", remaining, [(5, pya.Box(0, 0, um(1.4), um(3.4)))], 2.5, 4.5)
+    (5, pya.Box(um(7.5), um(0.8), um(8.9), um(4.2)))], 10.0, 5.0, remaining, 1.1, pya.Box(0, 0, um(10.0), um(5.0)))
+fill("knifefish_gatpoly_fill", remaining, [(5, pya.Box(0, 0, um(1.4), um(3.4)))], 2.5, 4.5,
+     footprint=pya.Box(0, 0, um(2.5), um(4.5)))
 
 # metal fill
-# Large squares first and 1 um squares in what is left, as in the kit's own filler, each
-# 0.42 um from any metal of its layer. The small squares reach between the rails of rows
-# that hold only fill cells. Metal1 and Metal2 squares stand closer than the kit's default,
-# because the rails and the routing leave too little of those layers for the 800 um windows.
-metal_layers = [("Metal1", 8, 3.5, 1.0), ("Metal2", 10, 3.5, 1.0), ("Metal3", 30, 4.0, 2.0),
-                ("Metal4", 50, 4.0, 2.0), ("Metal5", 67, 4.0, 2.0)]
-for name, layer, size, space in metal_layers:
+# Squares of 4 um go into open ground, then 1 x 4 um bars along the routing direction into
+# the gaps between wires and between the rails of rows that hold only fill cells, then 1 um
+# squares. Each keeps 0.42 um from drawn metal of its layer and 0.45 um from other fill.
+# The logic between the macro rows has too little Metal2 routing for the 800 um windows and
+# the global density without the bars. The macros hold no Metal5, so Metal5 fills over them.
+# Metal4 and Metal5 squares stand 2 um apart with no bars between them, because at 1 um
+# Metal5 rose over the global maximum of 60 % and Metal4 to within 1.5 % of it.
+metal_layers = [("Metal1", 8, "x", 5.0, block_outlines), ("Metal2", 10, "y", 5.0, block_outlines),
+                ("Metal3", 30, "x", 5.0, block_outlines), ("Metal4", 50, "y", 6.0, block_outlines),
+                ("Metal5", 67, "x", 6.0, pad_outlines)]
+for name, layer, direction, square_step, keepout_cells in metal_layers:
     keepout = layer_shapes(layer, 0) + layer_shapes(layer, 2)
     keepout.size(um(0.42))
-    area = inside - block_outlines.sized(um(0.42)) - keepout
-    remaining = pya.Region()
-    fill(f"knifefish_{name.lower()}_fill", area, [(layer, pya.Box(0, 0, um(size), um(size)))],
-         size + space, size + space, remaining, space)
-    fill(f"knifefish_{name.lower()}_fill_small", remaining, [(layer, pya.Box(0, 0, um(1.0), um(1.0)))],
-         1.0 + space, 1.0 + space)
+    area = inside - keepout_cells.sized(um(0.42)) - keepout
+    bar = pya.Box(0, 0, um(4.0), um(1.0)) if direction == "x" else pya.Box(0, 0, um(1.0), um(4.0))
+    bar_step = (4.45, 1.45) if direction == "x" else (1.45, 4.45)
+    squares_left = pya.Region()
+    fill(f"knifefish_{name.lower()}_fill", area, [(layer, pya.Box(0, 0, um(4.0), um(4.0)))],
+         square_step, square_step, squares_left, (square_step - 4.0) / 2)
+    bars_left = pya.Region()
+    fill(f"knifefish_{name.lower()}_fill_bar", squares_left, [(layer, bar)], *bar_step, bars_left, 0.45)
+    fill(f"knifefish_{name.lower()}_fill_small", bars_left, [(layer, pya.Box(0, 0, um(1.0), um(1.0)))],
+         1.45, 1.45)
 
 # top metal fill, 5 x 10 um at 3.05 um as in the kit's filler, 3 um from top metal
 for name, layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
     keepout = layer_shapes(layer, 0) + layer_shapes(layer, 2)
     keepout.size(um(3.0))
     area = inside - block_outlines.sized(um(3.0)) - keepout
-    fill(f"knifefish_{name.lower()}_fill", area, [(layer, pya.Box(0, 0, um(5.0), um(10.0)))], 8.05, 13.05)
+    fill(f"knifefish_{name.lower()}_fill", area, [(layer, pya.Box(0, 0, um(5.0), um(10.0)))], 8.05, 13.05,
+         footprint=pya.Box(0, 0, um(8.05), um(13.05)))
 
 write_options = pya.SaveLayoutOptions()
 write_options.write_context_info = False

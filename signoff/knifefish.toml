@@ -16,6 +16,10 @@ gds = "build/knifefish/6_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# the kit's extra rules, which a release leaves out at this size, took over an hour a run
+[decks]
+extra_rules = false
+
 # scan mode at RTL, where the chains are not stitched yet, checked at every clock gate
 [[extra_bench]]
 top = "knifefish_internal_tb"
