@@ -1,5 +1,6 @@
 # usage: tclsh flow/stamp.tcl {ARRAY ...} FILE|NAME=VALUE ...
-# A .json file adds the sources listed under its "files".
+# A .json file counts by its "top" and the sources listed under its "files" only, so that
+# a new bench run in the design file does not redo synthesis.
 set env(PDK_ROOT) [expr {[info exists env(PDK_ROOT)] ? $env(PDK_ROOT) : ""}]
 set env(FLOW_HOME) [expr {[info exists env(FLOW_HOME)] ? $env(FLOW_HOME) : ""}]
 source flow/config.tcl
@@ -21,12 +22,20 @@ foreach file $files {
       puts stderr "stamp: no file list in $file"
       exit 1
     }
+    if {![regexp {"top"\s*:\s*"([^"]+)"} $content -> top]} {
+      puts stderr "stamp: no top in $file"
+      exit 1
+    }
+    append text "$file top $top\n"
     foreach {quoted source} [regexp -all -inline {"([^"]+)"} $sources] {
       lappend files $source
     }
   }
 }
 foreach file $files {
+  if {[file extension $file] eq ".json"} {
+    continue
+  }
   if {[string first = $file] > 0} {
     append text "$file\n"
     continue
