@@ -10,6 +10,19 @@ check_placement -verbose
 global_connect
 report_design_area
 
+# nets named like an instance
+# Verilog keeps one name space for wires and instances, so such a net takes a suffix. The
+# clock tree stage named the branches that it split for fanout after their buffers.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances: $renamed"
+
 # final views
 # The netlist leaves out the cells that carry no function, so that it simulates with the
 # kit's models: core fill, pad ring fill, corners and bond pads.
