@@ -470,9 +470,9 @@ first routed pass), for 52%. The twelve macros take 1.80 mm2 (784.48 x 191.34 um
    * - item
      - size
    * - die
-     - 6,764 x 1,587 um
+     - 6,761 x 1,587 um
    * - core
-     - 6,063 x 885 um
+     - 6,060 x 884.5 um
    * - channel between the macro rows
      - 502 um
    * - centre gap in each row
@@ -511,7 +511,8 @@ straps by 3 um, and land on the ring through TopVia2 arrays. The macro grid's ha
 narrower than the placement keep-out, so that the rails along the keep-out keep their vias to
 the TopMetal1 straps. At the BIST load of the routed R06 database (116 mW at 1.2 V) the static
 drop is 0.30% on VDD and 0.33% on VSS with this grid, against 3.70% and 5.79% with the ring
-fed from the corners.
+fed from the corners. Sign-off measured 0.32% on the routed R07 database at its BIST load of
+121.6 mW.
 
 Timing budgets
 --------------

@@ -41,8 +41,9 @@ Scan
    link_out_data[i], for i from 0 to 7. tck and the TAP are not part of any chain.
 4. With scan_en low, pulse the clocks of the domain under test once to capture. The link
    outputs are masked in the capture cycle.
-5. Shift the result out while the next pattern is shifted in. Outputs are strobed once a
-   shift cycle, before the next rising edge.
+5. Shift the result out while the next pattern is shifted in. link_out_data[7:0] are
+   strobed once a shift cycle, before the next rising edge, and the other link outputs are
+   masked.
 
 The chains are stitched in placement order, so their order and lengths are given by the
 netlist that is handed over and by the flow's chain report (``reports/scan_chains.txt``).

@@ -90,3 +90,13 @@ on the placed design. Area is standard cells and macros over the core.
      - 52.19%
      - `first sign-off run <r06_first_signoff.rst>`_
 
+   * - R07
+     - 075f387
+     - GDS, full ``make signoff``
+     - -0.451
+     - -1.58
+     - -0.018 (3 to 4 endpoints, every mode)
+     - 0
+     - 0
+     - 52.39%
+     - `full sign-off after the RTL freeze <r07_full_signoff.rst>`_

@@ -9,37 +9,44 @@ March SS memory BIST on all twelve macros, and an IEEE 1149.1 TAP.
 
 ![layout](doc/images/knifefish_layout.png)
 
-The picture is the routed chip of run R06 (6,764 x 1,587 um): seal ring, pad ring with the
-pixel bus on the south edge and the link buses on the north, the two macro rows along the
-long edges with their pin edges facing the central channel, and the logic in the channel.
+The picture is the routed chip of run R07 (6,761 x 1,587 um): seal ring, pad ring with the
+pixel bus on the south edge and the link buses on the north, core supply pads spread along
+both long edges, the two macro rows with their pin edges facing the central channel, and
+the logic in the channel.
 
-The design is not signed off. It has been routed to a GDS with seal ring and fill, and the
-sign-off command has been run on it in groups (run R06); RTL freeze has not been declared.
+The design is not signed off. The full `make signoff` of run R07 ended in SIGNOFF FAIL;
+every miss stands in [signoff/pending](signoff/pending) with its figure.
+
+## RTL freeze
+
+The RTL is frozen at commit 61deeda. A later change to `rtl/` needs a reason from a
+report, a review or a failing test, and its commit names that reason.
 
 ## Targets
 
 Figures name the run that made them (see [runs](runs/README.rst)). Timing is at the slow
-corner with a 5% derate; before the clock tree it uses ideal clocks.
+corner with a 5% derate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz, slow corner, 5% OCV | -0.627 ns setup slack, 19 endpoints | R06 |
-| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner | R06 |
-| link output | 4.0 ns per DDR edge | setup met in func; hold -0.642 ns slow, -0.534 ns fast | R06 |
-| hold | 50 ps uncertainty, slow and fast | met in func; shift -2.78 ns at the scan inputs | R06 |
-| cells | about 31,000 | 29,907 synthesized (ROI_QUEUE_DEPTH 40), 29,707 by sign-off's count | R03, R06 |
-| core utilization | 52% | 52.19% routed | R06 |
-| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,764 x 1,587 um (4.26:1) | R06 |
-| scan chains | within 10 flops | 8 chains of 1,056 flops, all shifting in simulation | R06 |
-| BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | B01 |
-| extraction | 0.95 words per cycle | 0.9984 | B01 |
-| link utilization | 90% | 98.83% | B01 |
-| static IR drop | 1.6% at the heavier load | VDD 3.70%, VSS 5.79% at BIST (120 mW); VSS 2.81% at readout (66.6 mW) | R06 |
-| layers | signals on Metal1 to Metal5 | routed so; port terminals on TopMetal2 pad pins | R06 |
-| LVS | clean | passed (25 of 25 items) | R06 |
-| DRC | clean | not finished in R06; density and top-metal fill failed in R05 | R05 |
-| equivalence | final netlist equal to RTL | proved, 8,391 registers | R06 |
-| gate-level simulation | every bench run on both netlists | passed, BIST on the final netlist included | R06 |
+| core clock | 120 MHz, slow corner, 5% OCV | -0.451 ns setup slack, 14 endpoints | R07 |
+| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner | R07 |
+| link output | 4.0 ns per DDR edge, hold 0 | met in func at every corner | R07 |
+| hold | 50 ps uncertainty, slow and fast | -0.018 ns slow, 3 to 4 endpoints in every mode | R07 |
+| port skew | 0.5 ns of the mean | pix_clk 1.02 ns (chain heads on the falling edge) | R07 |
+| cells | about 31,000 | 29,853 synthesized, 29,577 by sign-off's count (ROI_QUEUE_DEPTH 40) | R07 |
+| core utilization | 52% | 52.39% routed | R07 |
+| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | R07 |
+| scan chains | within 10 flops | 8 chains of 1,063 to 1,064 scan flops and a head, all shifting in simulation on the final netlist | R07 |
+| BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | R07 |
+| extraction | 0.95 words per cycle | 0.9984 | R07 |
+| link utilization | 90% | 98.83% | R07 |
+| static IR drop | 1.6% at the heavier load | 0.32% at BIST (121.6 mW); 0.17% at readout (67.8 mW) | R07 |
+| layers | signals on Metal1 to Metal5 | met, port terminals included | R07 |
+| DRC | clean | 0 markers with density; the kit's extra rules left out, as at a release | R07 |
+| LVS | clean | passed (25 of 25 items) | R07 |
+| equivalence | final netlist equal to RTL | proved | R07 |
+| gate-level simulation | every bench run on both netlists | passed (22 of 22), BIST on the final netlist included | R07 |
 
 ## Use
 
@@ -53,11 +60,13 @@ also needs rumur (Debian package).
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | sign-off lock, design, bench, coverage and mutants, beside the flow to placement, the early sign-off on the placed database, the floorplan check, the reset four-state check and the scan shift simulation |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching into `build/knifefish/` |
-| `make gds` | clock tree, routing, extraction, ECO, final database and netlist, GDS with seal ring and fill |
+| `make gds` | clock tree with test-mode hold repair, routing, extraction, ECO, final database and netlist, GDS with seal ring and fill |
+| `make views` | hand-off views in `build/knifefish/views/`: LEF, Liberty and SPEF for each corner, netlist and the constraints by mode |
 | `make signoff` | the sign-off command at every check, then the project's own scripts on the final layout |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make reset-xcheck` | four-state reset simulation in Icarus, RTL and synthesized netlist |
 | `make scan-shift` | scan shift through all eight chains on the placed netlist |
+| `make drc` | quick DRC with the kit's deck on the GDS |
 | `make model` | the Murphi models of the frame store, outside CI |
 
 ## Documents
@@ -65,22 +74,25 @@ also needs rumur (Debian package).
 - [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking and budgets.
 - [doc/interface.rst](doc/interface.rst): everything seen at the pins and registers.
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them.
+- [doc/test_modes.rst](doc/test_modes.rst): scan, BIST and TAP sequences for the tester.
+- [doc/pad_order.csv](doc/pad_order.csv): the pad order, generated by `scripts/pad_order.tcl`.
 
 ## Open items
 
-Every miss of run R06 stands in [signoff/pending](signoff/pending) with its figure. The
+Every miss of run R07 stands in [signoff/pending](signoff/pending) with its figure. The
 main ones:
 
-- The DDR outputs miss hold against the forwarded clock by 0.64 ns, and a 40-way mux at
-  the ROI queue head misses setup by 0.63 ns.
-- Static IR drop is 3.7% (VDD) and 5.8% (VSS) at the BIST load against 1.6%.
-- Hold in shift mode is not repaired, and the SRAM input slews and output loads exceed the
-  macro tables.
-- The link outputs in capture and bist mode have 2 ns per DDR beat under the
-  specification's 40% test-mode budget, against 6 ns in func.
-- make builds the GDS, DEF, netlist and routed SPEF; the hand-off LEF and Liberty views are
-  not written yet.
-- DRC of R06 had not finished. The density and top-metal fill rules failed in R05.
-- Four mutants in test logic survive (see run B01): the functional bench cannot reach the
-  observation registers, the clock gates' test enable or the reset bypass. The scan shift
-  simulation on the netlist is the test meant to reach them.
+- Setup misses by 0.45 ns at the framer's map index, and hold by 18 ps at four scan
+  inputs of the bank read data registers. No ECO round was run on R07's database.
+- The chain heads, on the falling edge of pix_clk, arrive 1.02 ns after the mean of the
+  pixel port registers against 0.5 ns, since the input pad's fall is slower than its rise.
+- The electrical check was not judged in R07, because bond pad pins were named under
+  `[[timing.macro_pin]]`; the reports show SRAM input slews over the macro tables and one
+  repair buffer with fanout 11.
+- In bist mode the link outputs have 2 ns of each DDR beat under the specification's 40%
+  test-mode budget, against 6 ns in func. The requirements give no test-mode output budget.
+- Two mutants survive: the BIST observe sampling condition and a reset synchronizer's
+  scan bypass change no pin, so no bench can see them.
+- Supply port terminals moved to the bond pads' Metal5 with the signal ports, so sign-off
+  feeds its IR analysis there rather than on TopMetal2.
+- runs/signoff.csv is not written yet (a run with `--record`).
