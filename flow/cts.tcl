@@ -120,6 +120,90 @@ connect_pin $earliest $select_pin
 puts "$clock_mux_name select on $earliest"
 estimate_parasitics -placement
 
+# chain heads near the mean arrival of the pix_clk port registers
+# Each chain head takes the falling edge of pix_clk through its own inverter, which the tree
+# builder hangs on a leaf. The pad's slower fall and the inverter then put the heads about
+# 1 ns after the mean arrival of the other pix_clk port registers at the slow corner, twice
+# the port skew that sign-off allows. Each inverter is moved up its branch to the tree net
+# whose falling arrival brings the head closest to that mean, on a driver below the
+# fanout limit.
+set head_pins [get_pins scan_head_*/CLK]
+set port_arrivals {}
+set head_clock_pins {}
+foreach pin [all_registers -clock [get_clocks $scan(head_clock_port)] -clock_pins] {
+  dict set head_clock_pins [get_full_name $pin] 1
+}
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  set cell [get_cells -of_objects $pin]
+  if {[string match scan_head_* [get_full_name $cell]]} {
+    continue
+  }
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$clock_pin eq ""} {
+    continue
+  }
+  if {[dict exists $head_clock_pins [get_full_name $clock_pin]]} {
+    lappend port_arrivals [get_property $clock_pin arrival_max_rise]
+  }
+}
+if {[llength $port_arrivals] == 0 || [llength $head_pins] == 0} {
+  error "no pix_clk port registers or chain heads found"
+}
+set half_period [expr {[get_property [get_clocks $scan(head_clock_port)] period] / 2.0}]
+set target [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals] + $half_period}]
+puts [format "chain heads: %d pix_clk port registers at the slow corner, mean arrival %.3f ns" \
+  [llength $port_arrivals] [expr {$target - $half_period}]]
+# The move is repeated from the new net, since the wire to a higher net adds its own delay.
+for {set pass 0} {$pass < 3} {incr pass} {
+  foreach pin $head_pins {
+    set head_name [get_full_name [get_cells -of_objects $pin]]
+    set inverter [[[[$block findInst $head_name] findITerm CLK] getNet] getFirstOutput]
+    if {$inverter eq "NULL" || ![string match sg13g2_inv_* [[[$inverter getInst] getMaster] getName]]} {
+      error "$head_name: no clock inverter"
+    }
+    set inverter [$inverter getInst]
+    set inverter_input [$inverter findITerm A]
+    set arrival [get_property $pin arrival_max_rise]
+    set leaf [$inverter_input getNet]
+    set leaf_fall [get_property [get_pins [[[$leaf getFirstOutput] getInst] getName]/X] arrival_max_fall]
+    # walk up the branch, buffer by buffer, and keep the best net
+    set best $leaf
+    set best_error [expr {abs($arrival - $target)}]
+    set net $leaf
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+      set upper [$net getFirstOutput]
+      if {$upper eq "NULL" || ![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} {
+        break
+      }
+      set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
+      set estimate [expr {$arrival - $leaf_fall \
+        + [get_property [get_pins [[$upper getInst] getName]/X] arrival_max_fall]}]
+      if {$loads < $cts(max_fanout) && abs($estimate - $target) < $best_error - 0.05} {
+        set best $net
+        set best_error [expr {abs($estimate - $target)}]
+      }
+    }
+    if {$best ne $leaf} {
+      $inverter_input disconnect
+      $inverter_input connect $best
+    }
+  }
+  estimate_parasitics -placement
+}
+foreach pin $head_pins {
+  set inverter [[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK] getNet] getFirstOutput]
+  puts [format "%s on %s: arrival %.3f ns after the falling edge, %+.3f ns from the mean, inverter input slew %.3f ns" \
+    [get_full_name $pin] [[[[$inverter getInst] findITerm A] getNet] getName] \
+    [expr {[get_property $pin arrival_max_rise] - $half_period}] \
+    [expr {[get_property $pin arrival_max_rise] - $target}] \
+    [get_property [get_pins [[$inverter getInst] getName]/A] slew_max]]
+}
+
 report_clock_skew -setup -digits 3 > $build/reports/cts_skew.txt
 report_clock_latency -digits 3 > $build/reports/cts_latency.txt
 foreach corner {slow fast} {

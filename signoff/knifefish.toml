@@ -75,10 +75,6 @@ max_slew_ns = 1.0
 name = ["u_pad_link_out_clk/pad", "u_pad_link_out_valid/pad", "gen_pad_link_out_data[*].u_pad/pad", "u_pad_tdo/pad"]
 reason = "the specification's 5 pF board load on every output is above the output pads' own capacitance limit (2.1 pF for sg13g2_IOPadOut16mA, 2.2 pF for sg13g2_IOPadTriOut16mA) and their 1.2 ns default transition, and inside their delay tables (1 to 15 pF)"
 
-[[timing.macro_pin]]
-name = ["IO_BOND_u_pad_link_out_clk/pad", "IO_BOND_u_pad_link_out_valid/pad", "IO_BOND_gen_pad_link_out_data[*].u_pad/pad", "IO_BOND_u_pad_tdo/pad"]
-reason = "each output's bond pad lies on its port net between the output pad and the board, so it sees the output pad's transition into the specification's 5 pF board load, which is inside the pad's delay tables"
-
 # levels into the core
 [[crossing]]
 scheme = "synchroniser"

@@ -17,6 +17,15 @@ source [file join [file dirname [info script]] crossings.sdc]
 
 # functional inputs of the scan flops
 # With scan_en high every scan flop takes SCD and never D, but the kit's Liberty checks D
-# without a condition on SCE, so the D checks of the scan flops are cut in this mode. The
-# chain heads and lockup latches keep theirs.
-set_false_path -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbpq_*" *] -filter "name == D"]
+# without a condition on SCE, so the hold checks at the scan flops' D pins are cut in this
+# mode. Their setup checks stay, so that every synchronizer keeps its bound. The chain heads
+# and lockup latches keep both.
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbpq_*" *] -filter "name == D"]
+
+# link outputs that carry no chain end
+# In shift the tester strobes the chain ends on link_out_data[7:0] and masks link_out_valid
+# and link_out_data[15:8]. Those keep a bound of one link cycle from any launch in place of
+# the edges of link_out_clk, and no hold, as in capture.
+set masked_outputs [get_ports {link_out_valid link_out_data[8] link_out_data[9] link_out_data[10] link_out_data[11] link_out_data[12] link_out_data[13] link_out_data[14] link_out_data[15]}]
+set_max_delay -ignore_clock_latency $link_period -to $masked_outputs
+set_false_path -hold -to $masked_outputs
