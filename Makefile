@@ -116,10 +116,11 @@ test-power-loads:
 	fi
 
 # the whole sign-off: the command at every check, then the project's own scripts on the
-# final layout; each step runs even when an earlier one fails, and the target fails if any did
+# final layout; each step runs even when an earlier one fails, and the target fails if any did.
+# The command writes its figures to runs/signoff.csv, which is committed with the run record.
 signoff: $(BUILD)/6_final.gds
 	status=0; \
-	signoff run signoff/knifefish.toml --out $(SIGNOFF_OUT)/knifefish || status=1; \
+	signoff run signoff/knifefish.toml --record --out $(SIGNOFF_OUT)/knifefish || status=1; \
 	$(MAKE) scan-shift SCAN_SHIFT_DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) reset-xcheck XCHECK_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) clock-report CLOCK_REPORT_DB=$(BUILD)/6_final.odb || status=1; \

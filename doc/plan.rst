@@ -438,7 +438,9 @@ and its reset synchronizer) in eight chains, stitched in placement order after g
 placement, with chain lengths within 10 flops. Scan inputs share pix_data[7:0] and scan
 outputs share link_out_data[7:0] after the DDR mux. A lockup latch is placed where a chain
 passes from one clock to another on the same edge, and a flop on the falling edge of
-pix_clk heads each chain. In scan mode rst_n drives the asynchronous resets directly and
+pix_clk heads each chain. The heads take pix_data[7:0] like the pixel receiver, so each
+head's clock inverter hangs on the pix_clk tree at the net whose falling arrival brings the
+head nearest the mean arrival of the pix_clk port registers. In scan mode rst_n drives the asynchronous resets directly and
 scan_en drives every clock gate's test enable.
 
 Scan observes flip-flops only, and BIST drives the macros through their BIST pins. To

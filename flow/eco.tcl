@@ -32,6 +32,13 @@ set forwarded_outputs [get_ports {link_out_valid link_out_data*}]
 set_false_path -to $forwarded_outputs
 report_slack "routed, forwarded outputs aside,"
 
+# settings of this stage
+set eco(setup_margin) 0.2
+set eco(hold_margin) 0.1
+set eco(far_sink_um) 1000
+set eco(far_sink_buffer) sg13g2_buf_4
+
+set db [ord::get_db]
 set block [ord::get_db_block]
 if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
   set before {}
@@ -41,14 +48,60 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
 
   # repair on the extracted wires
   global_route -start_incremental
+
   foreach {kind name value} $place(repair_free) {
     unset_case_analysis [get_$kind $name]
   }
   repair_design
-  repair_timing -setup -repair_tns 100 -max_utilization $place(max_utilization_pct)
-  repair_timing -hold -hold_margin 0.05 -max_utilization $place(max_utilization_pct)
+  # Repair reads the nets it changes from the global routes, and R07's ECO thought setup met
+  # where sign-off found -0.451 ns at the framer's CRC terms, and hold met where sign-off found
+  # -0.018 ns at four scan inputs: both repairs keep a margin for that.
+  repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 \
+    -max_utilization $place(max_utilization_pct)
+  repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $place(max_utilization_pct)
   foreach {kind name value} $place(repair_free) {
     set_case_analysis $value [get_$kind $name]
+  }
+
+  # register clock pins far from their tree buffer
+  # The tree builder hangs a few register clock pins on trunk nets, one of them 1.2 mm from
+  # its driver, which gave 334 ps of clock slew at typical in R07 against 150 ps. Each pin
+  # more than 1 mm from its driver gets a buffer beside it. This comes after the repairs,
+  # which read parasitics that the new nets do not have yet.
+  set dbu [$block getDefUnits]
+  set far_sinks 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {CLK GATE GATE_N} \
+          || ![regexp {^sg13g2_(s?dfrbp|dllrq|slgcp)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $eco(far_sink_um) * $dbu} {
+        continue
+      }
+      set name "eco_clock_sink_$far_sinks"
+      set buffer [odb::dbInst_create $block [$db findMaster $eco(far_sink_buffer)] $name]
+      set branch [odb::dbNet_create $block $name]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $branch
+      $iterm disconnect
+      $iterm connect $branch
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      puts "eco: $name beside [$inst getName], [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}] um from [[$driver getInst] getName]"
+      incr far_sinks
+    }
   }
 
   # legalize new and resized cells only
