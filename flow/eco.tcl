@@ -35,6 +35,8 @@ report_slack "routed, forwarded outputs aside,"
 # settings of this stage
 set eco(setup_margin) 0.2
 set eco(hold_margin) 0.1
+set eco(slew_margin) 20
+set eco(cap_margin) 20
 set eco(far_sink_um) 1000
 set eco(far_sink_buffer) sg13g2_buf_4
 
@@ -52,7 +54,9 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
   foreach {kind name value} $place(repair_free) {
     unset_case_analysis [get_$kind $name]
   }
-  repair_design
+  # R07's routed database kept 136 slew and 85 capacitance misses at sign-off, more than
+  # repair saw on its estimate: slew and capacitance are repaired with 20% to spare.
+  repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
   # Repair reads the nets it changes from the global routes, and R07's ECO thought setup met
   # where sign-off found -0.451 ns at the framer's CRC terms, and hold met where sign-off found
   # -0.018 ns at four scan inputs: both repairs keep a margin for that.
