@@ -3,11 +3,12 @@ DRC_CORES ?= 4
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 
-.PHONY: cts route eco finish gds drc views
+.PHONY: cts route eco eco2 finish gds drc views
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
+eco2: $(BUILD)/5_4_eco.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
@@ -15,7 +16,8 @@ CTS_INPUTS := flow/cts.tcl flow/test_hold.tcl flow/layers.tcl $(SDC_FILES) $(BUI
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/4_cts.odb
 DETAIL_ROUTE_INPUTS := flow/detail_route.tcl flow/layers.tcl $(BUILD)/5_1_grt.odb
 ECO_INPUTS := flow/eco.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef
-FINISH_INPUTS := flow/finish.tcl $(BUILD)/5_3_eco.odb
+ECO2_INPUTS := flow/eco.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef
+FINISH_INPUTS := flow/finish.tcl $(BUILD)/5_4_eco.odb
 GDS_INPUTS := flow/gds.py $(BUILD)/6_final.def
 
 $(STAMPS)/cts.hash: $(BUILD)/3_place.odb FORCE
@@ -30,7 +32,10 @@ $(STAMPS)/detail_route.hash: $(BUILD)/5_1_grt.odb FORCE
 $(STAMPS)/eco.hash: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef FORCE
 	$(call stamp,kit synth place,$(ECO_INPUTS) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES),eco)
 
-$(STAMPS)/finish.hash: $(BUILD)/5_3_eco.odb FORCE
+$(STAMPS)/eco2.hash: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef FORCE
+	$(call stamp,kit synth place,$(ECO2_INPUTS) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES),eco2)
+
+$(STAMPS)/finish.hash: $(BUILD)/5_4_eco.odb FORCE
 	$(call stamp,kit,$(FINISH_INPUTS),finish)
 
 $(STAMPS)/gds.hash: $(BUILD)/6_final.def FORCE
@@ -56,10 +61,25 @@ $(STAMPS)/extract.hash: $(BUILD)/5_2_route.odb FORCE
 	$(call stamp,kit,flow/extract.tcl $(BUILD)/5_2_route.odb,extract)
 
 $(BUILD)/5_2_route.spef: $(STAMPS)/extract.hash
-	$(call TIME,extract) $(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1
+	EXTRACT_INPUT=$(BUILD)/5_2_route.odb EXTRACT_OUTPUT=$(BUILD)/5_2_route \
+	  $(call TIME,extract) $(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1
 
+# two ECO rounds, each on the parasitics of its input: the first round's repair reads the
+# nets it changes from the global routes, which R08 found 0.3 ns optimistic at sign-off
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.hash
-	$(call TIME,eco) openroad -threads $(ROUTE_CORES) -exit -no_init flow/eco.tcl > $(LOGS)/eco.log 2>&1
+	ECO_PREFIX=eco ECO_INPUT=$(BUILD)/5_2_route.odb ECO_PARASITICS=$(BUILD)/5_2_route ECO_OUTPUT=$@ \
+	  $(call TIME,eco) openroad -threads $(ROUTE_CORES) -exit -no_init flow/eco.tcl > $(LOGS)/eco.log 2>&1
+
+$(STAMPS)/extract2.hash: $(BUILD)/5_3_eco.odb FORCE
+	$(call stamp,kit,flow/extract.tcl $(BUILD)/5_3_eco.odb,extract2)
+
+$(BUILD)/5_3_eco.spef: $(STAMPS)/extract2.hash
+	EXTRACT_INPUT=$(BUILD)/5_3_eco.odb EXTRACT_OUTPUT=$(BUILD)/5_3_eco \
+	  $(call TIME,extract2) $(OPENROAD) flow/extract.tcl > $(LOGS)/extract2.log 2>&1
+
+$(BUILD)/5_4_eco.odb: $(STAMPS)/eco2.hash
+	ECO_PREFIX=eco2 ECO_INPUT=$(BUILD)/5_3_eco.odb ECO_PARASITICS=$(BUILD)/5_3_eco ECO_OUTPUT=$@ \
+	  $(call TIME,eco2) openroad -threads $(ROUTE_CORES) -exit -no_init flow/eco.tcl > $(LOGS)/eco2.log 2>&1
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish.hash
 	$(call TIME,finish) $(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1

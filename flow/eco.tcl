@@ -1,6 +1,11 @@
 source flow/config.tcl
 
-read_db $build/5_2_route.odb
+# the round
+# Round one repairs the routed database, round two round one's result, each on parasitics
+# extracted from its input in a session of their own. A round's new cells and its reports
+# take its prefix.
+set prefix $::env(ECO_PREFIX)
+read_db $::env(ECO_INPUT)
 define_corners slow fast
 foreach lib $kit(slow_libs) {
   read_liberty -corner slow $lib
@@ -24,8 +29,8 @@ proc report_slack {label} {
 
 # parasitics of the routed wires, extracted after detailed routing
 # Extraction in this session would change the router's wires before they are routed again.
-read_spef -corner slow $build/5_2_route_slow.spef
-read_spef -corner fast $build/5_2_route_fast.spef
+read_spef -corner slow $::env(ECO_PARASITICS)_slow.spef
+read_spef -corner fast $::env(ECO_PARASITICS)_fast.spef
 
 # the double data rate outputs are judged one corner at a time, as after the tree
 set forwarded_outputs [get_ports {link_out_valid link_out_data*}]
@@ -93,7 +98,7 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
       if {abs($x - $driver_x) + abs($y - $driver_y) <= $eco(far_sink_um) * $dbu} {
         continue
       }
-      set name "eco_clock_sink_$far_sinks"
+      set name "${prefix}_clock_sink_$far_sinks"
       set buffer [odb::dbInst_create $block [$db findMaster $eco(far_sink_buffer)] $name]
       set branch [odb::dbNet_create $block $name]
       $branch setSigType CLOCK
@@ -103,7 +108,7 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
       $iterm connect $branch
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      puts "eco: $name beside [$inst getName], [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}] um from [[$driver getInst] getName]"
+      puts "$prefix: $name beside [$inst getName], [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}] um from [[$driver getInst] getName]"
       incr far_sinks
     }
   }
@@ -126,7 +131,7 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  puts "eco: [llength $changed] new or changed cells"
+  puts "$prefix: [llength $changed] new or changed cells"
 
   # reroute every net on a changed cell
   set nets {}
@@ -144,9 +149,9 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
       odb::dbWire_destroy $wire
     }
   }
-  global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
+  global_route -end_incremental -congestion_report_file $build/reports/congestion_$prefix.rpt
   global_connect
-  set route_arguments [list -droute_end_iter 64 -verbose 1 -output_drc $build/reports/eco_drc.rpt]
+  set route_arguments [list -droute_end_iter 64 -verbose 1 -output_drc $build/reports/${prefix}_drc.rpt]
   detailed_route {*}$route_arguments
   set round 0
   while {[check_antennas] && $round < 3} {
@@ -154,18 +159,18 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
     detailed_route {*}$route_arguments
     incr round
   }
-  check_antennas -report_file $build/reports/eco_antennas.txt
+  check_antennas -report_file $build/reports/${prefix}_antennas.txt
   estimate_parasitics -global_routing
   report_slack "after eco on estimated wires, forwarded outputs aside,"
 }
 unset_path_exceptions -to $forwarded_outputs
 report_checks -path_delay max -group_path_count $place(worst_paths) -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} -digits 3 > $build/reports/eco_setup.txt
+  -fields {slew cap input_pins fanout} -digits 3 > $build/reports/${prefix}_setup.txt
 report_checks -path_delay min -group_path_count $place(worst_paths) -format full_clock_expanded \
-  -digits 3 > $build/reports/eco_hold.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical.txt
+  -digits 3 > $build/reports/${prefix}_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/${prefix}_electrical.txt
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
 
-write_db $build/5_3_eco.odb
+write_db $::env(ECO_OUTPUT)
