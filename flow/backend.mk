@@ -81,6 +81,9 @@ VIEWS := $(foreach corner,slow typ fast,$(BUILD)/views/knifefish.$(corner).lib)
 
 views: $(VIEWS)
 
+# make would delete the stamps of a pattern rule as intermediate files, and redo the views
+.PRECIOUS: $(STAMPS)/views_%.hash
+
 $(STAMPS)/views_%.hash: $(BUILD)/6_final.odb FORCE
 	$(call stamp,kit,flow/views.tcl $(SDC_FILES) $(BUILD)/6_final.odb,views_$*)
 
