@@ -41,17 +41,22 @@ foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -f
 foreach clock {core_clk pix_clk link_clk tck} {
   set all {}
   set ports {}
+  set half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
   foreach pin [all_registers -clock $clock -clock_pins] {
-    # a register behind a clock inverter sees the clock's falling edge as its rising one,
-    # so its insertion delay is the earlier of the two arrivals; unclocked pins (gated off
-    # in func mode) have none
+    # A register behind a clock inverter, such as a chain head, captures on the rising edge
+    # at its pin that the clock's falling edge makes: its rising arrival is then later than
+    # its falling one, and its insertion delay counts from the falling edge at half the
+    # period. Unclocked pins (gated off in func mode) have no arrival.
     set rise [get_property $pin arrival_max_rise]
     set fall [get_property $pin arrival_max_fall]
     if {![string is double -strict $rise] || ![string is double -strict $fall] \
         || [string match -nocase *inf* $rise] || [string match -nocase *inf* $fall]} {
       continue
     }
-    set arrival [expr {min($rise, $fall)}]
+    set arrival $rise
+    if {$fall < $rise} {
+      set arrival [expr {$rise - $half_period}]
+    }
     lappend all $arrival
     if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
       lappend ports $arrival
@@ -66,8 +71,9 @@ foreach clock {core_clk pix_clk link_clk tck} {
   if {[llength $ports] > 0} {
     set ports [lsort -real $ports]
     set mean [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}]
-    append line [format "  port registers %d, mean %.3f ns, skew %.3f ns" [llength $ports] $mean \
-      [expr {[lindex $ports end] - [lindex $ports 0]}]]
+    set farthest [expr {max([lindex $ports end] - $mean, $mean - [lindex $ports 0])}]
+    append line [format "  port registers %d, mean %.3f ns, skew %.3f ns, farthest %.3f ns from the mean" \
+      [llength $ports] $mean [expr {[lindex $ports end] - [lindex $ports 0]}] $farthest]
   }
   puts $line
 }
