@@ -53,13 +53,12 @@ the chain, so a chain shifts one bit more than it has scan flip-flops. A lockup 
 wherever a chain passes from one clock to another on the same edge, so the three clocks
 must rise together within the latch's half period.
 
-The shift constraints cut the hold checks at the scan flip-flops' D pins. With scan_en high
-each scan flip-flop (sg13g2_sdfrbpq) loads SCD, and its Liberty function then ignores D.
-That every scan flip-flop's SCE follows scan_en is shown by ``make scan-shift``, which
-shifts patterns through all eight chains of the final netlist and compares every bit: a
-flip-flop that loaded D would break its chain. The cut as written also removes the hold
-checks from the input ports to D pins in shift, which sign-off reports (see the open items
-in the README).
+The shift constraints cut the hold checks from registers to the scan flip-flops' D pins.
+With scan_en high each scan flip-flop (sg13g2_sdfrbpq) loads SCD, and its Liberty function
+then ignores D. That every scan flip-flop's SCE follows scan_en is shown by
+``make scan-shift``, which shifts patterns through all eight chains of the final netlist and
+compares every bit: a flip-flop that loaded D would break its chain. The input ports keep
+their hold checks to D pins.
 
 Each SRAM bank holds eight observation flip-flops on XOR trees of the macro's functional
 inputs (A_DIN, A_ADDR, A_MEN, A_WEN, A_REN). They are in the chains and are clocked only in

@@ -17,10 +17,12 @@ source [file join [file dirname [info script]] crossings.sdc]
 
 # functional inputs of the scan flops
 # With scan_en high every scan flop takes SCD and never D, but the kit's Liberty checks D
-# without a condition on SCE, so the hold checks at the scan flops' D pins are cut in this
-# mode. Their setup checks stay, so that every synchronizer keeps its bound. The chain heads
-# and lockup latches keep both.
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbpq_*" *] -filter "name == D"]
+# without a condition on SCE, so the hold checks from registers to the scan flops' D pins
+# are cut in this mode. Their setup checks stay, so that every synchronizer keeps its bound,
+# and the input ports keep their hold checks. The chain heads and lockup latches keep both.
+# make scan-shift shows that every scan flop takes SCD with scan_en high.
+set_false_path -hold -from [all_registers] \
+  -to [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_sdfrbpq_*" *] -filter "name == D"]
 
 # link outputs that carry no chain end
 # In shift the tester strobes the chain ends on link_out_data[7:0] and masks link_out_valid
