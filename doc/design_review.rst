@@ -74,7 +74,7 @@ their ``+test`` argument.
      - Utilization is measured on the placed database. The core is sized at RTL freeze
        from the first full pass.
      - ``scripts/check_floorplan.tcl`` on the placed database in CI (projected), and on the
-       routed one: 52.39% in run R07 (52.19% in R06)
+       routed one: 52.50% in run R09 (52.39% in R07, 52.19% in R06)
    * - DR8
      - Extractor-limited ROIs were stated as one column only. Two columns that straddle a
        word boundary also give one byte per read.

@@ -513,8 +513,8 @@ straps by 3 um, and land on the ring through TopVia2 arrays. The macro grid's ha
 narrower than the placement keep-out, so that the rails along the keep-out keep their vias to
 the TopMetal1 straps. At the BIST load of the routed R06 database (116 mW at 1.2 V) the static
 drop is 0.30% on VDD and 0.33% on VSS with this grid, against 3.70% and 5.79% with the ring
-fed from the corners. Sign-off measured 0.32% on the routed R07 database at its BIST load of
-121.6 mW.
+fed from the corners. Sign-off measured 0.33% on the routed R09 database at its BIST load of
+121.7 mW, and 0.18% at the full readout (67.9 mW).
 
 Timing budgets
 --------------

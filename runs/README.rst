@@ -100,3 +100,24 @@ on the placed design. Area is standard cells and macros over the core.
      - 0
      - 52.39%
      - `full sign-off after the RTL freeze <r07_full_signoff.rst>`_
+
+   * - R08
+     - 37de05b
+     - GDS from an empty folder, full ``make signoff``
+     - -0.266
+     - -3.34
+     - +0.173
+     - 0
+     - 0
+     - 52.49%
+     - `clean rebuild <r08_clean_rebuild.rst>`_
+   * - R09
+     - 74dde8c
+     - GDS after a second ECO round, full ``make signoff``
+     - +0.344
+     - 0
+     - +0.172
+     - 0
+     - 0
+     - 52.50%
+     - `second ECO round <r09_second_eco_round.rst>`_

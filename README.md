@@ -9,13 +9,13 @@ March SS memory BIST on all twelve macros, and an IEEE 1149.1 TAP.
 
 ![layout](doc/images/knifefish_layout.png)
 
-The picture is the routed chip of run R07 (6,761 x 1,587 um): seal ring, pad ring with the
+The picture is the routed chip of run R09 (6,761 x 1,587 um): seal ring, pad ring with the
 pixel bus on the south edge and the link buses on the north, core supply pads spread along
 both long edges, the two macro rows with their pin edges facing the central channel, and
 the logic in the channel.
 
-The design is not signed off. The full `make signoff` of run R07 ended in SIGNOFF FAIL;
-every miss stands in [signoff/pending](signoff/pending) with its figure.
+The design is not signed off. The full `make signoff` of run R09 ended in SIGNOFF
+OPEN: all that failed is on the open list; every miss stands in [signoff/pending](signoff/pending) with its figure.
 
 ## RTL freeze
 
@@ -25,28 +25,29 @@ report, a review or a failing test, and its commit names that reason.
 ## Targets
 
 Figures name the run that made them (see [runs](runs/README.rst)). Timing is at the slow
-corner with a 5% derate.
+corner with a 5% derate unless a corner is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz, slow corner, 5% OCV | -0.451 ns setup slack, 14 endpoints | R07 |
-| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner | R07 |
-| link output | 4.0 ns per DDR edge, hold 0 | met in func at every corner | R07 |
-| hold | 50 ps uncertainty, slow and fast | -0.018 ns slow, 3 to 4 endpoints in every mode | R07 |
-| port skew | 0.5 ns of the mean | pix_clk 1.02 ns (chain heads on the falling edge) | R07 |
-| cells | about 31,000 | 29,853 synthesized, 29,577 by sign-off's count (ROI_QUEUE_DEPTH 40) | R07 |
-| core utilization | 52% | 52.39% routed | R07 |
-| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | R07 |
-| scan chains | within 10 flops | 8 chains of 1,063 to 1,064 scan flops and a head, all shifting in simulation on the final netlist | R07 |
-| BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | R07 |
-| extraction | 0.95 words per cycle | 0.9984 | R07 |
-| link utilization | 90% | 98.83% | R07 |
-| static IR drop | 1.6% at the heavier load | 0.32% at BIST (121.6 mW); 0.17% at readout (67.8 mW) | R07 |
-| layers | signals on Metal1 to Metal5 | met, port terminals included | R07 |
-| DRC | clean | 0 markers with density; the kit's extra rules left out, as at a release | R07 |
-| LVS | clean | passed (25 of 25 items) | R07 |
-| equivalence | final netlist equal to RTL | proved | R07 |
-| gate-level simulation | every bench run on both netlists | passed (22 of 22), BIST on the final netlist included | R07 |
+| core clock | 120 MHz, slow corner, 5% OCV | +0.344 ns setup slack in func, capture and bist | R09 |
+| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | R09 |
+| link output | 4.0 ns per DDR edge, hold 0 | met in func at every corner; bist -3.03 ns under the test-mode budget (open) | R09 |
+| hold | 50 ps uncertainty, slow and fast | met in every mode, +0.114 ns at fast; shift output hold -0.097 ns at two outputs (open) | R09 |
+| port skew | 0.5 ns of the mean (pix_clk) | pix_clk 0.336 ns, link_clk 0.385 ns (of 0.6) at slow | R09 |
+| clock pin slew | 150 ps at typical | 139 ps | R09 |
+| cells | about 31,000 | 29,853 synthesized, 29,577 by sign-off's count (ROI_QUEUE_DEPTH 40) | R09 |
+| core utilization | 52% | 52.50% routed | R09 |
+| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | R09 |
+| scan chains | within 10 flops | 8 chains of 1,063 to 1,064 scan flops and a head, all shifting in simulation on the final netlist | R09 |
+| BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | R09 |
+| extraction | 0.95 words per cycle | 0.9984 | R09 |
+| link utilization | 90% | 98.83% | R09 |
+| static IR drop | 1.6% at the heavier load | 0.33% at BIST (121.7 mW); 0.18% at readout (67.9 mW) | R09 |
+| layers | signals on Metal1 to Metal5 | met, port terminals included | R09 |
+| DRC | clean | 0 markers, density included (591 rules); the kit's extra rules left out, as at a release | R09 |
+| LVS | clean | passed (25 of 25 items) | R09 |
+| equivalence | final netlist equal to RTL | proved | R09 |
+| gate-level simulation | every bench run on both netlists | passed (22 of 22), BIST on the final netlist included | R09 |
 
 ## Use
 
@@ -60,9 +61,10 @@ also needs rumur (Debian package).
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | sign-off lock, design, bench, coverage and mutants, beside the flow to placement, the early sign-off on the placed database, the floorplan check, the reset four-state check and the scan shift simulation |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching into `build/knifefish/` |
-| `make gds` | clock tree with test-mode hold repair, routing, extraction, ECO, final database and netlist, GDS with seal ring and fill |
+| `make gds` | clock tree with test-mode hold repair, routing, two ECO rounds each on parasitics extracted from its input, final database and netlist, GDS with seal ring and fill |
 | `make views` | hand-off views in `build/knifefish/views/`: LEF, Liberty and SPEF for each corner, netlist and the constraints by mode |
-| `make signoff` | the sign-off command at every check, then the project's own scripts on the final layout |
+| `make signoff` | the sign-off command at every check, writing its figures to `runs/signoff.csv`, then the project's own scripts on the final layout: scan shift, four-state reset, clock report, floorplan and utilization, power and IR of both heavy loads |
+| `make clock-report` | insertion delay and skew of each clock, and at its port registers, at both corners (placement-estimated wires) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make reset-xcheck` | four-state reset simulation in Icarus, RTL and synthesized netlist |
 | `make scan-shift` | scan shift through all eight chains on the placed netlist |
@@ -79,20 +81,40 @@ also needs rumur (Debian package).
 
 ## Open items
 
-Every miss of run R07 stands in [signoff/pending](signoff/pending) with its figure. The
-main ones:
+Every miss of run R09 stands in [signoff/pending](signoff/pending) with its figure, but for
+its port-hold miss in shift, which the constraints now settle (below):
 
-- Setup misses by 0.45 ns at the framer's map index, and hold by 18 ps at four scan
-  inputs of the bank read data registers. No ECO round was run on R07's database.
-- The chain heads, on the falling edge of pix_clk, arrive 1.02 ns after the mean of the
-  pixel port registers against 0.5 ns, since the input pad's fall is slower than its rise.
-- The electrical check was not judged in R07, because bond pad pins were named under
-  `[[timing.macro_pin]]`; the reports show SRAM input slews over the macro tables and one
-  repair buffer with fanout 11.
-- In bist mode the link outputs have 2 ns of each DDR beat under the specification's 40%
-  test-mode budget, against 6 ns in func. The requirements give no test-mode output budget.
+- In bist mode the link outputs miss by 3.03 ns at slow (1.28 ns typical, 0.31 ns fast).
+  The specification's test-mode budget of 40% counts from the link period, so each edge of
+  the DDR output gets 8 ns of outside delay and 2 ns of each 10 ns beat, against 6 ns under
+  the func budget of 4.0 ns per edge. The requirements give no test-mode output budget, and
+  this limit misstates them.
+- In shift, two chain ends (link_out_data[2] and [3]) miss output hold by 97 ps at fast:
+  the test-mode hold sessions leave the link outputs out.
+- Electrical: the 19 output bond pad pins are judged against the 1.0 ns default slew
+  although they share the board-facing node of the listed output pad pins (tdo 1.99 ns at
+  slow, 1.06 ns at typical); 7 output pad inputs and 5 scan-out NAND outputs reach 1.69 ns,
+  their drivers sitting up to 1.3 mm from the pads on wires that repair leaves alone for the
+  matched DDR paths; one SRAM A_DIN is at 0.73 ns; 10 SRAM A_DOUT pins carry up to 78.1 fF
+  against 64 fF at slow.
+
+Other weaknesses, which sign-off does not fail:
+
+- R09's layout was built with shift constraints that cut hold at the scan flip-flops' D pins
+  from every start point, which took the hold check from 35 input ports (sign-off's
+  constrained check). The cut now starts at registers only; sign-off's timing checks on
+  R09's layout with these constraints are in its record. The constraints are inputs of every
+  stage after placement, so the next `make` rebuilds from detailed placement.
+- The clock pin slew is 139 ps against 150 ps at one pixel receiver register, 568 um from
+  its tree buffer; the ECO buffers only pins over 1 mm away.
 - Two mutants survive: the BIST observe sampling condition and a reset synchronizer's
   scan bypass change no pin, so no bench can see them.
-- Supply port terminals moved to the bond pads' Metal5 with the signal ports, so sign-off
+- Supply port terminals are on the bond pads' Metal5 with the signal ports, so sign-off
   feeds its IR analysis there rather than on TopMetal2.
-- runs/signoff.csv is not written yet (a run with `--record`).
+- The ECO's first round reads the nets it changes from their global routes and judged
+  setup 0.3 ns better than sign-off did (R08); the second round, on extracted parasitics,
+  closed it.
+- Sign-off's DRC leaves out 1,076 markers inside the kit's pad cells where a bond pad meets
+  its I/O cell (Pad.fR rules on Metal2 to TopMetal2), as black-box content.
+- `make clock-report` estimates wires from placement, so its port skew differs from
+  sign-off's, which reads extracted parasitics.
