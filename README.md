@@ -14,8 +14,10 @@ pixel bus on the south edge and the link buses on the north, core supply pads sp
 both long edges, the two macro rows with their pin edges facing the central channel, and
 the logic in the channel.
 
-The design is not signed off. The full `make signoff` of run R09 ended in SIGNOFF
-OPEN: all that failed is on the open list; every miss stands in [signoff/pending](signoff/pending) with its figure.
+The design is not signed off. The full `make signoff` of run R09 (commit 74dde8c) ended in
+SIGNOFF OPEN: everything that failed is on the open list in
+[signoff/pending](signoff/pending), each with its figure. The shift constraints changed
+after R09 (see the open items), so the next `make` rebuilds from detailed placement.
 
 ## RTL freeze
 
