@@ -15,8 +15,6 @@ gds: $(BUILD)/6_final.gds
 CTS_INPUTS := flow/cts.tcl flow/test_hold.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/3_place.odb
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/4_cts.odb
 DETAIL_ROUTE_INPUTS := flow/detail_route.tcl flow/layers.tcl $(BUILD)/5_1_grt.odb
-ECO_INPUTS := flow/eco.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef
-ECO2_INPUTS := flow/eco.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef
 FINISH_INPUTS := flow/finish.tcl $(BUILD)/5_4_eco.odb
 GDS_INPUTS := flow/gds.py $(BUILD)/6_final.def
 
@@ -28,12 +26,6 @@ $(STAMPS)/global_route.hash: $(BUILD)/4_cts.odb FORCE
 
 $(STAMPS)/detail_route.hash: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,place,$(DETAIL_ROUTE_INPUTS) ROUTE_CORES=$(ROUTE_CORES),detail_route)
-
-$(STAMPS)/eco.hash: $(BUILD)/5_2_route.odb $(BUILD)/5_2_route.spef FORCE
-	$(call stamp,kit synth place,$(ECO_INPUTS) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES),eco)
-
-$(STAMPS)/eco2.hash: $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco.spef FORCE
-	$(call stamp,kit synth place,$(ECO2_INPUTS) NUM_CORES=$(NUM_CORES) ROUTE_CORES=$(ROUTE_CORES),eco2)
 
 $(STAMPS)/finish.hash: $(BUILD)/5_4_eco.odb FORCE
 	$(call stamp,kit,$(FINISH_INPUTS),finish)
@@ -57,29 +49,29 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route.hash
 	$(call TIME,detail_route) openroad -threads $(ROUTE_CORES) -exit -no_init flow/detail_route.tcl \
 	  > $(LOGS)/detail_route.log 2>&1
 
-$(STAMPS)/extract.hash: $(BUILD)/5_2_route.odb FORCE
-	$(call stamp,kit,flow/extract.tcl $(BUILD)/5_2_route.odb,extract)
-
-$(BUILD)/5_2_route.spef: $(STAMPS)/extract.hash
-	EXTRACT_INPUT=$(BUILD)/5_2_route.odb EXTRACT_OUTPUT=$(BUILD)/5_2_route \
-	  $(call TIME,extract) $(OPENROAD) flow/extract.tcl > $(LOGS)/extract.log 2>&1
-
 # two ECO rounds, each on the parasitics of its input: the first round's repair reads the
 # nets it changes from the global routes, which R08 found 0.3 ns optimistic at sign-off
-$(BUILD)/5_3_eco.odb: $(STAMPS)/eco.hash
-	ECO_PREFIX=eco ECO_INPUT=$(BUILD)/5_2_route.odb ECO_PARASITICS=$(BUILD)/5_2_route ECO_OUTPUT=$@ \
-	  $(call TIME,eco) openroad -threads $(ROUTE_CORES) -exit -no_init flow/eco.tcl > $(LOGS)/eco.log 2>&1
+# A round extracts its input database in a session of its own, then repairs on that.
+# $(1): the extraction's name, $(2): the round's name, $(3) and $(4): input and output stems
+define eco_round
+$$(STAMPS)/$(1).hash: $$(BUILD)/$(3).odb FORCE
+	$$(call stamp,kit,flow/extract.tcl $$(BUILD)/$(3).odb,$(1))
 
-$(STAMPS)/extract2.hash: $(BUILD)/5_3_eco.odb FORCE
-	$(call stamp,kit,flow/extract.tcl $(BUILD)/5_3_eco.odb,extract2)
+$$(BUILD)/$(3).spef: $$(STAMPS)/$(1).hash
+	EXTRACT_INPUT=$$(BUILD)/$(3).odb EXTRACT_OUTPUT=$$(BUILD)/$(3) \
+	  $$(call TIME,$(1)) $$(OPENROAD) flow/extract.tcl > $$(LOGS)/$(1).log 2>&1
 
-$(BUILD)/5_3_eco.spef: $(STAMPS)/extract2.hash
-	EXTRACT_INPUT=$(BUILD)/5_3_eco.odb EXTRACT_OUTPUT=$(BUILD)/5_3_eco \
-	  $(call TIME,extract2) $(OPENROAD) flow/extract.tcl > $(LOGS)/extract2.log 2>&1
+$$(STAMPS)/$(2).hash: $$(BUILD)/$(3).odb $$(BUILD)/$(3).spef FORCE
+	$$(call stamp,kit synth place,flow/eco.tcl flow/layers.tcl $$(SDC_FILES) $$(BUILD)/$(3).odb \
+	  $$(BUILD)/$(3).spef NUM_CORES=$$(NUM_CORES) ROUTE_CORES=$$(ROUTE_CORES),$(2))
 
-$(BUILD)/5_4_eco.odb: $(STAMPS)/eco2.hash
-	ECO_PREFIX=eco2 ECO_INPUT=$(BUILD)/5_3_eco.odb ECO_PARASITICS=$(BUILD)/5_3_eco ECO_OUTPUT=$@ \
-	  $(call TIME,eco2) openroad -threads $(ROUTE_CORES) -exit -no_init flow/eco.tcl > $(LOGS)/eco2.log 2>&1
+$$(BUILD)/$(4).odb: $$(STAMPS)/$(2).hash
+	ECO_PREFIX=$(2) ECO_INPUT=$$(BUILD)/$(3).odb ECO_PARASITICS=$$(BUILD)/$(3) ECO_OUTPUT=$$@ \
+	  $$(call TIME,$(2)) openroad -threads $$(ROUTE_CORES) -exit -no_init flow/eco.tcl > $$(LOGS)/$(2).log 2>&1
+endef
+
+$(eval $(call eco_round,extract,eco,5_2_route,5_3_eco))
+$(eval $(call eco_round,extract2,eco2,5_3_eco,5_4_eco))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish.hash
 	$(call TIME,finish) $(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1
