@@ -33,7 +33,7 @@ define stamp
 endef
 
 SYNTH_INPUTS := flow/synth.tcl flow/abc.script $(DESIGN_JSON)
-FLOORPLAN_INPUTS := flow/floorplan.tcl $(BUILD)/1_synth.v
+FLOORPLAN_INPUTS := flow/floorplan.tcl flow/outline.tcl $(BUILD)/1_synth.v
 PDN_INPUTS := flow/pdn.tcl $(BUILD)/2_1_floorplan.odb
 GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/layers.tcl $(BUILD)/2_2_pdn.odb
 SCAN_INPUTS := flow/scan.tcl $(BUILD)/3_1_global_place.odb

@@ -43,25 +43,19 @@ set synth(units) {
 set floorplan(sealring_um) 70.0
 set floorplan(bondpad_um) 70.0
 set floorplan(pad_height_um) 180.0
-set floorplan(pad_width_um) 80.0
-# space between pad ring and rows for the core ring and the pad wires
-set floorplan(core_margin_um) 30.0
 set floorplan(utilization_pct) 52.0
 # standard-cell area grows from the scan netlist to the placed database by one tie for every
 # pin placed, shared after placement, and by repair buffers
 set floorplan(cell_growth) 1.15
 # and again from placement to the routed database by the clock tree, hold buffers and the
-# repair after global routing (R02 to the first routed pass: 0.870 to 0.998 mm2); the core
-# is sized for the specification's utilization on the routed database
+# repair after global routing (R02 to the first routed pass: 0.870 to 0.998 mm2); the frozen
+# core was sized with both for the specification's utilization on the routed database
 set floorplan(route_growth) 1.16
-set floorplan(channel_um) 500.0
 set floorplan(centre_gap_um) 500.0
 set floorplan(macro_master) RM_IHPSG13_1P_512x64_c2_bm_bist
 set floorplan(macro_gap_um) 20.0
 set floorplan(macro_halo_um) 20.0
-set floorplan(pad_pitch_um) 100.0
 set floorplan(terminal_layer) Metal5
-set floorplan(west_pad_pitch_um) 90.0
 set floorplan(south_pads) {pix_data[31:16] pix_valid pix_clk pix_sof pix_data[15:0]}
 set floorplan(north_pads) {link_in_data[7:0] link_in_valid link_clk link_out_valid link_out_data[15:8] link_out_clk link_out_data[7:0]}
 set floorplan(west_pads) {core_clk rst_n scan_en trst_n tck tms tdi tdo}

@@ -49,9 +49,14 @@ set macro_master [[lindex $macros 0] getMaster]
 set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
 set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 
-# core size
-# The core is as wide as the macro rows and the centre gap need and as high as the two rows
-# and the channel; whichever way the target area is larger, that side grows.
+# frozen outline
+source flow/outline.tcl
+lassign $outline(die_um) die_width die_height
+lassign $outline(core_um) core_x core_y core_right core_top
+set core_width [expr {$core_right - $core_x}]
+set core_height [expr {$core_top - $core_y}]
+set ring_depth [expr {$floorplan(sealring_um) + $floorplan(bondpad_um) + $floorplan(pad_height_um)}]
+set cell_growth [expr {$floorplan(cell_growth) * $floorplan(route_growth)}]
 set site {}
 foreach library [[ord::get_db] getLibs] {
   if {[set found [$library findSite $kit(site)]] ne "NULL"} {
@@ -59,30 +64,9 @@ foreach library [[ord::get_db] getLibs] {
   }
 }
 set site_width [expr {[$site getWidth] / double($dbu)}]
-set row_height [expr {[$site getHeight] / double($dbu)}]
-set cell_growth [expr {$floorplan(cell_growth) * $floorplan(route_growth)}]
-set target_area [expr {($cell_area * $cell_growth + $macro_area) * 100.0 / $floorplan(utilization_pct)}]
-set min_width [expr {6 * $macro_width + 4 * $floorplan(macro_gap_um) + $floorplan(centre_gap_um) \
-  + 2 * $floorplan(macro_halo_um)}]
-set nominal_height [expr {2 * $macro_height + $floorplan(channel_um)}]
-set core_width [expr {max($min_width, $target_area / $nominal_height)}]
-set core_height [expr {$target_area / $core_width}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_height / $row_height) * $row_height}]
-if {$core_height < 2 * $macro_height + 200.0} {
-  error "core height [format %.1f $core_height] um leaves no channel between the macro rows"
-}
-
-# die from the core and the pad ring
-set ring_depth [expr {$floorplan(sealring_um) + $floorplan(bondpad_um) + $floorplan(pad_height_um)}]
-set inset [expr {$ring_depth + $floorplan(core_margin_um)}]
-set core_x [expr {ceil($inset / $site_width) * $site_width}]
-set core_y [expr {ceil($inset / $row_height) * $row_height}]
-set die_width [expr {ceil($core_x + $core_width + $inset)}]
-set die_height [expr {ceil($core_y + $core_height + $inset)}]
 initialize_floorplan -site $kit(site) \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
+  -core_area [list $core_x $core_y $core_right $core_top]
 
 # tracks on the cells' own grid
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
@@ -105,203 +89,23 @@ global_connect
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
   -corner_site sg13g2_cornerSite -offset [expr {$floorplan(sealring_um) + $floorplan(bondpad_um)}]
 
-proc expand_ports {patterns} {
-  set ports {}
-  foreach pattern $patterns {
-    if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $pattern -> name high low]} {
-      set step [expr {$high >= $low ? -1 : 1}]
-      for {set bit $high} {$bit != $low + $step} {incr bit $step} {
-        lappend ports "$name\[$bit\]"
-      }
-    } else {
-      lappend ports $pattern
-    }
-  }
-  return $ports
-}
-
-proc pad_of_port {block port} {
-  set bterm [$block findBTerm $port]
-  if {$bterm eq "NULL"} {
-    error "no port $port"
-  }
-  foreach iterm [[$bterm getNet] getITerms] {
-    if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
-      return [$iterm getInst]
-    }
-  }
-  error "port $port has no pad"
-}
-
-proc pads_of_master {block master} {
-  set pads {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master} {
-      dict set pads [$inst getName] $inst
-    }
-  }
-  set sorted {}
-  foreach name [lsort -dictionary [dict keys $pads]] {
-    lappend sorted [dict get $pads $name]
-  }
-  return $sorted
-}
-
-# insert supply pads at even intervals into a row of signal pads
-proc spread {signals supplies} {
-  set count [llength $supplies]
-  if {$count == 0} {
-    return $signals
-  }
-  set result {}
-  set length [llength $signals]
-  set next 0
-  for {set i 0} {$i <= $length} {incr i} {
-    while {$next < $count && $i >= round(($next + 0.5) * $length / double($count))} {
-      lappend result [lindex $supplies $next]
-      incr next
-    }
-    if {$i < $length} {
-      lappend result [lindex $signals $i]
-    }
-  }
-  return $result
-}
-
-set side_signals {}
-foreach side {south north west} {
-  set pads {}
-  foreach port [expand_ports $floorplan(${side}_pads)] {
-    lappend pads [pad_of_port $block $port]
-  }
-  dict set side_signals $side $pads
-}
-
-# I/O supply pairs shared out by signal count, largest remainder first
-set io_power [pads_of_master $block sg13g2_IOPadIOVdd]
-set io_ground [pads_of_master $block sg13g2_IOPadIOVss]
-set pairs [expr {min([llength $io_power], [llength $io_ground])}]
-set signal_total 0
-foreach side {south north west} {
-  incr signal_total [llength [dict get $side_signals $side]]
-}
-set shares {}
-set fractions {}
-set given 0
-foreach side {south north west} {
-  set exact [expr {$pairs * [llength [dict get $side_signals $side]] / double($signal_total)}]
-  dict set shares $side [expr {int(floor($exact))}]
-  lappend fractions [list $side [expr {$exact - floor($exact)}]]
-  incr given [dict get $shares $side]
-}
-foreach item [lsort -real -decreasing -index 1 $fractions] {
-  if {$given >= $pairs} {
-    break
-  }
-  dict incr shares [lindex $item 0]
-  incr given
-}
-
-# core supply pads, VDD and VSS alternating along both long edges
-set core_power [pads_of_master $block sg13g2_IOPadVdd]
-set core_ground [pads_of_master $block sg13g2_IOPadVss]
-set south_supply {}
-set north_supply {}
-set vdd_index 0
-set vss_index 0
-for {set i 0} {$i < [llength $core_power] + [llength $core_ground]} {incr i} {
-  set side [expr {$i % 2 == 0 ? "south" : "north"}]
-  set position [expr {$i / 2}]
-  set want_power [expr {($position + ($side eq "north")) % 2 == 0}]
-  if {($want_power && $vdd_index < [llength $core_power]) || $vss_index >= [llength $core_ground]} {
-    lappend ${side}_supply [lindex $core_power $vdd_index]
-    incr vdd_index
-  } else {
-    lappend ${side}_supply [lindex $core_ground $vss_index]
-    incr vss_index
-  }
-}
-
-set io_next 0
-set rows {}
-foreach side {south north west} {
-  set io_supply {}
-  for {set i 0} {$i < [dict get $shares $side]} {incr i} {
-    lappend io_supply [lindex $io_power $io_next] [lindex $io_ground $io_next]
-    incr io_next
-  }
-  dict set rows $side [spread [dict get $side_signals $side] $io_supply]
-}
-
-# The core supply pads of a long edge are centred on equal shares of the core's length, so
-# each net is fed every fifth of the core from alternate edges and no core end is more than
-# a tenth of the core from a pad of each net. The other pads keep their pitch and order, centred
-# on the edge, and a supply pad that falls among them takes the slot nearest its share.
+# pads at their frozen locations
 set pad_report {}
-foreach {side row length pitch} [list \
-  south IO_SOUTH [expr {$die_width - 2 * $ring_depth}] $floorplan(pad_pitch_um) \
-  north IO_NORTH [expr {$die_width - 2 * $ring_depth}] $floorplan(pad_pitch_um) \
-  west IO_WEST [expr {$die_height - 2 * $ring_depth}] $floorplan(west_pad_pitch_um)] {
-  set pads [dict get $rows $side]
-  set supplies {}
-  if {$side in {south north}} {
-    set supplies [set ${side}_supply]
-  }
-  set targets {}
-  set index 0
-  foreach supply $supplies {
-    lappend targets [expr {$core_x + ($index + 0.5) * $core_width / [llength $supplies]}]
-    incr index
-  }
-
-  set side_report {}
-  set embedded {}
-  while 1 {
-    set count [expr {[llength $pads] + [llength $embedded]}]
-    set pitch [expr {min($pitch, floor($length / $count))}]
-    set first [expr {$ring_depth + ($length - $count * $pitch) / 2.0}]
-    set inside {}
-    foreach supply $supplies target $targets {
-      if {$target > $first && $target < $first + $count * $pitch} {
-        lappend inside $supply
-      }
+set placed {}
+foreach {side row} {south IO_SOUTH north IO_NORTH west IO_WEST} {
+  foreach {name location} $outline(${side}_pads) {
+    set pad [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$pad eq "NULL"} {
+      error "frozen outline names $name, which the netlist does not have"
     }
-    if {$inside eq $embedded} {
-      break
-    }
-    set embedded $inside
-  }
-
-  set slots {}
-  foreach supply $supplies target $targets {
-    if {$supply in $embedded} {
-      dict set slots [expr {int(($target - $first) / $pitch)}] $supply
-    } else {
-      set centre [expr {$target < $first ? min($target, $first - $pitch / 2.0) \
-        : max($target, $first + ($count + 0.5) * $pitch)}]
-      set location [expr {round($centre - $floorplan(pad_width_um) / 2.0)}]
-      place_pad -row $row -location $location [$supply getName]
-      lappend side_report [list $location [format "%-6s %-32s %6d" $side [$supply getName] $location]]
-    }
-  }
-  if {[dict size $slots] != [llength $embedded]} {
-    error "two core supply pads of the $side edge share a slot"
-  }
-
-  set next 0
-  for {set slot 0} {$slot < $count} {incr slot} {
-    if {[dict exists $slots $slot]} {
-      set pad [dict get $slots $slot]
-    } else {
-      set pad [lindex $pads $next]
-      incr next
-    }
-    set location [expr {round($first + $slot * $pitch + ($pitch - $floorplan(pad_width_um)) / 2.0)}]
     place_pad -row $row -location $location [$pad getName]
-    lappend side_report [list $location [format "%-6s %-32s %6d" $side [$pad getName] $location]]
+    dict set placed [$pad getName] 1
+    lappend pad_report [format "%-6s %-32s %6d" $side $name $location]
   }
-  foreach item [lsort -integer -index 0 $side_report] {
-    lappend pad_report [lindex $item 1]
+}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]] && ![dict exists $placed [$inst getName]]} {
+    error "pad [$inst getName] has no place in the frozen outline"
   }
 }
 
@@ -337,8 +141,6 @@ remove_io_rows
 # Ring 1 (banks 6 to 11) sits on the north edge in R0 and ring 0 on the south edge in MX,
 # so that the pin edge of every macro faces the channel.
 set core_left $core_x
-set core_right [expr {$core_x + $core_width}]
-set core_top [expr {$core_y + $core_height}]
 set centre [expr {($core_left + $core_right) / 2.0}]
 set macro_report {}
 foreach inst $macros {

@@ -174,6 +174,31 @@ foreach side {south north west} {
   }
 }
 
+# frozen outline
+source flow/outline.tcl
+set die_um [list [format %.2f [um [$die dx]]] [format %.2f [um [$die dy]]]]
+if {$die_um ne $outline(die_um)} {
+  fail "die $die_um um, frozen outline $outline(die_um)"
+}
+set core_um [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {format %.2f [um $value]}]
+if {$core_um ne $outline(core_um)} {
+  fail "core $core_um um, frozen outline $outline(core_um)"
+}
+foreach side {south north west} {
+  foreach {name location} $outline(${side}_pads) {
+    set pad [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$pad eq "NULL"} {
+      fail "no pad $name"
+      continue
+    }
+    set box [$pad getBBox]
+    set placed [expr {round([um [expr {$side eq "west" ? [$box yMin] : [$box xMin]}]])}]
+    if {$placed != $location || [side_of $box] ne $side} {
+      fail "pad $name at $placed um on the [side_of $box] side, frozen at $location um on the $side side"
+    }
+  }
+}
+
 # core supply pads alternate along both long edges
 foreach side {south north} {
   set supply {}

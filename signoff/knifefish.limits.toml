@@ -44,29 +44,31 @@ modes = ["func", "capture", "bist"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.6]
 
+# interface budgets hold wherever the interfaces run at speed: func and bist
+
 # pixel bus, against its forwarded clock
 [[timing.port]]
 name = ["pix_data*", "pix_valid", "pix_sof"]
-modes = ["func"]
+modes = ["func", "bist"]
 input_ns = [0.0, 4.5]
 driver = "sg13g2_buf_4"
 
 # link input
 [[timing.port]]
 name = ["link_in_data*", "link_in_valid"]
-modes = ["func"]
+modes = ["func", "bist"]
 input_ns = [2.0, 10.0]
 driver = "sg13g2_buf_4"
 
 # link output, each edge of the forwarded clock
 [[timing.port]]
 name = ["link_out_data*", "link_out_valid"]
-modes = ["func"]
+modes = ["func", "bist"]
 output_ns = [0.0, 4.0]
 both_edges = true
 load_ff = 5000
 
-# other ports and test modes
+# other ports, and every port in shift and capture
 [[timing.port]]
 name = ["*"]
 modes = ["func", "shift", "capture", "bist"]
@@ -87,3 +89,9 @@ min = 90
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 12000
+
+# outline at RTL freeze: 52% core utilization gave a die of 6,761 x 1,587 um
+[[goal]]
+figure = "die_area_um2"
+min = 10700000
+max = 10730000

@@ -1,9 +1,9 @@
 # budgets
-# func takes the specification's budgets and every test mode allows 0 to 40% of the
-# period of the port's clock. Delays count from the clock's edge at its pad, as the
-# interface specifies, so they name no reference pin.
+# func and bist run the interfaces at speed and take the specification's budgets, shift and
+# capture allow 0 to 40% of the period of the port's clock. Delays count from the clock's
+# edge at its pad, as the interface specifies, so they name no reference pin.
 set test_budget 0.4
-if {$mode eq "func"} {
+if {$mode in {func bist}} {
   set pixel_budget {0.0 4.5}
   set link_input_budget {2.0 10.0}
   set link_output_budget {0.0 4.0}
