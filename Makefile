@@ -14,7 +14,7 @@ export DESIGN_JSON SDC_FUNC NUM_CORES
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan pdn place check-floorplan test-floorplan clean FORCE
-.PHONY: ci ci-function ci-flow model clock-report power-loads test-power-loads signoff
+.PHONY: ci ci-function ci-flow model clock-report ddr-checks test-ddr-checks power-loads test-power-loads signoff
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -91,13 +91,34 @@ test-floorplan: $(BUILD)/3_place.odb
 clean:
 	rm -rf $(BUILD)
 
-# insertion delay and skew of each clock, at both corners
+# insertion delay and skew of each clock at both corners, and the worst slack of the data
+# checks at the link output muxes in every mode: on sign-off's parasitics when PARASITICS
+# names their folder, else on placement estimates
 CLOCK_REPORT_DB ?= $(BUILD)/3_place.odb
+REPORT_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 
 clock-report: $(CLOCK_REPORT_DB)
-	for corner in slow fast; do \
-	  DATABASE=$(CLOCK_REPORT_DB) CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl || exit 1; \
-	done | tee $(BUILD)/reports/clock_report.txt | grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components'
+	for pair in $(REPORT_CORNERS); do \
+	  DATABASE=$(CLOCK_REPORT_DB) CORNER=$${pair%%:*} $(if $(PARASITICS),SPEF=$(PARASITICS)/$${pair#*:}.spef) \
+	    $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done > $(BUILD)/reports/clock_report.txt
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(BUILD)/reports/clock_report.txt
+
+ddr-checks: $(CLOCK_REPORT_DB)
+	for mode in func shift capture bist; do for pair in $(REPORT_CORNERS); do \
+	  DATABASE=$(CLOCK_REPORT_DB) MODE=$$mode CORNER=$${pair%%:*} \
+	    $(if $(PARASITICS),SPEF=$(PARASITICS)/$${pair#*:}.spef) $(OPENROAD) scripts/ddr_checks.tcl || exit 1; \
+	done; done > $(BUILD)/reports/ddr_checks.txt
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(BUILD)/reports/ddr_checks.txt
+
+# constraints without the data checks must fail
+test-ddr-checks: $(CLOCK_REPORT_DB)
+	@if DATABASE=$(CLOCK_REPORT_DB) MODE=func CORNER=fast SDC=tests/cases/ddr_checks_missing.sdc \
+	  $(OPENROAD) scripts/ddr_checks.tcl > $(LOGS)/ddr_checks_missing.log 2>&1; then \
+	  echo "tests/cases/ddr_checks_missing.sdc: passed the check but must fail"; exit 1; \
+	else \
+	  echo "tests/cases/ddr_checks_missing.sdc: fails as it must"; grep -h '^FAIL' $(LOGS)/ddr_checks_missing.log; \
+	fi
 
 # power of the two heavy loads; the configuration's own workload is BIST on all macros
 power-loads: $(BUILD)/6_final.gds
@@ -123,7 +144,7 @@ signoff: $(BUILD)/6_final.gds
 	signoff run signoff/knifefish.toml --record --out $(SIGNOFF_OUT)/knifefish || status=1; \
 	$(MAKE) scan-shift SCAN_SHIFT_DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) reset-xcheck XCHECK_NETLIST=$(BUILD)/6_final.v || status=1; \
-	$(MAKE) clock-report CLOCK_REPORT_DB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) clock-report ddr-checks CLOCK_REPORT_DB=$(BUILD)/6_final.odb PARASITICS=$(SIGNOFF_OUT)/knifefish/parasitics || status=1; \
 	FLOORPLAN_DB=$(BUILD)/6_final.odb $(MAKE) check-floorplan || status=1; \
 	$(MAKE) power-loads || status=1; \
 	exit $$status
@@ -147,7 +168,7 @@ ci-flow:
 	signoff run signoff/knifefish.toml --early $(BUILD)/3_place.odb --out $(SIGNOFF_OUT)/ci_early
 	$(MAKE) check-floorplan test-floorplan
 	$(MAKE) reset-xcheck test-reset-xcheck
-	$(MAKE) scan-shift test-scan-shift scan-observe test-power-loads
+	$(MAKE) scan-shift test-scan-shift scan-observe test-power-loads test-ddr-checks
 
 include flow/backend.mk
 include scripts/reset_xcheck.mk

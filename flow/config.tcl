@@ -55,6 +55,9 @@ set floorplan(centre_gap_um) 500.0
 set floorplan(macro_master) RM_IHPSG13_1P_512x64_c2_bm_bist
 set floorplan(macro_gap_um) 20.0
 set floorplan(macro_halo_um) 20.0
+set floorplan(register_rows) 6
+set floorplan(fence_density) 0.5
+set floorplan(pad_driver) sg13g2_buf_8
 set floorplan(terminal_layer) Metal5
 set floorplan(south_pads) {pix_data[31:16] pix_valid pix_clk pix_sof pix_data[15:0]}
 set floorplan(north_pads) {link_in_data[7:0] link_in_valid link_clk link_out_valid link_out_data[15:8] link_out_clk link_out_data[7:0]}
@@ -105,6 +108,7 @@ set scan(chains) 8
 set scan(balance_flops) 10
 set scan(in_port) {pix_data[%d]}
 set scan(out_port) {link_out_data[%d]}
+set scan(end_regexp) {^u_core\.u_link_transmitter\.u_ddr_data\.fall_held\\?\[(\d+)\\?\]_reg$}
 set scan(tail_regexp) {^u_core\.gen_scan_tail\\?\[(\d+)\\?\]\.u_scan_tail\.}
 # the tck domain stays out of the chains, since tck does not run with the shift clocks: the
 # TAP, the BIST status crossing and its reset synchronizer

@@ -12,32 +12,6 @@ read_sdc $::env(SDC_FUNC)
 source flow/layers.tcl
 set_dont_use $synth(dont_use)
 
-# forwarded clock driver beside its pad
-# The placer leaves the clock's output mux some 500 um from link_out_clk's pad, and a mux2_1
-# on that wire arrives 1.8 ns after the data muxes, which sit at their pads behind three
-# delay buffers. The mux is moved to the pad, upsized and given a strong driver for the wire.
-set block [ord::get_db_block]
-set pad_net [[$block findBTerm link_out_clk] getNet]
-foreach iterm [$pad_net getITerms] {
-  set pad [$iterm getInst]
-}
-set clock_mux [[[[$pad findITerm c2p] getNet] getFirstOutput] getInst]
-set clock_mux_name [get_full_name [get_cells -of_objects [get_pins -of_objects \
-  [get_nets -of_objects [get_pins [$pad getName]/c2p]] -filter "direction == output"]]]
-replace_cell [get_cells $clock_mux_name] sg13g2_mux2_2
-set pad_box [$pad getBBox]
-set core_box [$block getCoreArea]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set x [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]
-set y [expr {[$core_box yMax] - 2 * $row_height}]
-$clock_mux setLocation $x $y
-set dbu [$block getDefUnits]
-insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets -of_objects [get_pins $clock_mux_name/X]] \
-  -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-  -buffer_name forwarded_clock_driver -net_name forwarded_clock_pad
-detailed_placement
-puts "$clock_mux_name at [$clock_mux getLocation] for [$pad getName]"
-
 # clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaves take 8 sinks at most. The
 # trunk is buffered every 250 um, since at 100 um the trunks across the 5.7 mm core grew to
@@ -114,6 +88,7 @@ foreach pin [get_pins -of_objects [get_cells u_core.u_link_transmitter.u_ddr_dat
     set earliest [get_full_name [get_nets -of_objects $pin]]
   }
 }
+set clock_mux_name [get_full_name [get_cells u_core.u_link_transmitter.u_ddr_clock*u_mux]]
 set select_pin [get_pins $clock_mux_name/S]
 disconnect_pin [get_full_name [get_nets -of_objects $select_pin]] $select_pin
 connect_pin $earliest $select_pin

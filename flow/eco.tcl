@@ -42,7 +42,7 @@ set eco(setup_margin) 0.2
 set eco(hold_margin) 0.1
 set eco(slew_margin) 20
 set eco(cap_margin) 20
-set eco(far_sink_um) 1000
+set eco(far_sink_um) 300
 set eco(far_sink_buffer) sg13g2_buf_4
 
 set db [ord::get_db]
@@ -74,8 +74,9 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
 
   # register clock pins far from their tree buffer
   # The tree builder hangs a few register clock pins on trunk nets, one of them 1.2 mm from
-  # its driver, which gave 334 ps of clock slew at typical in R07 against 150 ps. Each pin
-  # more than 1 mm from its driver gets a buffer beside it. This comes after the repairs,
+  # its driver, which gave 334 ps of clock slew at typical in R07 against 150 ps, and one
+  # 568 um away still had 139 ps in R09. Each pin more than 300 um from its driver gets a
+  # buffer beside it. This comes after the repairs,
   # which read parasitics that the new nets do not have yet.
   set dbu [$block getDefUnits]
   set far_sinks 0

@@ -183,6 +183,32 @@ foreach inst $macros {
     [expr {min([$box yMax] + $halo, round($core_top * $dbu))}]]
 }
 
+# nearest free site run of a given width in a row, between low and high
+proc nearest_free {intervals wanted width low high step} {
+  set candidates [list $wanted]
+  foreach interval $intervals {
+    lappend candidates [lindex $interval 1] [expr {[lindex $interval 0] - $width}]
+  }
+  set best ""
+  foreach x $candidates {
+    set x [expr {$x < $wanted ? ($x + $step - 1) / $step * $step : $x / $step * $step}]
+    if {$x < $low || $x + $width > $high} {
+      continue
+    }
+    set free 1
+    foreach interval $intervals {
+      if {$x < [lindex $interval 1] && $x + $width > [lindex $interval 0]} {
+        set free 0
+        break
+      }
+    }
+    if {$free && ($best eq "" || abs($x - $wanted) < abs($best - $wanted))} {
+      set best $x
+    }
+  }
+  return $best
+}
+
 # bank registers at the pin edge
 # The registers that drive a macro pin or capture its read data are placed in the first rows
 # beyond the keep-out, each near its pin and fixed against the placer, because the read
@@ -193,6 +219,7 @@ foreach inst $macros {
   set south [expr {[$inst getOrient] eq "MX"}]
   set prefix [string range [$inst getName] 0 [string last . [$inst getName]]]
   set registers {}
+  set capture_registers {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -206,6 +233,10 @@ foreach inst $macros {
       }
       if {![dict exists $registers $cell]} {
         dict set registers $cell $pin_x
+      }
+      if {[string match A_DOUT* [[$iterm getMTerm] getName]]} {
+        dict set registers $cell $pin_x
+        lappend capture_registers $cell
       }
     }
   }
@@ -224,24 +255,207 @@ foreach inst $macros {
   }
   set rows [lmap item [lsort -integer -index 1 $rows] {lindex $item 0}]
 
-  set row_index 0
-  set next_x [$box xMin]
+  # each register takes the free place nearest its pin in the first few rows, read data
+  # capture first, since its path is the tightest
+  set occupied [lrepeat $floorplan(register_rows) {}]
+  set ordered {}
   foreach {cell pin_x} [lsort -integer -stride 2 -index 1 $registers] {
-    set width [[$cell getMaster] getWidth]
-    set x [expr {max($next_x, ($pin_x - $width / 2) / $site_dbu * $site_dbu)}]
-    if {$x + $width > [$box xMax]} {
-      incr row_index
-      set next_x [$box xMin]
-      set x [expr {max($next_x, ($pin_x - $width / 2) / $site_dbu * $site_dbu)}]
-    }
-    set row [lindex $rows $row_index]
-    $cell setOrient [$row getOrient]
-    $cell setLocation $x [[$row getBBox] yMin]
-    $cell setPlacementStatus FIRM
-    set next_x [expr {$x + $width}]
+    set capture [expr {[lsearch -exact $capture_registers $cell] >= 0}]
+    lappend ordered [list [expr {!$capture}] $cell $pin_x]
   }
-  puts "[$inst getName]: [dict size $registers] registers in [expr {$row_index + 1}] rows at the pin edge"
+  set used 0
+  set drift 0
+  foreach item [lsort -integer -index 0 $ordered] {
+    lassign $item rank cell pin_x
+    set width [[$cell getMaster] getWidth]
+    set wanted [expr {($pin_x - $width / 2) / $site_dbu * $site_dbu}]
+    set best -1
+    for {set index 0} {$index < $floorplan(register_rows)} {incr index} {
+      set x [nearest_free [lindex $occupied $index] $wanted $width [$box xMin] [$box xMax] $site_dbu]
+      if {$x ne "" && ($best < 0 || abs($x - $wanted) < abs($best_x - $wanted))} {
+        set best $index
+        set best_x $x
+      }
+    }
+    if {$best < 0} {
+      error "[$inst getName]: no room for [$cell getName] in $floorplan(register_rows) rows at the pin edge"
+    }
+    set row [lindex $rows $best]
+    $cell setOrient [$row getOrient]
+    $cell setLocation $best_x [[$row getBBox] yMin]
+    $cell setPlacementStatus FIRM
+    lset occupied $best [lsort -integer -index 0 [concat [lindex $occupied $best] [list [list $best_x [expr {$best_x + $width}]]]]]
+    set used [expr {max($used, $best + 1)}]
+    if {!$rank} {
+      set drift [expr {max($drift, abs($best_x - $wanted))}]
+    }
+  }
+  puts [format "%s: %d registers in %d rows at the pin edge, %d capturing read data at most %.1f um aside" \
+    [$inst getName] [dict size $registers] $used [llength [lsort -unique $capture_registers]] [expr {double($drift) / $dbu}]]
+
+  # the rest of the bank's wrapper in a fence along the pin edge
+  # The read data and the macro inputs then stay within a few rows of their pins. The fence
+  # is as wide as the macro and deep enough for the wrapper at half density.
+  set wrapper {}
+  set wrapper_area 0
+  foreach cell [$block getInsts] {
+    if {[string first $prefix [$cell getName]] == 0 && [[$cell getMaster] isCore]} {
+      lappend wrapper $cell
+      set wrapper_area [expr {$wrapper_area + double([[$cell getMaster] getWidth]) * [[$cell getMaster] getHeight]}]
+    }
+  }
+  set row_height [[lindex $rows 0] getBBox]
+  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+  set depth [expr {max($used + 2, int(ceil($wrapper_area / $floorplan(fence_density) / [$box getDX] / $row_height)))}]
+  set fence_rows [lrange $rows 0 [expr {$depth - 1}]]
+  set ys {}
+  foreach row $fence_rows {
+    lappend ys [[$row getBBox] yMin] [[$row getBBox] yMax]
+  }
+  set region [odb::dbRegion_create $block "[string trimright $prefix .]_fence"]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [$box xMin] [tcl::mathfunc::min {*}$ys] [$box xMax] [tcl::mathfunc::max {*}$ys]
+  foreach cell $wrapper {
+    $region addInst $cell
+  }
+  dict set fence_bottom $inst [expr {$south ? [tcl::mathfunc::max {*}$ys] : [tcl::mathfunc::min {*}$ys]}]
+  puts [format "%s: %d wrapper cells in a fence of %d rows" [$inst getName] [llength $wrapper] $depth]
 }
+
+# link output stage at its pads
+# Each forwarded output's beat registers, mux, delay cells and scan-out gates are fixed as one
+# group in the rows nearest its pad, behind a buffer for the wire to the pad, so that the 18
+# outputs have short wires of like length. No signal layer crosses a macro upright, so the
+# rows nearest a pad above a macro lie in the gap beside it: at the top of a gap wide enough
+# for rows, or else in the channel below the gap and the banks' fences.
+proc stage_cells {net} {
+  set cells {}
+  set queue [list [[$net getFirstOutput] getInst]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue inst]
+    if {[lsearch -exact $cells $inst] >= 0 || \
+      ![regexp {^u_core\.(u_link_transmitter\.u_ddr_|u_test_control\.)} [$inst getName]]} {
+      continue
+    }
+    lappend cells $inst
+    if {[[$inst getMaster] isSequential]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set input [$iterm getNet]
+      if {![$iterm isInputSignal] || $input eq "NULL" || [$input getFirstOutput] eq "NULL"} {
+        continue
+      }
+      set loads [llength [lsearch -all [lmap other [$input getITerms] {$other isInputSignal}] 1]]
+      if {$loads <= 2} {
+        lappend queue [[$input getFirstOutput] getInst]
+      }
+    }
+  }
+  return [lreverse $cells]
+}
+
+set north_macros {}
+foreach inst $macros {
+  if {[$inst getOrient] eq "R0"} {
+    lappend north_macros [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] $inst]
+  }
+}
+set north_macros [lsort -integer -index 0 $north_macros]
+set core_box [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set gaps {}
+set left [$core_box xMin]
+foreach item $north_macros {
+  lassign $item low high inst
+  lappend gaps [list $left $low $inst]
+  set left $high
+}
+lappend gaps [list $left [$core_box xMax] {}]
+
+set pad_driver [[ord::get_db] findMaster $floorplan(pad_driver)]
+set stage_ports [concat link_out_clk link_out_valid [lmap bit [lsort -integer [lmap bterm [$block getBTerms] {
+  if {[regexp {^link_out_data\[(\d+)\]$} [$bterm getName] -> bit]} {set bit} else continue
+}]] {format "link_out_data\[%d\]" $bit}]]
+set placed_rows {}
+set stage_report {}
+foreach port $stage_ports {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set pad [$iterm getInst]
+  }
+  set pad_pin [$pad findITerm c2p]
+  lassign [$pad_pin getAvgXY] found pin_x pin_y
+  set cells [stage_cells [$pad_pin getNet]]
+  set width [$pad_driver getWidth]
+  foreach cell $cells {
+    incr width [[$cell getMaster] getWidth]
+  }
+
+  # nearest rows by way of the gaps
+  set best {}
+  foreach gap $gaps {
+    lassign $gap low high neighbour
+    if {$high - $low > 2 * $halo + $width} {
+      set x [expr {min(max($pin_x - $width / 2, $low + $halo), $high - $halo - $width)}]
+      set y [expr {[$core_box yMax] - $row_height}]
+    } else {
+      set x [expr {($low + $high - $width) / 2}]
+      set y [expr {[dict get $fence_bottom [lindex $north_macros 0 2]] - 2 * $row_height}]
+    }
+    set cost [expr {abs($pin_x - ($x + $width / 2)) + abs($pin_y - $y)}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $x $y]
+    }
+  }
+  lassign $best cost x y
+  set x [expr {$x / $site_dbu * $site_dbu}]
+
+  # first row downward with room
+  while {1} {
+    if {$y < [$core_box yMin]} {
+      error "no rows for the output stage of $port"
+    }
+    set free 1
+    if {[dict exists $placed_rows $y]} {
+      foreach interval [dict get $placed_rows $y] {
+        if {$x < [lindex $interval 1] && $x + $width > [lindex $interval 0]} {
+          set free 0
+        }
+      }
+    }
+    set row {}
+    foreach candidate [$block getRows] {
+      set row_box [$candidate getBBox]
+      if {[$row_box yMin] == $y && [$row_box xMin] <= $x && [$row_box xMax] >= $x + $width} {
+        set row $candidate
+      }
+    }
+    if {$free && $row ne ""} {
+      break
+    }
+    set y [expr {$y - $row_height}]
+  }
+  dict lappend placed_rows $y [list $x [expr {$x + $width}]]
+
+  set next_x $x
+  foreach cell $cells {
+    $cell setOrient [$row getOrient]
+    $cell setLocation $next_x $y
+    $cell setPlacementStatus FIRM
+    incr next_x [[$cell getMaster] getWidth]
+  }
+  set driver_name "link_pad_driver_[regsub -all {\W} $port _]"
+  insert_buffer -buffer_cell $floorplan(pad_driver) -net [get_nets -of_objects [get_pins [$pad getName]/c2p]] \
+    -location [list [expr {double($next_x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name $driver_name -net_name ${driver_name}_pad
+  set driver [[[$pad_pin getNet] getFirstOutput] getInst]
+  $driver setOrient [$row getOrient]
+  $driver setLocation $next_x $y
+  $driver setPlacementStatus FIRM
+  lappend stage_report [format "%-18s %2d cells at %8.2f %8.2f, %6.1f um from the pad pin" $port \
+    [expr {[llength $cells] + 1}] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($cost) / $dbu}]]
+}
+puts [join $stage_report "\n"]
 
 # one tie cell for every tied pin, next to it
 # The scan tail placeholders keep their own cells, which the chains replace.

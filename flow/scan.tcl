@@ -155,6 +155,52 @@ for {set rank 0} {$rank < $scan(chains)} {incr rank} {
   incr start $size
 }
 
+# chain ends on the output stage
+# Each chain ends on the rising-edge beat register in the output stage of its own scan
+# output, beside the pad. Scan data then leaves from a link_clk leaf like the forwarded clock,
+# one clock-to-output later, which is the output's hold margin in shift.
+# The register trades places with the chain's flop nearest to it.
+foreach inst $flops {
+  if {[regexp $scan(end_regexp) [$inst getName] -> chain] && $chain < $scan(chains)} {
+    set end_flop($chain) $inst
+  }
+}
+for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+  if {![info exists end_flop($chain)]} {
+    error "no output stage register for the end of chain $chain"
+  }
+  set flop $end_flop($chain)
+  set end_of($flop) $chain
+  if {[lsearch -exact $members($chain) $flop] >= 0} {
+    continue
+  }
+  foreach other [array names members] {
+    set index [lsearch -exact $members($other) $flop]
+    if {$index >= 0} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "[$flop getName] is in no chain"
+  }
+  lassign [centre $flop] x y
+  set nearest -1
+  set nearest_distance -1
+  set i 0
+  foreach inst $members($chain) {
+    lassign [centre $inst] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {![info exists end_of($inst)] && ($nearest < 0 || $distance < $nearest_distance)} {
+      set nearest $i
+      set nearest_distance $distance
+    }
+    incr i
+  }
+  set swapped [lindex $members($chain) $nearest]
+  lset members($other) $index $swapped
+  lset members($chain) $nearest $flop
+}
+
 # order within a chain: falling-edge flops first, one run per clock, each run by nearest neighbour
 proc order_run {run from} {
   set ordered {}
@@ -224,8 +270,13 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
     string compare $rank_a $rank_b
   }}}
   set keys [lsort -command [list {*}$by_rank $falling_clocks] [dict keys $runs]]
+  set end_key [list 1 $clock($end_flop($chain))]
+  set keys [concat [lsearch -all -inline -exact -not $keys $end_key] [list $end_key]]
   foreach key $keys {
-    set run [order_run [dict get $runs $key] $from]
+    set run [order_run [lsearch -all -inline -exact -not [dict get $runs $key] $end_flop($chain)] $from]
+    if {$key eq $end_key} {
+      lappend run $end_flop($chain)
+    }
     lappend boundaries [llength $order]
     lappend order {*}$run
     set from [centre [lindex $run end]]

@@ -35,13 +35,28 @@ if {$mode in {func bist}} {
 }
 
 # ddr beat registers
-# Each beat register is loaded in the half cycle before the mux selects it, the rising beat
-# on the falling edge of link_clk and the falling beat on the rising edge, so a change at a
-# mux data input never reaches the port while that input is selected. Every port transition
-# comes through the select pin, whose paths stay timed. A register reaches its mux some
-# 8 ns inside the half cycle at the slow corner.
-set_false_path -through [get_pins -of_objects [get_cells u_core.u_link_transmitter.u_ddr_*.gen_bit*.u_mux] \
-  -filter "name =~ A*"] -to $link_outputs
+# Each beat register is loaded in the half cycle before its mux selects it, the rising beat
+# on the falling edge of link_clk and the falling beat on the rising edge, so every port
+# transition comes through the select pin, whose paths stay timed. The paths from the beat
+# registers through the mux data pins to the ports are therefore false. Data checks at each
+# mux time what the false path leaves out: setup of the half-cycle load to the edge that
+# selects the register, and hold against the edge at which the mux stops selecting it, on
+# which the same register is loaded again. Data checks are zero-cycle in STA, so a setup
+# multiplier of 1 moves setup to the next selecting edge and a hold multiplier of -1 keeps
+# hold on the deselecting edge itself.
+set ddr_muxes [get_cells u_core.u_link_transmitter.u_ddr_*.gen_bit*.u_mux]
+foreach cell $ddr_muxes {
+  set mux [get_full_name $cell]
+  set select [get_pins $mux/S]
+  set_data_check -rise_from $select -to [get_pins $mux/A1] -setup 0.0
+  set_data_check -fall_from $select -to [get_pins $mux/A1] -hold 0.0
+  set_data_check -fall_from $select -to [get_pins $mux/A0] -setup 0.0
+  set_data_check -rise_from $select -to [get_pins $mux/A0] -hold 0.0
+}
+set ddr_data_pins [get_pins -of_objects $ddr_muxes -filter "name =~ A*"]
+set_multicycle_path -setup 1 -through $ddr_data_pins
+set_multicycle_path -hold -1 -through $ddr_data_pins
+set_false_path -through $ddr_data_pins -to $link_outputs
 
 # test access port
 set tap_budget [list 0.0 [expr {$test_budget * $test_period}]]
