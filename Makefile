@@ -152,4 +152,5 @@ ci-flow:
 include flow/backend.mk
 include scripts/reset_xcheck.mk
 include scripts/scan_shift.mk
+include scripts/chain_map.mk
 
