@@ -3,16 +3,156 @@ Knifefish-DHP test modes
 
 Production test of Knifefish-DHP uses three means: full scan in eight chains, March SS
 memory BIST on all twelve SRAMs, and the IEEE 1149.1 TAP, which selects the modes and reads
-the BIST result. This manual gives the tester the sequences. Pins, the instruction codes and
-the BIST status register are defined in the interface manual (Knifefish-DHP interface).
+the BIST result. This manual gives the tester the pins, the sequences and the expected
+results of each mode. The port list, the port timing in functional operation and the
+register map are in the interface manual (Knifefish-DHP interface).
+
+The sequences were simulated on the final netlist of run R09 (the layout of commit
+74dde8c, database sha256 b0d07aa28fe4), and each section names its simulations and what
+they leave out. These simulations use the kit's functional cell models without delays. The
+timing that they do not show is taken from R09's sign-off timing of the shift, capture and
+bist modes.
+
+Modes
+-----
+
+A test mode is a level that the TAP holds while its instruction is in the instruction
+register. trst_n, or the Test-Logic-Reset state, returns the TAP to IDCODE and the chip to
+functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - instruction
+     - scan_en
+     - clocks
+   * - func
+     - IDCODE (after reset), BYPASS
+     - ignored
+     - functional rates
+   * - shift
+     - SCAN_MODE
+     - high
+     - core_clk, pix_clk and link_clk in phase at 40 ns (25 MHz)
+   * - capture
+     - SCAN_MODE
+     - low
+     - one pulse of one functional clock
+   * - bist
+     - MBIST_RUN or MBIST_STATUS
+     - ignored
+     - core_clk at 8.333 ns (120 MHz) or slower
+
+Pins in each mode
+~~~~~~~~~~~~~~~~~
+
+"Masked" means that the tester must not compare the pin. tck is not in any chain, so it
+can run or stop in shift and capture. tms must then stay low so that the TAP remains in
+Run-Test/Idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - shift
+     - capture
+     - bist
+   * - core_clk
+     - shift clock
+     - one pulse in the domain under test, else low
+     - 120 MHz or slower
+   * - pix_clk
+     - shift clock, chain heads on its falling edge
+     - one pulse in the domain under test, else low
+     - functional rate as simulated, or low
+   * - link_clk
+     - shift clock
+     - one pulse in the domain under test, else low
+     - functional rate as simulated, or low
+   * - rst_n
+     - high
+     - high
+     - high
+   * - trst_n
+     - high
+     - high
+     - high
+   * - scan_en
+     - high
+     - low
+     - ignored
+   * - pix_data[7:0]
+     - scan inputs of chains 0 to 7
+     - pattern inputs
+     - don't care
+   * - pix_data[31:8], pix_valid, pix_sof, link_in_valid, link_in_data[7:0]
+     - don't care
+     - pattern inputs
+     - don't care
+   * - link_out_data[7:0]
+     - scan outputs of chains 0 to 7, strobed once a cycle
+     - masked
+     - masked
+   * - link_out_data[15:8], link_out_valid, link_out_clk
+     - masked
+     - masked
+     - masked
+   * - tck, tms, tdi
+     - tck free or low, tms low
+     - tck free or low, tms low
+     - TAP sequences, tck at 10 MHz or slower
+   * - tdo
+     - high impedance
+     - high impedance
+     - BIST status in Shift-DR
+
+In scan mode rst_n drives every asynchronous reset directly, so rst_n low clears every
+chain flip-flop that has a reset. In bist mode the link outputs carry no record, and their
+output setup is not met (R09: -3.03 ns at the slow corner), so they stay masked.
 
 TAP
 ---
 
-The TAP runs on tck at up to 10 MHz. trst_n low, or five tck cycles with tms high, puts it
-in Test-Logic-Reset with IDCODE loaded. The instruction register is 4 bits and is shifted
-least significant bit first. A mode holds from Update-IR of its instruction until another
+The TAP runs on tck at up to 10 MHz. tms and tdi are taken on the rising edge of tck and
+may change up to 40 ns after it. tdo changes on the falling edge and is strobed on the
+next rising edge. It is driven only in Shift-IR and Shift-DR. trst_n low, or five tck
+cycles with tms high, puts the TAP in Test-Logic-Reset with IDCODE loaded.
+
+The instruction register is 4 bits and is shifted least significant bit first. Capture-IR
+loads 0b0001, which appears on tdo while an instruction is shifted in and confirms that the
+TAP is in step. A mode holds from the falling edge of tck in Update-IR until another
 instruction is loaded or the TAP is reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+     - mode
+   * - 0x1
+     - IDCODE (after reset)
+     - 32-bit identifier
+     - func
+   * - 0x8
+     - SCAN_MODE
+     - 1-bit bypass
+     - shift when scan_en is high, else capture
+   * - 0x9
+     - MBIST_RUN
+     - 32-bit BIST status
+     - bist, starts a run on entry
+   * - 0xA
+     - MBIST_STATUS
+     - 32-bit BIST status
+     - bist, starts a run on entry
+   * - 0xF and every other code
+     - BYPASS
+     - 1-bit bypass
+     - func
+
+There is no boundary-scan register, so EXTEST and SAMPLE are not provided.
 
 .. list-table::
    :header-rows: 1
@@ -28,57 +168,260 @@ Identification
 --------------
 
 After reset the data register is IDCODE, 0x14B46001. Shifting 32 bits out of Shift-DR
-returns it least significant bit first. BYPASS (0xF) gives a one-bit register.
+returns it least significant bit first. BYPASS gives a one-bit register that is captured
+as 0.
 
 Scan
 ----
 
-1. Hold rst_n low, apply the clocks, release rst_n and trst_n.
-2. Load SCAN_MODE (0x8). From Update-IR the chip is in scan mode: rst_n drives every
-   asynchronous reset directly, and every clock gate follows scan_en.
-3. With scan_en high, shift on the rising edges of core_clk, pix_clk and link_clk, driven in
-   phase at 40 ns (25 MHz). Chain i takes its input on pix_data[i] and drives its output on
-   link_out_data[i], for i from 0 to 7. tck and the TAP are not part of any chain.
-4. With scan_en low, pulse the clocks of the domain under test once to capture. The link
-   outputs are masked in the capture cycle.
-5. Shift the result out while the next pattern is shifted in. link_out_data[7:0] are
-   strobed once a shift cycle, before the next rising edge, and the other link outputs are
-   masked.
+Every flip-flop outside the tck domain is in one of eight chains. Chain i shifts in from
+pix_data[i] and out on link_out_data[i], for i from 0 to 7. The tck domain (the TAP, the
+BIST status crossing and its reset synchronizer, 66 flip-flops) is not in any chain.
 
-The chains are stitched in placement order, so their order and lengths are given by the
-netlist that is handed over and by the flow's chain report (``reports/scan_chains.txt``).
-All eight chains are within 10 flip-flops of each other. Each chain starts with a head
-flip-flop on the falling edge of pix_clk, which takes the scan input half a cycle ahead of
-the chain, so a chain shifts one bit more than it has scan flip-flops. A lockup latch sits
-wherever a chain passes from one clock to another on the same edge, so the three clocks
-must rise together within the latch's half period.
+Entry and exit
+~~~~~~~~~~~~~~
 
-The shift constraints cut the hold checks from registers to the scan flip-flops' D pins.
-With scan_en high each scan flip-flop (sg13g2_sdfrbpq) loads SCD, and its Liberty function
-then ignores D. That every scan flip-flop's SCE follows scan_en is shown by
-``make scan-shift``, which shifts patterns through all eight chains of the final netlist and
-compares every bit: a flip-flop that loaded D would break its chain. The input ports keep
-their hold checks to D pins.
+1. Hold rst_n and trst_n low and give four cycles of the shift clocks, then release both
+   and give four more.
+2. Stop core_clk, pix_clk and link_clk low. Reset the TAP with five tck cycles of tms high
+   and one of tms low, then load SCAN_MODE (0x8). tdo must give 0001 during Shift-IR.
+3. Shift and capture as below, starting each shift cycle with the clocks low.
+4. To leave scan mode, stop the clocks low and load IDCODE, or pulse trst_n low. Then
+   apply rst_n as at power-up, because the chains leave every register in an arbitrary
+   state.
 
-Each SRAM bank holds eight observation flip-flops on XOR trees of the macro's functional
-inputs (A_DIN, A_ADDR, A_MEN, A_WEN, A_REN). They are in the chains and are clocked only in
-scan mode, so capture patterns reach the functional macro inputs and the logic in front of
-them, which BIST does not use.
+The mode level is not synchronized to the functional clocks, since in scan mode those are
+driven by the tester. It must therefore change only while they are stopped.
+
+Shift
+~~~~~
+
+A shift cycle is 40 ns. Times are from the rising edge of the three shift clocks at their
+pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - time
+     - event
+   * - 0 ns
+     - core_clk, pix_clk and link_clk rise together, and the chains shift
+   * - 0 to 16 ns
+     - pix_data[7:0] and scan_en may change
+   * - 9.5 ns
+     - link_out_data[7:0] settled with the bit of the last position
+   * - 20 ns
+     - the three clocks fall, and each chain head takes its scan input
+   * - 35 ns
+     - strobe link_out_data[7:0]
+   * - 40 ns
+     - next rising edge
+
+The input window and the output settling time are those of the shift constraints (inputs
+0 to 40% of the period after the edge) and of R09's sign-off timing in shift mode. The
+latest scan output settles 9.41 ns after the edge (chain 0 at the slow corner) and the
+earliest changes 2.36 ns after the next edge (chain 2 at the fast corner), so the strobe at
+35 ns has over 25 ns of margin on both sides. The scan input reaches the head flip-flops
+with 3.09 ns of setup to spare at the slow corner. Sign-off also reports an output hold
+miss of 0.097 ns on link_out_data[2] and [3] at the fast corner. It is measured against
+link_out_clk at its pad and does not touch a strobe at 35 ns.
+
+scan_en is a constant in the constraints of every mode, so its delay to the 8,511 scan
+flip-flops and the clock gates is not timed. Changing it in the input window leaves it at
+least 24 ns to settle before the next rising edge.
+
+Each chain begins with a head flip-flop on the falling edge of pix_clk, which takes the
+scan input half a cycle ahead of the chain, so a chain shifts one bit more than it has scan
+flip-flops. A lockup latch sits wherever a chain passes from one clock to another on the
+same edge. It adds no shift cycle, but it needs the three clocks to rise together within
+its half period. The chain outputs pass through the scan-out multiplexer without
+inversion.
+
+The first bit shifted into a chain ends in its last position. After a capture, the strobe
+before the first shift edge gives the last position, and the strobe before the k-th edge
+gives position L - 1 - k, where L is the chain's number of shift cycles.
+
+Chains
+~~~~~~
+
+The chains are stitched in placement order after global placement, so their order is a
+property of the final database. ``make chain-map`` writes it from there: the summary below
+and ``doc/scan_chains.csv``, which lists every element of every chain in shift order.
+Positions count from 0 at the head. The two files come from R09's final database.
+
+.. include:: scan_chains.rst
+
+.. list-table:: Columns of the chain map
+   :header-rows: 1
+
+   * - column
+     - content
+   * - chain
+     - chain number, equal to the bit of pix_data and link_out_data
+   * - position
+     - shift position from the scan input, empty for a lockup latch
+   * - kind
+     - head, flop or lockup
+   * - instance, cell
+     - instance name as in the handed-over netlist, and its cell
+   * - clock, edge
+     - clock port, and the active edge of a flip-flop (rise or fall) or the clock level at
+       which a lockup latch is open (low or high)
+   * - segment
+     - a number that changes wherever the clock or edge changes
+   * - inverted
+     - 1 where the data arrive inverted from the scan input, which R09 has nowhere
+
+Capture
+~~~~~~~
+
+A capture cycle is one 40 ns cycle with scan_en low, in which the clock of the domain
+under test pulses once. scan_en falls in the input window of the last shift cycle and
+rises in the input window of the capture cycle. The pattern inputs are applied with it.
+All link outputs are masked in the capture cycle.
+
+The capture constraints time every domain at its functional period, but paths between
+two of the functional clocks end in synchronizers or FIFO entries and have no hold check
+in capture. Only one of core_clk, pix_clk and link_clk should therefore pulse in a capture
+cycle.
+
+The following are unknown after a capture and must be masked on unload:
+
+- the read capture registers of each bank (read_data, 64 flip-flops per bank), whenever
+  the load sets that bank's read_pending or a functional read reaches the macro, since
+  they take the macro's A_DOUT, which scan does not control
+- with two clocks pulsed in one capture, every flip-flop fed from the other domain
+
+Observation flip-flops
+~~~~~~~~~~~~~~~~~~~~~~
+
+The functional inputs of each macro (A_DIN, A_ADDR, A_MEN, A_WEN and A_REN, 76 pins) are
+folded by XOR trees onto eight observation flip-flops in its bank (observe_register). They
+are in the chains and are clocked only in scan mode, so a capture records the functional
+macro inputs, which BIST does not use. A stuck macro input then shows in the unload as a
+flipped observation bit. rst_n clears them. The BIST status also reports their parity in
+bit 21.
+
+Scan simulations
+~~~~~~~~~~~~~~~~
+
+``make scan-shift SCAN_SHIFT_DB=<final database>`` writes the netlist of the final
+database and simulates in it the entry above, a load of pseudo-random bits on every chain,
+one capture with all three clocks pulsed and an unload. It checks Capture-IR, that every
+flip-flop outside the tck domain is in the chain report, and that every chain shifts
+exactly its length before and after the capture. It passed 10 of 10 checks on R09's final
+database, in R09's own sign-off run and again at commit ab08851, with 8,511 scan
+flip-flops, 8 heads and 66 flip-flops on tck. It measured chains of 1,064 and 1,065 shift
+cycles, which equal the chain map. The strobe in that testbench is 5 ns before the rising
+edge. Its inputs and scan_en change 10 ns before the edge, outside the timed window, which
+makes no difference without delays.
+
+``make scan-observe SCAN_SHIFT_DB=<final database>`` sticks A_DIN[5] and then A_DIN[32] of
+bank 3's macro and compares four capture patterns with the fault-free netlist.
+
+Both simulations pulse all three clocks in every capture, which is safe only without
+delays. A capture of one domain alone, the exit from scan mode and the shift timing are
+not simulated.
+
+``make check-chain-map`` compares the chain map with the chain trace of the scan shift
+script on the same database, position by position. At commit ab08851 on R09's final
+database it passed 9 of 9 checks: all eight chains agree, and the map names that
+database's hash. The two traces read the same connections, so they agree on the order of
+the flip-flops but do not prove it by simulation. The simulation shows the lengths only.
 
 Memory BIST
 -----------
 
+A run applies March SS to all twelve macros at once through their BIST ports, one
+operation per core cycle: 22 x 512 = 11,264 operations. The run takes 11,271 core cycles
+from its start, with two cycles of entry and five of exit and drain. While bist mode holds,
+the frame writer, the ROI queue, the read path and the framer are held in reset.
+
+Start, poll and read
+~~~~~~~~~~~~~~~~~~~~
+
 1. Apply core_clk at 120 MHz or slower and release rst_n.
-2. Load MBIST_RUN (0x9). Entering bist mode starts a run on all twelve macros at once and
-   holds the functional logic in reset.
-3. Wait at least 11,300 core cycles (94.2 us at 120 MHz). The run itself takes 11,271 core
-   cycles from its start.
-4. Load MBIST_STATUS (0xA), which keeps bist mode and does not start a new run, and shift
-   the 32-bit status out. Bit 0 is done, bit 1 pass and bit 2 fail. For a failure, bits 6:3
-   give the bank, 15:7 the address and 20:16 the operation (0 to 21 in March SS order) of
-   the first failing read.
+2. Load MBIST_RUN (0x9). A run starts when bist mode is entered, so a run also starts from
+   scan mode or on MBIST_STATUS. Changing between MBIST_RUN and MBIST_STATUS keeps bist mode
+   and starts no run. The bist level reaches the core within three core cycles of
+   Update-IR.
+3. Wait for done. It rises 11,274 core cycles after Update-IR at the latest, and its
+   crossing to tck takes three more tck cycles. At 120 MHz with tck at 10 MHz that is
+   11,310 core cycles (94.3 us).
+4. Shift the 32-bit status out. MBIST_RUN and MBIST_STATUS both select it, and reading it
+   does not start a run.
 5. Load IDCODE or BYPASS to leave bist mode. Both frame rings are then empty, and the frame
-   numbering must be set again through FRAME_NEXT before ROIs are answered.
+   numbering must be set again through FRAME_NEXT before ROIs are answered. Leaving bist
+   mode during a run stops the run, and done stays low.
+
+To poll, the tester enters Capture-DR with tms 1, 0 from Run-Test/Idle. Each poll is then
+tms 0, 1, which captures the status and gives bit 0 on tdo at the second rising edge,
+followed by 1, 1, 0 back to Capture-DR while bit 0 is 0, or by 1, 0 to Run-Test/Idle once
+it is 1. A poll takes five tck cycles.
+
+BIST status
+~~~~~~~~~~~
+
+The status is shifted out least significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 0
+     - done: the last run has finished
+   * - 1
+     - pass: done, and no read differed from its expected word
+   * - 2
+     - fail: a read differed
+   * - 6:3
+     - bank of the first failure (the lowest bank among those failing in that cycle)
+   * - 15:7
+     - address of the first failure
+   * - 20:16
+     - operation of the first failure, 0 to 21 in March SS order
+   * - 21
+     - observe: parity of the observation flip-flops at their last capture
+   * - 31:22
+     - zero
+
+A passing run reads 0x00000003, or 0x00200003 when the observation flip-flops hold odd
+parity from a scan capture since the last rst_n. The status reads zero from the start of a
+run until its done flag has crossed to tck, holds until the next run starts and is cleared
+by rst_n. The result must be read before bist mode is left, because entering it again
+starts a new run.
+
+BIST simulations
+~~~~~~~~~~~~~~~~
+
+Sign-off's gate-level simulation of R09's final netlist runs three BIST tests of the
+testbench, each from three random initial states and one of all ones, and all twelve runs
+passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - sequence
+     - result on R09's final netlist
+   * - bist_pass
+     - IDCODE, BYPASS and SCAN_MODE loads, observation capture in scan mode, a run left
+       halfway, a full run with status read in MBIST_RUN and MBIST_STATUS, exit, TAP
+       reset and core reset alone
+     - first poll showing done at 11,322 core cycles after Update-IR, status 0x00000003
+   * - bist_fault
+     - stuck-at-1 cells in banks 9 and 4 at address 77 and in bank 2 at address 200, a run
+       entered by MBIST_STATUS and moved to MBIST_RUN halfway, then a second run from
+       IDCODE
+     - bank 4, address 77, operation 1 (status 0x000126A5), 11,322 core cycles each
+   * - bist_traffic
+     - BIST entered during a readout and left again, then a record of a frame written
+       after the run
+     - 11,322 core cycles, status 0x00000003, the record after the run correct
+
+The 11,322 cycles are an upper bound of the wait in step 3, because the testbench polls
+every five tck cycles. Its poll before, at 11,262 cycles, read zero.
 
 The status reads zero while a run is going on, so polling bit 0 is enough to wait for the
 end.
