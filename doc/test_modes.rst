@@ -316,8 +316,17 @@ cycles, which equal the chain map. The strobe in that testbench is 5 ns before t
 edge. Its inputs and scan_en change 10 ns before the edge, outside the timed window, which
 makes no difference without delays.
 
-``make scan-observe SCAN_SHIFT_DB=<final database>`` sticks A_DIN[5] and then A_DIN[32] of
-bank 3's macro and compares four capture patterns with the fault-free netlist.
+``make scan-observe SCAN_SHIFT_DB=<final database>`` sticks the net on A_DIN[5] and then
+the net on A_DIN[32] of bank 3's macro at 0 and compares four capture patterns with the
+fault-free netlist. On R09's final database, at commit 9943984, it passed 6 of 6 checks.
+With A_DIN[32] stuck, every chain still shifts and exactly three unloaded bits differ in
+every pattern, at chain 2 position 897, chain 2 position 460 and chain 0 position 1061. The
+chain map has bit 0 of the observation flip-flops of banks 3, 9 and 10 there, which is the
+bit that A_DIN[32] folds into, and the stuck net also reaches banks 9 and 10 through a
+repair buffer. This is the one place where a simulation confirms positions of the map
+rather than lengths. On the final database the net on A_DIN[5] also feeds a scan input of
+chain 2, so that fault breaks the chain as well and its captures come from corrupted
+loads. It no longer shows the observation path alone.
 
 Both simulations pulse all three clocks in every capture, which is safe only without
 delays. A capture of one domain alone, the exit from scan mode and the shift timing are
@@ -327,7 +336,8 @@ not simulated.
 script on the same database, position by position. At commit ab08851 on R09's final
 database it passed 9 of 9 checks: all eight chains agree, and the map names that
 database's hash. The two traces read the same connections, so they agree on the order of
-the flip-flops but do not prove it by simulation. The simulation shows the lengths only.
+the flip-flops but do not prove it by simulation. Apart from the three positions above,
+the simulations show the chain lengths only.
 
 Memory BIST
 -----------
