@@ -335,7 +335,8 @@ for {set chain 0} {$chain < $scan(chains)} {incr chain} {
   set summary($chain) [list $in_port [$in_pad getName] [centre_um $in_pad] $out_port [$out_pad getName] \
     [centre_um $out_pad] $position $flops $lockups $segments [expr {$polarity ^ $output_inverted}] \
     [lmap inst $path {$inst getName}]]
-  puts "chain $chain: $in_port to $out_port, $position shift cycles, $flops scan flops, $lockups lockup latches"
+  puts "chain $chain: $in_port to $out_port, $position shift cycles, $flops scan flops,\
+    [expr {$lockups == 1 ? "1 lockup latch" : "$lockups lockup latches"}]"
 }
 
 # flops that are on no chain

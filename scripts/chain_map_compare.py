@@ -112,8 +112,9 @@ def main():
             print(f"FAIL chain {chain}: {'; '.join(problems)}")
             failed += 1
         else:
+            lockups = len(chains[chain]) - len(rows)
             print(f"PASS chain {chain}: {len(rows)} positions in the same order, head included, "
-                  f"{len(chains[chain]) - len(rows)} lockup latches beside them")
+                  f"{lockups} lockup {'latch' if lockups == 1 else 'latches'} beside them")
             passed += 1
 
     print(f"{passed} passed, {failed} failed")
