@@ -310,7 +310,7 @@ database and simulates in it the entry above, a load of pseudo-random bits on ev
 one capture with all three clocks pulsed and an unload. It checks Capture-IR, that every
 flip-flop outside the tck domain is in the chain report, and that every chain shifts
 exactly its length before and after the capture. It passed 10 of 10 checks on R09's final
-database, in R09's own sign-off run and again at commit ab08851, with 8,511 scan
+database, in R09's own sign-off run and again at commit b12b7b9, with 8,511 scan
 flip-flops, 8 heads and 66 flip-flops on tck. It measured chains of 1,064 and 1,065 shift
 cycles, which equal the chain map. The strobe in that testbench is 5 ns before the rising
 edge. Its inputs and scan_en change 10 ns before the edge, outside the timed window, which
@@ -318,7 +318,7 @@ makes no difference without delays.
 
 ``make scan-observe SCAN_SHIFT_DB=<final database>`` sticks the net on A_DIN[5] and then
 the net on A_DIN[32] of bank 3's macro at 0 and compares four capture patterns with the
-fault-free netlist. On R09's final database, at commit 9943984, it passed 6 of 6 checks.
+fault-free netlist. On R09's final database, at commit ab08851, it passed 6 of 6 checks.
 With A_DIN[32] stuck, every chain still shifts and exactly three unloaded bits differ in
 every pattern, at chain 2 position 897, chain 2 position 460 and chain 0 position 1061. The
 chain map has bit 0 of the observation flip-flops of banks 3, 9 and 10 there, which is the
@@ -333,7 +333,7 @@ delays. A capture of one domain alone, the exit from scan mode and the shift tim
 not simulated.
 
 ``make check-chain-map`` compares the chain map with the chain trace of the scan shift
-script on the same database, position by position. At commit ab08851 on R09's final
+script on the same database, position by position. At commit 2b694af on R09's final
 database it passed 9 of 9 checks: all eight chains agree, and the map names that
 database's hash. The two traces read the same connections, so they agree on the order of
 the flip-flops but do not prove it by simulation. Apart from the three positions above,
@@ -405,9 +405,9 @@ starts a new run.
 BIST simulations
 ~~~~~~~~~~~~~~~~
 
-Sign-off's gate-level simulation of R09's final netlist runs three BIST tests of the
-testbench, each from three random initial states and one of all ones, and all twelve runs
-passed:
+The gate-level simulation of R09's sign-off run (``make signoff`` at commit 74dde8c) runs
+three BIST tests of the testbench on the final netlist, each from three random initial
+states and one of all ones, and all twelve runs passed:
 
 .. list-table::
    :header-rows: 1
