@@ -14,7 +14,7 @@ export DESIGN_JSON SDC_FUNC NUM_CORES
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan pdn place check-floorplan test-floorplan clean FORCE
-.PHONY: ci ci-function ci-flow model clock-report ddr-checks test-ddr-checks power-loads test-power-loads signoff
+.PHONY: ci ci-function ci-flow model clock-report ddr-checks test-ddr-checks pin-edge power-loads test-power-loads signoff
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -111,6 +111,11 @@ ddr-checks: $(CLOCK_REPORT_DB)
 	done; done > $(BUILD)/reports/ddr_checks.txt
 	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(BUILD)/reports/ddr_checks.txt
 
+# distances that the floorplan fixes: read data capture registers and output stages
+pin-edge: $(CLOCK_REPORT_DB)
+	DATABASE=$(CLOCK_REPORT_DB) $(OPENROAD) scripts/pin_edge_report.tcl > $(BUILD)/reports/pin_edge.txt
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(BUILD)/reports/pin_edge.txt
+
 # constraints without the data checks must fail
 test-ddr-checks: $(CLOCK_REPORT_DB)
 	@if DATABASE=$(CLOCK_REPORT_DB) MODE=func CORNER=fast SDC=tests/cases/ddr_checks_missing.sdc \
@@ -144,7 +149,7 @@ signoff: $(BUILD)/6_final.gds
 	signoff run signoff/knifefish.toml --record --out $(SIGNOFF_OUT)/knifefish || status=1; \
 	$(MAKE) scan-shift SCAN_SHIFT_DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) reset-xcheck XCHECK_NETLIST=$(BUILD)/6_final.v || status=1; \
-	$(MAKE) clock-report ddr-checks CLOCK_REPORT_DB=$(BUILD)/6_final.odb PARASITICS=$(SIGNOFF_OUT)/knifefish/parasitics || status=1; \
+	$(MAKE) clock-report ddr-checks pin-edge CLOCK_REPORT_DB=$(BUILD)/6_final.odb PARASITICS=$(SIGNOFF_OUT)/knifefish/parasitics || status=1; \
 	FLOORPLAN_DB=$(BUILD)/6_final.odb $(MAKE) check-floorplan || status=1; \
 	$(MAKE) power-loads || status=1; \
 	exit $$status

@@ -1,12 +1,12 @@
 Design review
 =============
 
-The plan was reviewed against the requirements by working concrete cases through it:
-area and pin counts against the floorplan, timing budgets across boundaries and corners,
-the clock and power plans, and the design's own hazards. A second review of the plan added
-the cases R1 to R5. Each finding below gives the failing case, its severity, the fix now in
-the specification, and the test or run that covers it. The testbench runs are named by
-their ``+test`` argument.
+The plan was reviewed against the requirements by working concrete cases through it: area
+and pin counts against the floorplan, timing budgets across boundaries and corners, the
+clock and power plans, and the design's own hazards. A second review of the plan added the
+cases R1 to R5, and the sign-off record of R09 added R6 and R7. Each finding below gives
+the failing case, its severity, the fix now in the specification, and the test or run that
+covers it. The testbench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -139,6 +139,23 @@ their ``+test`` argument.
      - serious
      - bist mode holds the whole read path in reset, column packer and output FIFO too.
      - bench run ``bist_traffic``
+
+   * - R6
+     - The paths from the DDR beat registers through their mux data pins to the ports are
+       false, and nothing else timed the half-cycle load of a beat register or the race at
+       the edge where its mux stops selecting it, on which the same register loads again.
+     - serious
+     - Setup and hold data checks from each mux select to its data pins, in every mode
+       and corner (flow/sdc/ports.sdc).
+     - ``make ddr-checks`` on the final database with sign-off's parasitics; sign-off timing
+   * - R7
+     - R09 placed the link output drivers up to 1.3 mm from their pads and each bank's read
+       data capture registers 300 um from their A_DOUT pins on average. The output pads'
+       inputs reached 1.69 ns of slew and the A_DOUT pins 78 fF against 64 fF.
+     - serious
+     - The floorplan fixes each output's stage beside its pad and each capture register
+       at its own pin, and keeps every bank's wrapper in a fence along its pin edge.
+     - ``make pin-edge`` on the final database; sign-off electrical check
 
 Two cases were not worked in the review and are settled in the interface manual: a link
 reset that cuts a record in progress, and a core reset alone in mid-frame.
