@@ -153,3 +153,4 @@ include flow/backend.mk
 include scripts/reset_xcheck.mk
 include scripts/scan_shift.mk
 
+include scripts/mbist_faults.mk
