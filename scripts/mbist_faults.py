@@ -310,6 +310,13 @@ def simulate(bench, run, fill, log, timeout):
     return status[0], None
 
 
+def cell_text(fault):
+    text = "{}.{}".format(*fault["victim"])
+    if fault["aggressor"]:
+        text += ",{}.{}".format(*fault["aggressor"])
+    return text
+
+
 def describe(result):
     return "pass" if result is None else "{}/{}/{}".format(*result)
 
@@ -377,7 +384,7 @@ def main():
             log = logs / f"{run['name']}.fill{fill}.log"
             status, problem = simulate(bench, run, fill, log, min(remaining, 120.0))
             classes = sorted({fault["fault_class"] for fault in run["faults"]}) or ["none"]
-            primitives = " ".join(f"{fault['bank']}:<{fault['text']}>" for fault in run["faults"]) or "-"
+            primitives = " ".join(f"{fault['bank']}:<{fault['text']}>@{cell_text(fault)}" for fault in run["faults"]) or "-"
             if problem:
                 rows.append((run, fill, classes, primitives, "-", "-", "ERROR", f"{problem}, see {log}"))
                 continue
@@ -385,7 +392,7 @@ def main():
             rows.append((run, fill, classes, primitives, describe(expected), describe(reported), verdict, note))
 
     # table of every run
-    header = ("run", "fill", "faults (bank:<primitive>)", "expected", "reported", "verdict")
+    header = ("run", "fill", "faults (bank:<primitive>@victim,aggressor)", "expected", "reported", "verdict")
     lines = [header] + [(row[0]["name"], str(row[1]), row[3], row[4], row[5], row[6] + (f" ({row[7]})" if row[7] else ""))
                         for row in rows]
     widths = [max(len(line[column]) for line in lines) for column in range(len(header) - 1)]
