@@ -82,3 +82,174 @@ Memory BIST
 
 The status reads zero while a run is going on, so polling bit 0 is enough to wait for the
 end.
+
+March SS fault coverage
+-----------------------
+
+The coverage of the BIST is shown in RTL simulation by injecting, one at a time, every
+static fault primitive of "March SS: A Test for All Static Simple RAM Faults" (section 3,
+tables 1 and 2) into the testbench model of one macro. Each run loads MBIST_RUN through
+the TAP, polls done, reads the status under MBIST_RUN and again under MBIST_STATUS, and
+compares pass, fail, bank, address, operation and the observe bit with an expectation
+computed from the March SS sequence and the fault primitive. A fault-free run comes first
+and must pass. Every run is made twice, with every word of the macros at 0 and at 1 before
+the run, because several primitives are already sensitized by the first w0 element.
+
+Single-cell primitives sit in one cell. A two-cell primitive has its aggressor in another
+word of the same macro, once below and once above the victim, so each primitive of tables 1
+and 2 gives two cases, as in the paper's table 4. Cells at addresses 0 and 511, adjacent
+words and all twelve banks are among the cases. The table lists ``make mbist-faults`` at
+commit 116b888 (180 simulations, 88 s on one core including the testbench build).
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cases
+     - runs
+     - detected, status as expected
+     - escaped
+     - misreported
+   * - SF
+     - 2
+     - 4
+     - 4
+     - 0
+     - 0
+   * - TF
+     - 2
+     - 4
+     - 4
+     - 0
+     - 0
+   * - WDF
+     - 2
+     - 4
+     - 4
+     - 0
+     - 0
+   * - RDF
+     - 2
+     - 4
+     - 4
+     - 0
+     - 0
+   * - DRDF
+     - 2
+     - 4
+     - 4
+     - 0
+     - 0
+   * - IRF
+     - 2
+     - 4
+     - 4
+     - 0
+     - 0
+   * - CFst
+     - 8
+     - 16
+     - 16
+     - 0
+     - 0
+   * - CFds (read, transition and non-transition write)
+     - 24
+     - 48
+     - 48
+     - 0
+     - 0
+   * - CFtr
+     - 8
+     - 16
+     - 16
+     - 0
+     - 0
+   * - CFwd
+     - 8
+     - 16
+     - 16
+     - 0
+     - 0
+   * - CFrd
+     - 8
+     - 16
+     - 16
+     - 0
+     - 0
+   * - CFdrd
+     - 8
+     - 16
+     - 16
+     - 0
+     - 0
+   * - CFir
+     - 8
+     - 16
+     - 16
+     - 0
+     - 0
+   * - faults in several banks
+     - 5
+     - 10
+     - 10
+     - 0
+     - 0
+
+No fault escaped and every status was as expected. For the primitives of the paper's table 3
+the first failing operation is that table's detecting operation wherever the first w0
+sensitizes nothing. The transition coupling faults are taken as table 2 gives them (0w1 and
+1w0 on the victim).
+
+The runs with faults in several banks check the order of the result. The status is given
+as bank, address and operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - faults
+     - status
+   * - banks_same_cycle
+     - RDF <r0/↑/1> at word 77 of banks 4, 9 and 11
+     - 4, 77, 1 (lowest bank of the cycle)
+   * - banks_earliest
+     - RDF at word 400 of bank 2, IRF at word 20 of bank 10, DRDF <r1/↓/1> at word 3 of bank 6
+     - 10, 20, 1 (earliest failure, not lowest bank)
+   * - banks_descending
+     - CFrd <0;r0/↑/1> with the victim at word 150 of bank 0 and at word 200 of bank 1
+     - 1, 200, 11 (the descending element reaches word 200 first)
+   * - bank_two_faults
+     - CFds <r0;1/↓/-> with the victim at word 100 and the aggressor at word 400, and IRF
+       <r1/1/0> at word 350, all in bank 3
+     - 3, 100, 6
+   * - banks_all
+     - one primitive of a different class in each of the twelve banks
+     - 10, 12, 1 from zeros, 2, 10, 1 from ones
+
+The faults are listed in ``tests/cases/mbist_faults.txt``, and the model takes them as
+``+sram_primitive`` entries (the format is given in ``tb/sram_macro_model.sv``). The run
+writes a table of every simulation to ``build/knifefish/mbist_faults/mbist_faults.txt``.
+``make test-mbist-faults`` shows that the check fails: a coupling fault with both cells in
+one word escapes (``tests/cases/mbist_faults_intra_word.txt``), and a listed first failure
+at the wrong address is reported as misreported
+(``tests/cases/mbist_faults_wrong_address.txt``).
+
+Limits of the result:
+
+* March SS writes solid words, so a coupling fault between two cells of one word is not
+  covered in general. CFst <0;1/0/-> inside one word escapes, as the failing case above
+  shows. Two-cell coverage is required between words only.
+* The faults are functional models in the testbench's macro model at RTL, not defects of
+  the kit's macro, and they were not run on the final netlist.
+* Only the solid power-up states (all zeros, all ones) were run. Other states change only
+  what the first w0 element sensitizes.
+* Linked, dynamic, address decoder and data retention faults were not run. The expected
+  status takes each fault alone, so a run whose faults share a cell is refused.
+* The expected operation follows the RTL's ascending address order for the two elements
+  of free order (w0 and the final r0). Another order is allowed by the paper and would move
+  the first failure of some primitives.
+* The expected status and the fault model of the macro read the same primitives, so their
+  agreement does not check how a primitive is interpreted. Table 3 of the paper is an
+  outside reference for CFds, CFwd, CFdrd and CFtr only.
+* The observe bit is checked at 0 only, since no scan capture precedes these runs.
+* The check runs outside CI.
