@@ -1,8 +1,7 @@
 `timescale 1ns/1ps
 
-// One BIST run through the TAP on macros with injected faults (+sram_primitive, +sram_fault,
-// +sram_fill), with the status printed for scripts/mbist_faults.py to judge. The chip is
-// otherwise idle.
+// The fault result is judged by scripts/mbist_faults.py from the printed status, so this
+// bench passes any run that ends with a valid status.
 module mbist_fault_tb;
 
   localparam logic [3:0] IR_MBIST_RUN = 4'h9;
