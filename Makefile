@@ -180,3 +180,4 @@ include scripts/reset_xcheck.mk
 include scripts/scan_shift.mk
 include scripts/chain_map.mk
 
+include scripts/mbist_faults.mk
