@@ -14,7 +14,7 @@ export DESIGN_JSON SDC_FUNC NUM_CORES
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan pdn place check-floorplan test-floorplan clean FORCE
-.PHONY: ci ci-function ci-flow model clock-report ddr-checks test-ddr-checks pin-edge power-loads test-power-loads signoff
+.PHONY: ci ci-function ci-flow model clock-report ddr-checks test-ddr-checks pin-edge bondpad-slew test-bondpad-slew power-loads test-power-loads signoff
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -116,6 +116,25 @@ pin-edge: $(CLOCK_REPORT_DB)
 	DATABASE=$(CLOCK_REPORT_DB) $(OPENROAD) scripts/pin_edge_report.tcl > $(BUILD)/reports/pin_edge.txt
 	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(BUILD)/reports/pin_edge.txt
 
+# stand-in for sign-off at the output bond pad pins, on sign-off's parasitics of every corner
+BONDPAD_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+bondpad-slew: $(BUILD)/6_final.odb
+	for pair in $(BONDPAD_CORNERS); do \
+	  DATABASE=$(BUILD)/6_final.odb CORNER=$${pair%%:*} SPEF=$(PARASITICS)/$${pair#*:}.spef \
+	    $(OPENROAD) scripts/bondpad_slew.tcl || exit 1; \
+	done > $(BUILD)/reports/bondpad_slew.txt; status=$$?; \
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(BUILD)/reports/bondpad_slew.txt; exit $$status
+
+# a board load beyond the pad's tables must fail
+test-bondpad-slew: $(BUILD)/6_final.odb
+	@if CASE=tests/cases/bondpad_overload.tcl DATABASE=$(BUILD)/6_final.odb CORNER=slow \
+	  SPEF=$(PARASITICS)/slow_1p08V_125C.spef $(OPENROAD) scripts/bondpad_slew.tcl > $(LOGS)/bondpad_overload.log 2>&1; then \
+	  echo "tests/cases/bondpad_overload.tcl: passed the check but must fail"; exit 1; \
+	else \
+	  echo "tests/cases/bondpad_overload.tcl: fails as it must"; grep -h '^FAIL' $(LOGS)/bondpad_overload.log; \
+	fi
+
 # constraints without the data checks must fail
 test-ddr-checks: $(CLOCK_REPORT_DB)
 	@if DATABASE=$(CLOCK_REPORT_DB) MODE=func CORNER=fast SDC=tests/cases/ddr_checks_missing.sdc \
@@ -150,6 +169,8 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) scan-shift SCAN_SHIFT_DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) reset-xcheck XCHECK_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) clock-report ddr-checks pin-edge CLOCK_REPORT_DB=$(BUILD)/6_final.odb PARASITICS=$(SIGNOFF_OUT)/knifefish/parasitics || status=1; \
+	$(MAKE) bondpad-slew test-bondpad-slew PARASITICS=$(SIGNOFF_OUT)/knifefish/parasitics || status=1; \
+	$(MAKE) chain-map check-chain-map test-chain-map CHAIN_MAP_DB=$(BUILD)/6_final.odb || status=1; \
 	FLOORPLAN_DB=$(BUILD)/6_final.odb $(MAKE) check-floorplan || status=1; \
 	$(MAKE) power-loads || status=1; \
 	exit $$status
@@ -167,6 +188,7 @@ ci:
 
 ci-function:
 	signoff run signoff/knifefish.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
+	$(MAKE) mbist-faults test-mbist-faults
 
 ci-flow:
 	$(MAKE) place
