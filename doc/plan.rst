@@ -462,9 +462,12 @@ Floorplan
 From the die edge inward lie the seal-ring offset (70 um), the bond pads (70 um), the pad
 cells (180 um) and a margin of 30 um for the core ring. Utilization is standard cells and
 macros over the core, measured on the routed database after scan replacement, ties, clock
-tree and repair. The floorplan script sizes the core from the synthesized cell area, grown
-by 1.15 to placement and by 1.16 more to the routed database (the growth measured in the
-first routed pass), for 52%. The twelve macros take 1.80 mm2 (784.48 x 191.34 um each).
+tree and repair. The core was sized from the synthesized cell area, grown by 1.15 to
+placement and by 1.16 more to the routed database (the growth measured in the first routed
+pass), for 52%. The twelve macros take 1.80 mm2 (784.48 x 191.34 um each). Since RTL
+freeze the outline is fixed: die, core and every pad position stand in
+``flow/outline.tcl``, taken from the floorplan of run R09, because the pad order is an
+interface of chip integration. The floorplan check holds the database to it.
 
 .. list-table::
    :header-rows: 1
@@ -499,6 +502,22 @@ read mux, extractor, packer, output FIFO and framer sit at the channel's centre,
 bus is longer than half the core. The pixel receiver and frame writer sit at the south gap,
 the link units and ROI queue at the north gap, and the TAP, clock entry and reset logic at
 the west end.
+
+Each bank's registers at the macro pins are fixed before placement in the six rows beyond
+the keep-out, each at the free place nearest its pin, the read data capture registers
+first and at their own A_DOUT pins. The rest of the bank's wrapper (port mux, BIST compare
+and observation logic) is kept in an exclusive region along the pin edge, as wide as the
+macro and deep enough for the wrapper at half density (eight rows).
+
+The link output stage is fixed beside the pads. For each of the 18 forwarded outputs, the
+two beat registers, the mux, the delay cells and, on link_out_data[7:0], the scan-out gates
+stand in one row behind a buf_8 that drives the pad wire. No signal layer crosses a macro
+upright (Metal4 is blocked over it and Metal5 runs horizontal), so a pad above the north
+row is reached through a gap beside the macros. The floorplan script takes for each output
+the nearest rows by way of the gaps: the top rows of the centre gap for link_out_data[15:8],
+link_out_valid and link_out_clk, and the channel below the 20 um gaps between banks 9, 10
+and 11 for link_out_data[7:0]. Each scan chain ends on the rising-edge beat register of its
+own scan output, so scan data leaves from the stage like the forwarded clock.
 
 The core ring is on TopMetal1 and TopMetal2, with TopMetal1 vertical and TopMetal2
 horizontal straps over the core, Metal5 straps across each macro's Metal4 supply pins, and
@@ -557,7 +576,9 @@ set for macro pins (0.15 ns) and the worst data slew up to 0.6 ns, as
      - 10 ns per edge less 4.0 ns
      - pad to pad against link_out_clk through sg13g2_IOPadOut16mA at 5 pF, matched on data and
        clock. Each beat register is loaded half a cycle before the mux selects it, so every
-       port transition comes from the select, and three delay cells on the data give the hold
+       port transition comes from the select, and three delay cells on the data give the hold.
+       Data checks at each mux time that load (setup to the selecting edge, 10 ns) and the
+       race at the deselecting edge, on which the same register loads again (hold 0)
 
 Size
 ----
