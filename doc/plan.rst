@@ -580,6 +580,32 @@ set for macro pins (0.15 ns) and the worst data slew up to 0.6 ns, as
        Data checks at each mux time that load (setup to the selecting edge, 10 ns) and the
        race at the deselecting edge, on which the same register loads again (hold 0)
 
+Timing exceptions inside one clock
+----------------------------------
+
+Three exceptions in the constraints lie inside one clock, and each rests on the design as
+follows.
+
+The false path through the DDR mux data pins to the link outputs holds because a beat
+register changes only while its mux selects the other register. The rising beat register
+is clocked by the inverse of link_clk and the mux passes it while link_clk is high. The
+falling beat register is clocked by link_clk and passed while link_clk is low. A change
+at a data pin therefore never reaches the port, provided it arrives after the edge that
+deselects the register and settles before the edge that selects it. Those two conditions
+are the hold and setup data checks at each mux, so STA proves the false path wherever the
+data checks pass.
+
+The two multicycle settings on the same pins only place those data checks. STA makes a
+data check zero-cycle, which would compare the register's launch with the select edge half
+a cycle before it. A setup multiplier of 1 moves the setup check to the next selecting
+edge, and a hold multiplier of -1 keeps the hold check on the deselecting edge, which is
+the edge that loads the register. ``make ddr-checks`` prints the data checks'
+worst slack for every mode and corner.
+
+In shift, the hold checks from registers to the scan flip-flops' D pins are cut, because
+with scan_en high a scan flip-flop takes SCD and never D. ``make scan-shift`` on the final
+netlist shifts every chain with scan_en high and shows each flip-flop taking SCD.
+
 Size
 ----
 

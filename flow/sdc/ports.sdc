@@ -41,9 +41,7 @@ if {$mode in {func bist}} {
 # registers through the mux data pins to the ports are therefore false. Data checks at each
 # mux time what the false path leaves out: setup of the half-cycle load to the edge that
 # selects the register, and hold against the edge at which the mux stops selecting it, on
-# which the same register is loaded again. Data checks are zero-cycle in STA, so a setup
-# multiplier of 1 moves setup to the next selecting edge and a hold multiplier of -1 keeps
-# hold on the deselecting edge itself.
+# which the same register is loaded again.
 set ddr_muxes [get_cells u_core.u_link_transmitter.u_ddr_*.gen_bit*.u_mux]
 foreach cell $ddr_muxes {
   set mux [get_full_name $cell]
@@ -54,8 +52,12 @@ foreach cell $ddr_muxes {
   set_data_check -rise_from $select -to [get_pins $mux/A0] -hold 0.0
 }
 set ddr_data_pins [get_pins -of_objects $ddr_muxes -filter "name =~ A*"]
+# data checks are zero-cycle in STA: setup moves to the next selecting edge, half a cycle
+# after the register's own edge, as the RTL loads it
 set_multicycle_path -setup 1 -through $ddr_data_pins
+# and hold stays on the deselecting edge itself, the edge that reloads the register
 set_multicycle_path -hold -1 -through $ddr_data_pins
+# port transitions come only through the select, which the data checks above make safe
 set_false_path -through $ddr_data_pins -to $link_outputs
 
 # test access port
