@@ -3,7 +3,7 @@ DRC_CORES ?= 4
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 
-.PHONY: cts route eco eco2 finish gds drc views
+.PHONY: cts route eco eco2 finish gds drc views views-check test-views-check
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
@@ -88,8 +88,12 @@ drc: $(BUILD)/6_final.gds
 	  --run_dir=$(abspath $(BUILD)/drc) --mp=$(DRC_CORES) --density_thr=1 \
 	  --disable_extra_rules > $(LOGS)/drc.log 2>&1
 
-# hand-off views: LEF, Liberty and SPEF for each corner, netlist and the constraints by mode
-VIEWS := $(foreach corner,slow typ fast,$(BUILD)/views/knifefish.$(corner).lib)
+# hand-off views: GDS, LEF, Liberty and SPEF for each corner, both netlists, SDC for each mode
+VIEWS_DIR := $(BUILD)/views
+VIEWS := $(VIEWS_DIR)/knifefish.gds $(VIEWS_DIR)/knifefish.lef $(VIEWS_DIR)/knifefish.v \
+  $(VIEWS_DIR)/knifefish.synth.v \
+  $(foreach corner,slow typ fast,$(VIEWS_DIR)/knifefish.$(corner).lib $(VIEWS_DIR)/knifefish.$(corner).spef) \
+  $(foreach mode,func shift capture bist,$(VIEWS_DIR)/sdc/knifefish.$(mode).sdc)
 
 views: $(VIEWS)
 
@@ -99,5 +103,48 @@ views: $(VIEWS)
 $(STAMPS)/views_%.hash: $(BUILD)/6_final.odb FORCE
 	$(call stamp,kit,flow/views.tcl $(SDC_FILES) $(BUILD)/6_final.odb,views_$*)
 
-$(BUILD)/views/knifefish.%.lib: $(STAMPS)/views_%.hash
+# one session for each corner and one for each mode
+$(VIEWS_DIR)/knifefish.%.lib $(VIEWS_DIR)/knifefish.%.spef: $(STAMPS)/views_%.hash
 	VIEW_CORNER=$* $(call TIME,views_$*) $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1
+
+$(VIEWS_DIR)/knifefish.lef: $(VIEWS_DIR)/knifefish.typ.lib
+	test -s $@
+
+$(VIEWS_DIR)/sdc/knifefish.%.sdc: $(STAMPS)/views_sdc_%.hash
+	VIEW_MODE=$* $(call TIME,views_sdc_$*) $(OPENROAD) flow/views.tcl > $(LOGS)/views_sdc_$*.log 2>&1
+
+# the final GDS already holds the seal ring and the fill
+$(VIEWS_DIR)/knifefish.gds: $(BUILD)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/knifefish.v: $(BUILD)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/knifefish.synth.v: $(BUILD)/1_synth.v
+	mkdir -p $(@D)
+	cp $< $@
+
+# every view read back by a tool that uses it; the check reads what is there and builds nothing
+PYTHON_EXE ?= python3
+
+views-check:
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON_EXE) scripts/views_check.py --work $(BUILD)/views_check --database $(BUILD)/6_final.odb $(VIEWS_DIR) \
+	  > $(BUILD)/reports/views_check.txt 2>&1; status=$$?; cat $(BUILD)/reports/views_check.txt; exit $$status
+
+# each case damages a linked copy of the views and names the check that must fail
+test-views-check:
+	@mkdir -p $(LOGS)
+	@for case in tests/cases/views_*.sh; do \
+	  name=$$(basename $$case .sh); \
+	  expected=$$(sed -n 's/^# must fail: //p' $$case); \
+	  if $(PYTHON_EXE) scripts/views_check.py --work $(BUILD)/$$name --database $(BUILD)/6_final.odb \
+	    --edit $$case $(VIEWS_DIR) > $(LOGS)/$$name.log 2>&1; then \
+	    echo "$$case: passed the check but must fail"; exit 1; \
+	  fi; \
+	  grep -q "^FAIL $$expected" $(LOGS)/$$name.log || { \
+	    echo "$$case: did not fail at $$expected"; grep '^FAIL' $(LOGS)/$$name.log; exit 1; }; \
+	  echo "$$case: fails as it must"; grep '^FAIL' $(LOGS)/$$name.log; \
+	 done

@@ -1,17 +1,31 @@
 source flow/config.tcl
 
-# hand-off views of the finished chip, one corner a session
-# With several corners loaded the fast view would take slow clock-to-output delays, so each
-# Liberty view is written in a run of its own. The LEF and the netlist come with the typical
-# corner's run.
-set corner $::env(VIEW_CORNER)
+# hand-off views of the finished chip, one corner or one mode a session
+# With several corners loaded the fast Liberty view took slow clock-to-output delays, and
+# with several modes read into one session the modes' constraints merged, so every Liberty,
+# SPEF and SDC view is written in a run of its own. The LEF comes with the typical corner.
 set views $build/views
 file mkdir $views
 read_db $build/6_final.odb
+set ::clock_tree_built 1
+
+# constraints of one mode, as read on the final database with the clock tree propagated
+if {[info exists ::env(VIEW_MODE)]} {
+  set mode $::env(VIEW_MODE)
+  foreach lib $kit(typ_libs) {
+    read_liberty $lib
+  }
+  read_sdc flow/sdc/$mode.sdc
+  set_propagated_clock [all_clocks]
+  file mkdir $views/sdc
+  write_sdc -no_timestamp $views/sdc/$design.$mode.sdc
+  exit
+}
+
+set corner $::env(VIEW_CORNER)
 foreach lib $kit(${corner}_libs) {
   read_liberty $lib
 }
-set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
@@ -36,12 +50,12 @@ close $output
 file delete $views/$design.$corner.raw.spef
 read_spef $views/$design.$corner.spef
 
+# timing model in func mode, abstract
+# The forwarded clock is deleted first. Defined on its own output port, it gave link_out_clk
+# arcs related to that port, which the Liberty reader drops (STA-1212), so the model had no
+# delay from link_clk to link_out_clk. The data arcs are the same either way.
+delete_generated_clock [get_clocks link_out_clk]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/$design.$corner.lib
 if {$corner eq "typ"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
-  write_verilog $views/$design.v
-  file mkdir $views/sdc
-  foreach sdc [glob flow/sdc/*.sdc] {
-    file copy -force $sdc $views/sdc
-  }
 }
