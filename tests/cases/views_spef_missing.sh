@@ -1,0 +1,3 @@
+# must fail: view knifefish.fast.spef
+# the fast corner's parasitics not written
+rm knifefish.fast.spef
