@@ -145,6 +145,6 @@ test-views-check:
 	    echo "$$case: passed the check but must fail"; exit 1; \
 	  fi; \
 	  grep -q "^FAIL $$expected" $(LOGS)/$$name.log || { \
-	    echo "$$case: did not fail at $$expected"; grep '^FAIL' $(LOGS)/$$name.log; exit 1; }; \
-	  echo "$$case: fails as it must"; grep '^FAIL' $(LOGS)/$$name.log; \
+	    echo "$$case: did not fail at $$expected"; grep '^FAIL ' $(LOGS)/$$name.log; exit 1; }; \
+	  echo "$$case: fails as it must"; grep '^FAIL ' $(LOGS)/$$name.log; \
 	 done
