@@ -14,7 +14,7 @@ proc result {name passed detail} {
   puts "RESULT [expr {$passed ? "PASS" : "FAIL"}] $name: $detail"
 }
 
-# worst path of a group, as slack and endpoint
+# worst path, as slack and endpoint
 proc worst {args} {
   set paths [find_timing_paths {*}$args -sort_by_slack -group_path_count 1]
   if {[llength $paths] == 0} {
