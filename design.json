@@ -47,7 +47,7 @@
     "plusargs": ["+test=workload", "+test=extract", "+test=registers", "+test=frames", "+test=boundary",
                  "+test=resets", "+test=link_reset", "+test=bist_pass",
                  "+test=bist_fault +sram_fault=9,77,5,1:4,77,60,1:2,200,0,1", "+test=bist_traffic",
-                 "+test=sweep"]
+                 "+test=sweep", "+test=grant_sweep"]
   },
   "spec": "doc/plan.rst",
   "model": "model/knifefish_model.py",

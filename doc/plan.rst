@@ -299,6 +299,7 @@ frame that has just ended are the bench run ``sweep``.
    * - rule removed
      - counterexample
      - test
+     - bench run
    * - previous frame's written-row count
      - frame 0 and frame 1 end short with no rows and frame 2 starts in ring 0.
        An ROI for frame 0 row 0 is read before the writer reaches row 0, and the
@@ -307,6 +308,7 @@ frame that has just ended are the bench run ``sweep``.
        reset at row 500, then FRAME_NEXT written), frame n+1 full, then an ROI for
        frame n rows 490 to 520 issued just after the pix_sof of frame n+2. Rows
        490 to 499 are valid and rows 500 to 520 are lost.
+     - ``frames`` (short frame, ring rewritten), ``resets`` (aborted frame)
    * - validity in the grant cycle (decided at the address register instead)
      - frame 0 ends short with one row, frame 1 starts and the read of frame 0
        row 0 is registered. In the next cycle frame 2 starts and writes row 0,
@@ -315,6 +317,7 @@ frame that has just ended are the bench run ``sweep``.
      - walks of frame n whose start is swept over 200 cycles around the pix_sof
        of frame n+2, so that reads meet the writer's first word of a row on
        their bank. Every valid row must equal frame n.
+     - ``grant_sweep`` (walk across the rewriting writer)
    * - per-read frame check (ring and mode fixed at the queue head, the plan
        before review)
      - a walk of frame 0, held short in ring 0, starts. Frame 2 starts and writes
@@ -323,22 +326,29 @@ frame that has just ended are the bench run ``sweep``.
      - a free walk of frame n overtaken by the writer of frame n+2, and a walk
        of frame n under the hazard while frame n+2 completes and n+3 starts.
        Rows the writer has begun are lost.
+     - ``boundary`` (free walk overtaken, walk across frame end)
    * - resolution from the frame number that FRAME_NEXT gives
      - frame 0 starts and is aborted by a pixel reset, FRAME_NEXT is written, an
        ROI for frame 0 waits although ring 0 holds it
      - frame n completes and the pixel bus stays idle. An ROI for frame n gets
-       a data record at once, without the wait-limit flag.
+       a data record at once, without the wait-limit flag. The same after a frame
+       aborted by a pixel reset and a write of FRAME_NEXT.
+     - ``sweep`` (ROI just after the frame end), ``grant_sweep`` (aborted frame on an
+       idle bus)
    * - wait limit
      - an ROI for the next frame waits, the pixel stream stops, the ROI is never
        answered
      - an ROI for frame n+1 with the pixel bus stopped after frame n is answered
        within 14,746 core cycles with the wait-limit flag and every row lost
+     - ``frames`` (stopped frame)
    * - read path held in reset with the writer
      - a read is in flight when a core reset or BIST run starts, and it reaches
        the column packer with no record open
      - a BIST run entered during a walk with reads in flight, then a frame
        written after exit and an ROI for it. The record is correct and nothing
        of the cut record follows it.
+     - ``bist_traffic`` (frame written after BIST), ``resets`` (record cut by core
+       reset)
 
 Clocks, resets and crossings
 ----------------------------

@@ -914,6 +914,7 @@ module knifefish_tb;
       "bist_fault":   test_bist_fault();
       "bist_traffic": test_bist_traffic();
       "sweep":        test_sweep();
+      "grant_sweep":  test_grant_sweep();
       "modes":        test_modes();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);

@@ -930,3 +930,113 @@ task automatic test_modes();
   check_register(REG_ID, CHIP_ID);
   wait_records(5000.0);
 endtask
+
+// reads that meet the writer's first word of their row, and an aborted frame on an idle bus
+
+task automatic test_grant_sweep();
+  localparam int SHORT_ROWS = 24;
+  localparam int EVENTS = 13;
+  localparam int WALK_ROWS = 4;
+  localparam int ABORTED = EVENTS + 2;
+  Expected entry;
+  Expected expired;
+  Expected swept[$];
+  realtime sof_rewrite;
+  realtime walk_start;
+  realtime allowed;
+  int writer_row;
+  int row_first;
+  int column;
+  int count;
+  int lost;
+  int valid;
+  int abort_low;
+  int abort_high;
+  watchdog_ns = 150000.0;
+  repeat (ABORTED) plan_frame(SHORT_ROWS);
+  plan_frame(ROWS);
+  begin_test();
+
+  // Frame n is held while frame n+1 is written, then frame n+2 rewrites its ring. Walks of four
+  // rows of frame n, one word each, start from 570 ns before that pix_sof until 1.3 us after it,
+  // about 220 ns apart. After the pix_sof a walk starts two rows behind the writer and overtakes
+  // it, so one of its reads can meet the write of its row's first word on the same bank. The train
+  // moves 10 ns later from frame to frame, which changes the cycle in which they meet. Every row
+  // sent as valid is checked against frame n.
+  count = 0;
+  for (int frame = 0; frame < EVENTS; frame++) begin
+    wait_rows(frame, 1);
+    sof_rewrite = sof_time[frame] + 2.0 * 8.0 * SHORT_ROWS * pix_period;
+    // wait on the clock, not with #(pix_period), which made Verilator drop link_clk edges
+    while ($realtime < sof_rewrite - 570.0 + 10.0 * frame) begin
+      @(posedge pix_clk);
+    end
+    while ($realtime < sof_rewrite + 1300.0) begin
+      walk_start = $realtime + 300.0;
+      writer_row = walk_start < sof_rewrite ? 0 : int'((walk_start - sof_rewrite) / (8.0 * pix_period) - 0.5);
+      row_first = writer_row - 2;
+      row_first = row_first < 0 ? 0 : (row_first > SHORT_ROWS - WALK_ROWS ? SHORT_ROWS - WALK_ROWS : row_first);
+      column = 2 * (count % 4);
+      entry = new_roi("walk across the rewriting writer", frame, row_first, row_first + WALK_ROWS - 1, column,
+                      column + 1, frame);
+      set_rows(entry, row_first, row_first + WALK_ROWS - 1, ROW_EITHER);
+      send_roi(entry);
+      for (int row = row_first; row < row_first + WALK_ROWS; row++) begin
+        if (row_taken_before(frame + 2, row, last_byte_time)) begin
+          set_rows(entry, row, row, ROW_LOST);
+        end else if (sof_rewrite + 8.0 * pix_period * row > last_byte_time + 4000.0) begin
+          set_rows(entry, row, row, ROW_VALID);
+        end
+      end
+      swept.push_back(entry);
+      count++;
+    end
+  end
+  wait_records(20000.0);
+
+  lost = 0;
+  valid = 0;
+  foreach (swept[index]) begin
+    lost += swept[index].rows_lost;
+    valid += swept[index].rows_valid;
+  end
+  $display("grant_sweep: %0d walks, %0d rows valid, %0d rows lost", swept.size(), valid, lost);
+  if (lost == 0 || valid == 0) begin
+    fail("the walks did not reach both sides of the writer");
+  end
+
+  // A pixel reset aborts the full frame after it and the bus stays idle. Once FRAME_NEXT is written
+  // with the following number, an ROI for the aborted frame is walked at once, as is one for the
+  // frame before it, both without the wait-limit flag.
+  wait_rows(ABORTED, 300);
+  soft_reset(3'b010, allowed);
+  pixel_cut_at = allowed;
+  abort_low = 0;
+  for (int row = 0; row < ROWS; row++) begin
+    if (row_taken_before(ABORTED, row, last_byte_time)) abort_low = row + 1;
+  end
+  expired = new_roi("ROI before realignment", ABORTED, 0, 3, 0, 3, ABORTED);
+  expired.record_type = TYPE_EXPIRED;
+  expired.flags = FLAG_UNALIGNED;
+  send_roi(expired, allowed);
+  abort_high = rows_sent[ABORTED];
+  wait_received(expired);
+  $display("grant_sweep: frame %0d aborted with rows below %0d to %0d complete", ABORTED, abort_low, abort_high);
+
+  register_write(REG_FRAME_NEXT, ABORTED + 1);
+  entry = new_roi("aborted frame on an idle bus", ABORTED, abort_low - 20, abort_high + 20, 8, 15, ABORTED);
+  set_rows(entry, abort_low, abort_high, ROW_EITHER);
+  set_rows(entry, abort_high + 1, abort_high + 20, ROW_LOST);
+  entry.need_lost = 1;
+  entry.need_valid = 1;
+  send_roi(entry);
+  entry.deadline = last_byte_time + 5000.0;
+  entry = new_roi("frame before the aborted one", ABORTED - 1, 0, SHORT_ROWS + 5, 24, 31, ABORTED - 1);
+  set_rows(entry, SHORT_ROWS, SHORT_ROWS + 5, ROW_LOST);
+  send_roi(entry);
+  entry.deadline = last_byte_time + 5000.0;
+  wait_records(20000.0);
+  if (pixel_sequence != ABORTED || frame_plans.size() != 0) begin
+    fail("the pixel bus did not stay idle after the aborted frame");
+  end
+endtask
