@@ -290,8 +290,8 @@ Counterexamples and tests
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each rule above was removed in turn, and the checker then gave the
-counterexample below. Each one is a testbench case. The start sweep and the ROI for a
-frame that has just ended are the bench run ``sweep``.
+counterexample below. Each one is a testbench case, in the bench run named in the last
+column.
 
 .. list-table::
    :header-rows: 1
