@@ -121,3 +121,23 @@ on the placed design. Area is standard cells and macros over the core.
      - 0
      - 52.50%
      - `second ECO round <r09_second_eco_round.rst>`_
+   * - B02
+     - 34bf31d
+     - sign-off lock, design, bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `mutant survivors <b02_mutant_survivors.rst>`_
+   * - R10
+     - 5ba8953
+     - global route; its clean run stopped in detailed routing
+     - -0.515
+     - -4.56
+     - -0.220
+     - 0
+     - not run
+     - 52% (tree stage)
+     - `output stage and fences <r10_output_stage_and_fences.rst>`_
