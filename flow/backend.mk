@@ -3,19 +3,20 @@ DRC_CORES ?= 4
 KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 KLAYOUT := env PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) klayout -n sg13g2 -zz
 
-.PHONY: cts route eco eco2 finish gds drc views views-check test-views-check
+.PHONY: cts route eco eco2 eco3 finish gds drc views views-check test-views-check
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
 eco: $(BUILD)/5_3_eco.odb
 eco2: $(BUILD)/5_4_eco.odb
+eco3: $(BUILD)/5_6_eco.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
 CTS_INPUTS := flow/cts.tcl flow/test_hold.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/3_place.odb
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/4_cts.odb
 DETAIL_ROUTE_INPUTS := flow/detail_route.tcl flow/layers.tcl $(BUILD)/5_1_grt.odb
-FINISH_INPUTS := flow/finish.tcl $(BUILD)/5_4_eco.odb
+FINISH_INPUTS := flow/finish.tcl $(BUILD)/5_6_eco.odb
 GDS_INPUTS := flow/gds.py $(BUILD)/6_final.def
 
 $(STAMPS)/cts.hash: $(BUILD)/3_place.odb FORCE
@@ -27,7 +28,7 @@ $(STAMPS)/global_route.hash: $(BUILD)/4_cts.odb FORCE
 $(STAMPS)/detail_route.hash: $(BUILD)/5_1_grt.odb FORCE
 	$(call stamp,place,$(DETAIL_ROUTE_INPUTS) ROUTE_CORES=$(ROUTE_CORES),detail_route)
 
-$(STAMPS)/finish.hash: $(BUILD)/5_4_eco.odb FORCE
+$(STAMPS)/finish.hash: $(BUILD)/5_6_eco.odb FORCE
 	$(call stamp,kit,$(FINISH_INPUTS),finish)
 
 $(STAMPS)/gds.hash: $(BUILD)/6_final.def FORCE
@@ -49,7 +50,7 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route.hash
 	$(call TIME,detail_route) openroad -threads $(ROUTE_CORES) -exit -no_init flow/detail_route.tcl \
 	  > $(LOGS)/detail_route.log 2>&1
 
-# two ECO rounds, each on the parasitics of its input: the first round's repair reads the
+# ECO rounds, each on the parasitics of its input: the first round's repair reads the
 # nets it changes from the global routes, which R08 found 0.3 ns optimistic at sign-off
 # A round extracts its input database in a session of its own, then repairs on that.
 # $(1): the extraction's name, $(2): the round's name, $(3) and $(4): input and output stems
@@ -72,6 +73,16 @@ endef
 
 $(eval $(call eco_round,extract,eco,5_2_route,5_3_eco))
 $(eval $(call eco_round,extract2,eco2,5_3_eco,5_4_eco))
+
+# delay cells on the scan outputs, then a third round on the result's parasitics
+$(STAMPS)/scan_out.hash: $(BUILD)/5_4_eco.odb FORCE
+	$(call stamp,kit scan,flow/scan_out_delay.tcl flow/layers.tcl $(BUILD)/5_4_eco.odb ROUTE_CORES=$(ROUTE_CORES),scan_out)
+
+$(BUILD)/5_5_scan_out.odb: $(STAMPS)/scan_out.hash
+	$(call TIME,scan_out) openroad -threads $(ROUTE_CORES) -exit -no_init flow/scan_out_delay.tcl \
+	  > $(LOGS)/scan_out.log 2>&1
+
+$(eval $(call eco_round,extract3,eco3,5_5_scan_out,5_6_eco))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish.hash
 	$(call TIME,finish) $(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1
