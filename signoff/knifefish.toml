@@ -119,14 +119,6 @@ scheme = "reset"
 from = ["u_core.u_reset_core.stage*", "u_core.u_reset_core_func.stage*", "u_core.u_reset_pixel.stage*", "u_core.u_reset_link.stage*"]
 reason = "an async FIFO is reset as a whole, so each side's reset is released on the other side through a reset synchronizer"
 
-# scan outputs in capture
-[[crossing]]
-scheme = "other"
-modes = ["capture"]
-from = ["u_core.*"]
-to = ["link_out_data"]
-reason = "in scan mode link_out_data[7:0] carry the ends of the scan chains, which stop on flops of any functional clock; the tester strobes them only in shift, with the three functional clocks in phase, and never in the capture cycle"
-
 # async FIFOs
 [[crossing]]
 scheme = "synchroniser"
