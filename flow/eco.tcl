@@ -1,8 +1,9 @@
 source flow/config.tcl
 
 # the round
-# Round one repairs the routed database, round two round one's result, each on parasitics
-# extracted from its input in a session of their own. A round's new cells and its reports
+# Round one repairs the routed database, round two round one's result, and round three the
+# database with the scan-out delay cells, each on parasitics extracted from its input in a
+# session of their own. A round's new cells and its reports
 # take its prefix.
 set prefix $::env(ECO_PREFIX)
 read_db $::env(ECO_INPUT)
@@ -44,6 +45,9 @@ set eco(slew_margin) 20
 set eco(cap_margin) 20
 set eco(far_sink_um) 300
 set eco(far_sink_buffer) sg13g2_buf_4
+# the data ports with input or output delays (flow/sdc/ports.sdc)
+set eco(port_inputs) {pix_valid pix_sof pix_data* link_in_valid link_in_data* tms tdi}
+set eco(port_outputs) {link_out_valid link_out_data* tdo}
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -78,6 +82,19 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
   # 568 um away still had 139 ps in R09. Each pin more than 300 um from its driver gets a
   # buffer beside it. This comes after the repairs,
   # which read parasitics that the new nets do not have yet.
+  # Registers on port paths keep the tree's arrival: a buffer beside one makes it 0.2 ns
+  # later than the rest of its port (R11: pix_clk port skew 0.5003 ns against 0.5 at a pixel
+  # input register). They are found through the timing graph and left on their net.
+  set port_registers {}
+  foreach inst [concat \
+      [get_fanout -from [get_ports $eco(port_inputs)] -endpoints_only -only_cells -flat] \
+      [get_fanin -to [get_ports $eco(port_outputs)] -startpoints_only -only_cells -flat]] {
+    dict set port_registers [[sta::sta_to_db_inst $inst] getName] 1
+  }
+  puts "$prefix: [dict size $port_registers] registers on port paths keep their clock net"
+  if {[dict size $port_registers] == 0} {
+    error "no register found on the port paths"
+  }
   set dbu [$block getDefUnits]
   set far_sinks 0
   foreach net [$block getNets] {
@@ -97,6 +114,10 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
       }
       lassign [$inst getLocation] x y
       if {abs($x - $driver_x) + abs($y - $driver_y) <= $eco(far_sink_um) * $dbu} {
+        continue
+      }
+      if {[dict exists $port_registers [$inst getName]]} {
+        puts "$prefix: [$inst getName] is on a port path and stays [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}] um from [[$driver getInst] getName]"
         continue
       }
       set name "${prefix}_clock_sink_$far_sinks"
