@@ -63,7 +63,7 @@ also needs rumur (Debian package).
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | sign-off lock, design, bench, coverage and mutants and the March SS fault list, beside the flow to placement, the early sign-off on the placed database, the floorplan check, the reset four-state check, the scan shift simulation and the failing cases of the project's checks |
 | `make place` | synthesis, floorplan, power grid, placement and scan stitching into `build/knifefish/` |
-| `make gds` | clock tree with test-mode hold repair, routing, two ECO rounds each on parasitics extracted from its input, final database and netlist, GDS with seal ring and fill |
+| `make gds` | clock tree with test-mode hold repair, routing, two ECO rounds each on parasitics extracted from its input, delay cells on the scan outputs and a third ECO round, final database and netlist, GDS with seal ring and fill |
 | `make signoff` | the sign-off command at every check, writing its figures to `runs/signoff.csv`, then the project's own scripts on the final layout (below) |
 | `make views` | hand-off views in `build/knifefish/views/`: GDS, LEF, Liberty and SPEF for each corner, final and synthesized netlists, SDC for each mode |
 | `make views-check` | reads every view back with a tool that uses it (`make test-views-check` runs its failing cases) |
