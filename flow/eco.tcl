@@ -89,7 +89,10 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
   foreach inst [concat \
       [get_fanout -from [get_ports $eco(port_inputs)] -endpoints_only -only_cells -flat] \
       [get_fanin -to [get_ports $eco(port_outputs)] -startpoints_only -only_cells -flat]] {
-    dict set port_registers [[sta::sta_to_db_inst $inst] getName] 1
+    set register [sta::sta_to_db_inst $inst]
+    if {$register ne "NULL"} {
+      dict set port_registers [$register getName] 1
+    }
   }
   puts "$prefix: [dict size $port_registers] registers on port paths keep their clock net"
   if {[dict size $port_registers] == 0} {
