@@ -141,3 +141,23 @@ on the placed design. Area is standard cells and macros over the core.
      - not run
      - 52% (tree stage)
      - `output stage and fences <r10_output_stage_and_fences.rst>`_
+   * - R11
+     - cdde725
+     - GDS, sign-off until the machine was replaced (drc, goals and record unfinished)
+     - -0.215
+     - 
+     - -0.212 (shift, fast)
+     - 0
+     - not run
+     - 52% (routed)
+     - `clean rebuild <r11_clean_rebuild.rst>`_
+   * - R12
+     - cdce481
+     - scan-out delay stage and third ECO round, on R11's second round; no sign-off
+     - -0.080 (estimated)
+     - 
+     - +0.25 (shift, fast, flow's extraction)
+     - 
+     - not run
+     - 
+     - `scan-out delay cells <r12_scan_out_delay.rst>`_
