@@ -19,6 +19,11 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 source flow/layers.tcl
 set_dont_use [lsearch -all -inline -not -exact $synth(dont_use) sg13g2_antennanp]
+# no buf_1 in a round
+# Repair sizes a new buffer on estimated wires. In R13's first round a buf_1 from slew
+# repair met its estimate but drove 0.164 pF once routed (1.03 ns of slew, 0.86 ns of delay
+# on the worst setup path), and R11's ROI queue slew misses sat behind another.
+set_dont_use sg13g2_buf_1
 
 proc report_slack {label} {
   foreach corner {slow fast} {
