@@ -161,3 +161,13 @@ on the placed design. Area is standard cells and macros over the core.
      - not run
      - 
      - `scan-out delay cells <r12_scan_out_delay.rst>`_
+   * - R13
+     - fe5710b
+     - GDS, full ``make signoff`` (build started at 107cc8e, resumed in the first ECO round)
+     - +0.313
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 52.42%
+     - `ECO buffers <r13_eco_buffers.rst>`_, `worst paths <r13_worst_paths.rst>`_

@@ -9,15 +9,17 @@ March SS memory BIST on all twelve macros, and an IEEE 1149.1 TAP.
 
 ![layout](doc/images/knifefish_layout.png)
 
-The picture is the routed chip of run R09 (6,761 x 1,587 um): seal ring, pad ring with the
+The picture is the routed chip of run R13 (6,761 x 1,587 um): seal ring, pad ring with the
 pixel bus on the south edge and the link buses on the north, core supply pads spread along
 both long edges, the two macro rows with their pin edges facing the central channel, and
 the logic in the channel.
 
-The design is not signed off. The full `make signoff` of run R09 (commit 74dde8c) ended in
-SIGNOFF OPEN: everything that failed is on the open list in
-[signoff/pending](signoff/pending), each with its figure. The shift constraints changed
-after R09 (see the open items), so the next `make` rebuilds from detailed placement.
+The design is not signed off. The full `make signoff` of run R13 (commit fe5710b) ended in
+SIGNOFF OPEN with 28 checks passed. The one open check is electrical, and its only misses
+are the slew of the 19 output bond pad pins, which the sign-off command judges against the
+core's 1.0 ns limit and will not take as board-facing pad pins. Those rows stand in
+[signoff/pending](signoff/pending) as limits of the command, and the project's own `make
+bondpad-slew` stands in for them and passes. Every project script passed on R13's layout.
 
 ## RTL freeze
 
@@ -31,25 +33,25 @@ corner with a 5% derate unless a corner is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz, slow corner, 5% OCV | +0.344 ns setup slack in func, capture and bist | R09 |
-| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | R09 |
-| link output | 4.0 ns per DDR edge, hold 0 | met in func at every corner; bist -3.03 ns under the test-mode budget (open) | R09 |
-| hold | 50 ps uncertainty, slow and fast | met in every mode, +0.114 ns at fast; shift output hold -0.097 ns at two outputs (open) | R09 |
-| port skew | 0.5 ns of the mean (pix_clk) | pix_clk 0.336 ns, link_clk 0.385 ns (of 0.6) at slow | R09 |
-| clock pin slew | 150 ps at typical | 139 ps | R09 |
-| cells | about 31,000 | 29,853 synthesized, 29,577 by sign-off's count (ROI_QUEUE_DEPTH 40) | R09 |
-| core utilization | 52% | 52.50% routed | R09 |
-| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | R09 |
-| scan chains | within 10 flops | 8 chains of 1,063 to 1,064 scan flops and a head, all shifting in simulation on the final netlist | R09 |
-| BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | R09 |
-| extraction | 0.95 words per cycle | 0.9984 | R09 |
-| link utilization | 90% | 98.83% | R09 |
-| static IR drop | 1.6% at the heavier load | 0.33% at BIST (121.7 mW); 0.18% at readout (67.9 mW) | R09 |
-| layers | signals on Metal1 to Metal5 | met, port terminals included | R09 |
-| DRC | clean | 0 markers, density included (591 rules); the kit's extra rules left out, as at a release | R09 |
-| LVS | clean | passed (25 of 25 items) | R09 |
-| equivalence | final netlist equal to RTL | proved | R09 |
-| gate-level simulation | every bench run on both netlists | passed (22 of 22), BIST on the final netlist included | R09 |
+| core clock | 120 MHz, slow corner, 5% OCV | +0.313 ns setup slack in func, capture and bist | R13 |
+| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | R13 |
+| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner, hold +0.048 ns at fast (link_out_data[11]) | R13 |
+| hold | 50 ps uncertainty, slow and fast | met in every mode, +0.048 ns at fast; shift +0.112 ns at fast | R13 |
+| port skew | 0.5 ns of the mean (pix_clk) | pix_clk 0.322 ns, link_clk 0.368 ns (of 0.6) at slow | R13 |
+| clock pin slew | 150 ps at typical | 122 ps | R13 |
+| cells | about 31,000 | 29,853 synthesized, 29,577 by sign-off's count (ROI_QUEUE_DEPTH 40) | R13 |
+| core utilization | 52% | 52.42% routed | R13 |
+| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | R13 |
+| scan chains | within 10 flops | 8 chains of 1,063 to 1,064 scan flops and a head, all shifting in simulation on the final netlist | R13 |
+| BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | R13 |
+| extraction | 0.95 words per cycle | 0.9984 | R13 |
+| link utilization | 90% | 98.83% | R13 |
+| static IR drop | 1.6% at the heavier load | 0.31% at BIST (120.3 mW); 0.16% at readout (66.6 mW) | R13 |
+| layers | signals on Metal1 to Metal5 | met, port terminals included | R13 |
+| DRC | clean | 0 markers, 591 rules with density; the kit's extra rules left out, as sign-off does above 10,000 cells | R13 |
+| LVS | clean | passed (25 of 25 items) | R13 |
+| equivalence | final netlist equal to RTL | proved | R13 |
+| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included | R13 |
 
 ## Use
 
@@ -95,40 +97,33 @@ also needs rumur (Debian package).
 
 ## Open items
 
-Every miss of run R09 stands in [signoff/pending](signoff/pending) with its figure, but for
-its port-hold miss in shift, which the constraints now settle (below):
+The open list in [signoff/pending](signoff/pending) holds two rows, both limits of the
+sign-off command rather than of the design:
 
-- In bist mode the link outputs miss by 3.03 ns at slow (1.28 ns typical, 0.31 ns fast).
-  The specification's test-mode budget of 40% counts from the link period, so each edge of
-  the DDR output gets 8 ns of outside delay and 2 ns of each 10 ns beat, against 6 ns under
-  the func budget of 4.0 ns per edge. The requirements give no test-mode output budget, and
-  this limit misstates them.
-- In shift, two chain ends (link_out_data[2] and [3]) miss output hold by 97 ps at fast:
-  the test-mode hold sessions leave the link outputs out.
-- Electrical: the 19 output bond pad pins are judged against the 1.0 ns default slew
-  although they share the board-facing node of the listed output pad pins (tdo 1.99 ns at
-  slow, 1.06 ns at typical); 7 output pad inputs and 5 scan-out NAND outputs reach 1.69 ns,
-  their drivers sitting up to 1.3 mm from the pads on wires that repair leaves alone for the
-  matched DDR paths; one SRAM A_DIN is at 0.73 ns; 10 SRAM A_DOUT pins carry up to 78.1 fF
-  against 64 fF at slow.
+- The 19 output bond pad pins are judged against the core's 1.0 ns slew limit (R13: tdo
+  1.989 ns and the link outputs 1.563 ns at slow, 1.064 and 1.026 ns at typical). They lie on
+  the board-facing node of the output pads' pad pins, which are listed under
+  [[timing.macro_pin]] and held to the pads' tables, but the command takes only macro and pad
+  pins there, and the kit's bond pad is a cover cell (signoff 1.6d: "matches no macro or pad
+  pin"). `make bondpad-slew` stands in: each bond pad pin's slew is at most its pad pin's
+  (1.563 against 2.084 ns, tdo 1.989 against 2.652 ns at slow) and each pad works inside its
+  own tables. It passed on R13's layout, and its failing case (a 20 pF board) fails.
 
 Other weaknesses, which sign-off does not fail:
 
-- R09's layout was built with shift constraints that cut hold at the scan flip-flops' D pins
-  from every start point, which took the hold check from 35 input ports (sign-off's
-  constrained check). The cut now starts at registers only; sign-off's timing checks on
-  R09's layout with these constraints are in its record. The constraints are inputs of every
-  stage after placement, so the next `make` rebuilds from detailed placement.
-- The clock pin slew is 139 ps against 150 ps at one pixel receiver register, 568 um from
-  its tree buffer; the ECO buffers only pins over 1 mm away.
+- R13's build was started from an empty folder at commit 107cc8e and resumed twice in the
+  first ECO round, after fixes to flow/eco.tcl (commits 0101778 and fe5710b); the stages
+  before that round have the same input hashes at all three commits. A second clean run of
+  fe5710b is recorded in [runs](runs/README.rst) when it has ended.
+- Three pixel input registers sit 307 to 389 um from their tree buffer, since the ECO no
+  longer buffers registers on port paths; the worst clock pin slew is 122 ps at typical.
 - Two mutants survive: the BIST observe sampling condition and a reset synchronizer's
-  scan bypass change no pin, so no bench can see them.
+  scan bypass change no pin under the specification's clocks, as argued in the B02 record.
 - Supply port terminals are on the bond pads' Metal5 with the signal ports, so sign-off
   feeds its IR analysis there rather than on TopMetal2.
-- The ECO's first round reads the nets it changes from their global routes and judged
-  setup 0.3 ns better than sign-off did (R08); the second round, on extracted parasitics,
-  closed it.
+- The ECO rounds repair on the flow's own extraction, which matches sign-off's rules; each
+  round then reroutes what it changed, and the next round's extraction is the judge.
 - Sign-off's DRC leaves out 1,076 markers inside the kit's pad cells where a bond pad meets
-  its I/O cell (Pad.fR rules on Metal2 to TopMetal2), as black-box content.
-- `make clock-report` estimates wires from placement, so its port skew differs from
-  sign-off's, which reads extracted parasitics.
+  its I/O cell (Pad.fR rules on Metal2 to TopMetal2), as black-box content (R13).
+- `make clock-report` estimates wires from placement unless it is given sign-off's
+  parasitics, as `make signoff` does.
