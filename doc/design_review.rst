@@ -74,7 +74,7 @@ covers it. The testbench runs are named by their ``+test`` argument.
      - Utilization is measured on the placed database. The core is sized at RTL freeze
        from the first full pass.
      - ``scripts/check_floorplan.tcl`` on the placed database in CI (projected), and on the
-       routed one: 52.50% in run R09 (52.39% in R07, 52.19% in R06)
+       routed one: 52.42% in run R13 (52.50% in R09, 52.39% in R07, 52.19% in R06)
    * - DR8
      - Extractor-limited ROIs were stated as one column only. Two columns that straddle a
        word boundary also give one byte per read.
@@ -147,7 +147,8 @@ covers it. The testbench runs are named by their ``+test`` argument.
      - serious
      - Setup and hold data checks from each mux select to its data pins, in every mode
        and corner (flow/sdc/ports.sdc).
-     - ``make ddr-checks`` on the final database with sign-off's parasitics; sign-off timing
+     - ``make ddr-checks`` on the final database with sign-off's parasitics (R13: 36 checks
+       a mode, worst setup +6.343 ns at slow, worst hold +0.234 ns at fast); sign-off timing
    * - R7
      - R09 placed the link output drivers up to 1.3 mm from their pads and each bank's read
        data capture registers 300 um from their A_DOUT pins on average. The output pads'
@@ -155,7 +156,9 @@ covers it. The testbench runs are named by their ``+test`` argument.
      - serious
      - The floorplan fixes each output's stage beside its pad and each capture register
        at its own pin, and keeps every bank's wrapper in a fence along its pin edge.
-     - ``make pin-edge`` on the final database; sign-off electrical check
+     - ``make pin-edge`` on the final database (R13: capture registers 30.5 to 31.3 um from
+       their pins on average and 51.0 um at most, output drivers 65 to 671 um from their
+       pads); sign-off electrical check (R13: no miss but the output bond pad pins)
 
 Two cases were not worked in the review and are settled in the interface manual: a link
 reset that cuts a record in progress, and a core reset alone in mid-frame.

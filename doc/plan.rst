@@ -527,7 +527,11 @@ row is reached through a gap beside the macros. The floorplan script takes for e
 the nearest rows by way of the gaps: the top rows of the centre gap for link_out_data[15:8],
 link_out_valid and link_out_clk, and the channel below the 20 um gaps between banks 9, 10
 and 11 for link_out_data[7:0]. Each scan chain ends on the rising-edge beat register of its
-own scan output, so scan data leaves from the stage like the forwarded clock.
+own scan output, so scan data leaves from the stage like the forwarded clock. Two delay
+cells (sg13g2_dlygate4sd3_1) stand between each chain's last flop and its scan-out gate,
+because in shift the scan data changes on the edge at which the forwarded clock rises, and
+the output pad falls about 0.44 ns sooner than it rises at the fast corner. They are added
+on the routed database, ahead of the last ECO round.
 
 The core ring is on TopMetal1 and TopMetal2, with TopMetal1 vertical and TopMetal2
 horizontal straps over the core, Metal5 straps across each macro's Metal4 supply pins, and
@@ -542,8 +546,8 @@ straps by 3 um, and land on the ring through TopVia2 arrays. The macro grid's ha
 narrower than the placement keep-out, so that the rails along the keep-out keep their vias to
 the TopMetal1 straps. At the BIST load of the routed R06 database (116 mW at 1.2 V) the static
 drop is 0.30% on VDD and 0.33% on VSS with this grid, against 3.70% and 5.79% with the ring
-fed from the corners. Sign-off measured 0.33% on the routed R09 database at its BIST load of
-121.7 mW, and 0.18% at the full readout (67.9 mW).
+fed from the corners. Sign-off measured 0.31% on the routed R13 database at its BIST load of
+120.3 mW, and 0.16% at the full readout (66.6 mW).
 
 Timing budgets
 --------------
