@@ -7,10 +7,10 @@ the BIST result. This manual gives the tester the pins, the sequences and the ex
 results of each mode. The port list, the port timing in functional operation and the
 register map are in the interface manual (Knifefish-DHP interface).
 
-The sequences were simulated on the final netlist of run R09 (the layout of commit
-74dde8c, database sha256 b0d07aa28fe4), and each section names its simulations and what
+The sequences were simulated on the final netlist of run R13 (the layout of commit
+fe5710b, database sha256 85c4f1f74e7b), and each section names its simulations and what
 they leave out. These simulations use the kit's functional cell models without delays. The
-timing that they do not show is taken from R09's sign-off timing of the shift, capture and
+timing that they do not show is taken from R13's sign-off timing of the shift, capture and
 bist modes.
 
 Modes
@@ -108,8 +108,10 @@ Run-Test/Idle.
      - BIST status in Shift-DR
 
 In scan mode rst_n drives every asynchronous reset directly, so rst_n low clears every
-chain flip-flop that has a reset. In bist mode the link outputs carry no record, and their
-output setup is not met (R09: -3.03 ns at the slow corner), so they stay masked.
+chain flip-flop that has a reset. In bist mode the link outputs carry no record and are
+masked for that reason. Their timing is met all the same, since bist takes the func
+budgets (R13: worst link output setup slack 1.824 ns at the slow corner, on
+link_out_data[4]).
 
 TAP
 ---
@@ -218,13 +220,20 @@ pads.
      - next rising edge
 
 The input window and the output settling time are those of the shift constraints (inputs
-0 to 40% of the period after the edge) and of R09's sign-off timing in shift mode. The
-latest scan output settles 9.41 ns after the edge (chain 0 at the slow corner) and the
-earliest changes 2.36 ns after the next edge (chain 2 at the fast corner), so the strobe at
-35 ns has over 25 ns of margin on both sides. The scan input reaches the head flip-flops
-with 3.09 ns of setup to spare at the slow corner. Sign-off also reports an output hold
-miss of 0.097 ns on link_out_data[2] and [3] at the fast corner. It is measured against
-link_out_clk at its pad and does not touch a strobe at 35 ns.
+0 to 40% of the period after the edge) and of R13's sign-off timing in shift mode. The
+latest scan output settles 7.91 ns after the edge (chain 5 at the slow corner) and the
+earliest changes 2.59 ns after the next edge (chain 0 at the fast corner). The strobe at
+35 ns therefore has 27.1 ns of margin after the settling time and 7.6 ns before the next
+change. The scan input reaches the head flip-flops with 2.95 ns of setup to spare at the
+slow corner (chain 3).
+
+Each chain's last flip-flop reaches its scan-out gate through two delay cells
+(``sg13g2_dlygate4sd3_1``), which are added on the routed database. The output pad falls
+sooner than it rises at the fast corner, and in shift the scan data can fall where the
+forwarded clock rises, so without the delay the scan outputs missed hold against
+link_out_clk at its pad. With them R13 meets hold in shift at every corner. At the fast
+corner the scan outputs keep 0.269 ns (link_out_data[0]) and the worst path inside the
+chip keeps 0.112 ns (a column packer flip-flop into the lockup latch scan_lockup_2_0).
 
 scan_en is a constant in the constraints of every mode, so its delay to the 8,511 scan
 flip-flops and the clock gates is not timed. Changing it in the input window leaves it at
@@ -247,7 +256,7 @@ Chains
 The chains are stitched in placement order after global placement, so their order is a
 property of the final database. ``make chain-map`` writes it from there: the summary below
 and ``doc/scan_chains.csv``, which lists every element of every chain in shift order.
-Positions count from 0 at the head. The two files come from R09's final database.
+Positions count from 0 at the head. The two files come from R13's final database.
 
 .. include:: scan_chains.rst
 
@@ -270,7 +279,7 @@ Positions count from 0 at the head. The two files come from R09's final database
    * - segment
      - a number that changes wherever the clock or edge changes
    * - inverted
-     - 1 where the data arrive inverted from the scan input, which R09 has nowhere
+     - 1 where the data arrive inverted from the scan input, which R13 has nowhere
 
 Capture
 ~~~~~~~
@@ -309,34 +318,88 @@ Scan simulations
 database and simulates in it the entry above, a load of pseudo-random bits on every chain,
 one capture with all three clocks pulsed and an unload. It checks Capture-IR, that every
 flip-flop outside the tck domain is in the chain report, and that every chain shifts
-exactly its length before and after the capture. It passed 10 of 10 checks on R09's final
-database, in R09's own sign-off run and again at commit b12b7b9, with 8,511 scan
-flip-flops, 8 heads and 66 flip-flops on tck. It measured chains of 1,064 and 1,065 shift
-cycles, which equal the chain map. The strobe in that testbench is 5 ns before the rising
+exactly its length before and after the capture. In R13's sign-off run it passed 10 of 10
+checks on R13's final database, with 8,511 scan flip-flops, 8 heads and 66 flip-flops on
+tck, and Capture-IR read 0001. The strobe in that testbench is 5 ns before the rising
 edge. Its inputs and scan_en change 10 ns before the edge, outside the timed window, which
 makes no difference without delays.
 
+.. list-table:: Scan shift simulation on R13's final netlist
+   :header-rows: 1
+
+   * - chain
+     - shift cycles measured
+     - chain map
+     - after the capture
+     - bits changed by the capture
+   * - 0
+     - 1,064
+     - 1,064
+     - 1,064
+     - 541
+   * - 1
+     - 1,065
+     - 1,065
+     - 1,065
+     - 558
+   * - 2
+     - 1,065
+     - 1,065
+     - 1,065
+     - 523
+   * - 3
+     - 1,065
+     - 1,065
+     - 1,065
+     - 510
+   * - 4
+     - 1,065
+     - 1,065
+     - 1,065
+     - 516
+   * - 5
+     - 1,065
+     - 1,065
+     - 1,065
+     - 510
+   * - 6
+     - 1,065
+     - 1,065
+     - 1,065
+     - 572
+   * - 7
+     - 1,065
+     - 1,065
+     - 1,065
+     - 518
+
+The shift cycles include the head, so the chains hold 1,063 and 1,064 scan flip-flops, as
+the floorplan check also reports for R13.
+
 ``make scan-observe SCAN_SHIFT_DB=<final database>`` sticks the net on A_DIN[5] and then
 the net on A_DIN[32] of bank 3's macro at 0 and compares four capture patterns with the
-fault-free netlist. On R09's final database, at commit ab08851, it passed 6 of 6 checks.
+fault-free netlist. It was not run on R13. On R09's final database, at commit ab08851, it
+passed 6 of 6 checks.
 With A_DIN[32] stuck, every chain still shifts and exactly three unloaded bits differ in
 every pattern, at chain 2 position 897, chain 2 position 460 and chain 0 position 1061. The
 chain map has bit 0 of the observation flip-flops of banks 3, 9 and 10 there, which is the
 bit that A_DIN[32] folds into, and the stuck net also reaches banks 9 and 10 through a
-repair buffer. This is the one place where a simulation confirms positions of the map
-rather than lengths. On the final database the net on A_DIN[5] also feeds a scan input of
-chain 2, so that fault breaks the chain as well and its captures come from corrupted
-loads. It no longer shows the observation path alone.
+repair buffer. This is the one place where a simulation confirmed positions of a map
+rather than lengths. R13's map puts those three bits elsewhere (chain 2 position 960,
+chain 1 position 427 and chain 0 position 759), so the positions above hold for R09 only.
+On R09's final database the net on A_DIN[5] also feeds a scan input of chain 2, so that
+fault breaks the chain as well and its captures come from corrupted loads. It no longer
+shows the observation path alone.
 
 Both simulations pulse all three clocks in every capture, which is safe only without
 delays. A capture of one domain alone, the exit from scan mode and the shift timing are
 not simulated.
 
 ``make check-chain-map`` compares the chain map with the chain trace of the scan shift
-script on the same database, position by position. At commit 2b694af on R09's final
-database it passed 9 of 9 checks: all eight chains agree, and the map names that
-database's hash. The two traces read the same connections, so they agree on the order of
-the flip-flops but do not prove it by simulation. Apart from the three positions above,
+script on the same database, position by position. In R13's sign-off run it passed 9 of 9
+checks on R13's final database: all eight chains agree, and the map names that database's
+hash. The two traces read the same connections, so they agree on the order of the
+flip-flops but do not prove it by simulation. Apart from the three positions on R09 above,
 the simulations show the chain lengths only.
 
 Memory BIST
@@ -405,16 +468,17 @@ starts a new run.
 BIST simulations
 ~~~~~~~~~~~~~~~~
 
-The gate-level simulation of R09's sign-off run (``make signoff`` at commit 74dde8c) runs
-three BIST tests of the testbench on the final netlist, each from three random initial
-states and one of all ones, and all twelve runs passed:
+The gate-level simulation of R13's sign-off run (``make signoff`` at commit fe5710b) runs
+the twelve tests of the testbench on the synthesized and on the final netlist, each from
+three random initial states and one of all ones, and all 24 items passed. Three of the
+tests run BIST, and their twelve runs on the final netlist gave the results below:
 
 .. list-table::
    :header-rows: 1
 
    * - test
      - sequence
-     - result on R09's final netlist
+     - result on R13's final netlist
    * - bist_pass
      - IDCODE, BYPASS and SCAN_MODE loads, observation capture in scan mode, a run left
        halfway, a full run with status read in MBIST_RUN and MBIST_STATUS, exit, TAP
