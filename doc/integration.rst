@@ -8,9 +8,11 @@ flex. Clocks, reset and the test access port are on the west end, and the east e
 pads. The chip is one flat level, ``knifefish``, and is handed over as the views listed
 under "Hand-off views".
 
-The design is not signed off. Figures below come from run R09 (commit 74dde8c), the latest
-full sign-off, and from the views built and read back on R09's final database. Each figure
-names the run that made it.
+The design is not signed off. Run R13, the layout of commit fe5710b, is the latest full
+sign-off. It ended in SIGNOFF OPEN with 28 checks passed and only the bond pad slew rows
+open, each a limit of the sign-off command with the project's own check in its place
+(see "Open items"). Figures below come from R13 and from the views built and read back on
+R13's final database unless another run is named. Each figure names the run that made it.
 
 Outline
 -------
@@ -28,7 +30,7 @@ the seal ring. The south edge is at y = 0. The outline is frozen in ``flow/outli
    * - core
      - (350.40, 351.54) to (6,410.40, 1,236.06), 6,060.00 x 884.52 um
    * - seal ring
-     - 25 to 36.4 um from the die edge, inside a margin of 70 um (R09 GDS)
+     - 25 to 36.4 um from the die edge, inside a margin of 70 um (R13 GDS)
    * - bond pads
      - 93, each 70 x 70 um on Metal5, centred 105 um from the die edge
    * - pad cells
@@ -44,7 +46,7 @@ The pads are counted counter-clockwise from the south-west corner: the south edg
 to east, the north edge from east to west and the west edge from north to south. The
 position is the centre of the bond pad along its edge, x on the long edges and y on the
 west edge. The table is ``doc/pad_order.csv``, which ``scripts/pad_order.tcl`` writes from
-the final database (R09).
+the final database, here R13's.
 
 .. csv-table::
    :file: pad_order.csv
@@ -259,23 +261,75 @@ of 3% of the period and 50 ps for hold.
    * - signed-off item
      - result
      - run
-   * - func port setup and hold
+   * - setup and hold in every mode
      - met at every corner
-     - R09
-   * - bist link output setup
-     - -3.03 ns slow, -1.28 ns typical, -0.31 ns fast under the former test budget of
-       40%, not yet run with the interface budget that bist now takes
-     - R09
-   * - shift output hold
-     - -0.097 ns at fast, link_out_data[2] and [3]
-     - R09
+     - R13
    * - port register skew from the mean, slow
-     - pix_clk 0.336 ns, link_clk 0.385 ns
-     - R09
+     - pix_clk 0.322 ns, link_clk 0.368 ns, tck 0.439 ns
+     - R13
+   * - data checks at the DDR output multiplexers, 36 in each mode (``make ddr-checks``)
+     - func, capture and bist setup 6.343 ns at slow, shift setup 15.742 ns at slow, hold
+       0.234 ns at fast in every mode
+     - R13
 
-The views of R09's final database give the port slacks below, flat, with the func SDC view
+.. list-table:: Worst slack of each mode over the whole chip
+   :header-rows: 1
+
+   * - mode
+     - setup at slow, typical, fast
+     - hold at slow, typical, fast
+     - run
+   * - func and bist
+     - 0.313, 0.317, 0.304 ns
+     - 0.285, 0.191, 0.048 ns
+     - R13
+   * - capture
+     - 0.313, 0.817, 0.804 ns
+     - 0.285, 0.191, 0.112 ns
+     - R13
+   * - shift
+     - 0.706, 2.917, 2.904 ns
+     - 0.285, 0.191, 0.112 ns
+     - R13
+
+func and bist take the same port budgets and give the same port slacks. Sign-off gives
+those below.
+
+.. list-table:: Port slacks in func and bist, R13 sign-off
+   :header-rows: 1
+
+   * - corner
+     - pixel inputs setup, hold
+     - link inputs setup, hold
+     - link outputs setup, hold
+     - tdo setup
+   * - slow
+     - 0.346, 0.582 ns
+     - 5.556, 3.246 ns
+     - 1.824, 0.639 ns
+     - 0.706 ns
+   * - typical
+     - 0.317, 0.366 ns
+     - 7.035, 2.741 ns
+     - 3.101, 0.232 ns
+     - 3.143 ns
+   * - fast
+     - 0.304, 0.240 ns
+     - 7.848, 2.481 ns
+     - 3.802, 0.048 ns
+     - 4.376 ns
+
+The worst pixel input setup is at a scan chain head (pix_data[3] to scan_head_3), on the
+falling edge. The worst link output hold is link_out_data[11] at the fast corner. In shift
+the scan outputs on link_out_data[7:0] keep 20.0 ns of setup at slow and 0.269 ns of hold
+at fast (link_out_data[0]) against link_out_clk at its pad (R13). Two delay cells
+(``sg13g2_dlygate4sd3_1``) between each chain's last flip-flop and its scan-out gate,
+added on the routed database, give that hold. The strobe point is given in the test-mode
+description (Knifefish-DHP test modes, section "Shift").
+
+The views of R13's final database give the port slacks below, flat, with the func SDC view
 and its OCV and with the SPEF view of each corner. The SPEF is the flow's own extraction,
-on which the func setup slack at slow is 0.202 ns against sign-off's +0.344 ns.
+on which the func setup slack at slow is 0.044 ns against sign-off's 0.313 ns.
 
 .. list-table::
    :header-rows: 1
@@ -285,23 +339,21 @@ on which the func setup slack at slow is 0.202 ns against sign-off's +0.344 ns.
      - link inputs setup, hold
      - link outputs setup, hold
    * - slow
-     - 0.472, 0.568 ns
-     - 7.485, 2.224 ns
-     - 0.935, 1.001 ns
+     - 0.336, 0.565 ns
+     - 5.537, 3.229 ns
+     - 1.782, 0.607 ns
    * - typical
-     - 0.402, 0.315 ns
-     - 8.200, 2.136 ns
-     - 2.690, 0.384 ns
+     - 0.310, 0.356 ns
+     - 7.020, 2.728 ns
+     - 3.075, 0.209 ns
    * - fast
-     - 0.365, 0.171 ns
-     - 8.606, 2.107 ns
-     - 3.669, 0.100 ns
+     - 0.298, 0.228 ns
+     - 7.836, 2.470 ns
+     - 3.776, 0.029 ns
 
-The worst pixel input setup is at a scan chain head (pix_data[6] to scan_head_6), on the
-falling edge. The Liberty views give the delays below at the board load of 5 pF. The
-forwarded clock has edge arcs from link_clk like the data, so a module's timing takes the
-data against link_out_clk from the two delays. The last column is that difference over
-both edges, which the output budget bounds to 0 to 6.0 ns.
+The Liberty views give the delays below at the board load of 5 pF. The forwarded clock has
+edge arcs from link_clk like the data, so a module's timing takes the data against
+link_out_clk from the two delays.
 
 .. list-table::
    :header-rows: 1
@@ -309,25 +361,21 @@ both edges, which the output budget bounds to 0 to 6.0 ns.
    * - corner
      - link_clk to link_out_data and valid
      - link_clk to link_out_clk
-     - data after link_out_clk
      - tck to tdo
    * - slow
-     - 8.116 to 9.974 ns
-     - 6.589 to 7.348 ns
-     - 0.768 to 3.385 ns
-     - 6.057 ns
+     - 7.781 to 10.047 ns
+     - 6.534 to 7.034 ns
+     - 6.005 ns
    * - typical
-     - 4.762 to 6.086 ns
-     - 3.824 to 4.512 ns
-     - 0.250 to 2.262 ns
-     - 3.695 ns
+     - 4.570 to 6.187 ns
+     - 3.749 to 4.293 ns
+     - 3.660 ns
    * - fast
-     - 3.113 to 4.051 ns
-     - 2.496 to 3.071 ns
-     - 0.042 to 1.555 ns
-     - 2.521 ns
+     - 3.000 to 4.218 ns
+     - 2.429 to 2.923 ns
+     - 2.494 ns
 
-Both tables are from ``make views-check`` on R09's final database at commit f5e2b5b.
+Both tables are from ``make views-check`` on R13's final database at commit fe5710b.
 
 Power and static IR drop
 ------------------------
@@ -335,6 +383,8 @@ Power and static IR drop
 Sign-off measures power at the typical corner (1.20 V, 25 C) on the final netlist with
 extracted parasitics, over the bench's own windows of each workload, and the static drop on
 the core grid fed at the ten core supply bond pads. The pads' own current is left out.
+``make power-loads`` runs these checks once for each load. On R13's final database it
+passed 3 of 3 checks, including the check that BIST is the heavier load.
 
 .. list-table::
    :header-rows: 1
@@ -344,20 +394,20 @@ the core grid fed at the ten core supply bond pads. The pads' own current is lef
      - static drop
      - run
    * - BIST on all twelve macros at 120 MHz
-     - 121.7 mW
-     - VDD 0.31%, VSS 0.33% (3.95 mV)
-     - R09
+     - 120.3 mW
+     - VDD 0.31%, VSS 0.31% (3.76 mV)
+     - R13
    * - full readout with extraction at link rate
-     - 67.9 mW
-     - 0.18% on the worse rail
-     - R09
+     - 66.6 mW
+     - VDD 0.14%, VSS 0.16% (1.86 mV)
+     - R13
 
 BIST is the heavier load. The specification allows 2% per rail at 1.25 times it, which is
 1.6% at the load itself. Static drop scales with current, so at 1.25 times the BIST load
-the die drops 0.41% on VSS. The drop between the module's supply and the bond pads adds to
-this, so the module's share of the 2% is 1.59% at that current. Taken as core current,
-121.7 mW is about 101 mA at 1.20 V, and 127 mA at 1.25 times, which is about 25 mA for
-each VDD pad.
+the die drops 0.39% on VSS (R13). The drop between the module's supply and the bond pads
+adds to this, so the module's share of the 2% is 1.61% at that current. Taken as core
+current, 120.3 mW is about 100 mA at 1.20 V, and 125 mA at 1.25 times, which is about
+25 mA for each VDD pad.
 
 Test access
 -----------
@@ -391,19 +441,19 @@ warning, or disagrees with another view.
      - read back
    * - ``knifefish.gds``
      - the final GDS with seal ring and fill, as written by the flow's GDS stage
-     - KLayout: one top cell, outline equal to the LEF's, one seal ring on the die edge,
-       fill on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2
+     - KLayout: one top cell, outline equal to the LEF's (6,761 x 1,587 um), one seal ring
+       on the die edge, fill on Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2
    * - ``knifefish.lef``
      - abstract: bond pad pins on Metal5, obstructions on Metal1 to TopMetal2
-     - OpenROAD: class BLOCK, every pin with shapes, obstruction on every layer, pins and
-       directions equal to each Liberty view's
+     - OpenROAD: class BLOCK, 75 pins, every pin with shapes, obstruction on every layer,
+       pins and directions equal to each Liberty view's
    * - ``knifefish.{slow,typ,fast}.lib``
      - timing model of func mode at each corner, with the view's SPEF
      - OpenROAD: in a wrapper with the func clocks and input budgets, pins and directions
        equal to the LEF's, link output delay ordered slow, typical, fast
    * - ``knifefish.{slow,typ,fast}.spef``
      - parasitics by the kit's OpenRCX rules, wire capacitance 12% above and below typical
-     - OpenROAD: on the final database with the func SDC view, every net with a wire
+     - OpenROAD: on the final database with the func SDC view, every routed net
        annotated (port slacks above)
    * - ``sdc/knifefish.{func,shift,capture,bist}.sdc``
      - the mode's constraints as read on the final database, clocks propagated
@@ -411,37 +461,41 @@ warning, or disagrees with another view.
        those of the flow's own constraints
    * - ``knifefish.v``
      - final netlist, without fill, pad fillers, corners and bond pads
-     - Yosys: against the kit's cells, 12 macros, ports equal to the LEF's signal pins
+     - Yosys: against the kit's cells, 46,636 cells, 12 macros, 93 pad cells, ports equal
+       to the LEF's 71 signal pins
    * - ``knifefish.synth.v``
      - synthesized netlist
-     - Yosys: as the final netlist
+     - Yosys: as the final netlist, 29,887 cells
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - result
-   * - ``make views-check`` on R09's final database, commit f5e2b5b
+   * - ``make views-check`` on R13's final database, commit fe5710b
      - 52 of 52 checks passed
    * - ``make test-views-check``, the same views and commit
-     - each of the six damaged copies in ``tests/cases/views_*.sh`` fails at its named check
+     - each of the six damaged copies in ``tests/cases/views_*.sh`` fails at its named
+       check
 
-Some of the hand-off was not checked. The views were written by running ``flow/views.tcl``
-directly on R09's final database, not by ``make views``, whose stamped stages would rebuild
-the chip. The GDS view is a copy of the file that passed R09's DRC and LVS and was not
-checked again. The SPEF is the flow's own extraction, not sign-off's, and the Liberty
-models carry func mode only. Every supply pin of the LEF also lists the core ring and
-straps on TopMetal1 and TopMetal2, which are not bonding points. IOVDD and IOVSS were not
-analysed for drop.
+The views were built by ``make views`` on R13's final database, which rebuilt no stage.
+Some of the hand-off was not checked. The GDS view is a copy of the file that passed R13's
+DRC and LVS (the same sha256, a1e034f80169) and was checked again only by the read-back
+above. The SPEF is the flow's own extraction, not sign-off's, and the Liberty models carry
+func mode only. Every supply pin of the LEF also lists the core ring and straps on
+TopMetal1 and TopMetal2, which are not bonding points. IOVDD and IOVSS were not analysed
+for drop.
 
-Of the 72 nets that carry no parasitics, 71 join a pad cell to its bond pad by abutment.
-The other is the output of a repair buffer on a link_clk leaf net (``wire17751``,
-``sg13g2_buf_16``, net ``net17750``) that drives nothing in R09's final netlist.
+The 71 nets that carry no parasitics each join a pad cell to its bond pad by abutment.
+Every cell output in R13's final netlist has a load, so the repair buffer that drove
+nothing in R09's netlist (``wire17751`` on a link_clk leaf net) no longer exists.
 
 Open items
 ----------
 
-Every miss of R09 is listed with its figure in ``signoff/pending`` and in the run records.
+The only rows of R13's sign-off that are not met are the slew of the 19 output bond pad
+pins, at the slow and typical corners in every mode. They stand in ``signoff/pending``
+with a ``tool:`` reason and in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -449,25 +503,35 @@ Every miss of R09 is listed with its figure in ``signoff/pending`` and in the ru
    * - item
      - figure
      - run
-   * - bist link output setup
-     - -3.03 ns slow, -1.28 ns typical, -0.31 ns fast, 17 of 18 outputs, under the former
-       test budget. The constraints now give bist the interface budget, and no sign-off
-       run has measured it.
-     - R09
-   * - shift output hold
-     - -0.097 ns at fast, link_out_data[2] and [3]
-     - R09
-   * - slew, slow
-     - 32 pins: 19 output bond pad pins (tdo 1.99 ns, link outputs 1.56 ns) against 1.0 ns,
-       7 output pad inputs and 5 scan-out gates up to 1.69 ns, one SRAM A_DIN at 0.73 ns
-     - R09
-   * - slew, typical
-     - 19 output bond pad pins, tdo 1.06 ns and link_out_data[0] 1.03 ns
-     - R09
-   * - capacitance
-     - 10 SRAM A_DOUT pins at slow and 2 at typical, up to 78.1 fF against 64 fF
-     - R09
-   * - layout after the shift constraint change
-     - R09's layout predates the narrower hold cut in shift, so the next build reruns from
-       detailed placement, and the closing run's figures will replace those given here
-     - R09
+   * - output bond pad slew, slow
+     - 19 pins against the core slew limit of 1.0 ns, tdo 1.989 ns and the link outputs
+       1.563 ns
+     - R13
+   * - output bond pad slew, typical
+     - 19 pins against the core slew limit of 1.0 ns, tdo 1.064 ns and the link outputs
+       1.026 ns
+     - R13
+
+The bond pad pin is the board-facing node of its output pad. The sign-off command takes
+the output pads' own pad pins under ``[[timing.macro_pin]]`` and holds them to the pads'
+delay tables, but it will not take the bond pad pins, because the kit's bond pad is a
+COVER cell, so it judges them by the core limit. ``make bondpad-slew`` stands in for
+these rows. It requires each bond pad pin's slew to be at most that of its pad's listed
+pin, with the pad inside its tables, and it passed for all 19 output pads at slow,
+typical and fast on R13.
+
+.. list-table:: make bondpad-slew on R13, 5 pF load (tdo 5.25 pF at slow, 5.24 pF otherwise)
+   :header-rows: 1
+
+   * - corner
+     - link outputs, pad pin and bond pad
+     - tdo, pad pin and bond pad
+   * - slow
+     - 2.084, 1.563 ns
+     - 2.652, 1.989 ns
+   * - typical
+     - 1.368, 1.026 ns
+     - 1.419, 1.064 ns
+   * - fast
+     - 0.978, 0.734 ns
+     - 1.014, 0.760 ns
