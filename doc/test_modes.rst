@@ -378,18 +378,16 @@ the floorplan check also reports for R13.
 
 ``make scan-observe SCAN_SHIFT_DB=<final database>`` sticks the net on A_DIN[5] and then
 the net on A_DIN[32] of bank 3's macro at 0 and compares four capture patterns with the
-fault-free netlist. It was not run on R13. On R09's final database, at commit ab08851, it
-passed 6 of 6 checks.
-With A_DIN[32] stuck, every chain still shifts and exactly three unloaded bits differ in
-every pattern, at chain 2 position 897, chain 2 position 460 and chain 0 position 1061. The
-chain map has bit 0 of the observation flip-flops of banks 3, 9 and 10 there, which is the
-bit that A_DIN[32] folds into, and the stuck net also reaches banks 9 and 10 through a
-repair buffer. This is the one place where a simulation confirmed positions of a map
-rather than lengths. R13's map puts those three bits elsewhere (chain 2 position 960,
-chain 1 position 427 and chain 0 position 759), so the positions above hold for R09 only.
-On R09's final database the net on A_DIN[5] also feeds a scan input of chain 2, so that
-fault breaks the chain as well and its captures come from corrupted loads. It no longer
-shows the observation path alone.
+fault-free netlist. On R13's final database it passed 6 of 6 checks.
+With A_DIN[32] stuck, every chain still shifts and exactly four unloaded bits differ in
+every pattern, at chain 0 positions 1037 and 759, chain 1 position 427 and chain 2
+position 960. The chain map has bit 0 of the observation flip-flops of banks 11, 10, 9 and
+3 there, which is the bit that A_DIN[32] folds into, and the stuck net also feeds A_DIN[32]
+of banks 9, 10 and 11. This is the one place where a simulation confirms positions of the
+map rather than lengths. The net on A_DIN[5] is also the scan path out of write_data[5]
+in chain 2, so that fault breaks the chain as well and its
+captures (540 to 602 differing bits a pattern) come from corrupted loads. It does not show
+the observation path alone.
 
 Both simulations pulse all three clocks in every capture, which is safe only without
 delays. A capture of one domain alone, the exit from scan mode and the shift timing are
@@ -399,8 +397,8 @@ not simulated.
 script on the same database, position by position. In R13's sign-off run it passed 9 of 9
 checks on R13's final database: all eight chains agree, and the map names that database's
 hash. The two traces read the same connections, so they agree on the order of the
-flip-flops but do not prove it by simulation. Apart from the three positions on R09 above,
-the simulations show the chain lengths only.
+flip-flops but do not prove it by simulation. Apart from the four positions above, the
+simulations show the chain lengths only.
 
 Memory BIST
 -----------
