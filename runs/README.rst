@@ -171,3 +171,13 @@ on the placed design. Area is standard cells and macros over the core.
      - 0
      - 52.42%
      - `ECO buffers <r13_eco_buffers.rst>`_, `worst paths <r13_worst_paths.rst>`_
+   * - R14
+     - fe5710b
+     - GDS, full ``make signoff`` from a clean checkout, no stop; final database equal to R13's
+     - +0.313
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 52.42%
+     - `clean run <r14_clean_run.rst>`_

@@ -14,8 +14,10 @@ pixel bus on the south edge and the link buses on the north, core supply pads sp
 both long edges, the two macro rows with their pin edges facing the central channel, and
 the logic in the channel.
 
-The design is not signed off. The full `make signoff` of run R13 (commit fe5710b) ended in
-SIGNOFF OPEN with 28 checks passed. The one open check is electrical, and its only misses
+The design is not signed off. The full `make signoff` of run R14, a clean checkout of
+commit fe5710b with an empty build folder, ended in SIGNOFF OPEN with 28 checks passed,
+and its final database is bit for bit that of run R13, whose figures the table below
+gives. The one open check is electrical, and its only misses
 are the slew of the 19 output bond pad pins, which the sign-off command judges against the
 core's 1.0 ns limit and will not take as board-facing pad pins. Those rows stand in
 [signoff/pending](signoff/pending) as limits of the command, and the project's own `make
@@ -112,9 +114,9 @@ sign-off command rather than of the design:
 Other weaknesses, which sign-off does not fail:
 
 - R13's build was started from an empty folder at commit 107cc8e and resumed twice in the
-  first ECO round, after fixes to flow/eco.tcl (commits 0101778 and fe5710b); the stages
-  before that round have the same input hashes at all three commits. A second clean run of
-  fe5710b is recorded in [runs](runs/README.rst) when it has ended.
+  first ECO round, after fixes to flow/eco.tcl (commits 0101778 and fe5710b). R14 then ran
+  `make signoff` on a clean checkout of fe5710b without a stop and gave the same final
+  database and the same sign-off figures.
 - Three pixel input registers sit 307 to 389 um from their tree buffer, since the ECO no
   longer buffers registers on port paths; the worst clock pin slew is 122 ps at typical.
 - Two mutants survive: the BIST observe sampling condition and a reset synchronizer's
