@@ -35,25 +35,25 @@ corner with a 5% derate unless a corner is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz, slow corner, 5% OCV | +0.313 ns setup slack in func, capture and bist | R13 |
-| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | R13 |
-| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner, hold +0.048 ns at fast (link_out_data[11]) | R13 |
-| hold | 50 ps uncertainty, slow and fast | met in every mode, +0.048 ns at fast; shift +0.112 ns at fast | R13 |
-| port skew | 0.5 ns of the mean (pix_clk) | pix_clk 0.322 ns, link_clk 0.368 ns (of 0.6) at slow | R13 |
-| clock pin slew | 150 ps at typical | 122 ps | R13 |
-| cells | about 31,000 | 29,853 synthesized, 29,577 by sign-off's count (ROI_QUEUE_DEPTH 40) | R13 |
-| core utilization | 52% | 52.42% routed | R13 |
-| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | R13 |
-| scan chains | within 10 flops | 8 chains of 1,063 to 1,064 scan flops and a head, all shifting in simulation on the final netlist | R13 |
-| BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | R13 |
-| extraction | 0.95 words per cycle | 0.9984 | R13 |
-| link utilization | 90% | 98.83% | R13 |
-| static IR drop | 1.6% at the heavier load | 0.31% at BIST (120.3 mW); 0.16% at readout (66.6 mW) | R13 |
-| layers | signals on Metal1 to Metal5 | met, port terminals included | R13 |
-| DRC | clean | 0 markers, 591 rules with density; the kit's extra rules left out, as sign-off does above 10,000 cells | R13 |
-| LVS | clean | passed (25 of 25 items) | R13 |
-| equivalence | final netlist equal to RTL | proved | R13 |
-| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included | R13 |
+| core clock | 120 MHz, slow corner, 5% OCV | +0.313 ns setup slack in func, capture and bist | R13 and R14, fe5710b |
+| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | R13 and R14, fe5710b |
+| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner, hold +0.048 ns at fast (link_out_data[11]) | R13 and R14, fe5710b |
+| hold | 50 ps uncertainty, slow and fast | met in every mode, +0.048 ns at fast; shift +0.112 ns at fast | R13 and R14, fe5710b |
+| port skew | 0.5 ns of the mean (pix_clk) | pix_clk 0.322 ns, link_clk 0.368 ns (of 0.6) at slow | R13 and R14, fe5710b |
+| clock pin slew | 150 ps at typical | 122 ps | R13 and R14, fe5710b |
+| cells | about 31,000 | 29,853 synthesized, 29,577 by sign-off's count (ROI_QUEUE_DEPTH 40) | R13 and R14, fe5710b |
+| core utilization | 52% | 52.42% routed | R13 and R14, fe5710b |
+| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | R13 and R14, fe5710b |
+| scan chains | within 10 flops | 8 chains of 1,063 to 1,064 scan flops and a head, all shifting in simulation on the final netlist | R13 and R14, fe5710b |
+| BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | R13 and R14, fe5710b |
+| extraction | 0.95 words per cycle | 0.9984 | R13 and R14, fe5710b |
+| link utilization | 90% | 98.83% | R13 and R14, fe5710b |
+| static IR drop | 1.6% at the heavier load | 0.31% at BIST (120.3 mW); 0.16% at readout (66.6 mW) | R13 and R14, fe5710b |
+| layers | signals on Metal1 to Metal5 | met, port terminals included | R13 and R14, fe5710b |
+| DRC | clean | 0 markers, 591 rules with density; the kit's extra rules left out, as sign-off does above 10,000 cells | R13 and R14, fe5710b |
+| LVS | clean | passed (25 of 25 items) | R13 and R14, fe5710b |
+| equivalence | final netlist equal to RTL | proved | R13 and R14, fe5710b |
+| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included | R13 and R14, fe5710b |
 
 ## Use
 
