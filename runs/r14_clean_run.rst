@@ -51,7 +51,11 @@ the time of the RTL simulation (7.9 s against 7.7 s). runs/signoff.csv is the sa
 runs.
 
 The project's own scripts in the same ``make signoff``: scan shift through all eight chains
-(10 of 10 checks) and the four-state reset simulation (279 checks on the RTL, 427 on the
-final netlist) passed. The clock report, data checks, pin-edge report, bond pad check,
-chain map, floorplan check and power at both loads were still running when this record was
-written; on the same database in R13 they all passed.
+(10 of 10 checks), the four-state reset simulation (279 checks on the RTL, 427 on the final
+netlist), the clock report, the data checks, the pin-edge report, the bond pad check at all
+three corners with its failing case, the chain map with its comparison (9 of 9) and
+failing cases, and the floorplan check (52.42%, chains of 1,063 and 1,064 scan flops)
+passed. The reports of the clock report, data checks, pin-edge report and bond pad check
+are byte for byte R13's, and the regenerated chain map equals the committed one. The power
+at both loads was still running when this record was written; on the same database in R13
+it passed.
