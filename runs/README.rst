@@ -181,3 +181,13 @@ on the placed design. Area is standard cells and macros over the core.
      - 0
      - 52.42%
      - `clean run <r14_clean_run.rst>`_
+   * - R15
+     - 9e79a35
+     - ``signoff run --release`` on R13's build
+     - +0.313
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 52.42%
+     - `release run <r15_release_run.rst>`_

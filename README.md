@@ -23,6 +23,10 @@ core's 1.0 ns limit and will not take as board-facing pad pins. Those rows stand
 [signoff/pending](signoff/pending) as limits of the command, and the project's own `make
 bondpad-slew` stands in for them and passes. Every project script passed on R13's layout.
 
+Release 1.0 is not marked. The release run R15 (`signoff run --release`) ended in SIGNOFF
+FAIL on the electrical check alone, since the release bars admit no open row, and the bond
+pad slew rows stay open while the sign-off command cannot take the bond pad pins.
+
 ## RTL freeze
 
 The RTL is frozen at commit 61deeda. A later change to `rtl/` needs a reason from a
@@ -121,6 +125,8 @@ Other weaknesses, which sign-off does not fail:
   longer buffers registers on port paths; the worst clock pin slew is 122 ps at typical.
 - Two mutants survive: the BIST observe sampling condition and a reset synchronizer's
   scan bypass change no pin under the specification's clocks, as argued in the B02 record.
+  The release run R15 lists a third, mutant 24 (scan_en stuck at 0 in a bank's scan
+  enable), which no test sees yet.
 - Supply port terminals are on the bond pads' Metal5 with the signal ports, so sign-off
   feeds its IR analysis there rather than on TopMetal2.
 - The ECO rounds repair on the flow's own extraction, which matches sign-off's rules; each
