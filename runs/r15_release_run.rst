@@ -15,11 +15,13 @@ pad slew rows that stand open as limits of the sign-off command fail it:
 Every other check passed, record included (the run's figures within 2% of
 runs/signoff.csv). Release 1.0 is therefore not marked and no tag is set.
 
-The release's mutant check lists one survivor more than ``make signoff`` does:
+The mutant check passed, but at a release only the design's own bench counts, and that
+bench alone misses one mutant that ``make signoff`` counts as caught (29 of 30 against 30
+of 30 in R14):
 
 .. code-block:: text
 
    note: survivor 24 (all): rtl/test_control.sv:17: u_core.u_test_control.scan_en stuck at 0 in
    'scan_en && scan_mode', in the logic of u_core.gen_bank[0].u_bank.scan_enable
 
-No test sees it yet, and it is listed as open in the README.
+No bench run sees it yet, and it is listed as open in the README.

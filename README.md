@@ -125,8 +125,8 @@ Other weaknesses, which sign-off does not fail:
   longer buffers registers on port paths; the worst clock pin slew is 122 ps at typical.
 - Two mutants survive: the BIST observe sampling condition and a reset synchronizer's
   scan bypass change no pin under the specification's clocks, as argued in the B02 record.
-  The release run R15 lists a third, mutant 24 (scan_en stuck at 0 in a bank's scan
-  enable), which no test sees yet.
+  The release run R15, which counts the design's own bench alone, lists a third, mutant 24
+  (scan_en stuck at 0 in a bank's scan enable), which no bench run sees yet.
 - Supply port terminals are on the bond pads' Metal5 with the signal ports, so sign-off
   feeds its IR analysis there rather than on TopMetal2.
 - The ECO rounds repair on the flow's own extraction, which matches sign-off's rules; each
