@@ -57,5 +57,5 @@ three corners with its failing case, the chain map with its comparison (9 of 9) 
 failing cases, and the floorplan check (52.42%, chains of 1,063 and 1,064 scan flops)
 passed. The reports of the clock report, data checks, pin-edge report and bond pad check
 are byte for byte R13's, and the regenerated chain map equals the committed one. The power
-at both loads was still running when this record was written; on the same database in R13
-it passed.
+at both loads passed as in R13 (BIST 120.3 mW with 0.31% of static IR drop, full readout
+66.6 mW with 0.16%), and ``make signoff`` ended with exit status 0.
