@@ -63,7 +63,7 @@ $$(BUILD)/$(3).spef: $$(STAMPS)/$(1).hash
 	  $$(call TIME,$(1)) $$(OPENROAD) flow/extract.tcl > $$(LOGS)/$(1).log 2>&1
 
 $$(STAMPS)/$(2).hash: $$(BUILD)/$(3).odb $$(BUILD)/$(3).spef FORCE
-	$$(call stamp,kit synth place,flow/eco.tcl flow/layers.tcl $$(SDC_FILES) $$(BUILD)/$(3).odb \
+	$$(call stamp,kit synth place,flow/eco.tcl flow/legalize.tcl flow/layers.tcl $$(SDC_FILES) $$(BUILD)/$(3).odb \
 	  $$(BUILD)/$(3).spef NUM_CORES=$$(NUM_CORES) ROUTE_CORES=$$(ROUTE_CORES),$(2))
 
 $$(BUILD)/$(4).odb: $$(STAMPS)/$(2).hash
@@ -76,7 +76,7 @@ $(eval $(call eco_round,extract2,eco2,5_3_eco,5_4_eco))
 
 # delay cells on the scan outputs, then a third round on the result's parasitics
 $(STAMPS)/scan_out.hash: $(BUILD)/5_4_eco.odb FORCE
-	$(call stamp,kit scan,flow/scan_out_delay.tcl flow/layers.tcl $(BUILD)/5_4_eco.odb ROUTE_CORES=$(ROUTE_CORES),scan_out)
+	$(call stamp,kit scan,flow/scan_out_delay.tcl flow/legalize.tcl flow/layers.tcl $(BUILD)/5_4_eco.odb ROUTE_CORES=$(ROUTE_CORES),scan_out)
 
 $(BUILD)/5_5_scan_out.odb: $(STAMPS)/scan_out.hash
 	$(call TIME,scan_out) openroad -threads $(ROUTE_CORES) -exit -no_init flow/scan_out_delay.tcl \

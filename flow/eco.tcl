@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/legalize.tcl
 
 # the round
 # Round one repairs the routed database, round two round one's result, and round three the
@@ -143,24 +144,8 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
     }
   }
 
-  # legalize new and resized cells only
-  # Every other cell is locked for the placer, so that routed neighbours stay where they are.
-  set changed {}
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set state [list [[$inst getMaster] getName] [$inst getLocation]]
-    if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-      lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  # legalize new and resized cells only (flow/legalize.tcl)
+  set changed [legalize_changed $block $before]
   puts "$prefix: [llength $changed] new or changed cells"
 
   # reroute every net on a changed cell
@@ -190,8 +175,13 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
     incr round
   }
   check_antennas -report_file $build/reports/${prefix}_antennas.txt
+  # every net on its global-route estimate, not the routed wires
+  # The routed wires are measured by the next session's extraction. On these estimates R13
+  # and R14 read -0.080 ns at slow in every round, each time on the input path pix_data[3]
+  # to scan_head_3, which no round changes and which the extraction finds met. The reports
+  # below are written on the same estimates.
   estimate_parasitics -global_routing
-  report_slack "after eco on estimated wires, forwarded outputs aside,"
+  report_slack "after eco, every net on its global-route estimate (not the routed wires), forwarded outputs aside,"
 }
 unset_path_exceptions -to $forwarded_outputs
 report_checks -path_delay max -group_path_count $place(worst_paths) -format full_clock_expanded \

@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/legalize.tcl
 
 read_db $build/5_4_eco.odb
 foreach lib $kit(slow_libs) {
@@ -47,23 +48,8 @@ if {$inserted != $scan(chains)} {
   error "$inserted scan outputs found, expected $scan(chains)"
 }
 
-# legalize the new cells only
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set state [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $state} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# legalize the new cells only (flow/legalize.tcl)
+set changed [legalize_changed $block $before]
 puts "scan out: [llength $changed] delay cells"
 
 # route the changed nets
