@@ -5,7 +5,8 @@ SCAN_SHIFT_DB ?= $(BUILD)/3_place.odb
 scan-shift: $(SCAN_SHIFT_DB)
 	python3 scripts/scan_shift.py --work $(BUILD)/scan_shift $(SCAN_SHIFT_DB)
 
-# the netlist with the deliberate bug must fail, and on the length of chain 3
+# the netlist with the deliberate bug must fail, and on the length of chain 3; the netlist
+# form of RTL mutant 24 (bank 0's capture gate without its scan enable) must fail a chain's shift
 test-scan-shift: $(SCAN_SHIFT_DB)
 	@if python3 scripts/scan_shift.py --work $(BUILD)/scan_shift_broken \
 	  --edit tests/cases/scan_shift_broken_chain.sed $(SCAN_SHIFT_DB) > $(BUILD)/scan_shift_broken.log 2>&1; then \
@@ -15,6 +16,14 @@ test-scan-shift: $(SCAN_SHIFT_DB)
 	  echo "tests/cases/scan_shift_broken_chain.sed: did not fail on the length of chain 3"; \
 	  tail -12 $(BUILD)/scan_shift_broken.log; exit 1; }
 	@echo "tests/cases/scan_shift_broken_chain.sed: fails as it must"
+	@if python3 scripts/scan_shift.py --work $(BUILD)/scan_shift_capture_gate \
+	  --edit tests/cases/scan_shift_bank0_capture_gate.sed $(SCAN_SHIFT_DB) > $(BUILD)/scan_shift_capture_gate.log 2>&1; then \
+	  echo "tests/cases/scan_shift_bank0_capture_gate.sed: passed the check but must fail"; exit 1; \
+	fi
+	@grep -E '^FAIL chain [0-7]: no shift delay' $(BUILD)/scan_shift_capture_gate.log || { \
+	  echo "tests/cases/scan_shift_bank0_capture_gate.sed: did not fail on a chain's shift"; \
+	  tail -12 $(BUILD)/scan_shift_capture_gate.log; exit 1; }
+	@echo "tests/cases/scan_shift_bank0_capture_gate.sed: fails as it must"
 
 # stuck functional inputs of bank 3's macro, each compared in capture against the fault-free netlist
 scan-observe: $(SCAN_SHIFT_DB)

@@ -77,6 +77,39 @@ module knifefish_tb;
   always @(posedge pix_clk) last_pix_edge = $realtime;
   always @(posedge link_clk) last_link_edge = $realtime;
 
+  // every clock edge arrives
+  // Each edge of a bench clock follows the one before by half its period. Verilator once
+  // dropped link_clk edges in the run sweep, which waited with #(pix_period); a lost edge
+  // shows here as a gap of a whole period or more. The check starts at each clock's first
+  // edge after time 0.
+  function automatic void check_half_period(string name, realtime previous, realtime now, real period);
+    if (previous > 0.0 && (now - previous > period / 2.0 + 0.002 || now - previous < period / 2.0 - 0.002)) begin
+      fail($sformatf("%s edge at %.3f ns comes %.3f ns after the one before, not %.3f ns", name, now,
+                     now - previous, period / 2.0));
+    end
+  endfunction
+
+  realtime core_toggle = 0.0;
+  realtime pix_toggle = 0.0;
+  realtime link_toggle = 0.0;
+  realtime tck_toggle = 0.0;
+  always @(core_clk) begin
+    check_half_period("core_clk", core_toggle, $realtime, core_period);
+    core_toggle = $realtime;
+  end
+  always @(pix_clk) begin
+    check_half_period("pix_clk", pix_toggle, $realtime, pix_period);
+    pix_toggle = $realtime;
+  end
+  always @(link_clk) begin
+    check_half_period("link_clk", link_toggle, $realtime, link_period);
+    link_toggle = $realtime;
+  end
+  always @(tck) begin
+    check_half_period("tck", tck_toggle, $realtime, tck_period);
+    tck_toggle = $realtime;
+  end
+
   // chip
 
   logic        rst_n = 1'b0;

@@ -839,8 +839,9 @@ task automatic test_sweep();
   for (int frame = 0; frame < 5; frame++) begin
     wait_rows(frame, 1);
     sof_rewrite = sof_time[frame] + 2.0 * 8.0 * SHORT_ROWS * pix_period;
+    // wait on the clock, not with #(pix_period), which made Verilator drop link_clk edges
     while ($realtime < sof_rewrite - 1500.0 + 43.0 * frame) begin
-      #(pix_period);
+      @(posedge pix_clk);
     end
     while ($realtime < sof_rewrite + 1200.0) begin
       arrival = $realtime + 9.0 * link_period;
