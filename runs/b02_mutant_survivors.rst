@@ -92,6 +92,92 @@ written for it. A scenario with rst_n released 2 to 17 ns before the Update-IR t
 SCAN_MODE, and one with a pixel soft reset and traffic at the first allowed edge, were
 simulated against the typed-in mutant and passed on both.
 
+Mutant 24, bank 0's scan enable
+-------------------------------
+
+The release run R15, which counts the design's own bench alone, lists a third survivor:
+
+.. code-block:: text
+
+   note: survivor 24 (all): rtl/test_control.sv:17: u_core.u_test_control.scan_en stuck at 0 in
+   'scan_en && scan_mode', in the logic of u_core.gen_bank[0].u_bank.scan_enable
+
+In bank 0 the mutant holds ``scan_enable`` low. It reaches two clock gates there, and no
+other logic. The observation gate is enabled by ``scan_mode`` itself, and ``scan_enable``
+is high only while ``scan_mode`` is, so its clock is the same in both designs. The read
+capture gate is enabled by ``read_pending``. In shift, with ``scan_mode`` and ``scan_en``
+high, the design clocks the 64 ``read_data`` flops in every core cycle, while the mutant
+clocks them only in the cycle after a read. The two differ only in that case.
+
+At RTL a forced clock changes nothing that reaches a pin. The macro's ``A_DOUT`` changes
+only at the clock edge of a read, and ``read_data`` loads it at the next edge, so from the
+first read on, a forced load reloads the value that ``read_data`` already holds. That
+includes the read edge itself, where the forced load takes ``A_DOUT`` from before the
+read. Before the first read, the two registers hold unrelated power-up values, and a forced
+load copies one into the other. Every user of ``read_data`` waits for a read: the read mux
+passes a bank's data on, with ``read_valid``, only as the result of a read granted to that
+bank, which that read's capture loaded, and the BIST compare comes four cycles after a BIST
+read, after that read's capture. So every
+value used is one that a read loaded, in both designs. The scan chains do not exist at RTL,
+and the scan outputs are tie cells (``rtl/scan_tail.sv``), so a shift shows nothing at the
+pins either. No bench run can see the mutant, and none is written for it. Nothing in rtl/
+was changed.
+
+The argument rests on the bench's macro model, in which ``A_DOUT`` holds between reads.
+The mutant was not typed into a copy of the RTL and simulated.
+
+The netlist test that catches it is the scan shift simulation (``make scan-shift``,
+``scripts/scan_shift.py``). In the netlist the ``read_data`` flops are scan flops, and a
+capture gate whose scan enable is held low breaks the chain that runs through them.
+``tests/cases/scan_shift_bank0_capture_gate.sed`` gives the netlist that form: it ties the
+SCE pin of bank 0's capture gate cell (``u_core.gen_bank[0].u_bank.u_capture_gate.u_cell``)
+low. It was run at commit 64e3f7d on R14's final database:
+
+.. code-block:: text
+
+   PASS chain 0: measured 1064 flops, the report gives 1064, 1064 after the capture, ...
+   ...
+   PASS chain 6: measured 1065 flops, the report gives 1065, 1065 after the capture, ...
+   FAIL chain 7: no shift delay up to 1514 cycles matches, no delay matches after the capture, the report gives 1065
+   9 passed, 1 failed
+
+The case is part of ``make test-scan-shift``, which CI runs on the placed database.
+
+The sweep's clock wait
+----------------------
+
+Until commit 64e3f7d, ``sweep`` waited for each train's start with ``#(pix_period)``, and in
+that run Verilator 5.046 dropped a link_clk edge four times. The run passed because no
+record was being sent at those moments. It now waits on pix_clk, as ``grant_sweep`` does.
+The bench also checks every edge of core_clk, pix_clk, link_clk and tck: each must follow
+the one before by half the clock's period, within 2 ps, and a run whose clock loses an edge
+fails. Each figure below is from the bench built by Verilator 5.046 with the options of the
+sign-off's bench build, from a copy of commit 64e3f7d (the bad input applied with
+``patch -p1``), run with ``+verilator+seed+1 +test=RUN +period_ns=8.333``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - result
+   * - 64e3f7d, all twelve runs
+     - pass, with no clock edge error
+   * - 64e3f7d, ``sweep``
+     - pass, 62 walks, 76 rows valid, 48 rows lost, 65 records checked (the same counts as
+       with the old wait)
+   * - tests/cases/sweep_time_wait.patch (the old wait), ``sweep``
+     - fail, 4 errors, each a link_clk edge 20 ns after the one before (8,432.9, 11,672.9,
+       14,922.9 and 18,162.9 ns)
+   * - extractor_wait_from_last_start.patch, ``sweep`` and ``grant_sweep``
+     - fail, 3 and 2 errors, as in the table below
+   * - hazard_validity_at_address.patch, ``sweep`` and ``grant_sweep``
+     - pass, and fail with 16 errors, as in the table below
+
+Only ``sweep`` waited with a delay of a clock's period. The other waits in the bench are
+fixed delays of a few nanoseconds around pin changes, or long waits for the watchdog and
+the BIST, and the edge check passes in every run. The reads that met the write of their row
+were not counted again with the probe after the change.
+
 Counterexample cases
 --------------------
 
@@ -137,10 +223,11 @@ Weaknesses left
 * ``grant_sweep`` cannot see its own meetings at the pins. They follow from the fixed clock
   phases of the bench, and a change of latency in the command or pixel path can move them
   without the run failing. The probe must be rerun after such a change.
-* ``test_sweep`` waits with ``#(pix_period)``, and in that run Verilator drops a link_clk
-  edge at least four times (the first at 8,432.9 ns). The run passes because no record is
-  being sent then. The same wait in ``grant_sweep`` cut a record, so that run waits on
-  pix_clk instead. ``test_sweep`` was left as it is.
+* ``test_sweep`` waited with ``#(pix_period)``, and Verilator dropped link_clk edges in that
+  run. This is fixed at commit 64e3f7d (see above), and the bench now fails a run whose
+  clock loses an edge.
+* Mutant 24 survives the design's own bench, and no bench run can see it at RTL (see above).
+  The scan shift simulation catches its netlist form.
 * The plan's paragraph above the counterexample table still says that the start sweep is
   the run ``sweep``. The table now names ``grant_sweep``.
 * The mutant scenarios were simulated from files kept outside the repository, with the
