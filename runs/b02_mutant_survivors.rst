@@ -126,6 +126,13 @@ was changed.
 The argument rests on the bench's macro model, in which ``A_DOUT`` holds between reads.
 The mutant was not typed into a copy of the RTL and simulated.
 
+At RTL the mutant is seen inside the design, not at its pins. The extra bench that
+signoff/knifefish.toml names, ``knifefish_internal_tb`` with the run ``modes``, checks at
+every kit clock gate that the gate passes its clock while scan_en is high in scan mode. In
+R14's mutant check it caught mutant 24 (``24,all,caught,knifefish_internal_tb.test=modes``
+in the command's mutant table), which is why ``make signoff`` counts 30 of 30. A release
+counts the design's own bench alone, which looks only at the pins, and there it survives.
+
 The netlist test that catches it is the scan shift simulation (``make scan-shift``,
 ``scripts/scan_shift.py``). In the netlist the ``read_data`` flops are scan flops, and a
 capture gate whose scan enable is held low breaks the chain that runs through them.
