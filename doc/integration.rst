@@ -8,11 +8,15 @@ flex. Clocks, reset and the test access port are on the west end, and the east e
 pads. The chip is one flat level, ``knifefish``, and is handed over as the views listed
 under "Hand-off views".
 
-The design is not signed off. Run R13, the layout of commit fe5710b, is the latest full
-sign-off. It ended in SIGNOFF OPEN with 28 checks passed and only the bond pad slew rows
-open, each a limit of the sign-off command with the project's own check in its place
-(see "Open items"). Figures below come from R13 and from the views built and read back on
-R13's final database unless another run is named. Each figure names the run that made it.
+The design is not signed off. Release 1.0 is the layout of commit 64e3f7d, built from an
+empty folder by ``make signoff`` in run R16. R16 ended in SIGNOFF OPEN with 28 checks
+passed and only the bond pad slew rows open, each a limit of the sign-off command with the
+project's own check in its place (see "Open items"). R16's final database is bit for bit
+that of R13 (sha256 85c4f1f74e7b), 155 of its 156 sign-off figures equal R13's (the
+exception is the RTL simulation's seconds), and the reports of the project's scripts are
+byte for byte R13's. The figures below, which name R13, are therefore also R16's. The
+views were built and read back again on R16's final database (52 of 52 checks passed).
+Each figure names the run that made it.
 
 Outline
 -------
@@ -474,6 +478,10 @@ warning, or disagrees with another view.
      - result
    * - ``make views-check`` on R13's final database, commit fe5710b
      - 52 of 52 checks passed
+   * - ``make views-check`` on R16's final database, commit c9090cf (release 1.0 is
+       64e3f7d; the two differ only in a run record)
+     - 52 of 52 checks passed; the views equal R13's but for the date fields of the SPEF
+       and GDS files
    * - ``make test-views-check``, the same views and commit
      - each of the six damaged copies in ``tests/cases/views_*.sh`` fails at its named
        check

@@ -9,7 +9,9 @@ register map are in the interface manual (Knifefish-DHP interface).
 
 The sequences were simulated on the final netlist of run R13 (the layout of commit
 fe5710b, database sha256 85c4f1f74e7b), and each section names its simulations and what
-they leave out. These simulations use the kit's functional cell models without delays. The
+they leave out. Release 1.0 (commit 64e3f7d, run R16) has the same final database and
+netlist, and in R16 the gate-level simulation, the scan shift simulation, the chain map
+comparison and the scan observation check gave the results of R13 given below. These simulations use the kit's functional cell models without delays. The
 timing that they do not show is taken from R13's sign-off timing of the shift, capture and
 bist modes.
 
@@ -375,6 +377,16 @@ makes no difference without delays.
 
 The shift cycles include the head, so the chains hold 1,063 and 1,064 scan flip-flops, as
 the floorplan check also reports for R13.
+
+``make test-scan-shift`` runs the same simulation on two damaged netlists, each of which
+must fail. ``tests/cases/scan_shift_broken_chain.sed`` feeds chain 3's second lockup latch
+from its first, and the run must fail on chain 3's length.
+``tests/cases/scan_shift_bank0_capture_gate.sed`` is the netlist form of the RTL mutant
+that holds bank 0's scan enable low (mutant 24 of the sign-off's mutant check): it ties the
+SCE pin of bank 0's read capture gate low, so the 64 capture flip-flops of that bank are
+clocked in shift only after a read. Chain 7, which holds them, then matches no shift delay.
+Both failed as they must at commit 64e3f7d, on R14's final database and, in CI, on the
+placed database.
 
 ``make scan-observe SCAN_SHIFT_DB=<final database>`` sticks the net on A_DIN[5] and then
 the net on A_DIN[32] of bank 3's macro at 0 and compares four capture patterns with the

@@ -191,3 +191,23 @@ on the placed design. Area is standard cells and macros over the core.
      - 0
      - 52.42%
      - `release run <r15_release_run.rst>`_
+   * - R16
+     - 64e3f7d
+     - GDS, full ``make signoff`` from a clean checkout, no stop; the build of release 1.0, final database equal to R14's
+     - +0.313
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 52.42%
+     - `clean run of release 1.0 <r16_release_clean_run.rst>`_
+   * - R17
+     - c9090cf
+     - ``signoff run --release`` on R16's build
+     - +0.313
+     - 0
+     - +0.048 (fast)
+     - 0
+     - 0
+     - 52.42%
+     - `release run of release 1.0 <r17_release_run.rst>`_

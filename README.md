@@ -9,23 +9,47 @@ March SS memory BIST on all twelve macros, and an IEEE 1149.1 TAP.
 
 ![layout](doc/images/knifefish_layout.png)
 
-The picture is the routed chip of run R13 (6,761 x 1,587 um): seal ring, pad ring with the
-pixel bus on the south edge and the link buses on the north, core supply pads spread along
-both long edges, the two macro rows with their pin edges facing the central channel, and
-the logic in the channel.
+The design is not signed off. The clean run R16, `make signoff` in a fresh clone of
+commit 64e3f7d with an empty build folder and no stop, ended in SIGNOFF OPEN with 28 checks
+passed. The one open check is electrical, and its only misses are the slew of the 19
+output bond pad pins: the sign-off command judges them against the core's 1.0 ns limit and
+will not take them as board-facing pad pins. Those two rows stand in
+[signoff/pending](signoff/pending) as limits of the command ('tool:' rows), and the
+project's own `make bondpad-slew` stands in for them and passes. Every project script
+passed on R16's layout. R16's final database is bit for bit that of R13 and R14
+(sha256 85c4f1f74e7b), and the table below gives its figures.
 
-The design is not signed off. The full `make signoff` of run R14, a clean checkout of
-commit fe5710b with an empty build folder, ended in SIGNOFF OPEN with 28 checks passed,
-and its final database is bit for bit that of run R13, whose figures the table below
-gives. The one open check is electrical, and its only misses
-are the slew of the 19 output bond pad pins, which the sign-off command judges against the
-core's 1.0 ns limit and will not take as board-facing pad pins. Those rows stand in
-[signoff/pending](signoff/pending) as limits of the command, and the project's own `make
-bondpad-slew` stands in for them and passes. Every project script passed on R13's layout.
+The picture is the routed chip of R16, whose database is that of R13 and R14 (6,761 x
+1,587 um): seal ring, pad ring with the pixel bus on the south edge and the link buses on
+the north, core supply pads spread along both long edges, the two macro rows with their
+pin edges facing the central channel, and the logic in the channel.
 
-Release 1.0 is not marked. The release run R15 (`signoff run --release`) ended in SIGNOFF
-FAIL on the electrical check alone, since the release bars admit no open row, and the bond
-pad slew rows stay open while the sign-off command cannot take the bond pad pins.
+## Release 1.0
+
+Release 1.0 is the design at commit 64e3f7d, built from an empty folder and checked by
+`make signoff` in run R16. The tag v1.0 marks the commit that adds this section and R16's
+records; after 64e3f7d only the README, doc/integration.rst, doc/test_modes.rst and runs/
+change, and no file that the flow reads.
+
+It is not signed off. The release run R17, `signoff run signoff/knifefish.toml --release`
+on R16's build (from a checkout of c9090cf, which changes only the B02 record after 64e3f7d),
+ended in SIGNOFF FAIL for one reason: the release bars admit no open row,
+and the two bond pad slew rows stay open while the sign-off command will not take the kit's
+bond pad pins, which are pins of a cover cell. Every other check of R17 passed. See
+[the clean run](runs/r16_release_clean_run.rst) and
+[the release run](runs/r17_release_run.rst).
+
+The release holds, all rebuilt by `make` from the committed files:
+
+- the GDS with seal ring and fill (`make gds`, `build/knifefish/6_final.gds`), which passed
+  R16's DRC and LVS;
+- the pad order, [doc/pad_order.csv](doc/pad_order.csv);
+- the final netlist and the synthesized netlist;
+- the hand-off views by `make views` (GDS, LEF, Liberty and SPEF for each corner, both
+  netlists, SDC for each mode) and their read-back by `make views-check`, which passed 52
+  of 52 checks on R16's database, described in [doc/integration.rst](doc/integration.rst);
+- the test-mode description, [doc/test_modes.rst](doc/test_modes.rst), with the scan chain
+  map [doc/scan_chains.csv](doc/scan_chains.csv).
 
 ## RTL freeze
 
@@ -39,25 +63,25 @@ corner with a 5% derate unless a corner is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz, slow corner, 5% OCV | +0.313 ns setup slack in func, capture and bist | R13 and R14, fe5710b |
-| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | R13 and R14, fe5710b |
-| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner, hold +0.048 ns at fast (link_out_data[11]) | R13 and R14, fe5710b |
-| hold | 50 ps uncertainty, slow and fast | met in every mode, +0.048 ns at fast; shift +0.112 ns at fast | R13 and R14, fe5710b |
-| port skew | 0.5 ns of the mean (pix_clk) | pix_clk 0.322 ns, link_clk 0.368 ns (of 0.6) at slow | R13 and R14, fe5710b |
-| clock pin slew | 150 ps at typical | 122 ps | R13 and R14, fe5710b |
-| cells | about 31,000 | 29,853 synthesized, 29,577 by sign-off's count (ROI_QUEUE_DEPTH 40) | R13 and R14, fe5710b |
-| core utilization | 52% | 52.42% routed | R13 and R14, fe5710b |
-| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | R13 and R14, fe5710b |
-| scan chains | within 10 flops | 8 chains of 1,063 to 1,064 scan flops and a head, all shifting in simulation on the final netlist | R13 and R14, fe5710b |
-| BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | R13 and R14, fe5710b |
-| extraction | 0.95 words per cycle | 0.9984 | R13 and R14, fe5710b |
-| link utilization | 90% | 98.83% | R13 and R14, fe5710b |
-| static IR drop | 1.6% at the heavier load | 0.31% at BIST (120.3 mW); 0.16% at readout (66.6 mW) | R13 and R14, fe5710b |
-| layers | signals on Metal1 to Metal5 | met, port terminals included | R13 and R14, fe5710b |
-| DRC | clean | 0 markers, 591 rules with density; the kit's extra rules left out, as sign-off does above 10,000 cells | R13 and R14, fe5710b |
-| LVS | clean | passed (25 of 25 items) | R13 and R14, fe5710b |
-| equivalence | final netlist equal to RTL | proved | R13 and R14, fe5710b |
-| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included | R13 and R14, fe5710b |
+| core clock | 120 MHz, slow corner, 5% OCV | +0.313 ns setup slack in func, capture and bist | R16, 64e3f7d |
+| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | R16, 64e3f7d |
+| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner, hold +0.048 ns at fast (link_out_data[11]) | R16, 64e3f7d |
+| hold | 50 ps uncertainty, slow and fast | met in every mode, +0.048 ns at fast; shift +0.112 ns at fast | R16, 64e3f7d |
+| port skew | 0.5 ns of the mean (pix_clk) | pix_clk 0.322 ns, link_clk 0.368 ns (of 0.6) at slow | R16, 64e3f7d |
+| clock pin slew | 150 ps at typical | 122 ps | R16, 64e3f7d |
+| cells | about 31,000 | 29,853 synthesized, 29,577 by sign-off's count (ROI_QUEUE_DEPTH 40) | R16, 64e3f7d |
+| core utilization | 52% | 52.42% routed | R16, 64e3f7d |
+| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | R16, 64e3f7d |
+| scan chains | within 10 flops | 8 chains of 1,063 to 1,064 scan flops and a head, all shifting in simulation on the final netlist | R16, 64e3f7d |
+| BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | R16, 64e3f7d |
+| extraction | 0.95 words per cycle | 0.9984 | R16, 64e3f7d |
+| link utilization | 90% | 98.83% | R16, 64e3f7d |
+| static IR drop | 1.6% at the heavier load | 0.31% at BIST (120.3 mW); 0.16% at readout (66.6 mW) | R16, 64e3f7d |
+| layers | signals on Metal1 to Metal5 | met, port terminals included | R16, 64e3f7d |
+| DRC | clean | 0 markers, 591 rules with density; the kit's extra rules left out, as sign-off does above 10,000 cells | R16, 64e3f7d |
+| LVS | clean | passed (25 of 25 items) | R16, 64e3f7d |
+| equivalence | final netlist equal to RTL | proved | R16, 64e3f7d |
+| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included | R16, 64e3f7d |
 
 ## Use
 
@@ -75,7 +99,7 @@ also needs rumur (Debian package).
 | `make signoff` | the sign-off command at every check, writing its figures to `runs/signoff.csv`, then the project's own scripts on the final layout (below) |
 | `make views` | hand-off views in `build/knifefish/views/`: GDS, LEF, Liberty and SPEF for each corner, final and synthesized netlists, SDC for each mode |
 | `make views-check` | reads every view back with a tool that uses it (`make test-views-check` runs its failing cases) |
-| `make scan-shift` | scan shift through all eight chains on the netlist of a database |
+| `make scan-shift` | scan shift through all eight chains on the netlist of a database (`make test-scan-shift` runs its two failing netlists, one of them the netlist form of mutant 24) |
 | `make reset-xcheck` | four-state reset simulation in Icarus, RTL and synthesized or final netlist |
 | `make check-floorplan` | holds a database to the frozen outline and the floorplan and scan targets, and measures utilization |
 | `make clock-report` | insertion delay and skew of each clock, and at its port registers, at both corners (sign-off's parasitics in `make signoff`) |
@@ -106,32 +130,61 @@ also needs rumur (Debian package).
 The open list in [signoff/pending](signoff/pending) holds two rows, both limits of the
 sign-off command rather than of the design:
 
-- The 19 output bond pad pins are judged against the core's 1.0 ns slew limit (R13: tdo
-  1.989 ns and the link outputs 1.563 ns at slow, 1.064 and 1.026 ns at typical). They lie on
-  the board-facing node of the output pads' pad pins, which are listed under
-  [[timing.macro_pin]] and held to the pads' tables, but the command takes only macro and pad
-  pins there, and the kit's bond pad is a cover cell (signoff 1.6d: "matches no macro or pad
-  pin"). `make bondpad-slew` stands in: each bond pad pin's slew is at most its pad pin's
-  (1.563 against 2.084 ns, tdo 1.989 against 2.652 ns at slow) and each pad works inside its
-  own tables. It passed on R13's layout, and its failing case (a 20 pF board) fails.
+- Output bond pad slew at slow, and the same at typical. The 19 output bond pad pins are
+  judged against the core's 1.0 ns slew limit (R16: tdo 1.989 ns and the link outputs
+  1.563 ns at slow, 1.064 and 1.026 ns at typical). They lie on the board-facing node of the
+  output pads' pad pins, which are listed under [[timing.macro_pin]] and held to the pads'
+  tables, but the command takes only macro and pad pins there, and the kit's bond pad is a
+  cover cell (signoff 1.6d: "matches no macro or pad pin"). Every output pad of the kit,
+  by its own tables at slow, has an edge slower than 1.0 ns into a board load of 2 pF
+  (sg13g2_IOPadOut30mA falls in 1.47 ns), so no choice of pad meets the core limit at that
+  node. `make bondpad-slew` stands in: each bond pad pin's slew is at
+  most its pad pin's (1.563 against 2.084 ns, tdo 1.989 against 2.652 ns at slow) and each
+  pad works inside its own tables. It passed on R16's layout, and its failing case (a 20 pF
+  board) fails.
+
+Mutant survivors:
+
+- Mutant 96 (control, the BIST observe sampling condition) and mutant 104 (control, a reset
+  synchronizer's scan bypass) survive every bench. They change no pin under the
+  specification's clocks, as argued in the [B02 record](runs/b02_mutant_survivors.rst).
+- Mutant 24 (scan_en stuck at 0 in bank 0's scan enable) survives the design's own bench,
+  which is the count that binds at a release (R17). At RTL it only stops the forced clock of
+  bank 0's read capture flops in shift, which no pin shows, as argued in B02. The internal
+  bench's clock gate check catches it, so `make signoff` counts it caught, and the scan
+  shift simulation catches its netlist form (`tests/cases/scan_shift_bank0_capture_gate.sed`
+  in `make test-scan-shift` fails chain 7).
 
 Other weaknesses, which sign-off does not fail:
 
-- R13's build was started from an empty folder at commit 107cc8e and resumed twice in the
-  first ECO round, after fixes to flow/eco.tcl (commits 0101778 and fe5710b). R14 then ran
-  `make signoff` on a clean checkout of fe5710b without a stop and gave the same final
-  database and the same sign-off figures.
-- Three pixel input registers sit 307 to 389 um from their tree buffer, since the ECO no
-  longer buffers registers on port paths; the worst clock pin slew is 122 ps at typical.
-- Two mutants survive: the BIST observe sampling condition and a reset synchronizer's
-  scan bypass change no pin under the specification's clocks, as argued in the B02 record.
-  The release run R15, which counts the design's own bench alone, lists a third, mutant 24
-  (scan_en stuck at 0 in a bank's scan enable), which no bench run sees yet.
+- Three pixel input registers sit 307 to 389 um from their tree buffer, since the ECO does
+  not buffer registers on port paths; the worst clock pin slew is 122 ps at typical.
 - Supply port terminals are on the bond pads' Metal5 with the signal ports, so sign-off
-  feeds its IR analysis there rather than on TopMetal2.
+  feeds its IR analysis there rather than on TopMetal2. IOVDD and IOVSS were not analysed
+  for drop.
 - The ECO rounds repair on the flow's own extraction, which matches sign-off's rules; each
-  round then reroutes what it changed, and the next round's extraction is the judge.
+  round then reroutes what it changed, and the next round's extraction is the judge. The
+  line each round logs after its reroute is on global-route estimates for every net, and
+  it reads -0.080 ns at slow on a path that no round changes and that the extraction finds
+  met.
 - Sign-off's DRC leaves out 1,076 markers inside the kit's pad cells where a bond pad meets
-  its I/O cell (Pad.fR rules on Metal2 to TopMetal2), as black-box content (R13).
+  its I/O cell (Pad.fR rules on Metal2 to TopMetal2), as black-box content, and the kit's
+  extra rules, as sign-off does above 10,000 cells.
+- The hand-off SPEF is the flow's own extraction, not sign-off's; the Liberty views carry
+  func mode only; every supply pin of the LEF also lists the core ring and straps on
+  TopMetal1 and TopMetal2, which are not bonding points.
+- The TAP's IDCODE has manufacturer field 0; no JEDEC code is assigned.
+- The chip has 93 pads against the specification's "about 94".
 - `make clock-report` estimates wires from placement unless it is given sign-off's
   parasitics, as `make signoff` does.
+- The chain map targets (`make chain-map`, `make check-chain-map`) run in `make signoff`
+  but not in CI.
+- `grant_sweep` cannot see its own meetings with the writer at the pins; they follow from
+  the bench's fixed clock phases, and the probe in `tests/cases/grant_collision_probe.sv`
+  must be run again by hand after a change of latency. The meetings of `sweep` were not
+  counted again after its wait was changed to wait on the clock (B02). The plan's paragraph
+  above its counterexample table still names `sweep` as the start sweep.
+- The mutant scenarios of B02 were simulated with the mutations typed in by hand, from
+  files kept outside the repository; mutant 24 was not simulated typed in.
+- The GDS of two runs of the same commit differs in the date fields of its library and
+  cell header records.
