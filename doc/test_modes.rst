@@ -385,8 +385,9 @@ from its first, and the run must fail on chain 3's length.
 that holds bank 0's scan enable low (mutant 24 of the sign-off's mutant check): it ties the
 SCE pin of bank 0's read capture gate low, so the 64 capture flip-flops of that bank are
 clocked in shift only after a read. Chain 7, which holds them, then matches no shift delay.
-Both failed as they must at commit 64e3f7d, on R14's final database and, in CI, on the
-placed database.
+The second failed on chain 7 on R14's final database, with the scripts of commit 64e3f7d,
+and both failed as they must in CI on the placed database of commit c9090cf, whose code is
+64e3f7d's.
 
 ``make scan-observe SCAN_SHIFT_DB=<final database>`` sticks the net on A_DIN[5] and then
 the net on A_DIN[32] of bank 3's macro at 0 and compares four capture patterns with the

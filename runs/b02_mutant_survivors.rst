@@ -138,7 +138,8 @@ The netlist test that catches it is the scan shift simulation (``make scan-shift
 capture gate whose scan enable is held low breaks the chain that runs through them.
 ``tests/cases/scan_shift_bank0_capture_gate.sed`` gives the netlist that form: it ties the
 SCE pin of bank 0's capture gate cell (``u_core.gen_bank[0].u_bank.u_capture_gate.u_cell``)
-low. It was run at commit 64e3f7d on R14's final database:
+low. It was run with the scripts of commit 64e3f7d on R14's final database, and it fails
+chain 7 in the same way in CI on the placed database (commit c9090cf):
 
 .. code-block:: text
 
