@@ -28,7 +28,10 @@ The verdict has one reason. The release bars admit no open row, and the only mis
 electrical check are the 19 output bond pad pins at slow and typical in every mode, each
 matched by one of the two 'tool:' rows of signoff/pending. Those rows stay open while the
 sign-off command will not take the kit's bond pad pins, which are pins of a cover cell,
-under ``[[timing.macro_pin]]``. ``make bondpad-slew``, the project's check that stands in
+under ``[[timing.macro_pin]]``. Listing the 19 bond pad pins there was tried once more on
+R16's build, in an uncommitted copy of the configuration, with ``--only electrical``; signoff
+1.6d stopped the check with "IO_BOND_u_pad_link_out_clk/pad matches no macro or pad pin
+(INSTANCE/PIN)", as it did on R13's build. ``make bondpad-slew``, the project's check that stands in
 for them, passed in R16 at slow, typical and fast, and its failing case failed.
 
 Every other check passed. Each check's line and item count, and every note, are those of
