@@ -27,8 +27,8 @@ pin edges facing the central channel, and the logic in the channel.
 ## Release 1.0
 
 Release 1.0 is the design at commit 64e3f7d, built from an empty folder and checked by
-`make signoff` in run R16. The tag v1.0 marks the commit that adds this section and R16's
-records; after 64e3f7d only the README, doc/integration.rst, doc/test_modes.rst and runs/
+`make signoff` in run R16. The tag v1.0 marks the commit that completes this section and the
+records of R16 and R17; after 64e3f7d only the README, doc/integration.rst, doc/test_modes.rst and runs/
 change, and no file that the flow reads.
 
 It is not signed off. The release run R17, `signoff run signoff/knifefish.toml --release`
