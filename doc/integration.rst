@@ -268,7 +268,8 @@ of 3% of the period and 50 ps for hold.
    * - setup and hold in every mode
      - met at every corner
      - R13
-   * - port register skew from the mean, slow
+   * - port register skew from the mean, slow, over sign-off's port registers (for
+       link_clk the 9 input registers; the output stages are judged by the DDR data checks)
      - pix_clk 0.322 ns, link_clk 0.368 ns, tck 0.439 ns
      - R13
    * - data checks at the DDR output multiplexers, 36 in each mode (``make ddr-checks``)

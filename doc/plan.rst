@@ -627,3 +627,154 @@ Size
 limit is 62,000. Static IR drop is held to 1.6% at the heavier of two loads, which is the
 specification's 2% at 1.25 times that load. BIST on all twelve macros at once (about 11 mW
 each at 120 MHz, typical) is expected to outweigh a readout.
+
+Power
+-----
+
+The detector's cooling removes the readout power of 160 chips, so the core power at full
+readout is budgeted and measured at two loads. Readout is the bench's sustained workload
+in func mode (``make power-loads``, readout side). BIST runs March SS on all twelve macros.
+Both are sign-off's power check at the typical corner. The 18 output pads driving the 5 pF
+board load at 100 MT/s are set by the interface and are left out of the core figure.
+
+.. list-table:: Power by group (mW), release 1.0 measured (R16) and release 1.1 budget
+   :header-rows: 1
+
+   * - group
+     - readout, 1.0
+     - readout, 1.1 budget
+     - BIST, 1.0
+     - BIST, 1.1 budget
+   * - clock network
+     - 11.80
+     - 7.5
+     - 14.41
+     - 14.4
+   * - sequential
+     - 13.14
+     - 10.4
+     - 12.21
+     - 12.2
+   * - combinational
+     - 7.95
+     - 7.7
+     - 1.59
+     - 1.6
+   * - macros
+     - 3.06
+     - 3.1
+     - 88.47
+     - 88.5
+   * - core (all but pads)
+     - 35.95
+     - 28.7
+     - 116.68
+     - 116.7
+   * - pads
+     - 30.65
+     - 30.7
+     - 3.65
+     - 3.7
+
+Three causes account for the readout figure.
+
+The free-running clock trees carry 1,703 core_clk register sinks, 152 macro and clock gate
+sinks and the pix_clk and link_clk registers. The tree builder gave every leaf and every
+trunk buffer its largest allowed cell, sg13g2_buf_8, and the leaves and trunks alone draw
+9.9 mW. A leaf drives at most eight clock pins of 2.9 fF and about 22 fF of wire, which
+sg13g2_buf_4 drives inside the clock slew limit. The leaves and the tree buffers are
+therefore sg13g2_buf_4, and a gated branch's root is sg13g2_buf_8.
+
+About 830 always-clocked flip-flops hold their value in most cycles. A held flip-flop still
+draws its clock pin's internal power (about 5 uW at 120 MHz), and its share of a leaf
+buffer. The groups below are moved behind clock gates, each through ``clock_gate`` with
+scan_en on its test enable, like the existing gates.
+
+.. list-table:: Clock gates added in release 1.1
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - gate
+     - flip-flops
+     - clock
+     - gate enable
+   * - ``sram_bank`` (each of 12)
+     - BIST pin, compare and expect registers, bist_fail
+     - ``u_bist_gate``
+     - 20
+     - core_clk
+     - mbist's bist_active
+   * - ``mbist``
+     - operation and address delay lines
+     - ``u_tag_gate``
+     - 70
+     - core_clk
+     - bist_active
+   * - ``register_file``
+     - scratch
+     - ``u_scratch_gate``
+     - 32
+     - core_clk
+     - a write to SCRATCH
+   * - ``register_file``
+     - the six error and frame counters
+     - ``u_counter_gate``
+     - 96
+     - core_clk
+     - any counted event
+   * - ``command_decoder``
+     - held command
+     - ``u_command_gate``
+     - 48
+     - core_clk
+     - command_pop
+   * - ``command_decoder``
+     - read request address and data
+     - ``u_request_gate``
+     - 40
+     - core_clk
+     - a register read taken
+   * - ``extractor``
+     - ROI descriptor
+     - ``u_descriptor_gate``
+     - 46
+     - core_clk
+     - the queue head taken in IDLE
+   * - ``framer``
+     - pending record type, flags and descriptor
+     - ``u_pending_gate``
+     - 52
+     - core_clk
+     - accept
+   * - ``frame_writer``
+     - write data and address
+     - ``u_write_gate``
+     - 73
+     - core_clk
+     - take_word
+   * - ``pixel_receiver``
+     - FIFO entry data
+     - ``u_entry_gate``
+     - 64
+     - pix_clk
+     - an entry written (word done, flushed start, first overrun)
+   * - ``pixel_receiver``
+     - low half word
+     - ``u_low_half_gate``
+     - 32
+     - pix_clk
+     - an even beat taken
+
+bist_active is high from the cycle after a run starts until mbist returns to IDLE. That is
+five cycles after the last read leaves the compare pipeline, which covers the four cycles
+that the banks' compare registers and bist_fail need to return to zero, so every gated BIST
+register holds zero between runs. Inside a gated group a register loads on every gated edge,
+and the enable is its only hold, so a gate that passed too many edges would change the
+function. Every gate enable is a register or a decode of registers in the gate's own clock.
+Asynchronous resets are unchanged and act without a clock. In shift, scan_en opens every gate.
+In capture, a group loads only where its enable is true, as for the existing gates.
+
+The third cause is data. The 64-bit write bus from the frame writer to all twelve banks
+toggles with the pixel data and is buffered along 4 mm, and its repeaters draw 2.9 mW. Its
+register now loads only with a write, and the bus is a fixed cost of the floorplan otherwise.

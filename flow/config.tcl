@@ -101,6 +101,11 @@ set place(worst_paths) 10
 
 # clock tree
 set cts(max_fanout) 8
+set cts(buffer_distance_um) 400
+set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8}
+set cts(root_buffer) sg13g2_buf_8
+set cts(tree_buffer) sg13g2_buf_8
+set cts(leaf_buffer) sg13g2_buf_4
 set cts(hold_margin) 0.1
 
 # scan

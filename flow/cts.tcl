@@ -14,12 +14,16 @@ set_dont_use $synth(dont_use)
 
 # clock tree
 # The kit's fanout limit of 8 holds on clock nets too, so leaves take 8 sinks at most. The
-# trunk is buffered every 250 um, since at 100 um the trunks across the 5.7 mm core grew to
-# 19 levels and 5.6 ns. link_out_clk has no sinks of its own and gets no tree.
+# trunk is buffered every 400 um, since at 100 um the trunks across the 5.7 mm core grew to
+# 19 levels and 5.6 ns. Leaves are sg13g2_buf_4, which drives eight clock pins and their
+# wire within the slew limit, and gated branches start from sg13g2_buf_8: with the largest
+# cells everywhere the tree drew a third of the core's readout power. link_out_clk has no
+# sinks of its own and gets no tree.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -distance_between_buffers 250 \
-  -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts(max_fanout) \
+  -distance_between_buffers $cts(buffer_distance_um) -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
+  -buf_list $cts(buffers) -root_buf $cts(root_buffer) -tree_buf $cts(tree_buffer) \
+  -sink_clustering_buffer $cts(leaf_buffer)
 report_cts -out_file $build/reports/cts_tree.txt
 
 # clock buffers over the kit's fanout limit

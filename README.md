@@ -27,9 +27,9 @@ pin edges facing the central channel, and the logic in the channel.
 ## Release 1.0
 
 Release 1.0 is the design at commit 64e3f7d, built from an empty folder and checked by
-`make signoff` in run R16. The tag v1.0 marks the commit that completes this section and the
-records of R16 and R17; after 64e3f7d only the README, doc/integration.rst, doc/test_modes.rst and runs/
-change, and no file that the flow reads.
+`make signoff` in run R16. Commit 9a7e23f completes this section and the records of R16
+and R17. After 64e3f7d only the README, doc/integration.rst, doc/test_modes.rst and runs/
+change, and no file that the flow reads. The repository carries no tags.
 
 It is not signed off. The release run R17, `signoff run signoff/knifefish.toml --release`
 on R16's build (from a checkout of c9090cf, which changes only the B02 record after 64e3f7d),
@@ -67,7 +67,7 @@ corner with a 5% derate unless a corner is named.
 | pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | R16, 64e3f7d |
 | link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner, hold +0.048 ns at fast (link_out_data[11]) | R16, 64e3f7d |
 | hold | 50 ps uncertainty, slow and fast | met in every mode, +0.048 ns at fast; shift +0.112 ns at fast | R16, 64e3f7d |
-| port skew | 0.5 ns of the mean (pix_clk) | pix_clk 0.322 ns, link_clk 0.368 ns (of 0.6) at slow | R16, 64e3f7d |
+| port skew | 0.5 ns of the mean (pix_clk) | sign-off's port registers at slow: pix_clk 0.322 ns, link_clk 0.368 ns (of 0.6) over the 9 link input registers; the 38 link output stage registers are judged by `make ddr-checks` instead (all 47 link_clk port registers of `make clock-report`: 0.537 ns from the mean at most) | R16, 64e3f7d |
 | clock pin slew | 150 ps at typical | 122 ps | R16, 64e3f7d |
 | cells | about 31,000 | 29,853 synthesized, 29,577 by sign-off's count (ROI_QUEUE_DEPTH 40) | R16, 64e3f7d |
 | core utilization | 52% | 52.42% routed | R16, 64e3f7d |
