@@ -389,10 +389,10 @@ status is read by the TAP only after its done flag has been synchronized.
      - resets
    * - core_por_n
      - rst_n
-     - soft-reset pulse generator, aligned flag, mbist
+     - soft-reset pulse generator, aligned flag, mbist, BIST side of the banks
    * - core_reset_n
      - rst_n or core soft reset
-     - register file, command decoder, BIST side of the banks
+     - register file, command decoder
    * - core_func_reset_n
      - core_reset_n, bist mode or A_BIST_EN
      - frame writer, ROI queue, extractor, hazard unit, banks, read mux, column packer, output FIFO, framer
@@ -685,7 +685,7 @@ trunk buffer its largest allowed cell, sg13g2_buf_8, and the leaves and trunks a
 sg13g2_buf_4 drives inside the clock slew limit. The leaves and the tree buffers are
 therefore sg13g2_buf_4, and a gated branch's root is sg13g2_buf_8.
 
-About 830 always-clocked flip-flops hold their value in most cycles. A held flip-flop still
+About 810 always-clocked flip-flops hold their value in most cycles. A held flip-flop still
 draws its clock pin's internal power (about 5 uW at 120 MHz), and its share of a leaf
 buffer. The groups below are moved behind clock gates, each through ``clock_gate`` with
 scan_en on its test enable, like the existing gates.
@@ -702,7 +702,7 @@ scan_en on its test enable, like the existing gates.
    * - ``sram_bank`` (each of 12)
      - BIST pin, compare and expect registers, bist_fail
      - ``u_bist_gate``
-     - 20
+     - 21
      - core_clk
      - mbist's bist_active
    * - ``mbist``
@@ -728,7 +728,7 @@ scan_en on its test enable, like the existing gates.
      - ``u_command_gate``
      - 48
      - core_clk
-     - command_pop
+     - command FIFO not empty
    * - ``command_decoder``
      - read request address and data
      - ``u_request_gate``
@@ -752,7 +752,7 @@ scan_en on its test enable, like the existing gates.
      - ``u_write_gate``
      - 73
      - core_clk
-     - take_word
+     - pixel FIFO pop
    * - ``pixel_receiver``
      - FIFO entry data
      - ``u_entry_gate``
@@ -766,14 +766,26 @@ scan_en on its test enable, like the existing gates.
      - pix_clk
      - an even beat taken
 
-bist_active is high from the cycle after a run starts until mbist returns to IDLE. That is
-five cycles after the last read leaves the compare pipeline, which covers the four cycles
-that the banks' compare registers and bist_fail need to return to zero, so every gated BIST
-register holds zero between runs. Inside a gated group a register loads on every gated edge,
-and the enable is its only hold, so a gate that passed too many edges would change the
-function. Every gate enable is a register or a decode of registers in the gate's own clock.
-Asynchronous resets are unchanged and act without a clock. In shift, scan_en opens every gate.
-In capture, a group loads only where its enable is true, as for the existing gates.
+bist_active is mbist's state decoded as not IDLE. It is high from the cycle after a run
+starts until five cycles after mbist presents the last read, whether the run ends or is
+left. The banks' compare registers are zero from the fourth of those cycles and bist_fail
+from the fifth, so one gated edge is spare. Every gated BIST register that acts (the
+A_BIST_EN, A_BIST_MEN, A_BIST_WEN and A_BIST_REN pins, the compare delay and bist_fail)
+therefore holds zero between runs. The address, value and expect registers keep their last
+values, as in release 1.0, which is harmless with A_BIST_EN low. The banks' BIST side and
+mbist share core_por_n, so a core soft reset during a run touches neither.
+
+Inside a gated group a register loads on every gated edge, and the enable is its only
+hold, so a gate that passed too many edges would change the function. The counter group is
+the exception, because one gate serves six counters: each counter adds only its own event,
+so its next value equals its old one whenever that event is absent (the link counters add
+only with link_errors_valid). The held command and the write data load on every pop and
+may take a word that is never used, because they are read only under command_valid and
+a bank's write select, which are set at the same edge from the full condition. This keeps
+every gate enable a register or a decode of registers in the gate's own clock, so no FIFO
+entry from another clock reaches a gate. Asynchronous resets are unchanged and act
+without a clock. In shift, scan_en opens every gate. In capture, a group loads only where
+its enable is true, as for the existing gates.
 
 The third cause is data. The 64-bit write bus from the frame writer to all twelve banks
 toggles with the pixel data and is buffered along 4 mm, and its repeaters draw 2.9 mW. Its
