@@ -1,6 +1,7 @@
 module command_decoder (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_enable,
 
   input  logic        command_empty,
   input  logic [47:0] command,
@@ -40,6 +41,7 @@ module command_decoder (
   logic [47:0] command_held;
   logic        head_is_read;
   logic        read_busy;
+  logic        command_clock;
 
   assign head_is_read = command[47:46] == KIND_READ;
   assign read_busy = read_request_valid | (command_valid & command_held[47:46] == KIND_READ);
@@ -53,10 +55,17 @@ module command_decoder (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (command_pop) begin
-      command_held <= command;
-    end
+  // the held command loads whenever the fifo is not empty, also with a read waiting at the
+  // head. it is used only under command_valid, and the gate enable carries no fifo entry bits
+  clock_gate u_command_gate (
+    .clock       (clock),
+    .enable      (~command_empty),
+    .test_enable (scan_enable),
+    .gated_clock (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    command_held <= command;
   end
 
   // roi push
@@ -83,6 +92,7 @@ module command_decoder (
   // a read is dropped while the framer is held in reset, so that it cannot block
   // the commands behind it
   logic read_take;
+  logic request_clock;
 
   assign read_take = command_valid & command_held[47:46] == KIND_READ & ~queue_in_reset;
 
@@ -96,11 +106,16 @@ module command_decoder (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (read_take) begin
-      read_request_address <= command_held[39:32];
-      read_request_data <= register_read_data;
-    end
+  clock_gate u_request_gate (
+    .clock       (clock),
+    .enable      (read_take),
+    .test_enable (scan_enable),
+    .gated_clock (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    read_request_address <= command_held[39:32];
+    read_request_data <= register_read_data;
   end
 
   // link error events

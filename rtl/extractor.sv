@@ -1,6 +1,7 @@
 module extractor (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_enable,
 
   input  logic        aligned,
 
@@ -56,6 +57,7 @@ module extractor (
 
   state_t      state;
   logic [45:0] descriptor;
+  logic        descriptor_clock;
   logic [6:0]  quotient;
   logic        bounds_error;
   logic        waited;
@@ -132,7 +134,6 @@ module extractor (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state <= IDLE;
-      descriptor <= '0;
       quotient <= 7'd0;
       bounds_error <= 1'b0;
       waited <= 1'b0;
@@ -148,7 +149,6 @@ module extractor (
       case (state)
         IDLE: begin
           if (head_valid) begin
-            descriptor <= head_descriptor;
             state <= DECODE;
           end
         end
@@ -223,6 +223,21 @@ module extractor (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  clock_gate u_descriptor_gate (
+    .clock       (clock),
+    .enable      (state == IDLE && head_valid),
+    .test_enable (scan_enable),
+    .gated_clock (descriptor_clock)
+  );
+
+  always_ff @(posedge descriptor_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      descriptor <= '0;
+    end else begin
+      descriptor <= head_descriptor;
     end
   end
 

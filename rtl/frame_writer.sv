@@ -1,6 +1,7 @@
 module frame_writer (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_enable,
 
   input  logic        pixel_available,
   output logic        pixel_pop,
@@ -53,6 +54,7 @@ module frame_writer (
   logic [6:0] bank_base;
   logic [5:0] target_bank;
   logic [6:0] target_base;
+  logic       write_clock;
 
   // entry decode
   // the fifo is drained while the writer is in reset, so that stale rows never
@@ -104,8 +106,15 @@ module frame_writer (
     end
   end
 
-  // data and address matter only with a bank selected
-  always_ff @(posedge clock) begin
+  // data and address matter only with a bank selected, so they load on every pop
+  clock_gate u_write_gate (
+    .clock       (clock),
+    .enable      (pixel_pop),
+    .test_enable (scan_enable),
+    .gated_clock (write_clock)
+  );
+
+  always_ff @(posedge write_clock) begin
     write_address <= {target_base, pixel_word};
     write_data <= pixel_data;
   end

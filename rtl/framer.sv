@@ -53,6 +53,7 @@ module framer #(
   logic [3:0]  pending_type;
   logic [1:0]  pending_flags;
   logic [45:0] pending_descriptor;
+  logic        pending_clock;
   logic        accept;
 
   logic        record_is_data;
@@ -102,19 +103,32 @@ module framer #(
     if (!reset_n) begin
       running <= 1'b0;
       pending_valid <= 1'b0;
-      pending_type <= 4'd0;
-      pending_flags <= 2'd0;
-      pending_descriptor <= '0;
     end else begin
       running <= 1'b1;
       if (accept) begin
         pending_valid <= 1'b1;
-        pending_type <= record_type;
-        pending_flags <= record_flags[1:0];
-        pending_descriptor <= record_descriptor;
       end else if (start_record) begin
         pending_valid <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_pending_gate (
+    .clock       (clock),
+    .enable      (accept),
+    .test_enable (scan_enable),
+    .gated_clock (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      pending_type <= 4'd0;
+      pending_flags <= 2'd0;
+      pending_descriptor <= '0;
+    end else begin
+      pending_type <= record_type;
+      pending_flags <= record_flags[1:0];
+      pending_descriptor <= record_descriptor;
     end
   end
 

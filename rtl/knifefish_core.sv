@@ -203,6 +203,7 @@ module knifefish_core #(
   pixel_receiver u_pixel_receiver (
     .clock         (pixel_clock),
     .reset_n       (pixel_reset_n),
+    .scan_enable   (scan_enable),
     .pix_valid     (pix_valid),
     .pix_sof       (pix_sof),
     .pix_data      (pix_data),
@@ -261,6 +262,7 @@ module knifefish_core #(
   frame_writer u_frame_writer (
     .clock             (core_clock),
     .reset_n           (core_func_reset_n),
+    .scan_enable       (scan_enable),
     .pixel_available   (pixel_available),
     .pixel_pop         (pixel_pop),
     .pixel_overrun     (pixel_overrun),
@@ -350,6 +352,7 @@ module knifefish_core #(
   command_decoder u_command_decoder (
     .clock                (core_clock),
     .reset_n              (core_reset_n),
+    .scan_enable          (scan_enable),
     .command_empty        (command_empty),
     .command              (command_out),
     .command_pop          (command_pop),
@@ -375,6 +378,7 @@ module knifefish_core #(
     .clock                (core_clock),
     .reset_n              (core_reset_n),
     .por_n                (core_por_n),
+    .scan_enable          (scan_enable),
     .register_write       (register_write),
     .register_address     (register_address),
     .register_write_data  (register_write_data),
@@ -441,6 +445,7 @@ module knifefish_core #(
   extractor u_extractor (
     .clock               (core_clock),
     .reset_n             (core_func_reset_n),
+    .scan_enable         (scan_enable),
     .aligned             (aligned),
     .head_valid          (head_valid),
     .head_descriptor     (head_descriptor),
@@ -515,6 +520,7 @@ module knifefish_core #(
   );
 
   // frame store banks
+  logic             bist_active;
   logic             bist_mem_enable;
   logic             bist_write_enable;
   logic             bist_read_enable;
@@ -539,6 +545,7 @@ module knifefish_core #(
       .read_address      (request_address),
       .write_data        (write_data),
       .read_data         (bank_data[i]),
+      .bist_active       (bist_active),
       .bist_enable       (bist_enable),
       .bist_mem_enable   (bist_mem_enable),
       .bist_write_enable (bist_write_enable),
@@ -713,7 +720,9 @@ module knifefish_core #(
   ) u_mbist (
     .clock             (core_clock),
     .reset_n           (core_por_n),
+    .scan_enable       (scan_enable),
     .bist_mode         (bist_mode),
+    .bist_active       (bist_active),
     .bist_enable       (bist_enable),
     .bist_mem_enable   (bist_mem_enable),
     .bist_write_enable (bist_write_enable),

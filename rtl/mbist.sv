@@ -3,8 +3,10 @@ module mbist #(
 ) (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_enable,
   input  logic             bist_mode,
 
+  output logic             bist_active,
   output logic             bist_enable,
   output logic             bist_mem_enable,
   output logic             bist_write_enable,
@@ -55,6 +57,7 @@ module mbist #(
   logic [FAIL_LATENCY-1:0] compare_delay;
   logic [4:0]              operation_delay [FAIL_LATENCY];
   logic [8:0]              address_delay [FAIL_LATENCY];
+  logic                    tag_clock;
 
   logic             done;
   logic             failed;
@@ -174,6 +177,7 @@ module mbist #(
   assign bist_address = address;
   assign bist_compare = bist_read_enable;
   assign bist_expect_value = bist_write_value;
+  assign bist_active = state != STATE_IDLE;
 
   // read tags aligned with bist_fail
   always_ff @(posedge clock or negedge reset_n) begin
@@ -186,7 +190,14 @@ module mbist #(
     end
   end
 
-  always_ff @(posedge clock) begin
+  clock_gate u_tag_gate (
+    .clock       (clock),
+    .enable      (bist_active),
+    .test_enable (scan_enable),
+    .gated_clock (tag_clock)
+  );
+
+  always_ff @(posedge tag_clock) begin
     operation_delay[0] <= operation;
     address_delay[0] <= address;
     for (int stage = 1; stage < FAIL_LATENCY; stage++) begin

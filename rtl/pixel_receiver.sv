@@ -1,6 +1,7 @@
 module pixel_receiver (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_enable,
 
   input  logic        pix_valid,
   input  logic        pix_sof,
@@ -55,6 +56,7 @@ module pixel_receiver (
   logic [2:0]  beat;
   logic [31:0] low_half;
   logic        low_half_sof;
+  logic        low_half_clock;
 
   logic        take_beat;
   logic        drop_beat;
@@ -95,10 +97,15 @@ module pixel_receiver (
     end
   end
 
-  always_ff @(posedge clock) begin
-    if (take_beat && !beat_index[0]) begin
-      low_half <= beat_data;
-    end
+  clock_gate u_low_half_gate (
+    .clock       (clock),
+    .enable      (take_beat & ~beat_index[0]),
+    .test_enable (scan_enable),
+    .gated_clock (low_half_clock)
+  );
+
+  always_ff @(posedge low_half_clock) begin
+    low_half <= beat_data;
   end
 
   // fifo entry
@@ -108,6 +115,7 @@ module pixel_receiver (
   logic flush_sof_word;
   logic word_done;
   logic overrun_first;
+  logic entry_clock;
 
   assign flush_sof_word = take_beat & beat_sof & low_half_sof & beat[0];
   assign word_done = take_beat & beat_index[0];
@@ -127,7 +135,14 @@ module pixel_receiver (
     end
   end
 
-  always_ff @(posedge clock) begin
+  clock_gate u_entry_gate (
+    .clock       (clock),
+    .enable      (word_done | flush_sof_word | overrun_first),
+    .test_enable (scan_enable),
+    .gated_clock (entry_clock)
+  );
+
+  always_ff @(posedge entry_clock) begin
     if (overrun_first) begin
       entry_data <= '0;
     end else begin

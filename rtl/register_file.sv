@@ -2,6 +2,7 @@ module register_file (
   input  logic        clock,
   input  logic        reset_n,
   input  logic        por_n,
+  input  logic        scan_enable,
 
   input  logic        register_write,
   input  logic [7:0]  register_address,
@@ -111,11 +112,19 @@ module register_file (
 
   // scratch
   logic [31:0] scratch;
+  logic        scratch_clock;
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  clock_gate u_scratch_gate (
+    .clock       (clock),
+    .enable      (write_scratch),
+    .test_enable (scan_enable),
+    .gated_clock (scratch_clock)
+  );
+
+  always_ff @(posedge scratch_clock or negedge reset_n) begin
     if (!reset_n) begin
       scratch <= '0;
-    end else if (write_scratch) begin
+    end else begin
       scratch <= register_write_data;
     end
   end
@@ -127,6 +136,7 @@ module register_file (
   logic [15:0] overrun_count;
   logic [15:0] short_count;
   logic [15:0] started_count;
+  logic        counter_clock;
 
   function automatic logic [15:0] saturating_add(input logic [15:0] count, input logic [7:0] increment);
     logic [16:0] sum;
@@ -134,7 +144,15 @@ module register_file (
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  // one gate serves all six counters, so each adds zero when its own event is absent
+  clock_gate u_counter_gate (
+    .clock       (clock),
+    .enable      (roi_dropped | link_errors_valid | frame_overrun | frame_short | frame_started),
+    .test_enable (scan_enable),
+    .gated_clock (counter_clock)
+  );
+
+  always_ff @(posedge counter_clock or negedge reset_n) begin
     if (!reset_n) begin
       roi_dropped_count <= '0;
       malformed_count <= '0;
@@ -144,10 +162,8 @@ module register_file (
       started_count <= '0;
     end else begin
       roi_dropped_count <= saturating_add(roi_dropped_count, {7'd0, roi_dropped});
-      if (link_errors_valid) begin
-        malformed_count <= saturating_add(malformed_count, link_malformed_count);
-        command_dropped_count <= saturating_add(command_dropped_count, link_dropped_count);
-      end
+      malformed_count <= saturating_add(malformed_count, link_errors_valid ? link_malformed_count : 8'd0);
+      command_dropped_count <= saturating_add(command_dropped_count, link_errors_valid ? link_dropped_count : 8'd0);
       overrun_count <= saturating_add(overrun_count, {7'd0, frame_overrun});
       short_count <= saturating_add(short_count, {7'd0, frame_short});
       started_count <= saturating_add(started_count, {7'd0, frame_started});

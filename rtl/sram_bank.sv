@@ -12,6 +12,7 @@ module sram_bank (
   input  logic [63:0] write_data,
   output logic [63:0] read_data,
 
+  input  logic        bist_active,
   input  logic        bist_enable,
   input  logic        bist_mem_enable,
   input  logic        bist_write_enable,
@@ -41,6 +42,7 @@ module sram_bank (
   logic        bist_value_pin;
   logic [2:0]  compare_delay;
   logic [2:0]  expect_delay;
+  logic        bist_clock;
 
   logic        read_pending;
   logic        capture_clock;
@@ -57,7 +59,16 @@ module sram_bank (
   assign macro_address = write_enable ? write_address : read_address;
 
   // bist controls, registered once next to the macro
-  always_ff @(posedge clock or negedge bist_reset_n) begin
+  // the gate is their only hold. bist_active stays high until the pins, the compare delay
+  // and bist_fail are back at zero, so they stay inactive while the gate is closed
+  clock_gate u_bist_gate (
+    .clock       (clock),
+    .enable      (bist_active),
+    .test_enable (scan_enable),
+    .gated_clock (bist_clock)
+  );
+
+  always_ff @(posedge bist_clock or negedge bist_reset_n) begin
     if (!bist_reset_n) begin
       bist_enable_pin <= 1'b0;
       bist_men_pin <= 1'b0;
@@ -120,7 +131,7 @@ module sram_bank (
   end
 
   // bist compare, four cycles after mbist presents the read
-  always_ff @(posedge clock or negedge bist_reset_n) begin
+  always_ff @(posedge bist_clock or negedge bist_reset_n) begin
     if (!bist_reset_n) begin
       bist_fail <= 1'b0;
     end else begin
