@@ -28,6 +28,14 @@ inc = ["tb", "tests/cases"]
 timescale = "1ns/1ps"
 plusargs = ["+test=modes"]
 
+# the power gates of release 1.1, each against the loads due at its unit's ports
+[[extra_bench]]
+top = "knifefish_gating_tb"
+files = ["tb/record_model_pkg.sv", "tb/sram_macro_model.sv", "tb/knifefish_tb.sv", "tb/knifefish_gating_tb.sv"]
+inc = ["tb", "tests/cases"]
+timescale = "1ns/1ps"
+plusargs = ["+test=registers", "+test=bist_pass"]
+
 [power]
 workload = "$workload"
 mode = "$power_mode"
