@@ -162,3 +162,69 @@ covers it. The testbench runs are named by their ``+test`` argument.
 
 Two cases were not worked in the review and are settled in the interface manual: a link
 reset that cuts a record in progress, and a core reset alone in mid-frame.
+
+The clock gates added in release 1.1 change the architecture, so the power plan was
+reviewed in the same way before the RTL changed, with four cases worked step by step: BIST
+start and stop, scan shift and capture, each domain's reset and soft reset, and a
+configuration write in mid-traffic. Its findings are P1 to P6. The BIST cases, the scan
+cases and the writes during traffic were worked clean apart from these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - One gate serves the six error and frame counters. Without their own condition, the
+       two link counters add the held command's low bytes on every frame start, short frame,
+       overrun or dropped ROI. After an ROI for columns 0 to 31 and one frame start,
+       LINK_ERRORS reads 0x00FC001F with no link error.
+     - serious
+     - Each counter adds only its own event, so its next value equals its old one whenever
+       that event is absent. The link counters add with link_errors_valid alone.
+     - ``knifefish_gating_tb`` run ``registers`` checks that each counter moves with its own
+       event alone. tests/cases/counter_gate_unmasked.patch fails it with 4 errors and passes
+       the pin-level runs ``registers``, ``frames`` and ``resets``.
+   * - P2
+     - The bank group holds 21 flip-flops, not 20, since bist_fail is one of them.
+     - minor
+     - The table gives 21 for each bank, 805 in all.
+     - flip-flops counted on each new gate's clock in the synthesized netlist of 2e4fe89
+       (21 on each ``u_bist_gate``, 805 in all)
+   * - P3
+     - bist_active stays high for the five cycles after mbist presents the last read, not
+       after the read leaves the compare pipeline, which leaves one gated edge spare.
+     - note
+     - The plan states the window from the last read presented.
+     - ``knifefish_gating_tb`` run ``bist_pass`` checks each BIST gate from the cycle before
+       A_BIST_EN rises to five cycles after the last read.
+       tests/cases/gating_tag_window_short.patch fails it with 14 errors and passes every
+       pin-level BIST run.
+   * - P4
+     - The address, value and expect registers of a bank keep their last values between runs
+       (511 after a full run), so the BIST registers do not all return to zero.
+     - note
+     - The plan claims zero only for the registers that act (A_BIST_EN, A_BIST_MEN,
+       A_BIST_WEN, A_BIST_REN, the compare delay and bist_fail). Release 1.0 keeps the same
+       values.
+     - bench runs ``bist_pass``, ``bist_fault`` and ``bist_traffic``
+   * - P5
+     - take_word and command_pop decode FIFO entries from pix_clk and link_clk, so those two
+       gate enables would end a crossing at a clock gate.
+     - minor
+     - The write gate is enabled by the pixel FIFO pop and the held command's gate by the
+       command FIFO's empty flag, both core-side registers. The registers load on every pop
+       and are read only under the valid set from the full condition.
+     - sign-off crossings check on R18's netlist; ``knifefish_gating_tb`` checks both gates
+       against the FIFO flags
+   * - P6
+     - The reset table put the BIST side of the banks under core_reset_n. The RTL uses
+       core_por_n, and the BIST gates rely on the banks and mbist sharing one reset.
+     - note
+     - The table lists the BIST side of the banks under core_por_n.
+     - not covered by a test: no bench run writes a core soft reset during a BIST run
+
