@@ -787,6 +787,16 @@ entry from another clock reaches a gate. Asynchronous resets are unchanged and a
 without a clock. In shift, scan_en opens every gate. In capture, a group loads only where
 its enable is true, as for the existing gates.
 
+The fixes were chosen on the tree database with scripts/power_estimate.tcl, which reads
+sign-off's readout activity of release 1.0 by pin name. For the gated branches each gate
+took its share of passed edges from the RTL workload run. On that basis the core drew
+35.4 mW on R16's tree and 27.4 mW on R18's, and the tree's cell sizes alone gave 2.6 mW of
+the difference on R16's placement. Two further changes were measured and left out.
+Downsizing on positive setup slack after the tree (repair_timing -recover_power) saved
+0.4 mW, but left 412 endpoints within 0.5 ns of failing against 65, which global routing's
+pessimism would have turned into repairs. A tree of sg13g2_buf_4 throughout saved another
+0.6 mW, but left 23 clock pins above 150 ps of slew on the tree against 5.
+
 The third cause is data. The 64-bit write bus from the frame writer to all twelve banks
 toggles with the pixel data and is buffered along 4 mm, and its repeaters draw 2.9 mW. Its
 register now loads only with a write, and the bus is a fixed cost of the floorplan otherwise.
