@@ -203,8 +203,10 @@ bits 4:0. Other bits are ignored. A packet of another type, or with another leng
 its type gives, is dropped and counted in LINK_ERRORS. Packets are taken in the order of
 arrival, and packets that arrive faster than the core takes them wait in a command FIFO
 of 8 entries. A packet that finds the command FIFO full is dropped and counted in
-LINK_ERRORS. At link rate this cannot happen, since the core takes one command in a few
-core cycles.
+LINK_ERRORS. A register read is held while a record is being sent, and the packets after
+it wait in the FIFO, so register reads sent during a long record can fill it.
+Otherwise the core takes one command in a few core cycles, and at link rate the FIFO does
+not fill.
 
 ROI requests
 ~~~~~~~~~~~~

@@ -36,6 +36,14 @@ inc = ["tb", "tests/cases"]
 timescale = "1ns/1ps"
 plusargs = ["+test=registers", "+test=bist_pass"]
 
+# register reads held behind a long record, so that packets are dropped at a full command FIFO
+[[extra_bench]]
+top = "knifefish_link_errors_tb"
+files = ["tb/record_model_pkg.sv", "tb/sram_macro_model.sv", "tb/knifefish_link_errors_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=dropped_commands"]
+
 [power]
 workload = "$workload"
 mode = "$power_mode"
