@@ -8,14 +8,16 @@ flex. Clocks, reset and the test access port are on the west end, and the east e
 pads. The chip is one flat level, ``knifefish``, and is handed over as the views listed
 under "Hand-off views".
 
-The design is not signed off. Release 1.0 is the layout of commit 64e3f7d, built from an
-empty folder by ``make signoff`` in run R16. R16 ended in SIGNOFF OPEN with 28 checks
+The design is not signed off. Release 1.1 is the layout of commit 1c3e35d, built from an
+empty folder by ``make signoff`` in run R19, whose final database is bit for bit that of
+the development run R18 (sha256 8249a767ac91). R19 ended in SIGNOFF OPEN with 28 checks
 passed and only the bond pad slew rows open, each a limit of the sign-off command with the
-project's own check in its place (see "Open items"). R16's final database is bit for bit
-that of R13 (sha256 85c4f1f74e7b), 155 of its 156 sign-off figures equal R13's (the
-exception is the RTL simulation's seconds), and the reports of the project's scripts are
-byte for byte R13's. The figures below, which name R13, are therefore also R16's. The
-views were built and read back again on R16's final database (52 of 52 checks passed).
+project's own check in its place (see "Open items"). Release 1.1 adds clock gates and a
+resized clock tree to release 1.0 (commit 64e3f7d, run R16, final database that of R13), so
+its power, clock and port figures differ. The sections on power, the port register skew and
+the hand-off views, the worst slack of each mode and the DDR data checks give release 1.1's
+figures. The port slack tables were not measured again for release 1.1 and give R13's,
+which are release 1.0's.
 Each figure names the run that made it.
 
 Outline
@@ -270,12 +272,13 @@ of 3% of the period and 50 ps for hold.
      - R13
    * - port register skew from the mean, slow, over sign-off's port registers (for
        link_clk the 9 input registers; the output stages are judged by the DDR data checks)
-     - pix_clk 0.322 ns, link_clk 0.368 ns, tck 0.439 ns
-     - R13
+     - pix_clk 0.485 ns, link_clk 0.352 ns, tck 0.437 ns (release 1.0, R13: 0.322, 0.368
+       and 0.439 ns)
+     - R18
    * - data checks at the DDR output multiplexers, 36 in each mode (``make ddr-checks``)
-     - func, capture and bist setup 6.343 ns at slow, shift setup 15.742 ns at slow, hold
-       0.234 ns at fast in every mode
-     - R13
+     - func, capture and bist setup 6.744 ns at slow, shift setup 16.144 ns at slow, hold
+       0.220 ns at fast in every mode (release 1.0, R13: 6.343, 15.742 and 0.234 ns)
+     - R18
 
 .. list-table:: Worst slack of each mode over the whole chip
    :header-rows: 1
@@ -285,17 +288,17 @@ of 3% of the period and 50 ps for hold.
      - hold at slow, typical, fast
      - run
    * - func and bist
-     - 0.313, 0.317, 0.304 ns
-     - 0.285, 0.191, 0.048 ns
-     - R13
+     - 0.303, 0.337, 0.310 ns
+     - 0.239, 0.137, 0.068 ns
+     - R18
    * - capture
-     - 0.313, 0.817, 0.804 ns
-     - 0.285, 0.191, 0.112 ns
-     - R13
+     - 0.303, 0.837, 0.810 ns
+     - 0.239, 0.137, 0.069 ns
+     - R18
    * - shift
-     - 0.706, 2.917, 2.904 ns
-     - 0.285, 0.191, 0.112 ns
-     - R13
+     - 0.521, 2.937, 2.910 ns
+     - 0.239, 0.137, 0.069 ns
+     - R18
 
 func and bist take the same port budgets and give the same port slacks. Sign-off gives
 those below.
@@ -388,31 +391,34 @@ Power and static IR drop
 Sign-off measures power at the typical corner (1.20 V, 25 C) on the final netlist with
 extracted parasitics, over the bench's own windows of each workload, and the static drop on
 the core grid fed at the ten core supply bond pads. The pads' own current is left out.
-``make power-loads`` runs these checks once for each load. On R13's final database it
-passed 3 of 3 checks, including the check that BIST is the heavier load.
+``make power-loads`` runs these checks once for each load. On R18's final database, which is
+R19's, it passed 3 of 3 checks, including the check that BIST is the heavier load.
 
 .. list-table::
    :header-rows: 1
 
    * - load
      - power
+     - of which pads
      - static drop
      - run
    * - BIST on all twelve macros at 120 MHz
-     - 120.3 mW
-     - VDD 0.31%, VSS 0.31% (3.76 mV)
-     - R13
+     - 114.0 mW (release 1.0: 120.3 mW)
+     - 3.7 mW
+     - VDD 0.28%, VSS 0.28% (3.39 mV)
+     - R18
    * - full readout with extraction at link rate
-     - 66.6 mW
-     - VDD 0.14%, VSS 0.16% (1.86 mV)
-     - R13
+     - 58.4 mW (release 1.0: 66.6 mW)
+     - 30.7 mW
+     - VDD 0.13%, VSS 0.12% (1.54 mV)
+     - R18
 
 BIST is the heavier load. The specification allows 2% per rail at 1.25 times it, which is
 1.6% at the load itself. Static drop scales with current, so at 1.25 times the BIST load
-the die drops 0.39% on VSS (R13). The drop between the module's supply and the bond pads
-adds to this, so the module's share of the 2% is 1.61% at that current. Taken as core
-current, 120.3 mW is about 100 mA at 1.20 V, and 125 mA at 1.25 times, which is about
-25 mA for each VDD pad.
+the die drops 0.39% on VSS in release 1.0 (R13) and 0.35% in release 1.1 (R18). The drop
+between the module's supply and the bond pads adds to this, so the module's share of the 2%
+is 1.61% at that current. Taken as core current, 114.0 mW is about 95 mA at 1.20 V, and
+119 mA at 1.25 times, which is about 24 mA for each VDD pad.
 
 Test access
 -----------

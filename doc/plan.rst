@@ -676,7 +676,11 @@ board load at 100 MT/s are set by the interface and are left out of the core fig
      - 3.65
      - 3.7
 
-Three causes account for the readout figure.
+Release 1.1 measured 27.70 mW for the core at readout and 110.38 mW at BIST (R18, equal
+to R19), with the clock network at 7.57 and 10.79 mW and the flip-flops at 9.36 and
+9.70 mW.
+
+Three causes account for the readout figure of release 1.0.
 
 The free-running clock trees carry 1,703 core_clk register sinks, 152 macro and clock gate
 sinks and the pix_clk and link_clk registers. The tree builder gave every leaf and every

@@ -1,6 +1,8 @@
 """Render a DEF of the chip to a PNG with KLayout.
 
 Usage: klayout -zz -r scripts/layout_picture.py -rd def=DEF -rd png=PNG [-rd width=1600 -rd height=420]
+       klayout -zz -r scripts/layout_picture.py -rd gds=GDS -rd png=PNG [...]
+A GDS is drawn with the kit's layer colours.
 """
 import os
 
@@ -24,7 +26,11 @@ options.lefdef_config.produce_routing = True
 options.lefdef_config.produce_special_routing = True
 
 view = pya.LayoutView()
-view.load_layout(def_file if "def_file" in globals() else globals()["def"], options, True)
+if "gds" in globals():
+    view.load_layout(globals()["gds"], True)
+    view.load_layer_props(os.environ["PDK_ROOT"] + "/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp")
+else:
+    view.load_layout(def_file if "def_file" in globals() else globals()["def"], options, True)
 view.max_hier()
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
