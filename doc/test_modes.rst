@@ -15,6 +15,14 @@ comparison and the scan observation check gave the results of R13 given below. T
 timing that they do not show is taken from R13's sign-off timing of the shift, capture and
 bist modes.
 
+Release 1.1 (commit 1c3e35d, run R19, final database that of R18) adds clock gates with
+scan_en on their test enables, so the chains were stitched again. On R18's final database
+the gate-level simulation passed 24 of 24 runs, the scan shift simulation 10 of 10 checks
+with chains of 1,063 to 1,064 scan flip-flops and a head, and the chain map comparison
+9 of 9, and BIST took 11,322 cycles as before. The map in doc/scan_chains.csv is R18's. The
+tables below that name R13 are release 1.0's and were not repeated for release 1.1, apart
+from those checks. Shift holds at +0.069 ns at fast in R18 (R13: +0.112 ns).
+
 Modes
 -----
 
