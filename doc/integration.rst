@@ -15,9 +15,9 @@ passed and only the bond pad slew rows open, each a limit of the sign-off comman
 project's own check in its place (see "Open items"). Release 1.1 adds clock gates and a
 resized clock tree to release 1.0 (commit 64e3f7d, run R16, final database that of R13), so
 its power, clock and port figures differ. The sections on power, the port register skew and
-the hand-off views, the worst slack of each mode and the DDR data checks give release 1.1's
-figures. The port slack tables were not measured again for release 1.1 and give R13's,
-which are release 1.0's.
+the hand-off views, the worst slack of each mode, the DDR data checks and the port slacks of
+the views give release 1.1's figures. The table of sign-off's port slacks was not drawn up
+again for release 1.1 and gives R13's, which are release 1.0's.
 Each figure names the run that made it.
 
 Outline
@@ -335,9 +335,10 @@ at fast (link_out_data[0]) against link_out_clk at its pad (R13). Two delay cell
 added on the routed database, give that hold. The strobe point is given in the test-mode
 description (Knifefish-DHP test modes, section "Shift").
 
-The views of R13's final database give the port slacks below, flat, with the func SDC view
-and its OCV and with the SPEF view of each corner. The SPEF is the flow's own extraction,
-on which the func setup slack at slow is 0.044 ns against sign-off's 0.313 ns.
+The views of R18's final database, which is release 1.1's, give the port slacks below,
+flat, with the func SDC view and its OCV and with the SPEF view of each corner. The SPEF is
+the flow's own extraction, on which the func setup slack at slow is 0.096 ns against
+sign-off's 0.303 ns.
 
 .. list-table::
    :header-rows: 1
@@ -347,17 +348,17 @@ on which the func setup slack at slow is 0.044 ns against sign-off's 0.313 ns.
      - link inputs setup, hold
      - link outputs setup, hold
    * - slow
-     - 0.336, 0.565 ns
-     - 5.537, 3.229 ns
-     - 1.782, 0.607 ns
+     - 0.388, 0.429 ns
+     - 5.870, 3.358 ns
+     - 1.628, 0.672 ns
    * - typical
-     - 0.310, 0.356 ns
-     - 7.020, 2.728 ns
-     - 3.075, 0.209 ns
+     - 0.329, 0.285 ns
+     - 7.216, 2.812 ns
+     - 2.997, 0.242 ns
    * - fast
-     - 0.298, 0.228 ns
-     - 7.836, 2.470 ns
-     - 3.776, 0.029 ns
+     - 0.304, 0.207 ns
+     - 7.958, 2.528 ns
+     - 3.730, 0.052 ns
 
 The Liberty views give the delays below at the board load of 5 pF. The forwarded clock has
 edge arcs from link_clk like the data, so a module's timing takes the data against
@@ -371,19 +372,19 @@ link_out_clk from the two delays.
      - link_clk to link_out_clk
      - tck to tdo
    * - slow
-     - 7.781 to 10.047 ns
-     - 6.534 to 7.034 ns
-     - 6.005 ns
+     - 7.861 to 9.916 ns
+     - 6.126 to 6.887 ns
+     - 6.181 ns
    * - typical
-     - 4.570 to 6.187 ns
-     - 3.749 to 4.293 ns
-     - 3.660 ns
+     - 4.621 to 6.086 ns
+     - 3.545 to 4.212 ns
+     - 3.764 ns
    * - fast
-     - 3.000 to 4.218 ns
-     - 2.429 to 2.923 ns
-     - 2.494 ns
+     - 3.028 to 4.138 ns
+     - 2.311 to 2.876 ns
+     - 2.559 ns
 
-Both tables are from ``make views-check`` on R13's final database at commit fe5710b.
+Both tables are from ``make views-check`` on a copy of R18's build at commit a76ddb1.
 
 Power and static IR drop
 ------------------------
@@ -492,11 +493,17 @@ warning, or disagrees with another view.
    * - ``make test-views-check``, the same views and commit
      - each of the six damaged copies in ``tests/cases/views_*.sh`` fails at its named
        check
+   * - ``make views-check`` on a copy of R18's build (release 1.1's database), commit
+       a76ddb1
+     - 52 of 52 checks passed
+   * - ``make test-views-check``, the same views and commit
+     - each of the six damaged copies fails at its named check
 
-The views were built by ``make views`` on R13's final database, which rebuilt no stage.
-Some of the hand-off was not checked. The GDS view is a copy of the file that passed R13's
-DRC and LVS (the same sha256, a1e034f80169) and was checked again only by the read-back
-above. The SPEF is the flow's own extraction, not sign-off's, and the Liberty models carry
+The views were built by ``make views`` on R13's final database and on the copy of R18's
+build, which rebuilt no stage.
+Some of the hand-off was not checked. Release 1.1's GDS view is a copy of the file that
+passed R18's DRC and LVS (the same sha256, e317dd2f3e81; R19's differs only in date fields)
+and was checked again only by the read-back above. The SPEF is the flow's own extraction, not sign-off's, and the Liberty models carry
 func mode only. Every supply pin of the LEF also lists the core ring and straps on
 TopMetal1 and TopMetal2, which are not bonding points. IOVDD and IOVSS were not analysed
 for drop.
