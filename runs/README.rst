@@ -211,3 +211,63 @@ on the placed design. Area is standard cells and macros over the core.
      - 0
      - 52.42%
      - `release run of release 1.0 <r17_release_run.rst>`_
+   * - R18
+     - 2e4fe89
+     - GDS, full ``make signoff`` from a clean checkout, no stop; clock gates and tree sizing, core power at readout 27.70 mW
+     - +0.303
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 51.60%
+     - `power gates <r18_power_gates.rst>`_
+   * - R19
+     - 1c3e35d
+     - GDS, full ``make signoff`` from a clean checkout, no stop; the build of release 1.1, final database equal to R18's
+     - +0.303
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 51.60%
+     - `clean run of release 1.1 <r19_release_clean_run.rst>`_
+   * - R20
+     - 1c3e35d
+     - ``signoff run --release`` on R18's build; record check failed on release 1.0's recorded figures
+     - +0.303
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 51.60%
+     - `first release run <r20_release_run.rst>`_
+   * - R21
+     - d021372
+     - ``signoff run --release`` on R18's build, release 1.1's figures recorded
+     - +0.303
+     - 0
+     - +0.068 (fast)
+     - 0
+     - 0
+     - 51.60%
+     - `release run of release 1.1 <r21_release_run.rst>`_
+   * - B03
+     - 1c3e35d
+     - the gating bench and its bad inputs, Verilator; sign-off lock, design, bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `gating bench <b03_gating_bench.rst>`_
+   * - B04
+     - 86d14b0
+     - the link error bench for survivor 29; sign-off lock, design, bench, coverage, mutants
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `dropped commands <b04_dropped_commands.rst>`_

@@ -9,52 +9,58 @@ March SS memory BIST on all twelve macros, and an IEEE 1149.1 TAP.
 
 ![layout](doc/images/knifefish_layout.png)
 
-The design is not signed off. The clean run R16, `make signoff` in a fresh clone of
-commit 64e3f7d with an empty build folder and no stop, ended in SIGNOFF OPEN with 28 checks
-passed. The one open check is electrical, and its only misses are the slew of the 19
-output bond pad pins: the sign-off command judges them against the core's 1.0 ns limit and
-will not take them as board-facing pad pins. Those two rows stand in
+The design is not signed off. Release 1.1 was built by the clean run R19, `make signoff`
+in a fresh clone of commit 1c3e35d with an empty build folder and no stop, which ended in
+SIGNOFF OPEN with 28 checks passed. The one open check is electrical, and its only misses
+are the slew of the 19 output bond pad pins: the sign-off command judges them against the
+core's 1.0 ns limit and will not take them as board-facing pad pins. Those two rows stand in
 [signoff/pending](signoff/pending) as limits of the command ('tool:' rows), and the
 project's own `make bondpad-slew` stands in for them and passes. Every project script
-passed on R16's layout. R16's final database is bit for bit that of R13 and R14
-(sha256 85c4f1f74e7b), and the table below gives its figures.
+passed on R19's layout. Release 1.1 cuts the core's power at full readout from 35.95 mW to
+27.70 mW (23%) with clock gates on the register groups that hold most cycles and a clock
+tree sized for its loads. The figures below are release 1.1's, from R19, whose database is
+bit for bit that of the development run R18 (sha256 8249a767ac91).
 
-The picture is the routed chip of R16, whose database is that of R13 and R14 (6,761 x
-1,587 um): seal ring, pad ring with the pixel bus on the south edge and the link buses on
-the north, core supply pads spread along both long edges, the two macro rows with their
-pin edges facing the central channel, and the logic in the channel.
+The picture is the routed chip of R19 (6,761 x 1,587 um): seal ring, pad ring with the pixel
+bus on the south edge and the link buses on the north, core supply pads spread along both
+long edges, the two macro rows with their pin edges facing the central channel, and the
+logic in the channel.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the design at commit 64e3f7d, built from an empty folder and checked by
-`make signoff` in run R16. Commit 9a7e23f completes this section and the records of R16
-and R17. After 64e3f7d only the README, doc/integration.rst, doc/test_modes.rst and runs/
-change, and no file that the flow reads. The repository carries no tags.
+| release | commit | clean run | release run | verdict | core power at readout |
+|---|---|---|---|---|---|
+| 1.0 | 64e3f7d | [R16](runs/r16_release_clean_run.rst) | [R17](runs/r17_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 35.95 mW |
+| 1.1 | 1c3e35d | [R19](runs/r19_release_clean_run.rst) | [R21](runs/r21_release_run.rst) ([R20](runs/r20_release_run.rst) failed its record check) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.70 mW |
 
-It is not signed off. The release run R17, `signoff run signoff/knifefish.toml --release`
-on R16's build (from a checkout of c9090cf, which changes only the B02 record after 64e3f7d),
-ended in SIGNOFF FAIL for one reason: the release bars admit no open row,
-and the two bond pad slew rows stay open while the sign-off command will not take the kit's
-bond pad pins, which are pins of a cover cell. Every other check of R17 passed. See
-[the clean run](runs/r16_release_clean_run.rst) and
-[the release run](runs/r17_release_run.rst).
+A release is the design at its commit, rebuilt from an empty folder. Release 1.0 is built
+again with `git checkout 64e3f7d` in a fresh clone, an empty `build/`, and `make signoff`
+(about 3.5 hours), which gave R14's database bit for bit in R16. Each release holds, all
+rebuilt by `make` from the committed files:
 
-The release holds, all rebuilt by `make` from the committed files:
-
-- the GDS with seal ring and fill (`make gds`, `build/knifefish/6_final.gds`), which passed
-  R16's DRC and LVS;
+- the GDS with seal ring and fill (`make gds`, `build/knifefish/6_final.gds`);
 - the pad order, [doc/pad_order.csv](doc/pad_order.csv);
 - the final netlist and the synthesized netlist;
 - the hand-off views by `make views` (GDS, LEF, Liberty and SPEF for each corner, both
-  netlists, SDC for each mode) and their read-back by `make views-check`, which passed 52
-  of 52 checks on R16's database, described in [doc/integration.rst](doc/integration.rst);
+  netlists, SDC for each mode) and their read-back by `make views-check`, described in
+  [doc/integration.rst](doc/integration.rst);
 - the test-mode description, [doc/test_modes.rst](doc/test_modes.rst), with the scan chain
   map [doc/scan_chains.csv](doc/scan_chains.csv).
+
+Release 1.1 changes the RTL by eleven clock gates (23 gate cells, 805 flip-flops) and the
+clock tree's cell sizes, for the reasons in the specification's power section. The commits
+after 1c3e35d change only documents, records, scripts that the flow does not read, and one
+extra bench with its entry in signoff/knifefish.toml (`knifefish_link_errors_tb`, B04),
+which sign-off leaves out at a release. The release runs were made on R18's build, which is
+R19's database: R20 from a checkout of 1c3e35d, whose runs/signoff.csv still held release
+1.0's figures, and R21 from d021372, which records R19's.
 
 ## RTL freeze
 
 The RTL is frozen at commit 61deeda. A later change to `rtl/` needs a reason from a
-report, a review or a failing test, and its commit names that reason.
+report, a review or a failing test, and its commit names that reason. The one change since
+is 2e4fe89, the clock gates of release 1.1, for the power report of R16 and after the
+review of the power plan (P1 to P6 in the design review).
 
 ## Targets
 
@@ -63,25 +69,28 @@ corner with a 5% derate unless a corner is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 120 MHz, slow corner, 5% OCV | +0.313 ns setup slack in func, capture and bist | R16, 64e3f7d |
-| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | R16, 64e3f7d |
-| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner, hold +0.048 ns at fast (link_out_data[11]) | R16, 64e3f7d |
-| hold | 50 ps uncertainty, slow and fast | met in every mode, +0.048 ns at fast; shift +0.112 ns at fast | R16, 64e3f7d |
-| port skew | 0.5 ns of the mean (pix_clk) | sign-off's port registers at slow: pix_clk 0.322 ns, link_clk 0.368 ns (of 0.6) over the 9 link input registers; the 38 link output stage registers are judged by `make ddr-checks` instead (all 47 link_clk port registers of `make clock-report`: 0.537 ns from the mean at most) | R16, 64e3f7d |
-| clock pin slew | 150 ps at typical | 122 ps | R16, 64e3f7d |
-| cells | about 31,000 | 29,853 synthesized, 29,577 by sign-off's count (ROI_QUEUE_DEPTH 40) | R16, 64e3f7d |
-| core utilization | 52% | 52.42% routed | R16, 64e3f7d |
-| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | R16, 64e3f7d |
-| scan chains | within 10 flops | 8 chains of 1,063 to 1,064 scan flops and a head, all shifting in simulation on the final netlist | R16, 64e3f7d |
-| BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | R16, 64e3f7d |
-| extraction | 0.95 words per cycle | 0.9984 | R16, 64e3f7d |
-| link utilization | 90% | 98.83% | R16, 64e3f7d |
-| static IR drop | 1.6% at the heavier load | 0.31% at BIST (120.3 mW); 0.16% at readout (66.6 mW) | R16, 64e3f7d |
-| layers | signals on Metal1 to Metal5 | met, port terminals included | R16, 64e3f7d |
-| DRC | clean | 0 markers, 591 rules with density; the kit's extra rules left out, as sign-off does above 10,000 cells | R16, 64e3f7d |
-| LVS | clean | passed (25 of 25 items) | R16, 64e3f7d |
-| equivalence | final netlist equal to RTL | proved | R16, 64e3f7d |
-| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included | R16, 64e3f7d |
+| core power at full readout | at most 28.7 mW (a fifth below release 1.0's 35.95 mW), typical, pads aside | 27.70 mW (clock network 7.57, sequential 9.36, combinational 7.70, macros 3.06); pads 30.65 mW | R19, 1c3e35d |
+| power with BIST on all macros | no more than release 1.0's 120.3 mW | 114.0 mW | R19, 1c3e35d |
+| core clock | 120 MHz, slow corner, 5% OCV | +0.303 ns setup slack in func, capture and bist (+0.310 ns at fast) | R19, 1c3e35d |
+| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | R19, 1c3e35d |
+| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner, hold +0.068 ns at fast (link_out_data[10]) | R19, 1c3e35d |
+| hold | 50 ps uncertainty, slow and fast | met in every mode, +0.069 ns at fast (ROI queue scan path), link output +0.068 ns | R19, 1c3e35d |
+| port skew | 0.5 ns of the mean (pix_clk) | sign-off's port registers at slow: pix_clk 0.485 ns (scan_head_0; 0.322 ns in release 1.0), link_clk 0.352 ns (of 0.6) over the 9 link input registers; the 38 link output stage registers are judged by `make ddr-checks` instead (all 47 link_clk port registers of `make clock-report`: 0.530 ns from the mean at most) | R19, 1c3e35d |
+| clock pin slew | 150 ps at typical | 128 ps | R19, 1c3e35d |
+| cells | about 31,000 | 29,391 synthesized, 29,115 by sign-off's count (ROI_QUEUE_DEPTH 40) | R19, 1c3e35d |
+| core utilization | 52% | 51.60% routed | R19, 1c3e35d |
+| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | R19, 1c3e35d |
+| scan chains | within 10 flops | 8 chains of 1,063 to 1,064 scan flops and a head, all shifting in simulation on the final netlist | R19, 1c3e35d |
+| BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | R19, 1c3e35d |
+| extraction | 0.95 words per cycle | 0.9984 | R19, 1c3e35d |
+| link utilization | 90% | 98.83% | R19, 1c3e35d |
+| static IR drop | 1.6% at the heavier load | 0.28% at BIST (114.0 mW); 0.13% at readout (58.4 mW) | R19, 1c3e35d |
+| layers | signals on Metal1 to Metal5 | met, port terminals included | R19, 1c3e35d |
+| DRC | clean | 0 markers; the kit's extra rules left out, as sign-off does above 10,000 cells | R19, 1c3e35d |
+| LVS | clean | passed (25 of 25 items) | R19, 1c3e35d |
+| equivalence | final netlist equal to RTL | proved | R19, 1c3e35d |
+| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included | R19, 1c3e35d |
+| coverage and mutants | 90% of lines and branches; the sign-off bars | 99.08% and 98.23%; 29 of 30 and 18 of 20 mutants caught (30 of 30 with the link error bench of B04) | R19, 1c3e35d |
 
 ## Use
 
@@ -109,6 +118,8 @@ also needs rumur (Debian package).
 | `make chain-map` | the scan chain map `doc/scan_chains.csv` from the final database (`make check-chain-map` compares it with the shift script's trace) |
 | `make mbist-faults` | every March SS fault primitive through the RTL MBIST, with first failing bank and address checked |
 | `make power-loads` | power and IR drop at both heavy loads |
+| `scripts/power_breakdown.py` | sign-off's power by group and by unit, as tables for the run records |
+| `scripts/power_estimate.tcl` | power of a placed or tree database with a sign-off run's activity, for choosing fixes |
 | `make drc` | quick DRC with the kit's deck on the GDS |
 | `make model` | the Murphi models of the frame store, outside CI |
 
@@ -131,16 +142,17 @@ The open list in [signoff/pending](signoff/pending) holds two rows, both limits 
 sign-off command rather than of the design:
 
 - Output bond pad slew at slow, and the same at typical. The 19 output bond pad pins are
-  judged against the core's 1.0 ns slew limit (R16: tdo 1.989 ns and the link outputs
+  judged against the core's 1.0 ns slew limit (R19: tdo 1.982 ns and the link outputs
   1.563 ns at slow, 1.064 and 1.026 ns at typical). They lie on the board-facing node of the
   output pads' pad pins, which are listed under [[timing.macro_pin]] and held to the pads'
   tables, but the command takes only macro and pad pins there, and the kit's bond pad is a
-  cover cell (signoff 1.6d: "matches no macro or pad pin"). Every output pad of the kit,
+  cover cell (signoff 1.6d: "matches no macro or pad pin", tried again in this session's
+  signoff 1.6d on R16's build with the same answer). Every output pad of the kit,
   by its own tables at slow, has an edge slower than 1.0 ns into a board load of 2 pF
   (sg13g2_IOPadOut30mA falls in 1.47 ns), so no choice of pad meets the core limit at that
   node. `make bondpad-slew` stands in: each bond pad pin's slew is at
-  most its pad pin's (1.563 against 2.084 ns, tdo 1.989 against 2.652 ns at slow) and each
-  pad works inside its own tables. It passed on R16's layout, and its failing case (a 20 pF
+  most its pad pin's (1.563 against 2.084 ns, tdo 1.983 against 2.643 ns at slow) and each
+  pad works inside its own tables. It passed on R18's and R19's layout, and its failing case (a 20 pF
   board) fails.
 
 Mutant survivors:
@@ -148,17 +160,29 @@ Mutant survivors:
 - Mutant 96 (control, the BIST observe sampling condition) and mutant 104 (control, a reset
   synchronizer's scan bypass) survive every bench. They change no pin under the
   specification's clocks, as argued in the [B02 record](runs/b02_mutant_survivors.rst).
-- Mutant 24 (scan_en stuck at 0 in bank 0's scan enable) survives the design's own bench,
-  which is the count that binds at a release (R17). At RTL it only stops the forced clock of
-  bank 0's read capture flops in shift, which no pin shows, as argued in B02. The internal
-  bench's clock gate check catches it, so `make signoff` counts it caught, and the scan
-  shift simulation catches its netlist form (`tests/cases/scan_shift_bank0_capture_gate.sed`
-  in `make test-scan-shift` fails chain 7).
+- Mutant 29 (a packet dropped at a full command FIFO reported only beside a malformed one)
+  entered the draw with the RTL change of release 1.1 and survived R18 and R19. The link
+  error bench of [B04](runs/b04_dropped_commands.rst) catches it, but it is an extra bench,
+  which does not count at a release, and the pin-level bench is locked at release 1.0.
+- Mutant 24 (scan_en stuck at 0 in bank 0's scan enable) is caught only by the internal
+  bench's clock gate check, so it also survives the count that binds at a release. At RTL
+  it only stops the forced clock of bank 0's read capture flops in shift, which no pin
+  shows, as argued in B02, and the scan shift simulation catches its netlist form
+  (`tests/cases/scan_shift_bank0_capture_gate.sed` in `make test-scan-shift` fails chain 7).
+- No drawn mutant lies in a gate enable of release 1.1. The mutants check runs the benches
+  on a flattened design, where the gating bench's unit checks cannot bind, so a mutant
+  there would be caught only where it changes a pin ([B03](runs/b03_gating_bench.rst)).
 
 Other weaknesses, which sign-off does not fail:
 
-- Three pixel input registers sit 307 to 389 um from their tree buffer, since the ECO does
-  not buffer registers on port paths; the worst clock pin slew is 122 ps at typical.
+- The pix_clk port skew rose from 0.322 ns in release 1.0 to 0.485 ns at slow in 1.1,
+  against 0.5 ns. The farthest register is chain 0's head, whose clock inverter the tree
+  step places by the mean arrival of the other pixel registers, and the smaller leaf
+  buffers moved that mean. The clock pin slew rose from 122 to 128 ps at typical. Both are
+  within their limits. The setup slack fell from +0.313 to +0.303 ns and branch coverage
+  from 98.25% to 98.23%; hold, IR drop, cells and utilization improved.
+- Pixel input registers on port paths keep their tree net, since the ECO does not buffer
+  registers on port paths.
 - Supply port terminals are on the bond pads' Metal5 with the signal ports, so sign-off
   feeds its IR analysis there rather than on TopMetal2. IOVDD and IOVSS were not analysed
   for drop.
