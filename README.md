@@ -35,7 +35,8 @@ logic in the channel.
 
 A release is the design at its commit, rebuilt from an empty folder. Release 1.0 is built
 again with `git checkout 64e3f7d` in a fresh clone, an empty `build/`, and `make signoff`
-(about 3.5 hours), which gave R14's database bit for bit in R16. Each release holds, all
+(about 3.5 hours), which gave R14's database bit for bit in R16. Release 1.1 is built
+the same way from 1c3e35d (R19, 3 h 19 min beside another run). Each release holds, all
 rebuilt by `make` from the committed files:
 
 - the GDS with seal ring and fill (`make gds`, `build/knifefish/6_final.gds`);
