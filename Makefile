@@ -37,7 +37,8 @@ FLOORPLAN_INPUTS := flow/floorplan.tcl flow/outline.tcl $(BUILD)/1_synth.v
 PDN_INPUTS := flow/pdn.tcl $(BUILD)/2_1_floorplan.odb
 GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/layers.tcl $(BUILD)/2_2_pdn.odb
 SCAN_INPUTS := flow/scan.tcl $(BUILD)/3_1_global_place.odb
-DETAIL_PLACE_INPUTS := flow/detail_place.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/3_2_scan.odb
+SPARES_INPUTS := flow/spares.tcl $(BUILD)/3_2_scan.odb
+DETAIL_PLACE_INPUTS := flow/detail_place.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/3_3_spares.odb
 
 $(STAMPS)/synth.hash: FORCE
 	$(call stamp,kit synth,$(SYNTH_INPUTS),synth)
@@ -54,8 +55,11 @@ $(STAMPS)/global_place.hash: $(BUILD)/2_2_pdn.odb FORCE
 $(STAMPS)/scan.hash: $(BUILD)/3_1_global_place.odb FORCE
 	$(call stamp,kit scan,$(SCAN_INPUTS),scan)
 
-$(STAMPS)/detail_place.hash: $(BUILD)/3_2_scan.odb FORCE
-	$(call stamp,kit place,$(DETAIL_PLACE_INPUTS) NUM_CORES=$(NUM_CORES),detail_place)
+$(STAMPS)/spares.hash: $(BUILD)/3_2_scan.odb FORCE
+	$(call stamp,kit floorplan place spare,$(SPARES_INPUTS),spares)
+
+$(STAMPS)/detail_place.hash: $(BUILD)/3_3_spares.odb FORCE
+	$(call stamp,kit place spare,$(DETAIL_PLACE_INPUTS) NUM_CORES=$(NUM_CORES),detail_place)
 
 $(BUILD)/1_synth.v: $(STAMPS)/synth.hash
 	TMPDIR=/tmp $(call TIME,synth) yosys -c flow/synth.tcl > $(LOGS)/synth.log 2>&1
@@ -71,6 +75,9 @@ $(BUILD)/3_1_global_place.odb: $(STAMPS)/global_place.hash
 
 $(BUILD)/3_2_scan.odb: $(STAMPS)/scan.hash
 	$(call TIME,scan) $(OPENROAD) flow/scan.tcl > $(LOGS)/scan.log 2>&1
+
+$(BUILD)/3_3_spares.odb: $(STAMPS)/spares.hash
+	$(call TIME,spares) $(OPENROAD) flow/spares.tcl > $(LOGS)/spares.log 2>&1
 
 $(BUILD)/3_place.odb: $(STAMPS)/detail_place.hash
 	$(call TIME,detail_place) $(OPENROAD) flow/detail_place.tcl > $(LOGS)/detail_place.log 2>&1

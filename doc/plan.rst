@@ -549,6 +549,89 @@ drop is 0.30% on VDD and 0.33% on VSS with this grid, against 3.70% and 5.79% wi
 fed from the corners. Sign-off measured 0.31% on the routed R13 database at its BIST load of
 120.3 mW, and 0.16% at the full readout (66.6 mW).
 
+Spare cells
+-----------
+
+The base layers carry spare cells, so that a late functional change can be made in the
+metal layers alone. They are placed after global placement by ``flow/spares.tcl``, with the
+settings under ``spare`` in ``flow/config.tcl``, and are fixed once legalized.
+
+Each cluster holds the cells that one small change of this design needs. The likely changes
+are a register field or status bit, a counter or compare condition, a state machine
+transition, a mux select, and an output's polarity or enable.
+
+.. list-table:: Contents of one cluster
+   :header-rows: 1
+
+   * - cell
+     - count
+     - use
+   * - sg13g2_inv_2
+     - 2
+     - polarity of an output or enable, the inverted input of a compare
+   * - sg13g2_nand2_1
+     - 2
+     - an added term of an enable or a decoded state
+   * - sg13g2_nor2_1
+     - 2
+     - an added term of a clear or hold condition
+   * - sg13g2_a21oi_1
+     - 1
+     - a next-state term with a priority input
+   * - sg13g2_o21ai_1
+     - 1
+     - a compare condition qualified by a valid
+   * - sg13g2_mux2_1
+     - 1
+     - a changed select, or a field taken from another source
+   * - sg13g2_xor2_1
+     - 1
+     - one bit of an equality compare, or a programmable polarity
+   * - sg13g2_buf_2
+     - 1
+     - a repeater on a new wire longer than about 300 um
+   * - sg13g2_sdfrbpq_1
+     - 2
+     - a status bit or a state bit, with asynchronous reset
+   * - sg13g2_tielo
+     - 4
+     - tie of the 32 inputs, at the kit's fanout of 8
+
+A cluster has 13 spare cells. A register field of two bits with its decode uses about half
+a cluster, and a state transition with a new condition uses the gates of one cluster and
+none of its flops, so one cluster serves one change and two neighbouring clusters serve the
+largest change expected. The customary budget of 1 to 2% of the standard cells (29,115 in
+release 1.1) is 290 to 580 cells. Thirty clusters give 390 spare cells (1.3%) and 120 ties,
+about 7,800 um2 or 0.3 points of utilization.
+
+Three clusters stand at the registers nearest the pads of each port group (pixel bus on the
+south edge, link buses on the north edge, clock, reset and test ports on the west edge). The
+other 27 are seeded farthest first from the register positions after global placement,
+then each is moved to the centre of its registers' Manhattan extent until the longest reach
+no longer shrinks, and then a quarter of the way to the mean of its registers on each pass
+while the reach stays within 350 um. Clusters therefore sit along the channel where the
+units' registers are, and more closely where registers are dense. Every register lies
+within 350 um (Manhattan) of a cluster centre; the stage stops with an error otherwise. On
+the 1.1 netlist the reach was 300 um after the extent passes and 346 um after the density
+passes. The macro keep-outs are hard blockages and the pad ring lies outside the rows, so
+detailed placement puts no spare cell in either.
+
+Every spare input is tied low through its cluster's tie cells, and every output is left
+unconnected. The spare cells, their ties and their tie nets are dont_touch, and all are
+FIRM after detailed placement, so that neither repair nor the tree builder moves them. The
+spare flops are not dont_touch, because the tree builder stops on a dont_touch flop
+(ODB-0370). Their clock, reset, data, scan data and scan enable pins are tied low, so the
+tree leaves them out and they are held in reset. The scan shift simulation and the chain map
+count them apart from the chains, and fail if one is clocked.
+
+A spare flop that a change uses is a scan flop, so the change can stitch it into the nearest
+chain in metal: the flop's scan data input takes the previous chain element's output, the
+next element's scan data input takes the flop's output, and its scan enable joins the
+nearest scan_en buffer. That chain grows by one flop, which the balance of 10 flops allows,
+and the scan patterns are regenerated. A used flop left out of the chains has its output
+observed only through the logic it feeds, and its stuck-at faults on the data side are not
+covered by scan.
+
 Timing budgets
 --------------
 

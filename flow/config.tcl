@@ -99,6 +99,30 @@ set place(max_wire_length_um) 600
 set place(derate) 0.05
 set place(worst_paths) 10
 
+# spare cells
+# One cluster holds what a metal-only change of a register field, a counter compare, a state
+# transition, a mux select or an output's polarity needs; inputs are tied low through ties of
+# the kit's fanout, outputs are open. Spare flops are scan flops, so that a change can stitch
+# a used one into the nearest chain.
+set spare(prefix) spare
+set spare(cells) {
+  sg13g2_inv_2 2
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_buf_2 1
+  sg13g2_sdfrbpq_1 2
+}
+set spare(tie) sg13g2_tielo
+set spare(tie_port) L_LO
+set spare(clusters) 30
+set spare(port_groups) {south north west}
+set spare(iterations) 30
+set spare(max_distance_um) 350
+
 # clock tree
 set cts(max_fanout) 8
 set cts(buffer_distance_um) 400

@@ -1,6 +1,6 @@
 source flow/config.tcl
 
-read_db $build/3_2_scan.odb
+read_db $build/3_3_spares.odb
 foreach lib $kit(slow_libs) {
   read_liberty $lib
 }
@@ -66,6 +66,13 @@ foreach net $clock_nets {
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# spare cells fixed where legalized
+foreach inst [$block getInsts] {
+  if {[string match "$spare(prefix)_*" [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS

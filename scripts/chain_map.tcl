@@ -137,9 +137,16 @@ proc clock_of {iterm} {
 
 # chain elements: scan flops, chain heads and lockup latches, each with its scan data input
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[regexp "^$spare(prefix)_\\d+_" $name] && [$inst findITerm CLK] ne "NULL"} {
+    if {[lindex [clock_of [$inst findITerm CLK]] 0] ne ""} {
+      fail "spare flop $name is clocked"
+    }
+    set spare($inst) 1
+    incr spare_flops
+  } elseif {[$inst findITerm SCD] ne "NULL"} {
     set kind($inst) flop
     set data_pin($inst) [$inst findITerm SCD]
     set clock_pin($inst) [$inst findITerm CLK]
@@ -154,7 +161,7 @@ foreach inst [$block getInsts] {
     set clock_pin($inst) [$inst findITerm GATE_N]
   }
 }
-puts "scan flops: [llength $scan_flops]"
+puts "scan flops: [llength $scan_flops], spare flops with a tied clock: $spare_flops"
 
 # who follows whom
 foreach inst [array names kind] {
@@ -368,7 +375,7 @@ foreach inst [$block getInsts] {
   if {$pin eq "NULL"} {
     set pin [$inst findITerm GATE_N]
   }
-  if {$pin eq "NULL" || [info exists kind($inst)] || [regexp {^sg13g2_s?lgcp_} [master_of $inst]]} {
+  if {$pin eq "NULL" || [info exists kind($inst)] || [info exists spare($inst)] || [regexp {^sg13g2_s?lgcp_} [master_of $inst]]} {
     continue
   }
   lassign [clock_of $pin] port inverted

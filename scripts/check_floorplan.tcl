@@ -284,9 +284,10 @@ proc successor {net} {
   return {}
 }
 
+# spare flops stay off the chains until a change uses them
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![regexp "^$spare(prefix)_\\d+_" [$inst getName]]} {
     incr scan_flops
   }
 }

@@ -21,6 +21,8 @@ REPORT_LINE = re.compile(r"^(\d+)\s+(\S+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(.+)
 HEAD_NAME = re.compile(r"^scan_head_\d+$")
 INSTANCE_LINE = re.compile(r"^\s*(\w+)\s+(?:\\(\S+)|([A-Za-z_][\w$]*))\s*\(")
 TEST_CLOCK_PAD = "u_pad_tck"
+# spare flops of the base layers, with their clock tied low until a change uses them
+SPARE_NAME = re.compile(r"^spare_\d+_")
 PATTERNS = 4
 OBSERVE_REGISTER = "observe_register"
 FAULT_LINE = re.compile(r"^(net|pin)\s+(\S+)\s+(\S+)\s+([01])$")
@@ -117,11 +119,14 @@ def flip_flops(liberty, clock_roots):
     heads = 0
     plain = []
     test_clock = 0
+    spares = 0
     for line in clock_roots.read_text().splitlines():
         master, root, name = line.split(" ", 2)
         if master not in scan_cells and master not in plain_cells:
             continue
-        if root == TEST_CLOCK_PAD:
+        if SPARE_NAME.match(plain_name(name)) and SPARE_NAME.match(plain_name(root)):
+            spares += 1
+        elif root == TEST_CLOCK_PAD:
             test_clock += 1
         elif master in scan_cells:
             scan += 1
@@ -129,7 +134,7 @@ def flip_flops(liberty, clock_roots):
             heads += 1
         else:
             plain.append(name)
-    return scan, heads, plain, test_clock
+    return scan, heads, plain, test_clock, spares
 
 
 def write_netlist(database, netlist, clock_roots, work, deadline, extra=""):
@@ -711,7 +716,7 @@ def main():
     failed = 0
 
     # every flop outside the tck domain on a chain
-    scan_flops, head_flops, plain_flops, test_clock_flops = flip_flops(kit["liberty"], clock_roots)
+    scan_flops, head_flops, plain_flops, test_clock_flops, spare_flops = flip_flops(kit["liberty"], clock_roots)
     if plain_flops or scan_flops != report_flops or head_flops != report_heads:
         unscanned = f", {len(plain_flops)} without a scan input (first {plain_flops[0]})" if plain_flops else ""
         print(f"FAIL coverage: {scan_flops} scan flops and {head_flops} chain heads outside the tck domain, "
@@ -719,7 +724,8 @@ def main():
         failed += 1
     else:
         print(f"PASS coverage: {scan_flops} scan flops and {head_flops} chain heads outside the tck domain and "
-              f"in the report, no other flop outside it, {test_clock_flops} flops on tck")
+              f"in the report, no other flop outside it, {test_clock_flops} flops on tck, "
+              f"{spare_flops} spare flops with a tied clock")
         passed += 1
 
     # TAP entry
