@@ -130,6 +130,7 @@ set cts(buffers) {sg13g2_buf_4 sg13g2_buf_8}
 set cts(root_buffer) sg13g2_buf_8
 set cts(tree_buffer) sg13g2_buf_8
 set cts(leaf_buffer) sg13g2_buf_4
+set cts(head_inverter) sg13g2_inv_16
 set cts(hold_margin) 0.1
 
 # scan

@@ -99,88 +99,91 @@ connect_pin $earliest $select_pin
 puts "$clock_mux_name select on $earliest"
 estimate_parasitics -placement
 
-# chain heads near the mean arrival of the pix_clk port registers
-# Each chain head takes the falling edge of pix_clk through its own inverter, which the tree
-# builder hangs on a leaf. The pad's slower fall and the inverter then put the heads about
-# 1 ns after the mean arrival of the other pix_clk port registers at the slow corner, twice
-# the port skew that sign-off allows. Each inverter is moved up its branch to the tree net
-# whose falling arrival brings the head closest to that mean, on a driver below the
-# fanout limit.
-set head_pins [get_pins scan_head_*/CLK]
-set port_arrivals {}
+# chain heads on one inverter at the top of the pix_clk tree
+# Each chain head takes the falling edge of pix_clk, and the pad's fall is 0.6 ns slower than
+# its rise at the slow corner. Hung on leaves, the heads came about 1 ns after the mean arrival
+# of the other pix_clk port registers. Their own inverters, moved up to the top nets, sat at
+# the end of 0.5 to 1.3 mm of wire with input slews near 0.6 ns and still ended up to 0.49 ns
+# late at sign-off. The heads in each group of the fanout limit now share one strong inverter
+# placed among them, whose input is the first net below the pad driver.
+set block [ord::get_db_block]
+set heads {}
+foreach inst [$block getInsts] {
+  if {[regexp {^scan_head_\d+$} [$inst getName]]} {
+    lappend heads [list $inst [lindex [$inst getLocation] 0]]
+  }
+}
+if {[llength $heads] == 0} {
+  error "no chain heads found"
+}
+set leaf [[[[[[lindex $heads 0 0] findITerm CLK] getNet] getFirstOutput] getInst] findITerm A]
+set top [$leaf getNet]
+while {1} {
+  set driver [$top getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    error "[$top getName]: no buffered path to the pix_clk pad"
+  }
+  set upper [[[$driver getInst] findITerm A] getNet]
+  set upper_driver [$upper getFirstOutput]
+  if {$upper_driver ne "NULL" && [string match sg13g2_IOPad* [[[$upper_driver getInst] getMaster] getName]]} {
+    break
+  }
+  set top $upper
+}
+set inverter_master [[ord::get_db] findMaster $cts(head_inverter)]
+set heads [lsort -integer -index 1 $heads]
+set group 0
+for {set first 0} {$first < [llength $heads]} {incr first $cts(max_fanout)} {
+  set inverter [odb::dbInst_create $block $inverter_master scan_head_clock_$group]
+  set net [odb::dbNet_create $block scan_head_clock_$group]
+  $net setSigType CLOCK
+  [$inverter findITerm A] connect $top
+  [$inverter findITerm Y] connect $net
+  set xs {}
+  set ys {}
+  foreach item [lrange $heads $first [expr {$first + $cts(max_fanout) - 1}]] {
+    set clock_pin [[lindex $item 0] findITerm CLK]
+    set old_net [$clock_pin getNet]
+    set old_inverter [[$old_net getFirstOutput] getInst]
+    $clock_pin disconnect
+    if {[llength [$old_net getITerms]] == 1} {
+      odb::dbInst_destroy $old_inverter
+      odb::dbNet_destroy $old_net
+    }
+    $clock_pin connect $net
+    lassign [[lindex $item 0] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  $inverter setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $inverter setPlacementStatus PLACED
+  incr group
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
 set head_clock_pins {}
 foreach pin [all_registers -clock [get_clocks $scan(head_clock_port)] -clock_pins] {
   dict set head_clock_pins [get_full_name $pin] 1
 }
+set port_arrivals {}
 foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
-  set cell [get_cells -of_objects $pin]
-  if {[string match scan_head_* [get_full_name $cell]]} {
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  if {[string match scan_head_* $cell] || ![dict exists $head_clock_pins $cell/CLK]} {
     continue
   }
-  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-  if {$clock_pin eq ""} {
-    continue
-  }
-  if {[dict exists $head_clock_pins [get_full_name $clock_pin]]} {
-    lappend port_arrivals [get_property $clock_pin arrival_max_rise]
-  }
-}
-if {[llength $port_arrivals] == 0 || [llength $head_pins] == 0} {
-  error "no pix_clk port registers or chain heads found"
+  lappend port_arrivals [get_property [get_pins $cell/CLK] arrival_max_rise]
 }
 set half_period [expr {[get_property [get_clocks $scan(head_clock_port)] period] / 2.0}]
-set target [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals] + $half_period}]
-puts [format "chain heads: %d pix_clk port registers at the slow corner, mean arrival %.3f ns" \
-  [llength $port_arrivals] [expr {$target - $half_period}]]
-# The move is repeated from the new net, since the wire to a higher net adds its own delay.
-for {set pass 0} {$pass < 3} {incr pass} {
-  foreach pin $head_pins {
-    set head_name [get_full_name [get_cells -of_objects $pin]]
-    set inverter [[[[$block findInst $head_name] findITerm CLK] getNet] getFirstOutput]
-    if {$inverter eq "NULL" || ![string match sg13g2_inv_* [[[$inverter getInst] getMaster] getName]]} {
-      error "$head_name: no clock inverter"
-    }
-    set inverter [$inverter getInst]
-    set inverter_input [$inverter findITerm A]
-    set arrival [get_property $pin arrival_max_rise]
-    set leaf [$inverter_input getNet]
-    set leaf_fall [get_property [get_pins [[[$leaf getFirstOutput] getInst] getName]/X] arrival_max_fall]
-    # walk up the branch, buffer by buffer, and keep the best net
-    set best $leaf
-    set best_error [expr {abs($arrival - $target)}]
-    set net $leaf
-    while {1} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-        break
-      }
-      set net [[[$driver getInst] findITerm A] getNet]
-      set upper [$net getFirstOutput]
-      if {$upper eq "NULL" || ![string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} {
-        break
-      }
-      set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
-      set estimate [expr {$arrival - $leaf_fall \
-        + [get_property [get_pins [[$upper getInst] getName]/X] arrival_max_fall]}]
-      if {$loads < $cts(max_fanout) && abs($estimate - $target) < $best_error - 0.05} {
-        set best $net
-        set best_error [expr {abs($estimate - $target)}]
-      }
-    }
-    if {$best ne $leaf} {
-      $inverter_input disconnect
-      $inverter_input connect $best
-    }
-  }
-  estimate_parasitics -placement
-}
-foreach pin $head_pins {
-  set inverter [[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] findITerm CLK] getNet] getFirstOutput]
-  puts [format "%s on %s: arrival %.3f ns after the falling edge, %+.3f ns from the mean, inverter input slew %.3f ns" \
-    [get_full_name $pin] [[[[$inverter getInst] findITerm A] getNet] getName] \
-    [expr {[get_property $pin arrival_max_rise] - $half_period}] \
-    [expr {[get_property $pin arrival_max_rise] - $target}] \
-    [get_property [get_pins [[$inverter getInst] getName]/A] slew_max]]
+set mean [expr {[tcl::mathop::+ {*}$port_arrivals] / [llength $port_arrivals]}]
+puts [format "chain heads on %s: %d other pix_clk port registers, mean arrival %.3f ns" \
+  [$top getName] [llength $port_arrivals] $mean]
+foreach item $heads {
+  set pin [get_pins [[lindex $item 0] getName]/CLK]
+  puts [format "%s: %.3f ns after the falling edge, %+.3f ns from the mean, slew %.3f ns" \
+    [get_full_name $pin] [expr {[get_property $pin arrival_max_rise] - $half_period}] \
+    [expr {[get_property $pin arrival_max_rise] - $half_period - $mean}] [get_property $pin slew_max]]
 }
 
 report_clock_skew -setup -digits 3 > $build/reports/cts_skew.txt

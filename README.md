@@ -56,6 +56,16 @@ which sign-off leaves out at a release. The release runs were made on R18's buil
 R19's database: R20 from a checkout of 1c3e35d, whose runs/signoff.csv still held release
 1.0's figures, and R21 from d021372, which records R19's.
 
+### After release 1.1
+
+The commits after 46230aa change the layout and are not a release. The flow places 390
+spare cells in 30 clusters after global placement (`flow/spares.tcl`, settings under
+`spare` in `flow/config.tcl`, plan in the specification's spare cell section), so that a
+later change can be made in metal alone. The chain heads now share one sg13g2_inv_16 on the
+first net below the pix_clk pad driver. This development has been built to the clock tree
+and global routing only; it has had no routed run and no sign-off, and the spare cell map
+and its check are not written yet. Release 1.1's figures above stand for 1c3e35d alone.
+
 ## RTL freeze
 
 The RTL is frozen at commit 61deeda. A later change to `rtl/` needs a reason from a
@@ -104,7 +114,7 @@ also needs rumur (Debian package).
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
 | `make ci` | sign-off lock, design, bench, coverage and mutants and the March SS fault list, beside the flow to placement, the early sign-off on the placed database, the floorplan check, the reset four-state check, the scan shift simulation and the failing cases of the project's checks |
-| `make place` | synthesis, floorplan, power grid, placement and scan stitching into `build/knifefish/` |
+| `make place` | synthesis, floorplan, power grid, placement, scan stitching and spare cells into `build/knifefish/` |
 | `make gds` | clock tree with test-mode hold repair, routing, two ECO rounds each on parasitics extracted from its input, delay cells on the scan outputs and a third ECO round, final database and netlist, GDS with seal ring and fill |
 | `make signoff` | the sign-off command at every check, writing its figures to `runs/signoff.csv`, then the project's own scripts on the final layout (below) |
 | `make views` | hand-off views in `build/knifefish/views/`: GDS, LEF, Liberty and SPEF for each corner, final and synthesized netlists, SDC for each mode |
