@@ -192,11 +192,6 @@ foreach centre $centres {
     $net setDoNotTouch 1
     lappend cells $inst
   }
-  foreach inst $cells {
-    if {[$inst findITerm CLK] eq "NULL"} {
-      $inst setDoNotTouch 1
-    }
-  }
   set offset [expr {-[tcl::mathop::+ {*}[lmap inst $cells {[$inst getMaster] getWidth}]] / 2}]
   foreach inst $cells {
     $inst setLocation [expr {$x + $offset}] $y
@@ -205,7 +200,14 @@ foreach centre $centres {
   }
   incr cluster
 }
+
+# global_connect passes over dont_touch cells, so the supplies are joined first
 global_connect
+foreach inst [$block getInsts] {
+  if {[string match "${spare(prefix)}_*" [$inst getName]] && [$inst findITerm CLK] eq "NULL"} {
+    $inst setDoNotTouch 1
+  }
+}
 puts "spare cells: [expr {$cluster * [tcl::mathop::+ {*}[dict values $spare(cells)]]}] in $cluster clusters"
 
 write_db $build/3_3_spares.odb
