@@ -14,7 +14,7 @@ export DESIGN_JSON SDC_FUNC NUM_CORES
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan pdn place check-floorplan test-floorplan clean FORCE
-.PHONY: ci ci-function ci-flow model clock-report ddr-checks test-ddr-checks pin-edge bondpad-slew test-bondpad-slew power-loads test-power-loads signoff
+.PHONY: ci ci-function ci-flow model clock-report clock-tree-levels test-clock-tree-levels ddr-checks test-ddr-checks pin-edge bondpad-slew test-bondpad-slew power-loads test-power-loads signoff
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -107,9 +107,26 @@ REPORT_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 clock-report: $(CLOCK_REPORT_DB)
 	for pair in $(REPORT_CORNERS); do \
 	  DATABASE=$(CLOCK_REPORT_DB) CORNER=$${pair%%:*} $(if $(PARASITICS),SPEF=$(PARASITICS)/$${pair#*:}.spef) \
+	    PORT_TABLE=$(BUILD)/reports/port_registers_$${pair%%:*}.txt \
 	    $(OPENROAD) scripts/clock_report.tcl || exit 1; \
 	done > $(BUILD)/reports/clock_report.txt
 	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(BUILD)/reports/clock_report.txt
+
+# the clock tree by level and by gated branch, against a tree of the kit's fanout limit
+CLOCK_TREE_DB ?= $(BUILD)/4_cts.odb
+
+clock-tree-levels: $(CLOCK_TREE_DB)
+	DATABASE=$(CLOCK_TREE_DB) $(OPENROAD) scripts/clock_tree_levels.tcl > $(BUILD)/reports/clock_tree_levels.txt
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(BUILD)/reports/clock_tree_levels.txt
+
+# a leaf cut from its parent leaves buffers that no walk reaches, and must fail the count
+test-clock-tree-levels: $(CLOCK_TREE_DB)
+	@if DATABASE=$(CLOCK_TREE_DB) CASE=tests/cases/clock_tree_levels_cut_leaf.tcl \
+	    $(OPENROAD) scripts/clock_tree_levels.tcl > $(LOGS)/clock_tree_levels_cut_leaf.log 2>&1; then \
+	  echo "tests/cases/clock_tree_levels_cut_leaf.tcl: passed the check but must fail"; exit 1; \
+	else \
+	  echo "tests/cases/clock_tree_levels_cut_leaf.tcl: fails as it must"; grep -h '^FAIL' $(LOGS)/clock_tree_levels_cut_leaf.log; \
+	fi
 
 ddr-checks: $(CLOCK_REPORT_DB)
 	for mode in func shift capture bist; do for pair in $(REPORT_CORNERS); do \
@@ -179,6 +196,8 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) bondpad-slew test-bondpad-slew PARASITICS=$(SIGNOFF_OUT)/knifefish/parasitics || status=1; \
 	$(MAKE) chain-map check-chain-map test-chain-map CHAIN_MAP_DB=$(BUILD)/6_final.odb || status=1; \
 	FLOORPLAN_DB=$(BUILD)/6_final.odb $(MAKE) check-floorplan || status=1; \
+	$(MAKE) check-spares SPARE_DB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) clock-tree-levels CLOCK_TREE_DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) power-loads || status=1; \
 	exit $$status
 
@@ -200,7 +219,7 @@ ci-function:
 ci-flow:
 	$(MAKE) place
 	signoff run signoff/knifefish.toml --early $(BUILD)/3_place.odb --out $(SIGNOFF_OUT)/ci_early
-	$(MAKE) check-floorplan test-floorplan
+	$(MAKE) check-floorplan test-floorplan check-spares test-spares
 	$(MAKE) reset-xcheck test-reset-xcheck
 	$(MAKE) scan-shift test-scan-shift scan-observe test-power-loads test-ddr-checks
 
@@ -208,5 +227,6 @@ include flow/backend.mk
 include scripts/reset_xcheck.mk
 include scripts/scan_shift.mk
 include scripts/chain_map.mk
+include scripts/spares.mk
 
 include scripts/mbist_faults.mk

@@ -1,4 +1,4 @@
-# usage: DATABASE=... CORNER=slow|fast [SPEF=...] openroad -exit -no_init scripts/clock_report.tcl
+# usage: DATABASE=... CORNER=slow|fast [SPEF=...] [PORT_TABLE=...] openroad -exit -no_init scripts/clock_report.tcl
 # Insertion delay and skew of each clock at its registers' clock pins, over all of them and
 # over those on port paths, at one corner.
 source flow/config.tcl
@@ -38,9 +38,11 @@ foreach pin [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -f
   }
 }
 
+set table {}
 foreach clock {core_clk pix_clk link_clk tck} {
   set all {}
   set ports {}
+  set port_names {}
   set half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
   foreach pin [all_registers -clock $clock -clock_pins] {
     # A register behind a clock inverter, such as a chain head, captures on the rising edge
@@ -60,6 +62,7 @@ foreach clock {core_clk pix_clk link_clk tck} {
     lappend all $arrival
     if {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]]} {
       lappend ports $arrival
+      lappend port_names [get_full_name [get_cells -of_objects $pin]]
     }
   }
   if {[llength $all] == 0} {
@@ -69,11 +72,24 @@ foreach clock {core_clk pix_clk link_clk tck} {
   set line [format "%-5s %-9s registers %5d  insertion %.3f to %.3f ns  skew %.3f ns" $corner $clock \
     [llength $all] [lindex $all 0] [lindex $all end] [expr {[lindex $all end] - [lindex $all 0]}]]
   if {[llength $ports] > 0} {
-    set ports [lsort -real $ports]
     set mean [expr {[tcl::mathop::+ {*}$ports] / [llength $ports]}]
+    foreach name $port_names arrival $ports {
+      lappend table [list $clock $name $arrival [expr {$arrival - $mean}]]
+    }
+    set ports [lsort -real $ports]
     set farthest [expr {max([lindex $ports end] - $mean, $mean - [lindex $ports 0])}]
     append line [format "  port registers %d, mean %.3f ns, skew %.3f ns, farthest %.3f ns from the mean" \
       [llength $ports] $mean [expr {[lindex $ports end] - [lindex $ports 0]}] $farthest]
   }
   puts $line
+}
+
+# every port register against its clock's mean
+if {[info exists ::env(PORT_TABLE)]} {
+  set out [open $::env(PORT_TABLE) w]
+  puts $out [format "%-8s %-60s %10s %10s" clock register arrival offset]
+  foreach row [lsort -index 0 [lsort -real -decreasing -index 3 $table]] {
+    puts $out [format "%-8s %-60s %10.3f %+10.3f" {*}$row]
+  }
+  close $out
 }
