@@ -71,6 +71,147 @@ foreach buffer [$block getInsts] {
 global_connect
 puts "clock buffers split for fanout: $split"
 
+# gated branch leaves filled to the fanout limit
+# The tree builder clusters sinks only on nets of more than 200 sinks, so each gated branch
+# was bisected down to leaves of about five sinks. Under each clock gate the register clock
+# pins of its leaves are dealt again by position into groups of eight. Each group goes to the
+# nearest leaf, which moves to the group's centre; the other leaves and the buffers that feed
+# only them are removed.
+proc split_by_position {sinks count} {
+  if {$count == 1} {
+    return [list $sinks]
+  }
+  set xs [lmap item $sinks {lindex $item 1}]
+  set ys [lmap item $sinks {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sinks [lsort -integer -index $axis $sinks]
+  set lower [expr {$count / 2}]
+  set size [expr {int(ceil([llength $sinks] * $lower / double($count)))}]
+  return [concat [split_by_position [lrange $sinks 0 [expr {$size - 1}]] $lower] \
+    [split_by_position [lrange $sinks $size end] [expr {$count - $lower}]]]
+}
+
+# clock buffers without loads, and the buffers that fed only them
+proc remove_unloaded_buffers {block names} {
+  set removed 0
+  while {[llength $names] > 0} {
+    set names [lassign $names name]
+    set buffer [$block findInst $name]
+    if {$buffer eq "NULL"} {
+      continue
+    }
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm X] getNet]
+    if {$output ne "NULL"} {
+      if {[llength [$output getBTerms]] > 0} {
+        continue
+      }
+      if {[llength [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]] > 0} {
+        continue
+      }
+    }
+    odb::dbInst_destroy $buffer
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+    if {$input ne "NULL"} {
+      set driver [$input getFirstOutput]
+      if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+        lappend names [[$driver getInst] getName]
+      }
+    }
+  }
+  return $removed
+}
+
+set leaves_before 0
+set leaves_after 0
+set removed 0
+foreach gate [$block getInsts] {
+  if {![string match *lgcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set leaves {}
+  set sinks {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match clkbuf_* [$buffer getName]]} {
+        continue
+      }
+      set output [[$buffer findITerm X] getNet]
+      set loads {}
+      set leaf 1
+      foreach load [$output getITerms] {
+        if {![$load isInputSignal]} {
+          continue
+        }
+        set inst [$load getInst]
+        if {[$inst isBlock] || ![[$inst getMaster] isSequential] || [string match *lgcp* [[$inst getMaster] getName]]} {
+          set leaf 0
+        }
+        lappend loads [list $load {*}[$inst getLocation]]
+      }
+      if {$leaf} {
+        lappend leaves $buffer
+        lappend sinks {*}$loads
+      } else {
+        lappend nets $output
+      }
+    }
+  }
+  set count [expr {int(ceil([llength $sinks] / double($cts(max_fanout))))}]
+  if {$count >= [llength $leaves]} {
+    continue
+  }
+  incr leaves_before [llength $leaves]
+  incr leaves_after $count
+
+  set groups [split_by_position $sinks $count]
+  set pairs {}
+  set centres {}
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    lappend centres [list $x $y]
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] leaf_x leaf_y
+      lappend pairs [list [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}] [expr {[llength $centres] - 1}] $leaf]
+    }
+  }
+  set kept {}
+  set chosen {}
+  foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance index leaf
+    if {[dict exists $chosen $index] || [dict exists $kept $leaf]} {
+      continue
+    }
+    dict set chosen $index $leaf
+    dict set kept $leaf $index
+  }
+
+  dict for {index leaf} $chosen {
+    set net [[$leaf findITerm X] getNet]
+    foreach item [lindex $groups $index] {
+      set iterm [lindex $item 0]
+      if {[$iterm getNet] ne $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    $leaf setLocation {*}[lindex $centres $index]
+    $leaf setPlacementStatus PLACED
+  }
+
+  set emptied [lmap leaf $leaves {expr {[dict exists $kept $leaf] ? [continue] : [$leaf getName]}}]
+  incr removed [remove_unloaded_buffers $block $emptied]
+}
+puts "gated branch leaves $leaves_before filled into $leaves_after, clock buffers removed: $removed"
+
 estimate_parasitics -placement
 detailed_placement
 
@@ -159,6 +300,7 @@ for {set first 0} {$first < [llength $heads]} {incr first $cts(max_fanout)} {
   $inverter setPlacementStatus PLACED
   incr group
 }
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -204,8 +346,18 @@ set_false_path -to $forwarded_outputs
 foreach {kind name value} $place(repair_free) {
   unset_case_analysis [get_$kind $name]
 }
+# Clock nets are held while repair runs. Setup repair otherwise put a buffer into the tck
+# tree, which moved the tdo launch 0.16 ns later and spread tck's registers by 0.4 ns.
+set block [ord::get_db_block]
+set clock_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
+foreach net $clock_nets {
+  $net setDoNotTouch 1
+}
 repair_timing -setup -repair_tns 100 -max_utilization $place(max_utilization_pct)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $place(max_utilization_pct)
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
 foreach {kind name value} $place(repair_free) {
   set_case_analysis $value [get_$kind $name]
 }
