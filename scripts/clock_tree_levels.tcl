@@ -96,15 +96,25 @@ foreach clock [all_clocks] {
 }
 
 # every buffer and inverter on a clock net in the design
+# The link output pad drivers sit behind the output muxes, whose select is link_clk, so their
+# nets are marked as clock nets once the design is routed. They drive pads, not a tree.
 set design_count 0
+set pad_drivers 0
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
     continue
   }
   set clock_nets [lmap iterm [$inst getITerms] {expr {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" ? 1 : [continue]}}]
-  if {[llength $clock_nets] > 0} {
-    incr design_count
+  if {[llength $clock_nets] == 0} {
+    continue
   }
+  set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+  set loads [lmap term [[$output getNet] getITerms] {expr {[$term isInputSignal] ? [[[$term getInst] getMaster] getName] : [continue]}}]
+  if {[llength $loads] > 0 && [llength [lsearch -all -inline -not -glob $loads sg13g2_IOPad*]] == 0} {
+    incr pad_drivers
+    continue
+  }
+  incr design_count
 }
 
 set by_level {}
@@ -172,7 +182,7 @@ dict for {master count} $by_master {
 
 puts ""
 puts "total: [dict size $buffers] clock buffers and inverters walked, $level_sum by level, $branch_sum by branch,\
-  $design_count on clock nets in the design; [dict size $branch_clock] branches, ideal $ideal_sum"
+  $design_count on clock nets in the design and $pad_drivers pad drivers aside; [dict size $branch_clock] branches, ideal $ideal_sum"
 if {$level_sum != $design_count || $branch_sum != $design_count} {
   fail "clock buffers walked ($level_sum by level, $branch_sum by branch) differ from the $design_count in the design"
 }
