@@ -33,6 +33,7 @@ FLOW_PREFIXES = (
     ("load_slew", "repair buffers"),
     ("hold", "hold buffers"),
     ("eco_", "ECO buffers"),
+    ("spare_", "spare cells"),
 )
 
 

@@ -188,12 +188,19 @@ switch $step {
     set block [ord::get_db_block]
     set routed {}
     set unrouted {}
+    set open_pins {}
     foreach line [split $annotation \n] {
       set name [string trim $line]
       if {$name eq "" || [string match {Found *} $name]} {
         continue
       }
       set pin [get_pins -quiet $name]
+      # the spare cells' outputs are left open, on no net at all
+      set iterm [$block findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+        lappend open_pins $name
+        continue
+      }
       if {[llength $pin] == 1} {
         set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
       } else {
@@ -209,7 +216,7 @@ switch $step {
       "[llength $routed] routed nets without parasitics [lrange $routed 0 4]"
     set pad_nets [llength [lsearch -all $unrouted *:2:1]]
     set loadless [lsearch -all -inline $unrouted *:1:0]
-    puts "FIGURE unrouted_nets [llength $unrouted] pad_connections $pad_nets without_load [llength $loadless] $loadless"
+    puts "FIGURE unrouted_nets [llength $unrouted] pad_connections $pad_nets without_load [llength $loadless] $loadless open_pins [llength $open_pins]"
     lassign [worst -path_delay max] slack endpoint
     puts "FIGURE func_setup_ns $slack $endpoint"
     lassign [worst -path_delay min] slack endpoint
