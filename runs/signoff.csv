@@ -6,17 +6,17 @@ knifefish,bench_link_utilization_pct,98.83
 knifefish,bench_mbist_cycles,11322
 knifefish,bench_readout_end_ns,154393
 knifefish,bench_readout_start_ns,61716
-knifefish,cell_area_um2,964517
+knifefish,cell_area_um2,956840
 knifefish,core_area_um2,5.36019e+06
 knifefish,die_area_um2,1.07297e+07
-knifefish,excepted_endpoints,18522
+knifefish,excepted_endpoints,18510
 knifefish,exceptions,35
-knifefish,hold_slack_ns,0.068379
+knifefish,hold_slack_ns,0.05797
 knifefish,max_delays_ns,168.333
 knifefish,multicycles,0
 knifefish,period_ns,8.333
-knifefish,power_mw,114.036
-knifefish,setup_slack_ns,0.302524
+knifefish,power_mw,112.588
+knifefish,setup_slack_ns,0.325733
 knifefish,synth_cells,29391
-knifefish,timed_endpoints,82555
-knifefish,wire_length_um,4.84424e+06
+knifefish,timed_endpoints,82549
+knifefish,wire_length_um,4.81061e+06
