@@ -8,16 +8,17 @@ flex. Clocks, reset and the test access port are on the west end, and the east e
 pads. The chip is one flat level, ``knifefish``, and is handed over as the views listed
 under "Hand-off views".
 
-The design is not signed off. Release 1.1 is the layout of commit 1c3e35d, built from an
-empty folder by ``make signoff`` in run R19, whose final database is bit for bit that of
-the development run R18 (sha256 8249a767ac91). R19 ended in SIGNOFF OPEN with 28 checks
-passed and only the bond pad slew rows open, each a limit of the sign-off command with the
-project's own check in its place (see "Open items"). Release 1.1 adds clock gates and a
-resized clock tree to release 1.0 (commit 64e3f7d, run R16, final database that of R13), so
-its power, clock and port figures differ. The sections on power, the port register skew and
-the hand-off views, the worst slack of each mode, the DDR data checks and the port slacks of
-the views give release 1.1's figures. The table of sign-off's port slacks was not drawn up
-again for release 1.1 and gives R13's, which are release 1.0's.
+The design is not signed off. Release 1.2 is the layout of commit 022c4bc, built from an
+empty folder by ``make signoff`` in run R24 (final database sha256 6868ec2bc438; run R23
+at commit 1b130ca gave the same database). R24's sign-off ended in SIGNOFF OPEN with 28
+checks passed and only the bond pad slew rows open, each a limit of the sign-off command
+with the project's own check in its place (see "Open items"). Release 1.2 adds 390 spare
+cells, a chain-head inverter shared in the pix_clk tree and a clock tree whose gated
+branches end in leaves of eight sinks to release 1.1 (commit 1c3e35d, run R19, final
+database that of R18), which added clock gates and a resized clock tree to release 1.0
+(commit 64e3f7d, run R16, final database that of R13). The timing, port, power and
+hand-off view figures are release 1.2's. The pad order and the seal ring give release
+1.0's (R13), since no release since has moved a pad.
 Each figure names the run that made it.
 
 Outline
@@ -268,17 +269,17 @@ of 3% of the period and 50 ps for hold.
      - result
      - run
    * - setup and hold in every mode
-     - met at every corner
-     - R13
+     - met at every corner (sign-off's slack check, 78 of 78 items)
+     - R24
    * - port register skew from the mean, slow, over sign-off's port registers (for
        link_clk the 9 input registers; the output stages are judged by the DDR data checks)
-     - pix_clk 0.485 ns, link_clk 0.352 ns, tck 0.437 ns (release 1.0, R13: 0.322, 0.368
-       and 0.439 ns)
-     - R18
+     - pix_clk 0.185 ns, link_clk 0.394 ns, tck 0.579 ns (release 1.1, R18: 0.485, 0.352
+       and 0.437 ns)
+     - R24
    * - data checks at the DDR output multiplexers, 36 in each mode (``make ddr-checks``)
      - func, capture and bist setup 6.744 ns at slow, shift setup 16.144 ns at slow, hold
-       0.220 ns at fast in every mode (release 1.0, R13: 6.343, 15.742 and 0.234 ns)
-     - R18
+       0.181 ns at fast in every mode (release 1.1, R18: 6.744, 16.144 and 0.220 ns)
+     - R24
 
 .. list-table:: Worst slack of each mode over the whole chip
    :header-rows: 1
@@ -288,22 +289,23 @@ of 3% of the period and 50 ps for hold.
      - hold at slow, typical, fast
      - run
    * - func and bist
-     - 0.303, 0.337, 0.310 ns
-     - 0.239, 0.137, 0.068 ns
-     - R18
+     - 0.326, 0.370, 0.342 ns
+     - 0.278, 0.174, 0.058 ns
+     - R24
    * - capture
-     - 0.303, 0.837, 0.810 ns
-     - 0.239, 0.137, 0.069 ns
-     - R18
+     - 0.326, 0.870, 0.842 ns
+     - 0.278, 0.174, 0.101 ns
+     - R24
    * - shift
-     - 0.521, 2.937, 2.910 ns
-     - 0.239, 0.137, 0.069 ns
-     - R18
+     - 0.521, 2.970, 2.942 ns
+     - 0.278, 0.174, 0.101 ns
+     - R24
 
-func and bist take the same port budgets and give the same port slacks. Sign-off gives
-those below.
+The worst slacks above and the port slacks below are those of R24's sign-off timing, on
+sign-off's own extraction of the final database with 5% OCV. func and bist take the same
+port budgets and give the same port slacks, which sign-off gives as below.
 
-.. list-table:: Port slacks in func and bist, R13 sign-off
+.. list-table:: Port slacks in func and bist, R24 sign-off
    :header-rows: 1
 
    * - corner
@@ -312,33 +314,33 @@ those below.
      - link outputs setup, hold
      - tdo setup
    * - slow
-     - 0.346, 0.582 ns
-     - 5.556, 3.246 ns
-     - 1.824, 0.639 ns
-     - 0.706 ns
+     - 0.440, 0.673 ns
+     - 5.879, 3.393 ns
+     - 1.706, 0.642 ns
+     - 0.521 ns
    * - typical
-     - 0.317, 0.366 ns
-     - 7.035, 2.741 ns
-     - 3.101, 0.232 ns
-     - 3.143 ns
+     - 0.370, 0.440 ns
+     - 7.222, 2.869 ns
+     - 3.033, 0.238 ns
+     - 3.030 ns
    * - fast
-     - 0.304, 0.240 ns
-     - 7.848, 2.481 ns
-     - 3.802, 0.048 ns
-     - 4.376 ns
+     - 0.342, 0.290 ns
+     - 7.964, 2.564 ns
+     - 3.751, 0.058 ns
+     - 4.309 ns
 
-The worst pixel input setup is at a scan chain head (pix_data[3] to scan_head_3), on the
-falling edge. The worst link output hold is link_out_data[11] at the fast corner. In shift
-the scan outputs on link_out_data[7:0] keep 20.0 ns of setup at slow and 0.269 ns of hold
-at fast (link_out_data[0]) against link_out_clk at its pad (R13). Two delay cells
+The worst pixel input setup is at a scan chain head (pix_data[6] to scan_head_6), on the
+falling edge, and at the typical and fast corners it is also the worst setup path of the
+chip. The worst link output hold is link_out_data[10] at the fast corner. In shift the
+scan outputs on link_out_data[7:0] keep 20.0 ns of setup at slow and 0.215 ns of hold at
+fast (link_out_data[2]) against link_out_clk at its pad (R24). Two delay cells
 (``sg13g2_dlygate4sd3_1``) between each chain's last flip-flop and its scan-out gate,
 added on the routed database, give that hold. The strobe point is given in the test-mode
 description (Knifefish-DHP test modes, section "Shift").
 
-The views of R18's final database, which is release 1.1's, give the port slacks below,
-flat, with the func SDC view and its OCV and with the SPEF view of each corner. The SPEF is
-the flow's own extraction, on which the func setup slack at slow is 0.096 ns against
-sign-off's 0.303 ns.
+The views of R24's final database give the port slacks below, flat, with the func SDC view
+and its OCV and with the SPEF view of each corner. The SPEF is the flow's own extraction,
+on which the func setup slack at slow is 0.080 ns against sign-off's 0.326 ns.
 
 .. list-table::
    :header-rows: 1
@@ -348,21 +350,22 @@ sign-off's 0.303 ns.
      - link inputs setup, hold
      - link outputs setup, hold
    * - slow
-     - 0.388, 0.429 ns
-     - 5.870, 3.358 ns
-     - 1.628, 0.672 ns
+     - 0.422, 0.657 ns
+     - 5.865, 3.377 ns
+     - 1.668, 0.614 ns
    * - typical
-     - 0.329, 0.285 ns
-     - 7.216, 2.812 ns
-     - 2.997, 0.242 ns
+     - 0.357, 0.431 ns
+     - 7.212, 2.858 ns
+     - 3.005, 0.216 ns
    * - fast
-     - 0.304, 0.207 ns
-     - 7.958, 2.528 ns
-     - 3.730, 0.052 ns
+     - 0.330, 0.279 ns
+     - 7.956, 2.554 ns
+     - 3.727, 0.041 ns
 
 The Liberty views give the delays below at the board load of 5 pF. The forwarded clock has
 edge arcs from link_clk like the data, so a module's timing takes the data against
-link_out_clk from the two delays.
+link_out_clk from the two delays. They are those of abstract timing models, and so
+estimates of the flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -372,19 +375,22 @@ link_out_clk from the two delays.
      - link_clk to link_out_clk
      - tck to tdo
    * - slow
-     - 7.861 to 9.916 ns
-     - 6.126 to 6.887 ns
-     - 6.181 ns
+     - 7.844 to 9.881 ns
+     - 6.107 to 6.869 ns
+     - 6.158 ns
    * - typical
-     - 4.621 to 6.086 ns
-     - 3.545 to 4.212 ns
-     - 3.764 ns
+     - 4.609 to 6.064 ns
+     - 3.532 to 4.198 ns
+     - 3.753 ns
    * - fast
-     - 3.028 to 4.138 ns
-     - 2.311 to 2.876 ns
-     - 2.559 ns
+     - 3.015 to 4.129 ns
+     - 2.298 to 2.861 ns
+     - 2.543 ns
 
-Both tables are from ``make views-check`` on a copy of R18's build at commit a76ddb1.
+Both tables are from ``make views-check`` on R24's build at commit 03eadd2, which differs
+from the release commit 022c4bc only in recorded figures and generated maps. Its parasitics
+step counts the 390 open spare outputs apart, as pins without a net, since commit 6c99f3d;
+before that it stopped there on R23's database.
 
 Power and static IR drop
 ------------------------
@@ -392,8 +398,8 @@ Power and static IR drop
 Sign-off measures power at the typical corner (1.20 V, 25 C) on the final netlist with
 extracted parasitics, over the bench's own windows of each workload, and the static drop on
 the core grid fed at the ten core supply bond pads. The pads' own current is left out.
-``make power-loads`` runs these checks once for each load. On R18's final database, which is
-R19's, it passed 3 of 3 checks, including the check that BIST is the heavier load.
+``make power-loads`` runs these checks once for each load. On R24's final database it
+passed 3 of 3 checks, including the check that BIST is the heavier load.
 
 .. list-table::
    :header-rows: 1
@@ -404,22 +410,22 @@ R19's, it passed 3 of 3 checks, including the check that BIST is the heavier loa
      - static drop
      - run
    * - BIST on all twelve macros at 120 MHz
-     - 114.0 mW (release 1.0: 120.3 mW)
+     - 112.6 mW (release 1.1: 114.0 mW)
      - 3.7 mW
-     - VDD 0.28%, VSS 0.28% (3.39 mV)
-     - R18
+     - VDD 0.26%, VSS 0.28% (3.33 mV)
+     - R24
    * - full readout with extraction at link rate
-     - 58.4 mW (release 1.0: 66.6 mW)
+     - 58.1 mW (release 1.1: 58.4 mW)
      - 30.7 mW
-     - VDD 0.13%, VSS 0.12% (1.54 mV)
-     - R18
+     - VDD 0.11%, VSS 0.12% (1.41 mV)
+     - R24
 
 BIST is the heavier load. The specification allows 2% per rail at 1.25 times it, which is
 1.6% at the load itself. Static drop scales with current, so at 1.25 times the BIST load
-the die drops 0.39% on VSS in release 1.0 (R13) and 0.35% in release 1.1 (R18). The drop
-between the module's supply and the bond pads adds to this, so the module's share of the 2%
-is 1.61% at that current. Taken as core current, 114.0 mW is about 95 mA at 1.20 V, and
-119 mA at 1.25 times, which is about 24 mA for each VDD pad.
+the die drops 0.39% on VSS in release 1.0 (R13), 0.35% in release 1.1 (R18) and 0.35% in
+release 1.2 (R24). The drop between the module's supply and the bond pads adds to this, so
+the module's share of the 2% is 1.61% at that current. Taken as core current, 112.6 mW is
+about 94 mA at 1.20 V, and 117 mA at 1.25 times, which is about 23 mA for each VDD pad.
 
 Test access
 -----------
@@ -498,24 +504,29 @@ warning, or disagrees with another view.
      - 52 of 52 checks passed
    * - ``make test-views-check``, the same views and commit
      - each of the six damaged copies fails at its named check
+   * - ``make views-check`` on R24's build (release 1.2), commit 03eadd2
+     - 52 of 52 checks passed
+   * - ``make test-views-check``, the same views and commit
+     - each of the six damaged copies fails at its named check
 
-The views were built by ``make views`` on R13's final database and on the copy of R18's
-build, which rebuilt no stage.
-Some of the hand-off was not checked. Release 1.1's GDS view is a copy of the file that
-passed R18's DRC and LVS (the same sha256, e317dd2f3e81; R19's differs only in date fields)
-and was checked again only by the read-back above. The SPEF is the flow's own extraction, not sign-off's, and the Liberty models carry
+The views were built by ``make views`` on R13's final database, on the copy of R18's
+build and on R24's build, none of which rebuilt a stage.
+Some of the hand-off was not checked. Release 1.2's GDS view is a copy of the file that
+passed R24's DRC and LVS (the same sha256, 75bd7346df5e) and was checked again only by the
+read-back above. The SPEF is the flow's own extraction, not sign-off's, and the Liberty models carry
 func mode only. Every supply pin of the LEF also lists the core ring and straps on
 TopMetal1 and TopMetal2, which are not bonding points. IOVDD and IOVSS were not analysed
 for drop.
 
 The 71 nets that carry no parasitics each join a pad cell to its bond pad by abutment.
-Every cell output in R13's final netlist has a load, so the repair buffer that drove
-nothing in R09's netlist (``wire17751`` on a link_clk leaf net) no longer exists.
+Every cell output in R24's final netlist has a load except the 390 spare cell outputs,
+which are open by design, and one repair buffer (``wire17439``, an sg13g2_buf_16 on a
+pix_clk leaf net) that drives nothing.
 
 Open items
 ----------
 
-The only rows of R13's sign-off that are not met are the slew of the 19 output bond pad
+The only rows of R24's sign-off that are not met are the slew of the 19 output bond pad
 pins, at the slow and typical corners in every mode. They stand in ``signoff/pending``
 with a ``tool:`` reason and in the run records.
 
@@ -526,13 +537,13 @@ with a ``tool:`` reason and in the run records.
      - figure
      - run
    * - output bond pad slew, slow
-     - 19 pins against the core slew limit of 1.0 ns, tdo 1.989 ns and the link outputs
+     - 19 pins against the core slew limit of 1.0 ns, tdo 1.983 ns and the link outputs
        1.563 ns
-     - R13
+     - R24
    * - output bond pad slew, typical
      - 19 pins against the core slew limit of 1.0 ns, tdo 1.064 ns and the link outputs
        1.026 ns
-     - R13
+     - R24
 
 The bond pad pin is the board-facing node of its output pad. The sign-off command takes
 the output pads' own pad pins under ``[[timing.macro_pin]]`` and holds them to the pads'
@@ -540,9 +551,9 @@ delay tables, but it will not take the bond pad pins, because the kit's bond pad
 COVER cell, so it judges them by the core limit. ``make bondpad-slew`` stands in for
 these rows. It requires each bond pad pin's slew to be at most that of its pad's listed
 pin, with the pad inside its tables, and it passed for all 19 output pads at slow,
-typical and fast on R13.
+typical and fast on R13 and again on R24.
 
-.. list-table:: make bondpad-slew on R13, 5 pF load (tdo 5.25 pF at slow, 5.24 pF otherwise)
+.. list-table:: make bondpad-slew on R24, 5 pF load (tdo 5.25 pF at slow, 5.24 pF otherwise)
    :header-rows: 1
 
    * - corner
@@ -550,7 +561,7 @@ typical and fast on R13.
      - tdo, pad pin and bond pad
    * - slow
      - 2.084, 1.563 ns
-     - 2.652, 1.989 ns
+     - 2.644, 1.983 ns
    * - typical
      - 1.368, 1.026 ns
      - 1.419, 1.064 ns

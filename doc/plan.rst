@@ -613,13 +613,16 @@ while the reach stays within 350 um. Clusters therefore sit along the channel wh
 units' registers are, and more closely where registers are dense. Every register lies
 within 350 um (Manhattan) of a cluster centre; the stage stops with an error otherwise. On
 the 1.1 netlist the reach was 300 um after the extent passes and 346 um after the density
-passes. The macro keep-outs are hard blockages and the pad ring lies outside the rows, so
-detailed placement puts no spare cell in either.
+passes. In release 1.2's final database (run R24) the farthest register lies 343 um from
+the mean position of its nearest cluster's cells. The macro keep-outs are hard blockages
+and the pad ring lies outside the rows, so detailed placement puts no spare cell in
+either.
 
 Every spare input is tied low through its cluster's tie cells, and every output is left
 unconnected. The spare cells, their ties and their tie nets are dont_touch, and all are
-FIRM after detailed placement, so that neither repair nor the tree builder moves them. The
-spare flops are not dont_touch, because the tree builder stops on a dont_touch flop
+FIRM after detailed placement, so that neither repair nor the tree builder moves them.
+Their supply pins are joined before dont_touch is set, because global_connect passes over
+dont_touch cells. The spare flops are not dont_touch, because the tree builder stops on a dont_touch flop
 (ODB-0370). Their clock, reset, data, scan data and scan enable pins are tied low, so the
 tree leaves them out and they are held in reset. The scan shift simulation and the chain map
 count them apart from the chains, and fail if one is clocked.
@@ -631,6 +634,84 @@ nearest scan_en buffer. That chain grows by one flop, which the balance of 10 fl
 and the scan patterns are regenerated. A used flop left out of the chains has its output
 observed only through the logic it feeds, and its stuck-at faults on the data side are not
 covered by scan.
+
+Using a spare means cutting its inputs from the tie net in metal and wiring them to the
+logic. The map of every spare cell, with its position and the unit whose registers are
+nearest, is generated from the final database into ``doc/spare_cells.csv`` by
+``scripts/spare_map.tcl``. ``make check-spares`` holds a database to that map and to this
+plan: every spare present with its cell and position, each cluster complete, inputs on a
+tie of their own cluster, outputs open, supplies joined, cells fixed with dont_touch as
+above, none in a macro keep-out or outside the core, and every register within 350 um of a
+cluster.
+
+Worked examples
+~~~~~~~~~~~~~~~
+
+The two changes below were worked through the map of release 1.2. Distances are Manhattan,
+between cell centres of the final database, and are the length of each new wire before
+routing detours.
+
+A sticky frame overrun flag in bit 16 of ``ROI_DROPPED``, whose upper half reads zero. The
+flag is set by the frame writer's ``frame_overrun`` pulse and cleared only by reset. Bit 16
+of the register read data is a NAND of two select terms
+(``register_read_data[16]_sg13g2_nand2_1_Y``, 16 um from its load, the read request
+register of the command decoder). The flag is added as a third term, with the select that
+already takes ``roi_dropped_count[0]`` into bit 0. Cluster 12 is the nearest, 169 um from
+the read data gate, and one cluster holds the whole change.
+
+.. list-table:: Sticky overrun flag
+   :header-rows: 1
+
+   * - spare
+     - function
+     - new wires
+   * - spare_12_sdfrbpq_1_0
+     - the flag, on core_clk with the register file's reset
+     - CLK to the leaf clkbuf_leaf_14_core_clk_core_regs (six loads), 145 um; RESET_B to the
+       reset buffer fanout9123, 147 um
+   * - spare_12_nor2_1_0
+     - NOR of the flag and ``frame_overrun``
+     - from the frame overrun register's Q, 331 um; from the flag, 31 um
+   * - spare_12_inv_2_0
+     - the flag's next state (flag or overrun)
+     - 19 um from the NOR, 42 um to the flag's D
+   * - spare_12_nand2_1_0
+     - the new select term, low when ``ROI_DROPPED`` is read and the flag is set
+     - from the flag, 38 um; from the select net9249 (nearest pin 218 um)
+   * - spare_12_inv_2_1
+     - the old bit 16, inverted
+     - from the old NAND's output, 138 um
+   * - spare_12_nand2_1_1
+     - the new bit 16
+     - 13 and 15 um from the two inputs in the cluster, 129 um to the read request register
+
+The old NAND's output is cut from its load and drives only the inverter. The new wire from
+the frame overrun register is the longest, at 331 um, but it carries a registered pulse
+with a whole core_clk cycle and one load, so the cluster's buffer is not needed. The flag
+is a scan flop and is stitched into the chain of its nearest neighbour as described above.
+After the change the register read path and the flag's inputs must be timed again at the
+slow corner in func and capture mode, and the register description gains the bit.
+
+An inverted link_out_valid. The valid bit leaves the DDR output stage through
+``u_ddr_data.gen_bit[16].u_mux`` and two delay cells (``gen_delayed.gen_bit[16]``) to its
+pad. An inverter between the mux and the first delay cell inverts it. In reset both stage
+registers are low, so the inverted pin is high, which is idle for an active-low valid.
+
+.. list-table:: Inverted link_out_valid
+   :header-rows: 1
+
+   * - spare
+     - function
+     - new wires
+   * - spare_1_inv_2_0
+     - inverts the mux output
+     - from the mux, 117 um; to the first delay cell, 113 um
+
+The change adds the inverter's delay and about 230 um of wire to link_out_valid alone,
+which moves it against link_out_clk at the pad. ``make ddr-checks`` and the sign-off's
+output timing at both corners must therefore be run on the changed database. If the data
+checks lose margin, the cluster's buffer (spare_1_buf_2_0) can delay link_out_clk by about
+as much.
 
 Timing budgets
 --------------

@@ -7,21 +7,22 @@ the BIST result. This manual gives the tester the pins, the sequences and the ex
 results of each mode. The port list, the port timing in functional operation and the
 register map are in the interface manual (Knifefish-DHP interface).
 
-The sequences were simulated on the final netlist of run R13 (the layout of commit
-fe5710b, database sha256 85c4f1f74e7b), and each section names its simulations and what
-they leave out. Release 1.0 (commit 64e3f7d, run R16) has the same final database and
-netlist, and in R16 the gate-level simulation, the scan shift simulation, the chain map
-comparison and the scan observation check gave the results of R13 given below. These simulations use the kit's functional cell models without delays. The
-timing that they do not show is taken from R13's sign-off timing of the shift, capture and
-bist modes.
+The figures below are those of release 1.2, the layout of commit 022c4bc, which run R24
+built from an empty folder with ``make signoff`` (final database sha256 6868ec2bc438).
+Run R23, the same flow at commit 1b130ca, gave the same final database. Against release
+1.1 (commit 1c3e35d, final database that of run R18) release 1.2 adds 390 spare cells, a
+chain-head inverter shared in the pix_clk tree and a clock tree whose gated branches end
+in leaves of eight sinks. The flow stitched the chains again, and they came out in release
+1.1's order and lengths. The chain map differs from R18's only in the drive strength of 22
+scan flip-flops.
 
-Release 1.1 (commit 1c3e35d, run R19, final database that of R18) adds clock gates with
-scan_en on their test enables, so the chains were stitched again. On R18's final database
-the gate-level simulation passed 24 of 24 runs, the scan shift simulation 10 of 10 checks
-with chains of 1,063 to 1,064 scan flip-flops and a head, and the chain map comparison
-9 of 9, and BIST took 11,322 cycles as before. The map in doc/scan_chains.csv is R18's. The
-tables below that name R13 are release 1.0's and were not repeated for release 1.1, apart
-from those checks. Shift holds at +0.069 ns at fast in R18 (R13: +0.112 ns).
+The gate-level BIST runs and the timing of each mode are those of R24's sign-off. The
+scan shift simulation, the scan observation check, the chain map and its comparison were
+run on R23's build, whose final database is R24's, and the March SS fault list on the RTL,
+which release 1.2 does not change. Each section names its simulations and what they leave
+out. The simulations use the kit's functional cell models without delays, so the timing
+that they do not show is taken from R24's sign-off timing of the shift, capture and bist
+modes.
 
 Modes
 -----
@@ -120,8 +121,8 @@ Run-Test/Idle.
 In scan mode rst_n drives every asynchronous reset directly, so rst_n low clears every
 chain flip-flop that has a reset. In bist mode the link outputs carry no record and are
 masked for that reason. Their timing is met all the same, since bist takes the func
-budgets (R13: worst link output setup slack 1.824 ns at the slow corner, on
-link_out_data[4]).
+budgets (R24: worst link output setup slack 1.706 ns at the slow corner, on
+link_out_data[3]).
 
 TAP
 ---
@@ -186,7 +187,9 @@ as 0.
 Scan
 ----
 
-Every flip-flop outside the tck domain is in one of eight chains. Chain i shifts in from
+Every flip-flop outside the tck domain is in one of eight chains, except the 60 spare
+flip-flops of the base layers, whose clock, reset and scan pins are tied low (Knifefish-DHP
+specification, section "Spare cells"). Chain i shifts in from
 pix_data[i] and out on link_out_data[i], for i from 0 to 7. The tck domain (the TAP, the
 BIST status crossing and its reset synchronizer, 66 flip-flops) is not in any chain.
 
@@ -220,7 +223,7 @@ pads.
      - core_clk, pix_clk and link_clk rise together, and the chains shift
    * - 0 to 16 ns
      - pix_data[7:0] and scan_en may change
-   * - 9.5 ns
+   * - 7.9 ns
      - link_out_data[7:0] settled with the bit of the last position
    * - 20 ns
      - the three clocks fall, and each chain head takes its scan input
@@ -229,23 +232,26 @@ pads.
    * - 40 ns
      - next rising edge
 
-The input window and the output settling time are those of the shift constraints (inputs
-0 to 40% of the period after the edge) and of R13's sign-off timing in shift mode. The
-latest scan output settles 7.91 ns after the edge (chain 5 at the slow corner) and the
-earliest changes 2.59 ns after the next edge (chain 0 at the fast corner). The strobe at
-35 ns therefore has 27.1 ns of margin after the settling time and 7.6 ns before the next
-change. The scan input reaches the head flip-flops with 2.95 ns of setup to spare at the
-slow corner (chain 3).
+The input window is that of the shift constraints (inputs 0 to 40% of the period after
+the edge). The output times are R24's in shift mode, read on its final database with
+sign-off's parasitics and constraints, in a timing session set up as sign-off sets up its
+own and giving the same slacks. The latest scan output settles 7.85 ns after the edge
+(chain 7 at the slow corner) and the earliest changes 2.50 ns after the next edge (chain 2
+at the fast corner). The strobe at 35 ns therefore has 27.1 ns of margin after the settling
+time and 7.5 ns before the next change. The scan input reaches the head flip-flops with
+3.04 ns of setup to spare at the slow corner (chain 6).
 
 Each chain's last flip-flop reaches its scan-out gate through two delay cells
 (``sg13g2_dlygate4sd3_1``), which are added on the routed database. The output pad falls
 sooner than it rises at the fast corner, and in shift the scan data can fall where the
 forwarded clock rises, so without the delay the scan outputs missed hold against
-link_out_clk at its pad. With them R13 meets hold in shift at every corner. At the fast
-corner the scan outputs keep 0.269 ns (link_out_data[0]) and the worst path inside the
-chip keeps 0.112 ns (a column packer flip-flop into the lockup latch scan_lockup_2_0).
+link_out_clk at its pad. With them R24 meets hold in shift at every corner. At the fast
+corner the scan outputs keep 0.215 ns (link_out_data[2]) and the worst path inside the
+chip keeps 0.101 ns (``u_core.u_pixel_receiver.low_half[12]_reg`` into the scan input of
+``u_core.u_pixel_receiver.entry_data[12]_reg``). Release 1.0 kept 0.269 and 0.112 ns
+(R13).
 
-scan_en is a constant in the constraints of every mode, so its delay to the 8,511 scan
+scan_en is a constant in the constraints of every mode, so its delay to the 8,508 scan
 flip-flops and the clock gates is not timed. Changing it in the input window leaves it at
 least 24 ns to settle before the next rising edge.
 
@@ -266,7 +272,8 @@ Chains
 The chains are stitched in placement order after global placement, so their order is a
 property of the final database. ``make chain-map`` writes it from there: the summary below
 and ``doc/scan_chains.csv``, which lists every element of every chain in shift order.
-Positions count from 0 at the head. The two files come from R13's final database.
+Positions count from 0 at the head. The map comes from R24's final database. The summary
+below was written from R18's and holds for R24, whose chains have the same order.
 
 .. include:: scan_chains.rst
 
@@ -289,7 +296,7 @@ Positions count from 0 at the head. The two files come from R13's final database
    * - segment
      - a number that changes wherever the clock or edge changes
    * - inverted
-     - 1 where the data arrive inverted from the scan input, which R13 has nowhere
+     - 1 where the data arrive inverted from the scan input, which R24 has nowhere
 
 Capture
 ~~~~~~~
@@ -324,17 +331,17 @@ bit 21.
 Scan simulations
 ~~~~~~~~~~~~~~~~
 
-``make scan-shift SCAN_SHIFT_DB=<final database>`` writes the netlist of the final
-database and simulates in it the entry above, a load of pseudo-random bits on every chain,
-one capture with all three clocks pulsed and an unload. It checks Capture-IR, that every
+``make scan-shift SCAN_SHIFT_DB=<final database>`` writes the netlist of the final database
+and simulates in it the entry above, a load of pseudo-random bits on every chain, one
+capture with all three clocks pulsed and an unload. It checks Capture-IR, that every
 flip-flop outside the tck domain is in the chain report, and that every chain shifts
-exactly its length before and after the capture. In R13's sign-off run it passed 10 of 10
-checks on R13's final database, with 8,511 scan flip-flops, 8 heads and 66 flip-flops on
-tck, and Capture-IR read 0001. The strobe in that testbench is 5 ns before the rising
-edge. Its inputs and scan_en change 10 ns before the edge, outside the timed window, which
-makes no difference without delays.
+exactly its length before and after the capture. On R24's final database it passed 10 of 10
+checks, with 8,508 scan flip-flops, 8 heads, 66 flip-flops on tck and 60 spare flip-flops
+with a tied clock, and Capture-IR read 0001. The strobe in that testbench is 5 ns before
+the rising edge. Its inputs and scan_en change 10 ns before the edge, outside the timed
+window, which makes no difference without delays.
 
-.. list-table:: Scan shift simulation on R13's final netlist
+.. list-table:: Scan shift simulation on R24's final netlist
    :header-rows: 1
 
    * - chain
@@ -346,45 +353,45 @@ makes no difference without delays.
      - 1,064
      - 1,064
      - 1,064
-     - 541
+     - 545
    * - 1
-     - 1,065
-     - 1,065
-     - 1,065
-     - 558
+     - 1,064
+     - 1,064
+     - 1,064
+     - 554
    * - 2
-     - 1,065
-     - 1,065
-     - 1,065
-     - 523
+     - 1,064
+     - 1,064
+     - 1,064
+     - 533
    * - 3
-     - 1,065
-     - 1,065
-     - 1,065
-     - 510
+     - 1,064
+     - 1,064
+     - 1,064
+     - 543
    * - 4
      - 1,065
      - 1,065
      - 1,065
-     - 516
+     - 534
    * - 5
      - 1,065
      - 1,065
      - 1,065
-     - 510
+     - 522
    * - 6
      - 1,065
      - 1,065
      - 1,065
-     - 572
+     - 569
    * - 7
      - 1,065
      - 1,065
      - 1,065
-     - 518
+     - 533
 
 The shift cycles include the head, so the chains hold 1,063 and 1,064 scan flip-flops, as
-the floorplan check also reports for R13.
+the chain map also gives for R24.
 
 ``make test-scan-shift`` runs the same simulation on two damaged netlists, each of which
 must fail. ``tests/cases/scan_shift_broken_chain.sed`` feeds chain 3's second lockup latch
@@ -393,21 +400,23 @@ from its first, and the run must fail on chain 3's length.
 that holds bank 0's scan enable low (mutant 24 of the sign-off's mutant check): it ties the
 SCE pin of bank 0's read capture gate low, so the 64 capture flip-flops of that bank are
 clocked in shift only after a read. Chain 7, which holds them, then matches no shift delay.
-The second failed on chain 7 on R14's final database, with the scripts of commit 64e3f7d,
-and both failed as they must in CI on the placed database of commit c9090cf, whose code is
-64e3f7d's.
+On R24's final database both failed as they must, the first on chain 3, which measured 407
+shift cycles, and the second on chain 7.
 
 ``make scan-observe SCAN_SHIFT_DB=<final database>`` sticks the net on A_DIN[5] and then
 the net on A_DIN[32] of bank 3's macro at 0 and compares four capture patterns with the
-fault-free netlist. On R13's final database it passed 6 of 6 checks.
-With A_DIN[32] stuck, every chain still shifts and exactly four unloaded bits differ in
-every pattern, at chain 0 positions 1037 and 759, chain 1 position 427 and chain 2
-position 960. The chain map has bit 0 of the observation flip-flops of banks 11, 10, 9 and
-3 there, which is the bit that A_DIN[32] folds into, and the stuck net also feeds A_DIN[32]
-of banks 9, 10 and 11. This is the one place where a simulation confirms positions of the
-map rather than lengths. The net on A_DIN[5] is also the scan path out of write_data[5]
-in chain 2, so that fault breaks the chain as well and its
-captures (540 to 602 differing bits a pattern) come from corrupted loads. It does not show
+fault-free netlist. On R24's final database it passed 6 of 6 checks. With A_DIN[32] stuck,
+every chain still shifts, and bit 0 of the observation flip-flops of banks 3, 9 and 10
+differs in all four patterns, at chain 1 positions 808 and 968 and chain 0 position 733,
+where the chain map has them. That is the bit that A_DIN[32] folds into. The stuck net also
+feeds A_DIN[32] of banks 9, 10 and 11, but bank 11's fold takes bit 32 from another branch
+of the write data net, so its observation flip-flop (chain 0 position 1012) does not see
+the fault. The read capture flip-flops read_data[32] of banks 3, 10 and 11 differ in some
+of the first three patterns, and these are masked on unload (see "Capture"). In all, 17
+unloaded bits differ over the four patterns. This is the one place where a simulation
+confirms positions of the map rather than lengths. The net on A_DIN[5] is also the scan
+path out of write_data[5] in chain 2, so that fault breaks the chain as well, and its
+captures (541 to 592 differing bits a pattern) come from corrupted loads. It does not show
 the observation path alone.
 
 Both simulations pulse all three clocks in every capture, which is safe only without
@@ -415,11 +424,10 @@ delays. A capture of one domain alone, the exit from scan mode and the shift tim
 not simulated.
 
 ``make check-chain-map`` compares the chain map with the chain trace of the scan shift
-script on the same database, position by position. In R13's sign-off run it passed 9 of 9
-checks on R13's final database: all eight chains agree, and the map names that database's
-hash. The two traces read the same connections, so they agree on the order of the
-flip-flops but do not prove it by simulation. Apart from the four positions above, the
-simulations show the chain lengths only.
+script on the same database, position by position. On R24's final database it passed 9 of 9
+checks: all eight chains agree, and the map names that database's hash. The two traces read
+the same connections, so they agree on the order of the flip-flops but do not prove it by
+simulation. Apart from the positions above, the simulations show the chain lengths only.
 
 Memory BIST
 -----------
@@ -487,7 +495,7 @@ starts a new run.
 BIST simulations
 ~~~~~~~~~~~~~~~~
 
-The gate-level simulation of R13's sign-off run (``make signoff`` at commit fe5710b) runs
+The gate-level simulation of R24's sign-off (``make signoff`` at commit 022c4bc) runs
 the twelve tests of the testbench on the synthesized and on the final netlist, each from
 three random initial states and one of all ones, and all 24 items passed. Three of the
 tests run BIST, and their twelve runs on the final netlist gave the results below:
@@ -497,7 +505,7 @@ tests run BIST, and their twelve runs on the final netlist gave the results belo
 
    * - test
      - sequence
-     - result on R13's final netlist
+     - result on R24's final netlist
    * - bist_pass
      - IDCODE, BYPASS and SCAN_MODE loads, observation capture in scan mode, a run left
        halfway, a full run with status read in MBIST_RUN and MBIST_STATUS, exit, TAP
@@ -534,8 +542,8 @@ the run, because several primitives are already sensitized by the first w0 eleme
 Single-cell primitives sit in one cell. A two-cell primitive has its aggressor in another
 word of the same macro, once below and once above the victim, so each primitive of tables 1
 and 2 gives two cases, as in the paper's table 4. Cells at addresses 0 and 511, adjacent
-words and all twelve banks are among the cases. The table lists ``make mbist-faults`` at
-commit 116b888 (180 simulations, 88 s on one core including the testbench build).
+words and all twelve banks are among the cases. The table lists ``make mbist-faults`` on
+release 1.2's RTL (180 simulations, 55 s including the testbench build).
 
 .. list-table::
    :header-rows: 1

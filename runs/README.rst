@@ -251,6 +251,46 @@ on the placed design. Area is standard cells and macros over the core.
      - 0
      - 51.60%
      - `release run of release 1.1 <r21_release_run.rst>`_
+   * - R22
+     - 463db08
+     - GDS and sign-off without record; spare cells and the shared chain-head inverter on the tree builder's own tree; capture setup missed by 0.029 ns on the BIST observation path
+     - -0.029 (capture)
+     - -0.029
+     - +0.066 (fast)
+     - 0
+     - 0
+     - 51.76%
+     - `spare cells and chain heads <r22_spares_and_heads.rst>`_
+   * - R23
+     - 1b130ca
+     - GDS, full ``make signoff`` from a clean checkout, no stop; gated leaves filled; sign-off open on the 'tool:' rows, lock not compared, ``make clock-tree-levels`` failed
+     - +0.326
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 51.45%
+     - `clean runs of release 1.2 <r24_release_clean_run.rst>`_
+   * - R24
+     - 022c4bc
+     - GDS, full ``make signoff`` from a clean checkout, no stop; the build of release 1.2, final database equal to R23's, SIGNOFF OPEN on the 'tool:' rows, every project script passed
+     - +0.326
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 51.45%
+     - `clean runs of release 1.2 <r24_release_clean_run.rst>`_
+   * - R25
+     - R25_COMMIT
+     - ``signoff run --release`` on R24's build
+     - R25_WNS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `release run of release 1.2 <r25_release_run.rst>`_
    * - B03
      - 1c3e35d
      - the gating bench and its bad inputs, Verilator; sign-off lock, design, bench, coverage, mutants

@@ -9,19 +9,18 @@ March SS memory BIST on all twelve macros, and an IEEE 1149.1 TAP.
 
 ![layout](doc/images/knifefish_layout.png)
 
-The design is not signed off. Release 1.1 was built by the clean run R19, `make signoff`
-in a fresh clone of commit 1c3e35d with an empty build folder and no stop, which ended in
+The design is not signed off. Release 1.2 was built by the clean run R24, `make signoff`
+in a fresh clone of commit 022c4bc with an empty build folder and no stop, which ended in
 SIGNOFF OPEN with 28 checks passed. The one open check is electrical, and its only misses
 are the slew of the 19 output bond pad pins: the sign-off command judges them against the
 core's 1.0 ns limit and will not take them as board-facing pad pins. Those two rows stand in
 [signoff/pending](signoff/pending) as limits of the command ('tool:' rows), and the
 project's own `make bondpad-slew` stands in for them and passes. Every project script
-passed on R19's layout. Release 1.1 cuts the core's power at full readout from 35.95 mW to
-27.70 mW (23%) with clock gates on the register groups that hold most cycles and a clock
-tree sized for its loads. The figures below are release 1.1's, from R19, whose database is
-bit for bit that of the development run R18 (sha256 8249a767ac91).
+passed on R24's layout. The block carries 390 spare cells in 30 clusters for metal-only
+changes; their map is [doc/spare_cells.csv](doc/spare_cells.csv) and their plan is in the
+specification's spare cell section. The figures below are release 1.2's, from R24.
 
-The picture is the routed chip of R19 (6,761 x 1,587 um): seal ring, pad ring with the pixel
+The picture is the routed chip of R24 (6,761 x 1,587 um): seal ring, pad ring with the pixel
 bus on the south edge and the link buses on the north, core supply pads spread along both
 long edges, the two macro rows with their pin edges facing the central channel, and the
 logic in the channel.
@@ -32,12 +31,13 @@ logic in the channel.
 |---|---|---|---|---|---|
 | 1.0 | 64e3f7d | [R16](runs/r16_release_clean_run.rst) | [R17](runs/r17_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 35.95 mW |
 | 1.1 | 1c3e35d | [R19](runs/r19_release_clean_run.rst) | [R21](runs/r21_release_run.rst) ([R20](runs/r20_release_run.rst) failed its record check) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.70 mW |
+| 1.2 | 022c4bc | [R24](runs/r24_release_clean_run.rst) ([R23](runs/r24_release_clean_run.rst) at 1b130ca stopped in a project script) | [R25](runs/r25_release_run.rst) | RELEASE_VERDICT | 27.49 mW |
 
-A release is the design at its commit, rebuilt from an empty folder. Release 1.0 is built
-again with `git checkout 64e3f7d` in a fresh clone, an empty `build/`, and `make signoff`
-(about 3.5 hours), which gave R14's database bit for bit in R16. Release 1.1 is built
-the same way from 1c3e35d (R19, 3 h 19 min beside another run). Each release holds, all
-rebuilt by `make` from the committed files:
+A release is the design at its commit, rebuilt from an empty folder. Each release is built
+again with `git checkout COMMIT` in a fresh clone, an empty `build/`, and `make signoff`: release 1.0 from 64e3f7d (about 3.5 hours, R14's database bit
+for bit in R16), release 1.1 from 1c3e35d (R19, 3 h 19 min beside another run; rebuilt to
+the clock tree from 1c3e35d again for R24's tree comparison), and release 1.2 from 022c4bc
+(R24, 1 h 28 min beside other work). Each holds, all rebuilt by `make` from the committed files:
 
 - the GDS with seal ring and fill (`make gds`, `build/knifefish/6_final.gds`);
 - the pad order, [doc/pad_order.csv](doc/pad_order.csv);
@@ -46,25 +46,27 @@ rebuilt by `make` from the committed files:
   netlists, SDC for each mode) and their read-back by `make views-check`, described in
   [doc/integration.rst](doc/integration.rst);
 - the test-mode description, [doc/test_modes.rst](doc/test_modes.rst), with the scan chain
-  map [doc/scan_chains.csv](doc/scan_chains.csv).
+  map [doc/scan_chains.csv](doc/scan_chains.csv);
+- from release 1.2, the spare cell map [doc/spare_cells.csv](doc/spare_cells.csv).
 
-Release 1.1 changes the RTL by eleven clock gates (23 gate cells, 805 flip-flops) and the
-clock tree's cell sizes, for the reasons in the specification's power section. The commits
-after 1c3e35d change only documents, records, scripts that the flow does not read, and one
-extra bench with its entry in signoff/knifefish.toml (`knifefish_link_errors_tb`, B04),
-which sign-off leaves out at a release. The release runs were made on R18's build, which is
-R19's database: R20 from a checkout of 1c3e35d, whose runs/signoff.csv still held release
-1.0's figures, and R21 from d021372, which records R19's.
+Release 1.1 put the register groups that hold most cycles behind eleven more clock gates
+(805 flip-flops), for the reasons in the specification's power section, and sized the
+clock tree's cells. The eleven are 22 gate cells in the netlist, since the bank gate stands
+in each of the twelve banks, and the tree builder adds two copies of bank gates; release
+1.1's records gave 23. With the older gates, which stand in every FIFO entry, slot and map,
+the final database of release 1.2 holds 168 clock gate cells.
 
-### After release 1.1
-
-The commits after 46230aa change the layout and are not a release. The flow places 390
-spare cells in 30 clusters after global placement (`flow/spares.tcl`, settings under
-`spare` in `flow/config.tcl`, plan in the specification's spare cell section), so that a
-later change can be made in metal alone. The chain heads now share one sg13g2_inv_16 on the
-first net below the pix_clk pad driver. This development has been built to the clock tree
-and global routing only; it has had no routed run and no sign-off, and the spare cell map
-and its check are not written yet. Release 1.1's figures above stand for 1c3e35d alone.
+Release 1.2 changes no RTL. It adds spare cells in the base layers, so that a later change
+can be made in the metal layers alone: 390 cells in 30 clusters placed after global
+placement (`flow/spares.tcl`, settings under `spare` in `flow/config.tcl`), each cluster a
+mix for one small change, inputs tied low, outputs open, fixed. `make check-spares` holds
+the database to the map and to the plan, in CI on the placed database and in `make
+signoff` on the final one. The chain heads share one sg13g2_inv_16 per group of eight on
+the first net below the pix_clk pad driver, which brings the pix_clk port skew from
+0.485 ns to 0.185 ns at slow. The gated branches' leaves are filled to eight sinks, which
+takes the clock tree from 2,247 to 1,623 buffers and inverters at the tree stage (R24's
+record). The commits after 022c4bc change only documents, records and scripts that the flow
+does not read.
 
 ## RTL freeze
 
@@ -80,28 +82,29 @@ corner with a 5% derate unless a corner is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core power at full readout | at most 28.7 mW (a fifth below release 1.0's 35.95 mW), typical, pads aside | 27.70 mW (clock network 7.57, sequential 9.36, combinational 7.70, macros 3.06); pads 30.65 mW | R19, 1c3e35d |
-| power with BIST on all macros | no more than release 1.0's 120.3 mW | 114.0 mW | R19, 1c3e35d |
-| core clock | 120 MHz, slow corner, 5% OCV | +0.303 ns setup slack in func, capture and bist (+0.310 ns at fast) | R19, 1c3e35d |
-| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | R19, 1c3e35d |
-| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner, hold +0.068 ns at fast (link_out_data[10]) | R19, 1c3e35d |
-| hold | 50 ps uncertainty, slow and fast | met in every mode, +0.069 ns at fast (ROI queue scan path), link output +0.068 ns | R19, 1c3e35d |
-| port skew | 0.5 ns of the mean (pix_clk) | sign-off's port registers at slow: pix_clk 0.485 ns (scan_head_0; 0.322 ns in release 1.0), link_clk 0.352 ns (of 0.6) over the 9 link input registers; the 38 link output stage registers are judged by `make ddr-checks` instead (all 47 link_clk port registers of `make clock-report`: 0.530 ns from the mean at most) | R19, 1c3e35d |
-| clock pin slew | 150 ps at typical | 128 ps | R19, 1c3e35d |
-| cells | about 31,000 | 29,391 synthesized, 29,115 by sign-off's count (ROI_QUEUE_DEPTH 40) | R19, 1c3e35d |
-| core utilization | 52% | 51.60% routed | R19, 1c3e35d |
-| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | R19, 1c3e35d |
-| scan chains | within 10 flops | 8 chains of 1,063 to 1,064 scan flops and a head, all shifting in simulation on the final netlist | R19, 1c3e35d |
-| BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | R19, 1c3e35d |
-| extraction | 0.95 words per cycle | 0.9984 | R19, 1c3e35d |
-| link utilization | 90% | 98.83% | R19, 1c3e35d |
-| static IR drop | 1.6% at the heavier load | 0.28% at BIST (114.0 mW); 0.13% at readout (58.4 mW) | R19, 1c3e35d |
-| layers | signals on Metal1 to Metal5 | met, port terminals included | R19, 1c3e35d |
-| DRC | clean | 0 markers; the kit's extra rules left out, as sign-off does above 10,000 cells | R19, 1c3e35d |
-| LVS | clean | passed (25 of 25 items) | R19, 1c3e35d |
-| equivalence | final netlist equal to RTL | proved | R19, 1c3e35d |
-| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included | R19, 1c3e35d |
-| coverage and mutants | 90% of lines and branches; the sign-off bars | 99.08% and 98.23%; 29 of 30 and 18 of 20 mutants caught (30 of 30 with the link error bench of B04) | R19, 1c3e35d |
+| core power at full readout | at most 28.0 mW (release 1.1's 27.70 mW and the spares' leakage), typical, pads aside | 27.49 mW (clock network 7.39, sequential 9.35, combinational 7.69, macros 3.06); pads 30.65 mW | R24, 022c4bc |
+| power with BIST on all macros | at most 115 mW | 112.6 mW | R24, 022c4bc |
+| core clock | 120 MHz, slow corner, 5% OCV | +0.326 ns setup slack in func, capture and bist (+0.342 ns at fast) | R24, 022c4bc |
+| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | R24, 022c4bc |
+| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner, hold +0.058 ns at fast (link_out_data[10]) | R24, 022c4bc |
+| hold | 50 ps uncertainty, slow and fast | met in every mode, link output +0.058 ns at fast, elsewhere +0.101 ns at fast (shift and capture) | R24, 022c4bc |
+| port skew | 0.5 ns of the mean (pix_clk; release 1.2 aims at 0.40 ns) | sign-off's port registers at slow: pix_clk 0.185 ns (a pixel receiver register; 0.485 ns in release 1.1), link_clk 0.394 ns (of 0.6) over the 9 link input registers; the 38 link output stage registers are judged by `make ddr-checks` instead (all 47 link_clk port registers of `make clock-report`: 0.530 ns from the mean at most) | R24, 022c4bc |
+| clock pin slew | 150 ps at typical | 135 ps | R24, 022c4bc |
+| cells | about 31,000 | 29,391 synthesized, 29,115 by sign-off's count (ROI_QUEUE_DEPTH 40), and 390 spare cells with 120 ties | R24, 022c4bc |
+| spare cells | 1 to 2% of the standard cells, every register near a cluster | 390 (1.3%) in 30 clusters, every register within 343 um of a cluster (plan: 350 um) | R24, 022c4bc |
+| core utilization | 52% | 51.45% routed | R24, 022c4bc |
+| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | R24, 022c4bc |
+| scan chains | within 10 flops | 8 chains of 1,063 to 1,064 scan flops and a head, all shifting in simulation on the final netlist | R24, 022c4bc |
+| BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | R24, 022c4bc |
+| extraction | 0.95 words per cycle | 0.9984 | R24, 022c4bc |
+| link utilization | 90% | 98.83% | R24, 022c4bc |
+| static IR drop | 1.6% at the heavier load | 0.28% at BIST (112.6 mW); 0.12% at readout (58.1 mW) | R24, 022c4bc |
+| layers | signals on Metal1 to Metal5 | met, port terminals included | R24, 022c4bc |
+| DRC | clean | 0 markers; the kit's extra rules left out, as sign-off does above 10,000 cells | R24, 022c4bc |
+| LVS | clean | passed (25 of 25 items) | R24, 022c4bc |
+| equivalence | final netlist equal to RTL | proved | R24, 022c4bc |
+| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included | R24, 022c4bc |
+| coverage and mutants | 90% of lines and branches; the sign-off bars | 99.26% and 98.43% (97.9% and 97.6% by the pin-level bench alone); 30 of 30 and 18 of 20 mutants caught (28 of 30 by the pin-level bench alone; control survivors 96 and 104) | R24, 022c4bc |
 
 ## Use
 
@@ -113,10 +116,10 @@ also needs rumur (Debian package).
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | sign-off lock, design, bench, coverage and mutants and the March SS fault list, beside the flow to placement, the early sign-off on the placed database, the floorplan check, the reset four-state check, the scan shift simulation and the failing cases of the project's checks |
+| `make ci` | sign-off lock, design, bench, coverage and mutants and the March SS fault list, beside the flow to placement, the early sign-off on the placed database, the floorplan and spare cell checks, the reset four-state check, the scan shift simulation and the failing cases of the project's checks |
 | `make place` | synthesis, floorplan, power grid, placement, scan stitching and spare cells into `build/knifefish/` |
 | `make gds` | clock tree with test-mode hold repair, routing, two ECO rounds each on parasitics extracted from its input, delay cells on the scan outputs and a third ECO round, final database and netlist, GDS with seal ring and fill |
-| `make signoff` | the sign-off command at every check, writing its figures to `runs/signoff.csv`, then the project's own scripts on the final layout (below) |
+| `make signoff` | the sign-off command at every check, writing its figures to `runs/signoff.csv`, then the project's own scripts on the final layout (below), the spare cell check and the clock tree count among them |
 | `make views` | hand-off views in `build/knifefish/views/`: GDS, LEF, Liberty and SPEF for each corner, final and synthesized netlists, SDC for each mode |
 | `make views-check` | reads every view back with a tool that uses it (`make test-views-check` runs its failing cases) |
 | `make scan-shift` | scan shift through all eight chains on the netlist of a database (`make test-scan-shift` runs its two failing netlists, one of them the netlist form of mutant 24) |
@@ -127,6 +130,9 @@ also needs rumur (Debian package).
 | `make pin-edge` | distances from the read data capture registers to their A_DOUT pins, and from each link output's stage to its pad |
 | `make bondpad-slew` | the own check that stands in for sign-off at the output bond pad pins, at every corner |
 | `make chain-map` | the scan chain map `doc/scan_chains.csv` from the final database (`make check-chain-map` compares it with the shift script's trace) |
+| `make check-spares` | holds a database to the spare cell map and plan: cells and positions, cluster contents, tied inputs, open outputs, supplies, fixed status and dont_touch, keep-outs, and every register within reach of a cluster (`make test-spares` runs its six failing cases) |
+| `make spare-map` | the spare cell map `doc/spare_cells.csv` from a database (`SPARE_DB`) |
+| `make clock-tree-levels` | the clock tree's buffers and inverters by level and by gated branch, against a fanout-8 tree (`make test-clock-tree-levels` runs its failing case) |
 | `make mbist-faults` | every March SS fault primitive through the RTL MBIST, with first failing bank and address checked |
 | `make power-loads` | power and IR drop at both heavy loads |
 | `scripts/power_breakdown.py` | sign-off's power by group and by unit, as tables for the run records |
@@ -146,6 +152,8 @@ also needs rumur (Debian package).
 - [doc/pad_order.csv](doc/pad_order.csv): the pad order, generated by `scripts/pad_order.tcl`.
 - [doc/scan_chains.csv](doc/scan_chains.csv) and [doc/scan_chains.rst](doc/scan_chains.rst):
   the scan chain map, generated by `scripts/chain_map.tcl`.
+- [doc/spare_cells.csv](doc/spare_cells.csv): the spare cell map (name, cell, centre,
+  cluster, nearest unit), generated by `scripts/spare_map.tcl` from the final database.
 
 ## Open items
 
@@ -153,17 +161,17 @@ The open list in [signoff/pending](signoff/pending) holds two rows, both limits 
 sign-off command rather than of the design:
 
 - Output bond pad slew at slow, and the same at typical. The 19 output bond pad pins are
-  judged against the core's 1.0 ns slew limit (R19: tdo 1.982 ns and the link outputs
+  judged against the core's 1.0 ns slew limit (R24: tdo 1.983 ns and the link outputs
   1.563 ns at slow, 1.064 and 1.026 ns at typical). They lie on the board-facing node of the
   output pads' pad pins, which are listed under [[timing.macro_pin]] and held to the pads'
   tables, but the command takes only macro and pad pins there, and the kit's bond pad is a
-  cover cell (signoff 1.6d: "matches no macro or pad pin", tried again in this session's
-  signoff 1.6d on R16's build with the same answer). Every output pad of the kit,
+  cover cell (signoff 1.6d: "matches no macro or pad pin"; the rows were tried again with
+  signoff 1.6d in R22 and R24, with the same answer). Every output pad of the kit,
   by its own tables at slow, has an edge slower than 1.0 ns into a board load of 2 pF
   (sg13g2_IOPadOut30mA falls in 1.47 ns), so no choice of pad meets the core limit at that
   node. `make bondpad-slew` stands in: each bond pad pin's slew is at
   most its pad pin's (1.563 against 2.084 ns, tdo 1.983 against 2.643 ns at slow) and each
-  pad works inside its own tables. It passed on R18's and R19's layout, and its failing case (a 20 pF
+  pad works inside its own tables. It passed on R19's and R24's layout, and its failing case (a 20 pF
   board) fails.
 
 Mutant survivors:
@@ -172,7 +180,7 @@ Mutant survivors:
   synchronizer's scan bypass) survive every bench. They change no pin under the
   specification's clocks, as argued in the [B02 record](runs/b02_mutant_survivors.rst).
 - Mutant 29 (a packet dropped at a full command FIFO reported only beside a malformed one)
-  entered the draw with the RTL change of release 1.1 and survived R18 and R19. The link
+  entered the draw with the RTL change of release 1.1 and survived R18, R19 and R24. The link
   error bench of [B04](runs/b04_dropped_commands.rst) catches it, but it is an extra bench,
   which does not count at a release, and the pin-level bench is locked at release 1.0.
 - Mutant 24 (scan_en stuck at 0 in bank 0's scan enable) is caught only by the internal
@@ -186,12 +194,28 @@ Mutant survivors:
 
 Other weaknesses, which sign-off does not fail:
 
-- The pix_clk port skew rose from 0.322 ns in release 1.0 to 0.485 ns at slow in 1.1,
-  against 0.5 ns. The farthest register is chain 0's head, whose clock inverter the tree
-  step places by the mean arrival of the other pixel registers, and the smaller leaf
-  buffers moved that mean. The clock pin slew rose from 122 to 128 ps at typical. Both are
-  within their limits. The setup slack fell from +0.313 to +0.303 ns and branch coverage
-  from 98.25% to 98.23%; hold, IR drop, cells and utilization improved.
+- Against release 1.1, three figures of release 1.2 are worse though within their limits:
+  the link_clk port skew rose from 0.352 to 0.394 ns at slow (limit 0.6 ns), the hold
+  slack at fast fell from +0.068 to +0.058 ns on link_out_data[10], and the clock pin
+  slew rose from 128 to 135 ps at typical (a ROI queue register). The filled gated leaves
+  account for them: R22, with spares and the shared head inverter on the tree builder's
+  own tree, gave 0.318 ns, +0.066 ns and 127 ps. The link input registers sit near the
+  link_clk root, and filling the leaves moved the mean of all link_clk registers, against
+  which sign-off measures, 38 ps later. The fill was kept because R22 missed capture setup
+  (below) and the fill removed 616 clock buffers; the paths behind the hold and slew
+  figures were not traced further.
+- The BIST observation parity path (bank observation flip-flops to
+  `u_core.u_mbist.observe_sampled_reg`) is timed only in capture mode, which the ECO
+  rounds do not repair, so its slack follows placement. With the tree builder's own tree
+  (R22) it missed by 0.029 ns at slow; R24 meets it.
+- The leaves of the gated clock branches are sg13g2_buf_8, not the plan's sg13g2_buf_4,
+  because the tree builder's leaf buffer applies only to the nets it clusters. One
+  sg13g2_buf_16 made by repair on a pix_clk leaf net (wire17439) drives nothing.
+- The worst register lies 343 um from a spare cluster against the plan's 350 um, so a
+  placement change can break the spare check's reach.
+- In the scan observation check on R23's database, bank 11's observation XOR takes
+  A_DIN[32] from another branch of its buffered net than the macro pin, so a fault on that
+  branch is not seen by bank 11's observation bit.
 - Pixel input registers on port paths keep their tree net, since the ECO does not buffer
   registers on port paths.
 - Supply port terminals are on the bond pads' Metal5 with the signal ports, so sign-off
@@ -213,7 +237,8 @@ Other weaknesses, which sign-off does not fail:
 - `make clock-report` estimates wires from placement unless it is given sign-off's
   parasitics, as `make signoff` does.
 - The chain map targets (`make chain-map`, `make check-chain-map`) run in `make signoff`
-  but not in CI.
+  but not in CI. `make spare-map` runs in neither; the committed map is checked against
+  the placed database in CI and the final one in `make signoff`.
 - `grant_sweep` cannot see its own meetings with the writer at the pins; they follow from
   the bench's fixed clock phases, and the probe in `tests/cases/grant_collision_probe.sv`
   must be run again by hand after a change of latency. The meetings of `sweep` were not
