@@ -282,14 +282,14 @@ on the placed design. Area is standard cells and macros over the core.
      - 51.45%
      - `clean runs of release 1.2 <r24_release_clean_run.rst>`_
    * - R25
-     - R25_COMMIT
-     - ``signoff run --release`` on R24's build
-     - R25_WNS
-     - 
-     - 
-     - 
-     - 
-     - 
+     - 03eadd2
+     - ``signoff run --release`` on R24's build, release 1.2's figures recorded; fails only on the 'tool:' rows
+     - +0.326
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 51.45%
      - `release run of release 1.2 <r25_release_run.rst>`_
    * - B03
      - 1c3e35d

@@ -31,7 +31,7 @@ logic in the channel.
 |---|---|---|---|---|---|
 | 1.0 | 64e3f7d | [R16](runs/r16_release_clean_run.rst) | [R17](runs/r17_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 35.95 mW |
 | 1.1 | 1c3e35d | [R19](runs/r19_release_clean_run.rst) | [R21](runs/r21_release_run.rst) ([R20](runs/r20_release_run.rst) failed its record check) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.70 mW |
-| 1.2 | 022c4bc | [R24](runs/r24_release_clean_run.rst) ([R23](runs/r24_release_clean_run.rst) at 1b130ca stopped in a project script) | [R25](runs/r25_release_run.rst) | RELEASE_VERDICT | 27.49 mW |
+| 1.2 | 022c4bc | [R24](runs/r24_release_clean_run.rst) ([R23](runs/r24_release_clean_run.rst) at 1b130ca stopped in a project script) | [R25](runs/r25_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.49 mW |
 
 A release is the design at its commit, rebuilt from an empty folder. Each release is built
 again with `git checkout COMMIT` in a fresh clone, an empty `build/`, and `make signoff`: release 1.0 from 64e3f7d (about 3.5 hours, R14's database bit
