@@ -25,11 +25,12 @@ place: $(BUILD)/3_place.odb
 # A stage reruns when the hash of its settings and input files changes; the stamp file is
 # rewritten only then, so dates alone never trigger a stage. Settings count by stage, so a
 # change to the placement settings leaves synthesis alone.
+# $(4), if given, is the stamp folder of another build
 define stamp
-	@mkdir -p $(STAMPS) $(LOGS)
-	@tclsh flow/stamp.tcl "$(1)" $(2) > $(STAMPS)/$(3).new
-	@cmp -s $(STAMPS)/$(3).new $(STAMPS)/$(3).hash || mv $(STAMPS)/$(3).new $(STAMPS)/$(3).hash
-	@rm -f $(STAMPS)/$(3).new
+	@mkdir -p $(or $(4),$(STAMPS)) $(LOGS)
+	@tclsh flow/stamp.tcl "$(1)" $(2) > $(or $(4),$(STAMPS))/$(3).new
+	@cmp -s $(or $(4),$(STAMPS))/$(3).new $(or $(4),$(STAMPS))/$(3).hash || mv $(or $(4),$(STAMPS))/$(3).new $(or $(4),$(STAMPS))/$(3).hash
+	@rm -f $(or $(4),$(STAMPS))/$(3).new
 endef
 
 SYNTH_INPUTS := flow/synth.tcl flow/abc.script $(DESIGN_JSON)
@@ -98,6 +99,9 @@ test-floorplan: $(BUILD)/3_place.odb
 clean:
 	rm -rf $(BUILD)
 
+# reports of the project's own checks; release 1.3's sign-off writes them beside its database
+REPORTS ?= $(BUILD)/reports
+
 # insertion delay and skew of each clock at both corners, and the worst slack of the data
 # checks at the link output muxes in every mode: on sign-off's parasitics when PARASITICS
 # names their folder, else on placement estimates
@@ -107,17 +111,17 @@ REPORT_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
 clock-report: $(CLOCK_REPORT_DB)
 	for pair in $(REPORT_CORNERS); do \
 	  DATABASE=$(CLOCK_REPORT_DB) CORNER=$${pair%%:*} $(if $(PARASITICS),SPEF=$(PARASITICS)/$${pair#*:}.spef) \
-	    PORT_TABLE=$(BUILD)/reports/port_registers_$${pair%%:*}.txt \
+	    PORT_TABLE=$(REPORTS)/port_registers_$${pair%%:*}.txt \
 	    $(OPENROAD) scripts/clock_report.tcl || exit 1; \
-	done > $(BUILD)/reports/clock_report.txt
-	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(BUILD)/reports/clock_report.txt
+	done > $(REPORTS)/clock_report.txt
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(REPORTS)/clock_report.txt
 
 # the clock tree by level and by gated branch, against a tree of the kit's fanout limit
 CLOCK_TREE_DB ?= $(BUILD)/4_cts.odb
 
 clock-tree-levels: $(CLOCK_TREE_DB)
-	DATABASE=$(CLOCK_TREE_DB) $(OPENROAD) scripts/clock_tree_levels.tcl > $(BUILD)/reports/clock_tree_levels.txt
-	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(BUILD)/reports/clock_tree_levels.txt
+	DATABASE=$(CLOCK_TREE_DB) $(OPENROAD) scripts/clock_tree_levels.tcl > $(REPORTS)/clock_tree_levels.txt
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(REPORTS)/clock_tree_levels.txt
 
 # a leaf cut from its parent leaves buffers that no walk reaches, and must fail the count
 test-clock-tree-levels: $(CLOCK_TREE_DB)
@@ -132,27 +136,28 @@ ddr-checks: $(CLOCK_REPORT_DB)
 	for mode in func shift capture bist; do for pair in $(REPORT_CORNERS); do \
 	  DATABASE=$(CLOCK_REPORT_DB) MODE=$$mode CORNER=$${pair%%:*} \
 	    $(if $(PARASITICS),SPEF=$(PARASITICS)/$${pair#*:}.spef) $(OPENROAD) scripts/ddr_checks.tcl || exit 1; \
-	done; done > $(BUILD)/reports/ddr_checks.txt
-	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(BUILD)/reports/ddr_checks.txt
+	done; done > $(REPORTS)/ddr_checks.txt
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(REPORTS)/ddr_checks.txt
 
 # distances that the floorplan fixes: read data capture registers and output stages
 pin-edge: $(CLOCK_REPORT_DB)
-	DATABASE=$(CLOCK_REPORT_DB) $(OPENROAD) scripts/pin_edge_report.tcl > $(BUILD)/reports/pin_edge.txt
-	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(BUILD)/reports/pin_edge.txt
+	DATABASE=$(CLOCK_REPORT_DB) $(OPENROAD) scripts/pin_edge_report.tcl > $(REPORTS)/pin_edge.txt
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(REPORTS)/pin_edge.txt
 
 # stand-in for sign-off at the output bond pad pins, on sign-off's parasitics of every corner
 BONDPAD_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+BONDPAD_DB ?= $(BUILD)/6_final.odb
 
-bondpad-slew: $(BUILD)/6_final.odb
+bondpad-slew: $(BONDPAD_DB)
 	for pair in $(BONDPAD_CORNERS); do \
-	  DATABASE=$(BUILD)/6_final.odb CORNER=$${pair%%:*} SPEF=$(PARASITICS)/$${pair#*:}.spef \
+	  DATABASE=$(BONDPAD_DB) CORNER=$${pair%%:*} SPEF=$(PARASITICS)/$${pair#*:}.spef \
 	    $(OPENROAD) scripts/bondpad_slew.tcl || exit 1; \
-	done > $(BUILD)/reports/bondpad_slew.txt; status=$$?; \
-	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(BUILD)/reports/bondpad_slew.txt; exit $$status
+	done > $(REPORTS)/bondpad_slew.txt; status=$$?; \
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(REPORTS)/bondpad_slew.txt; exit $$status
 
 # a board load beyond the pad's tables must fail
-test-bondpad-slew: $(BUILD)/6_final.odb
-	@if CASE=tests/cases/bondpad_overload.tcl DATABASE=$(BUILD)/6_final.odb CORNER=slow \
+test-bondpad-slew: $(BONDPAD_DB)
+	@if CASE=tests/cases/bondpad_overload.tcl DATABASE=$(BONDPAD_DB) CORNER=slow \
 	  SPEF=$(PARASITICS)/slow_1p08V_125C.spef $(OPENROAD) scripts/bondpad_slew.tcl > $(LOGS)/bondpad_overload.log 2>&1; then \
 	  echo "tests/cases/bondpad_overload.tcl: passed the check but must fail"; exit 1; \
 	else \
@@ -169,11 +174,15 @@ test-ddr-checks: $(CLOCK_REPORT_DB)
 	fi
 
 # power of the two heavy loads; the configuration's own workload is BIST on all macros
-power-loads: $(BUILD)/6_final.gds
-	signoff run signoff/knifefish.toml --only power,ir --out $(SIGNOFF_OUT)/power_bist
-	signoff run signoff/knifefish.toml --only power,ir -D workload=test=workload -D power_mode=func \
-	  -D power_from=readout_start_ns -D power_to=readout_end_ns --out $(SIGNOFF_OUT)/power_readout
-	python3 scripts/power_loads.py $(SIGNOFF_OUT)/power_bist/report.json $(SIGNOFF_OUT)/power_readout/report.json
+POWER_CONFIG ?= signoff/knifefish.toml
+POWER_GDS ?= $(BUILD)/6_final.gds
+POWER_OUT ?= $(SIGNOFF_OUT)
+
+power-loads: $(POWER_GDS)
+	signoff run $(POWER_CONFIG) --only power,ir --out $(POWER_OUT)/power_bist
+	signoff run $(POWER_CONFIG) --only power,ir -D workload=test=workload -D power_mode=func \
+	  -D power_from=readout_start_ns -D power_to=readout_end_ns --out $(POWER_OUT)/power_readout
+	python3 scripts/power_loads.py $(POWER_OUT)/power_bist/report.json $(POWER_OUT)/power_readout/report.json
 
 # a readout heavier than BIST, with its drop over the limit, must fail the comparison
 test-power-loads:
@@ -215,6 +224,7 @@ ci:
 ci-function:
 	signoff run signoff/knifefish.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 	$(MAKE) mbist-faults test-mbist-faults
+	$(MAKE) status-bench test-status-bench
 
 ci-flow:
 	$(MAKE) place
@@ -230,3 +240,6 @@ include scripts/chain_map.mk
 include scripts/spares.mk
 
 include scripts/mbist_faults.mk
+include eco/bench.mk
+include eco/eco.mk
+include scripts/mask_layers.mk

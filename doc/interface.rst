@@ -240,6 +240,11 @@ A waiting ROI is resolved again when a frame ends, is cut short or is aborted. A
 ends after 2 x 61.44 us (14,746 core cycles) at most. The ROI is then walked with the wait
 flag set, and every row that the store does not hold is lost.
 
+From release 1.3, STATUS bit 5 is 1 while the ROI at the head has waited for its frame and
+its record has not yet started, which is when the framer takes it. STATUS bit 6 is set when
+a record is made with the wait flag, and a wait that a frame end resolves leaves it
+unchanged. It stays set until rst_n or a core soft reset.
+
 Walk and lost rows
 ~~~~~~~~~~~~~~~~~~
 
@@ -264,6 +269,7 @@ Registers
 Registers are 32 bits wide and are addressed by the byte in the register packets. Reads
 of an unused address return 0, and writes to read-only or unused addresses are ignored.
 Counters saturate at their largest value and are cleared by rst_n and by a core soft reset.
+STATUS bit 6 is cleared with them.
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +304,10 @@ Counters saturate at their largest value and are cleared by rst_n and by a core 
      - RO
      - 
      - bit 0 aligned, bit 1 ring 0 holds an ended frame and is not being written, bit 2
-       the same for ring 1, bit 3 a frame is being written, bit 4 ring being written, bits 15:8 frame in ring 0, bits 23:16
-       frame in ring 1, bits 29:24 ROI queue occupancy
+       the same for ring 1, bit 3 a frame is being written, bit 4 ring being written, bit 5
+       the ROI at the head is waiting, bit 6 a wait has reached its limit since the last
+       clear, bits 15:8 frame in ring 0, bits 23:16 frame in ring 1, bits 29:24 ROI queue
+       occupancy. Bits 5 and 6 are from release 1.3 and read 0 in release 1.2
    * - 0x05
      - ROI_DROPPED
      - RO
@@ -415,16 +423,17 @@ behind it is in reset. A core soft reset clears every register, SCRATCH and the 
    * - core
      - The ROI queue, the waiting and walking ROI, the read path and the record in
        progress are dropped. Both rings are marked empty, the frame count restarts at 0 and
-       the aligned flag is cleared. The counters are cleared. The pixel, command and record
-       FIFOs are emptied. A frame in progress is not stored, and writing restarts at the
-       next pix_sof.
+       the aligned flag is cleared. The counters and STATUS bit 6 are cleared. The pixel,
+       command and record FIFOs are emptied. A frame in progress is not stored, and
+       writing restarts at the next pix_sof.
    * - pixel
      - The row in progress is dropped and the frame in progress is aborted. Its complete
        rows stay readable. The pixel FIFO is emptied and the aligned flag is cleared.
-       Writing restarts at the next pix_sof.
+       Writing restarts at the next pix_sof. The counters and STATUS bit 6 are kept.
    * - link
      - A partial input packet and the command FIFO are dropped. The record being sent is
-       cut, and the core discards the rest of it. Later records are sent whole.
+       cut, and the core discards the rest of it. Later records are sent whole. The
+       counters and STATUS bit 6 are kept.
    * - trst_n, Test-Logic-Reset
      - The TAP returns to IDCODE, which leaves any test mode. No functional logic is
        reset, and no BIST run is started.
@@ -512,7 +521,8 @@ takes 22 x 512 = 11,264 operations plus a few cycles of start and finish. Operat
 numbered 0 to 21 in the order of the sequence above. While bist mode holds, the frame
 writer, the ROI queue, the read path and the framer are held in reset. When bist mode
 ends, both rings are empty, and writing restarts at the next pix_sof. A record cut by
-BIST entry is not completed.
+BIST entry is not completed. A waiting ROI is dropped with the queue, so STATUS bit 5 is 0
+after a run. The counters and STATUS bit 6 keep their values.
 
 Scan mode
 ~~~~~~~~~

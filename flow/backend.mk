@@ -100,7 +100,12 @@ drc: $(BUILD)/6_final.gds
 	  --disable_extra_rules > $(LOGS)/drc.log 2>&1
 
 # hand-off views: GDS, LEF, Liberty and SPEF for each corner, both netlists, SDC for each mode
-VIEWS_DIR := $(BUILD)/views
+# VIEWS_BUILD names the build whose final database they are written from (release 1.3: build/eco).
+VIEWS_BUILD ?= $(BUILD)
+VIEWS_STAMPS := $(VIEWS_BUILD)/stamps
+VIEWS_LOGS := $(VIEWS_BUILD)/logs
+VIEWS_TIME = /usr/bin/time -f '%e s, %M kB' -o $(VIEWS_LOGS)/$(1).time
+VIEWS_DIR := $(VIEWS_BUILD)/views
 VIEWS := $(VIEWS_DIR)/knifefish.gds $(VIEWS_DIR)/knifefish.lef $(VIEWS_DIR)/knifefish.v \
   $(VIEWS_DIR)/knifefish.synth.v \
   $(foreach corner,slow typ fast,$(VIEWS_DIR)/knifefish.$(corner).lib $(VIEWS_DIR)/knifefish.$(corner).spef) \
@@ -109,31 +114,34 @@ VIEWS := $(VIEWS_DIR)/knifefish.gds $(VIEWS_DIR)/knifefish.lef $(VIEWS_DIR)/knif
 views: $(VIEWS)
 
 # make would delete the stamps of a pattern rule as intermediate files, and redo the views
-.PRECIOUS: $(STAMPS)/views_%.hash
+.PRECIOUS: $(VIEWS_STAMPS)/views_%.hash
 
-$(STAMPS)/views_%.hash: $(BUILD)/6_final.odb FORCE
-	$(call stamp,kit,flow/views.tcl $(SDC_FILES) $(BUILD)/6_final.odb,views_$*)
+$(VIEWS_STAMPS)/views_%.hash: $(VIEWS_BUILD)/6_final.odb FORCE
+	@mkdir -p $(VIEWS_LOGS)
+	$(call stamp,kit,flow/views.tcl $(SDC_FILES) $(VIEWS_BUILD)/6_final.odb,views_$*,$(VIEWS_STAMPS))
 
 # one session for each corner and one for each mode
-$(VIEWS_DIR)/knifefish.%.lib $(VIEWS_DIR)/knifefish.%.spef: $(STAMPS)/views_%.hash
-	VIEW_CORNER=$* $(call TIME,views_$*) $(OPENROAD) flow/views.tcl > $(LOGS)/views_$*.log 2>&1
+$(VIEWS_DIR)/knifefish.%.lib $(VIEWS_DIR)/knifefish.%.spef: $(VIEWS_STAMPS)/views_%.hash
+	VIEW_CORNER=$* FLOW_BUILD=$(VIEWS_BUILD) $(call VIEWS_TIME,views_$*) $(OPENROAD) flow/views.tcl \
+	  > $(VIEWS_LOGS)/views_$*.log 2>&1
 
 $(VIEWS_DIR)/knifefish.lef: $(VIEWS_DIR)/knifefish.typ.lib
 	test -s $@
 
-$(VIEWS_DIR)/sdc/knifefish.%.sdc: $(STAMPS)/views_sdc_%.hash
-	VIEW_MODE=$* $(call TIME,views_sdc_$*) $(OPENROAD) flow/views.tcl > $(LOGS)/views_sdc_$*.log 2>&1
+$(VIEWS_DIR)/sdc/knifefish.%.sdc: $(VIEWS_STAMPS)/views_sdc_%.hash
+	VIEW_MODE=$* FLOW_BUILD=$(VIEWS_BUILD) $(call VIEWS_TIME,views_sdc_$*) $(OPENROAD) flow/views.tcl \
+	  > $(VIEWS_LOGS)/views_sdc_$*.log 2>&1
 
 # the final GDS already holds the seal ring and the fill
-$(VIEWS_DIR)/knifefish.gds: $(BUILD)/6_final.gds
+$(VIEWS_DIR)/knifefish.gds: $(VIEWS_BUILD)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/knifefish.v: $(BUILD)/6_final.v
+$(VIEWS_DIR)/knifefish.v: $(VIEWS_BUILD)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/knifefish.synth.v: $(BUILD)/1_synth.v
+$(VIEWS_DIR)/knifefish.synth.v: $(VIEWS_BUILD)/1_synth.v
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -141,21 +149,21 @@ $(VIEWS_DIR)/knifefish.synth.v: $(BUILD)/1_synth.v
 PYTHON_EXE ?= python3
 
 views-check:
-	@mkdir -p $(BUILD)/reports
-	$(PYTHON_EXE) scripts/views_check.py --work $(BUILD)/views_check --database $(BUILD)/6_final.odb $(VIEWS_DIR) \
-	  > $(BUILD)/reports/views_check.txt 2>&1; status=$$?; cat $(BUILD)/reports/views_check.txt; exit $$status
+	@mkdir -p $(VIEWS_BUILD)/reports
+	$(PYTHON_EXE) scripts/views_check.py --work $(VIEWS_BUILD)/views_check --database $(VIEWS_BUILD)/6_final.odb $(VIEWS_DIR) \
+	  > $(VIEWS_BUILD)/reports/views_check.txt 2>&1; status=$$?; cat $(VIEWS_BUILD)/reports/views_check.txt; exit $$status
 
 # each case damages a linked copy of the views and names the check that must fail
 test-views-check:
-	@mkdir -p $(LOGS)
+	@mkdir -p $(VIEWS_LOGS)
 	@for case in tests/cases/views_*.sh; do \
 	  name=$$(basename $$case .sh); \
 	  expected=$$(sed -n 's/^# must fail: //p' $$case); \
-	  if $(PYTHON_EXE) scripts/views_check.py --work $(BUILD)/$$name --database $(BUILD)/6_final.odb \
-	    --edit $$case $(VIEWS_DIR) > $(LOGS)/$$name.log 2>&1; then \
+	  if $(PYTHON_EXE) scripts/views_check.py --work $(VIEWS_BUILD)/$$name --database $(VIEWS_BUILD)/6_final.odb \
+	    --edit $$case $(VIEWS_DIR) > $(VIEWS_LOGS)/$$name.log 2>&1; then \
 	    echo "$$case: passed the check but must fail"; exit 1; \
 	  fi; \
-	  grep -q "^FAIL $$expected" $(LOGS)/$$name.log || { \
-	    echo "$$case: did not fail at $$expected"; grep '^FAIL ' $(LOGS)/$$name.log; exit 1; }; \
-	  echo "$$case: fails as it must"; grep '^FAIL ' $(LOGS)/$$name.log; \
+	  grep -q "^FAIL $$expected" $(VIEWS_LOGS)/$$name.log || { \
+	    echo "$$case: did not fail at $$expected"; grep '^FAIL ' $(VIEWS_LOGS)/$$name.log; exit 1; }; \
+	  echo "$$case: fails as it must"; grep '^FAIL ' $(VIEWS_LOGS)/$$name.log; \
 	 done

@@ -1,5 +1,9 @@
 set design knifefish
 set build build/$design
+# the metal-only change of release 1.3 synthesizes its patched RTL into a folder of its own
+if {[info exists ::env(FLOW_BUILD)]} {
+  set build $::env(FLOW_BUILD)
+}
 
 # kit
 set kit_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref

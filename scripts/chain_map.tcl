@@ -136,21 +136,23 @@ proc clock_of {iterm} {
 }
 
 # chain elements: scan flops, chain heads and lockup latches, each with its scan data input
+# A spare flop whose clock reaches a clock port has been taken into use and is a scan flop like
+# any other, so it must be on a chain. Spare flops with a tied clock stay apart.
 set scan_flops {}
 set spare_flops 0
+set used_spare_flops 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[regexp "^$spare(prefix)_\\d+_" $name] && [$inst findITerm CLK] ne "NULL"} {
-    if {[lindex [clock_of [$inst findITerm CLK]] 0] ne ""} {
-      fail "spare flop $name is clocked"
-    }
-    set spare($inst) 1
+  set is_spare [regexp "^$spare(prefix)_\\d+_" $name]
+  if {$is_spare && [$inst findITerm CLK] ne "NULL" && [lindex [clock_of [$inst findITerm CLK]] 0] eq ""} {
+    set unused_spare($inst) 1
     incr spare_flops
   } elseif {[$inst findITerm SCD] ne "NULL"} {
     set kind($inst) flop
     set data_pin($inst) [$inst findITerm SCD]
     set clock_pin($inst) [$inst findITerm CLK]
     lappend scan_flops $inst
+    incr used_spare_flops $is_spare
   } elseif {[regexp {^scan_head_\d+$} $name]} {
     set kind($inst) head
     set data_pin($inst) [$inst findITerm D]
@@ -161,7 +163,8 @@ foreach inst [$block getInsts] {
     set clock_pin($inst) [$inst findITerm GATE_N]
   }
 }
-puts "scan flops: [llength $scan_flops], spare flops with a tied clock: $spare_flops"
+puts "scan flops: [llength $scan_flops], used spare flops among them: $used_spare_flops,\
+  spare flops with a tied clock: $spare_flops"
 
 # who follows whom
 foreach inst [array names kind] {
@@ -375,7 +378,7 @@ foreach inst [$block getInsts] {
   if {$pin eq "NULL"} {
     set pin [$inst findITerm GATE_N]
   }
-  if {$pin eq "NULL" || [info exists kind($inst)] || [info exists spare($inst)] || [regexp {^sg13g2_s?lgcp_} [master_of $inst]]} {
+  if {$pin eq "NULL" || [info exists kind($inst)] || [info exists unused_spare($inst)] || [regexp {^sg13g2_s?lgcp_} [master_of $inst]]} {
     continue
   }
   lassign [clock_of $pin] port inverted

@@ -285,11 +285,20 @@ proc successor {net} {
 }
 
 # spare flops stay off the chains until a change uses them
+# A used one has its scan input off its cluster's tie, since the change stitches it in.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL" && ![regexp "^$spare(prefix)_\\d+_" [$inst getName]]} {
-    incr scan_flops
+  set scan_input [$inst findITerm SCD]
+  if {$scan_input eq "NULL"} {
+    continue
   }
+  if {[regexp "^$spare(prefix)_\\d+_" [$inst getName]]} {
+    set driver [[$scan_input getNet] getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sg13g2_tielo"} {
+      continue
+    }
+  }
+  incr scan_flops
 }
 set lengths {}
 set traced 0

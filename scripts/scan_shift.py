@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import os
 import random
 import re
@@ -21,7 +22,8 @@ REPORT_LINE = re.compile(r"^(\d+)\s+(\S+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\d+)\s+(.+)
 HEAD_NAME = re.compile(r"^scan_head_\d+$")
 INSTANCE_LINE = re.compile(r"^\s*(\w+)\s+(?:\\(\S+)|([A-Za-z_][\w$]*))\s*\(")
 TEST_CLOCK_PAD = "u_pad_tck"
-# spare flops of the base layers, with their clock tied low until a change uses them
+# spare flops of the base layers, with their clock tied low until a change uses them; a used one
+# is clocked from the tree and is a scan flop like any other
 SPARE_NAME = re.compile(r"^spare_\d+_")
 PATTERNS = 4
 OBSERVE_REGISTER = "observe_register"
@@ -87,6 +89,45 @@ def chain_lengths(report):
     return lengths, heads, scan_flops
 
 
+def database_hash(database):
+    digest = hashlib.sha256()
+    with open(database, "rb") as database_file:
+        for block in iter(lambda: database_file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def names_database(chain_map, digest):
+    with open(chain_map) as map_file:
+        return any(line.startswith("#") and digest in line for line in map_file)
+
+
+def map_lengths(chain_map, database):
+    # shift length of each chain from a chain map of this very database, lockup latches aside
+    digest = database_hash(database)
+    if not names_database(chain_map, digest):
+        give_up(f"{chain_map} does not name the sha256 {digest[:12]} of {database.name}")
+    lines = chain_map.read_text().splitlines()
+    lengths = {}
+    heads = 0
+    scan_flops = 0
+    for line in lines:
+        if not line or line.startswith("#") or line.startswith("chain,"):
+            continue
+        fields = line.split(",")
+        if len(fields) != 9 or not fields[0].isdigit() or fields[2] not in ("head", "flop", "lockup"):
+            give_up(f"{chain_map}: cannot read '{line}'")
+        if fields[2] == "lockup":
+            continue
+        lengths[int(fields[0])] = lengths.get(int(fields[0]), 0) + 1
+        heads += fields[2] == "head"
+        scan_flops += fields[2] == "flop"
+    missing = [chain for chain in range(CHAINS) if chain not in lengths]
+    if missing:
+        give_up(f"{chain_map} has no row for chain {', '.join(map(str, missing))}")
+    return lengths, heads, scan_flops
+
+
 def flip_flops(liberty, clock_roots):
     # Liberty ff cells outside the test clock domain, split by whether they have a scan input
     scan_cells = set()
@@ -120,21 +161,24 @@ def flip_flops(liberty, clock_roots):
     plain = []
     test_clock = 0
     spares = 0
+    used_spares = 0
     for line in clock_roots.read_text().splitlines():
         master, root, name = line.split(" ", 2)
         if master not in scan_cells and master not in plain_cells:
             continue
-        if SPARE_NAME.match(plain_name(name)) and SPARE_NAME.match(plain_name(root)):
+        spare = SPARE_NAME.match(plain_name(name))
+        if spare and SPARE_NAME.match(plain_name(root)):
             spares += 1
         elif root == TEST_CLOCK_PAD:
             test_clock += 1
         elif master in scan_cells:
             scan += 1
+            used_spares += bool(spare)
         elif HEAD_NAME.match(plain_name(name)):
             heads += 1
         else:
             plain.append(name)
-    return scan, heads, plain, test_clock, spares
+    return scan, heads, plain, test_clock, spares, used_spares
 
 
 def write_netlist(database, netlist, clock_roots, work, deadline, extra=""):
@@ -651,6 +695,9 @@ def main():
     parser.add_argument("database", nargs="?", default="build/knifefish/3_place.odb",
                         help="placed or routed OpenROAD database")
     parser.add_argument("--report", help="chain report, reports/scan_chains.txt beside the database by default")
+    parser.add_argument("--map", help="chain map of the database, taken for the chain lengths in place of the "
+                                      "report; by default the one of doc/scan_chains*.csv that names the "
+                                      "database, when no report lies beside it")
     parser.add_argument("--work", default="build/knifefish/scan_shift", help="scratch directory")
     parser.add_argument("--edit", help="sed script applied to a copy of the netlist before simulation")
     parser.add_argument("--fault", action="append",
@@ -671,10 +718,27 @@ def main():
     database = Path(arguments.database).resolve()
     if not database.is_file():
         give_up(f"database {arguments.database} is missing")
+    # A database whose chains were changed in metal has no chain report of its own, so its
+    # lengths come from the committed chain map that names it.
     report = Path(arguments.report) if arguments.report else database.parent / "reports" / "scan_chains.txt"
-    if not report.is_file():
-        give_up(f"chain report {report} is missing")
-    lengths, report_heads, report_flops = chain_lengths(report)
+    chain_map = Path(arguments.map) if arguments.map else None
+    if chain_map is None and not arguments.report and not report.is_file():
+        digest = database_hash(database)
+        named = [path for path in sorted((ROOT / "doc").glob("scan_chains*.csv")) if names_database(path, digest)]
+        if not named:
+            give_up(f"no chain report {report} and no doc/scan_chains*.csv names the sha256 {digest[:12]} "
+                    f"of {database.name}")
+        chain_map = named[0]
+    if chain_map:
+        source = f"the chain map {chain_map.name}"
+        if not chain_map.is_file():
+            give_up(f"chain map {chain_map} is missing")
+        lengths, report_heads, report_flops = map_lengths(chain_map, database)
+    else:
+        source = "the report"
+        if not report.is_file():
+            give_up(f"chain report {report} is missing")
+        lengths, report_heads, report_flops = chain_lengths(report)
     edit = None
     if arguments.edit:
         edit = Path(arguments.edit).resolve()
@@ -708,7 +772,7 @@ def main():
     observed, log_text = simulate(binary_dir, words, work, "", deadline)
     finished = time.monotonic()
 
-    print(f"netlist {netlist.name}, {report_flops} scan flops and {report_heads} chain heads in the report, "
+    print(f"netlist {netlist.name}, {report_flops} scan flops and {report_heads} chain heads in {source}, "
           f"{shift_cycles} shift cycles each way, prepared {prepared - started:.0f} s, compiled {compiled - prepared:.0f} s, "
           f"simulated {finished - compiled:.0f} s")
 
@@ -716,16 +780,18 @@ def main():
     failed = 0
 
     # every flop outside the tck domain on a chain
-    scan_flops, head_flops, plain_flops, test_clock_flops, spare_flops = flip_flops(kit["liberty"], clock_roots)
+    scan_flops, head_flops, plain_flops, test_clock_flops, spare_flops, used_spares = flip_flops(kit["liberty"],
+                                                                                              clock_roots)
     if plain_flops or scan_flops != report_flops or head_flops != report_heads:
         unscanned = f", {len(plain_flops)} without a scan input (first {plain_flops[0]})" if plain_flops else ""
         print(f"FAIL coverage: {scan_flops} scan flops and {head_flops} chain heads outside the tck domain, "
-              f"{report_flops} and {report_heads} in the report{unscanned}, {test_clock_flops} flops on tck")
+              f"{report_flops} and {report_heads} in {source}{unscanned}, {test_clock_flops} flops on tck, "
+              f"{used_spares} used spare flops among the scan flops")
         failed += 1
     else:
         print(f"PASS coverage: {scan_flops} scan flops and {head_flops} chain heads outside the tck domain and "
-              f"in the report, no other flop outside it, {test_clock_flops} flops on tck, "
-              f"{spare_flops} spare flops with a tied clock")
+              f"in {source}, no other flop outside it, {test_clock_flops} flops on tck, "
+              f"{used_spares} used spare flops among the scan flops, {spare_flops} spare flops with a tied clock")
         passed += 1
 
     # TAP entry
@@ -764,10 +830,10 @@ def main():
             if changed == 0:
                 problems.append("the capture pulse shifted the chain")
         if problems:
-            print(f"FAIL chain {chain}: {', '.join(problems)}, the report gives {expected}")
+            print(f"FAIL chain {chain}: {', '.join(problems)}, {source} gives {expected}")
             failed += 1
         else:
-            print(f"PASS chain {chain}: measured {load} flops, the report gives {expected}, "
+            print(f"PASS chain {chain}: measured {load} flops, {source} gives {expected}, "
                   f"{unload} after the capture, which differs from a shift in {changed} bits")
             passed += 1
 

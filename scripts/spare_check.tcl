@@ -37,6 +37,10 @@ if {[info exists ::env(MAP)]} {
 if {![file exists $map_path]} {
   give_up "no spare map $map_path"
 }
+if {![info exists ::env(RELEASE)] || ![regexp {^\d+(\.\d+)+$} $::env(RELEASE)]} {
+  give_up "no release of the database given in RELEASE (for example 1.2)"
+}
+set release $::env(RELEASE)
 read_db $database
 if {[info exists ::env(SPARE_CASE)]} {
   source $::env(SPARE_CASE)
@@ -72,7 +76,7 @@ foreach inst [$block getInsts] {
 if {[llength $spares] == 0} {
   give_up "no spare cells in $database"
 }
-puts "spare cells: [llength $spares] in [llength [array names members]] clusters of $database"
+puts "spare cells: [llength $spares] in [llength [array names members]] clusters of $database, release $release"
 
 # map against the database
 set map [open $map_path]
@@ -87,19 +91,19 @@ foreach line $lines {
     continue
   }
   if {!$header_seen} {
-    if {$line ne "name,cell,x_um,y_um,cluster,nearest_unit"} {
+    if {$line ne "name,cell,x_um,y_um,cluster,nearest_unit,used"} {
       give_up "$map_path line $number: expected the column names, got '$line'"
     }
     set header_seen 1
     continue
   }
   set fields [split $line ,]
-  if {[llength $fields] != 6} {
+  if {[llength $fields] != 7} {
     give_up "$map_path line $number not parsed: '$line'"
   }
-  lassign $fields name master x y cluster unit
+  lassign $fields name master x y cluster unit used
   if {![string is double -strict $x] || ![string is double -strict $y] || ![string is integer -strict $cluster]
-      || ![regexp "^$spare(prefix)_${cluster}_" $name]} {
+      || ![regexp "^$spare(prefix)_${cluster}_" $name] || ![regexp {^(\d+(\.\d+)+)?$} $used]} {
     give_up "$map_path line $number not parsed: '$line'"
   }
   if {[info exists mapped($name)]} {
@@ -107,6 +111,9 @@ foreach line $lines {
     continue
   }
   set mapped($name) 1
+  if {$used ne ""} {
+    set used_in($name) $used
+  }
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
     lappend problems "$name is not in the database"
@@ -130,12 +137,97 @@ foreach inst $spares {
 }
 report "map" $problems ": [array size mapped] rows match the database within 0.01 um"
 
+# spares in use
+# A spare is taken when the map marks it for this release or an earlier one. Taken spares are
+# wired to logic and are left out of the tie and open-output checks below; every other spare
+# must still be tied and open, which is how a spare marked for a later release is held in an
+# earlier database.
+proc in_use {inst} {
+  global tie_master
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 1
+    }
+    foreach other [$net getITerms] {
+      if {[$iterm isInputSignal] && [$other isOutputSignal] && [[[$other getInst] getMaster] getName] ne $tie_master} {
+        return 1
+      }
+      if {[$iterm isOutputSignal] && [$other isInputSignal]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc pins_on {net direction} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {($direction eq "output" && [$iterm isOutputSignal]) || ($direction eq "input" && [$iterm isInputSignal])} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set tie_master $spare(tie)
+set problems {}
+set later 0
+foreach inst $spares {
+  set name [$inst getName]
+  if {[[$inst getMaster] getName] eq $tie_master} {
+    if {[info exists used_in($name)]} {
+      lappend problems "tie $name is marked as used in $used_in($name)"
+    }
+    continue
+  }
+  set marked [expr {[info exists used_in($name)] ? $used_in($name) : ""}]
+  set due [expr {$marked ne "" && [package vcompare $marked $release] <= 0}]
+  if {$marked ne "" && !$due} {
+    incr later
+  }
+  if {$due} {
+    set taken($inst) 1
+    set taken_cluster($cluster_of($inst)) 1
+  }
+  if {![in_use $inst]} {
+    if {$due} {
+      lappend problems "$name is marked as used in $marked, but is still tied and open"
+    }
+    continue
+  }
+  if {$marked eq ""} {
+    lappend problems "$name is in use, but the map does not mark it"
+    continue
+  }
+  if {!$due} {
+    lappend problems "$name is in use, but the map marks it for release $marked, after $release"
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set pin "$name/[[$iterm getMTerm] getName]"
+    if {[$iterm isInputSignal] && [pins_on [$iterm getNet] output] != 1} {
+      lappend problems "$pin of a used spare has [pins_on [$iterm getNet] output] drivers"
+    } elseif {[$iterm isOutputSignal] && [pins_on [$iterm getNet] input] == 0} {
+      lappend problems "$pin of a used spare drives nothing"
+    }
+  }
+}
+report "spares in use" $problems ": [array size taken] used up to release $release and wired to logic,\
+  $later marked for a later release and still tied"
+
 # cluster contents
 set problems {}
 if {[array size members] != $spare(clusters)} {
   lappend problems "[array size members] clusters, expected $spare(clusters)"
 }
-set tie_master $spare(tie)
 set inputs 0
 foreach {master_name copies} $spare(cells) {
   set master [[ord::get_db] findMaster $master_name]
@@ -172,7 +264,7 @@ report "cluster contents" $problems ": [array size members] clusters of [tcl::ma
 set problems {}
 set tied 0
 foreach inst $spares {
-  if {[[$inst getMaster] getName] eq $tie_master} {
+  if {[[$inst getMaster] getName] eq $tie_master || [info exists taken($inst)]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -214,13 +306,13 @@ foreach inst $spares {
     }
   }
 }
-report "inputs tied" $problems ": $tied spare inputs, each on a tie of its own cluster"
+report "inputs tied" $problems ": $tied spare inputs, each on a tie of its own cluster, [array size taken] used spares apart"
 
 # outputs open
 set problems {}
 set open 0
 foreach inst $spares {
-  if {[[$inst getMaster] getName] eq $tie_master} {
+  if {[[$inst getMaster] getName] eq $tie_master || [info exists taken($inst)]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -244,7 +336,7 @@ foreach inst $spares {
     }
   }
 }
-report "outputs open" $problems ": $open spare outputs"
+report "outputs open" $problems ": $open spare outputs, [array size taken] used spares apart"
 
 # supplies joined
 set problems {}
@@ -272,6 +364,8 @@ if {$supplies == 0} {
 report "supplies joined" $problems ": $supplies supply pins on VDD and VSS"
 
 # fixed, with dont_touch on all but the flops
+# The change takes dont_touch off the spares it uses and off the tie nets it cuts, so neither
+# is required in a cluster that holds a used spare.
 set problems {}
 foreach inst $spares {
   set status [$inst getPlacementStatus]
@@ -279,6 +373,9 @@ foreach inst $spares {
     lappend problems "[$inst getName] is $status"
   }
   set flop [expr {[$inst findITerm CLK] ne "NULL"}]
+  if {[info exists taken($inst)]} {
+    continue
+  }
   if {$flop && [$inst isDoNotTouch]} {
     lappend problems "flop [$inst getName] is dont_touch, which stops the tree builder"
   } elseif {!$flop && ![$inst isDoNotTouch]} {
@@ -286,6 +383,7 @@ foreach inst $spares {
   }
 }
 set tie_nets 0
+set cut_nets 0
 foreach inst $spares {
   if {[[$inst getMaster] getName] ne $tie_master} {
     continue
@@ -293,13 +391,16 @@ foreach inst $spares {
   set net [[$inst findITerm $spare(tie_port)] getNet]
   if {$net eq "NULL"} {
     lappend problems "tie [$inst getName] has no net"
-  } elseif {![$net isDoNotTouch]} {
-    lappend problems "tie net [$net getName] is not dont_touch"
-  } else {
+  } elseif {[$net isDoNotTouch]} {
     incr tie_nets
+  } elseif {[info exists taken_cluster($cluster_of($inst))]} {
+    incr cut_nets
+  } else {
+    lappend problems "tie net [$net getName] is not dont_touch"
   }
 }
-report "fixed and dont_touch" $problems ": [llength $spares] cells fixed, $tie_nets tie nets dont_touch, spare flops free"
+report "fixed and dont_touch" $problems ": [llength $spares] cells fixed, $tie_nets tie nets dont_touch and\
+  $cut_nets free in clusters with used spares, unused spare flops free"
 
 # inside the core, clear of macros and blockages
 set problems {}
