@@ -625,7 +625,8 @@ Their supply pins are joined before dont_touch is set, because global_connect pa
 dont_touch cells. The spare flops are not dont_touch, because the tree builder stops on a dont_touch flop
 (ODB-0370). Their clock, reset, data, scan data and scan enable pins are tied low, so the
 tree leaves them out and they are held in reset. The scan shift simulation and the chain map
-count them apart from the chains, and fail if one is clocked.
+count an unused spare flop apart from the chains, count a used one that is stitched into a
+chain as a chain element, and fail on a spare flop that is clocked but not stitched.
 
 A spare flop that a change uses is a scan flop, so the change can stitch it into the nearest
 chain in metal: the flop's scan data input takes the previous chain element's output, the
@@ -636,13 +637,15 @@ observed only through the logic it feeds, and its stuck-at faults on the data si
 covered by scan.
 
 Using a spare means cutting its inputs from the tie net in metal and wiring them to the
-logic. The map of every spare cell, with its position and the unit whose registers are
-nearest, is generated from the final database into ``doc/spare_cells.csv`` by
-``scripts/spare_map.tcl``. ``make check-spares`` holds a database to that map and to this
-plan: every spare present with its cell and position, each cluster complete, inputs on a
-tie of their own cluster, outputs open, supplies joined, cells fixed with dont_touch as
-above, none in a macro keep-out or outside the core, and every register within 350 um of a
-cluster.
+logic. The map of every spare cell, with its position, the unit whose registers are nearest
+and the release that took it into use, is generated from the final database into
+``doc/spare_cells.csv`` by ``scripts/spare_map.tcl``. ``make check-spares`` holds a database
+of a given release (``SPARE_RELEASE``) to that map and to this plan: every spare present with
+its cell and position, each cluster complete, the spares that the map marks for that release
+or an earlier one wired to logic and every other spare with its inputs on a tie of its own
+cluster and its output open, supplies joined, cells fixed with dont_touch as above, none in
+a macro keep-out or outside the core, and every register within 350 um of a cluster. A
+spare in use that the map does not mark fails the check.
 
 Worked examples
 ~~~~~~~~~~~~~~~
@@ -712,6 +715,51 @@ which moves it against link_out_clk at the pad. ``make ddr-checks`` and the sign
 output timing at both corners must therefore be run on the changed database. If the data
 checks lose margin, the cluster's buffer (spare_1_buf_2_0) can delay link_out_clk by about
 as much.
+
+Release 1.3: two STATUS bits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds STATUS bit 5 (waiting) and bit 6 (wait limit seen) with six spares of
+cluster 19, by the ECO stage ``eco/status_bits.tcl`` on release 1.2's final database. In
+release 1.2 both bits read 0, so the read data of bits 5 and 6 is 0 whenever STATUS is
+read. Each new term is therefore added on the STATUS select, which already exists as
+net9610 (register address 0x04, behind the buffer wire9611, two loads). Bit 5 takes the
+extractor's ``waited`` register through a mux. Bit 6 is a spare flop, set by the record's
+wait-limit flag (``record_flags[1]``, high from the wait-limit decision until the next ROI is
+resolved) and cleared by the core reset, read through an AND-OR term. Cluster 19 is the
+nearest cluster to the read request registers (117 and 129 um) and to the extractor's
+registers (180 to 243 um), so one cluster holds the change.
+
+.. list-table:: STATUS bits 5 and 6
+   :header-rows: 1
+
+   * - spare
+     - function
+     - inputs and output
+   * - spare_19_mux2_1_0
+     - new bit 5: STATUS select ? ``waited`` : old bit 5
+     - S on net9610, A0 on the old bit 5 net, A1 on ``u_core.u_extractor.waited``, X to the D
+       pin of ``read_request_data[5]_reg``
+   * - spare_19_a21oi_1_0, spare_19_inv_2_0
+     - new bit 6: old bit 6 or (STATUS select and the flag)
+     - A1 on net9610, A2 on the flag, B1 on the old bit 6 net; the inverter drives the D pin
+       of ``read_request_data[6]_reg``
+   * - spare_19_nor2_1_0, spare_19_inv_2_1
+     - the flag's next state, flag or ``record_flags[1]``
+     - NOR of the flag and ``u_core.record_flags[1]``, inverted into the flop's D
+   * - spare_19_sdfrbpq_1_0
+     - the flag ``u_core.u_register_file.wait_limit_seen``
+     - CLK on the ungated core_clk leaf clknet_leaf_31_core_clk_core_regs (six sinks), RESET_B
+       on net9132 of the core reset tree, SCE on net10715, stitched into chain 3
+
+The flop's clock comes from an ungated leaf, so it samples the flag in every cycle and no
+gate needs to be open when the flag is set. Of the ungated core_clk leaves near cluster 19,
+clknet_leaf_31 has room under the kit's fanout of 8 (six sinks) and leaf 30 (four sinks) is
+farther. Its reset net9132 is a branch of ``u_core.core_reset_n``, the reset of the counters,
+which rst_n and a core soft reset assert and a BIST run does not. The flop is stitched
+between ``map_bits[6]_reg`` and ``map_bits[17]_reg`` of chain 3, which share its leaf. The
+nearer chain neighbours, map_data flops on gated map_clock leaves that arrive later, gave a
+hold miss of 0.18 ns at slow on the flop's scan output.
 
 Timing budgets
 --------------

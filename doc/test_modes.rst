@@ -16,6 +16,15 @@ in leaves of eight sinks. The flow stitched the chains again, and they came out 
 1.1's order and lengths. The chain map differs from R18's only in the drive strength of 22
 scan flip-flops.
 
+Release 1.3 (final database sha256 d98b0b4654ad) is release 1.2's base layers with new metal
+masks. It takes six spare cells into use for two STATUS bits, and one of them is a flip-flop,
+spare_19_sdfrbpq_1_0, which holds the wait-limit flag. It is stitched in metal into chain 3
+at position 514, between u_core.u_framer.map_bits[6]_reg and u_core.u_framer.map_bits[17]_reg,
+which share its clock leaf. Chain 3 therefore holds 1,064 scan flip-flops and shifts 1,065
+cycles, the other chains keep their lengths, and the scan patterns must be generated again
+from the chain map of release 1.3 (``doc/scan_chains_1_3.csv``). Everything else in this
+manual holds for both releases, with the 1.3 figures of the clean run R27 where they differ.
+
 The gate-level BIST runs and the timing of each mode are those of R24's sign-off. The
 scan shift simulation, the scan observation check, the chain map and its comparison were
 run on R23's build, whose final database is R24's, and the March SS fault list on the RTL,
@@ -187,9 +196,10 @@ as 0.
 Scan
 ----
 
-Every flip-flop outside the tck domain is in one of eight chains, except the 60 spare
+Every flip-flop outside the tck domain is in one of eight chains, except the unused spare
 flip-flops of the base layers, whose clock, reset and scan pins are tied low (Knifefish-DHP
-specification, section "Spare cells"). Chain i shifts in from
+specification, section "Spare cells"). Release 1.2 has 60 of them. Release 1.3 has 59,
+since its used spare flip-flop is in chain 3. Chain i shifts in from
 pix_data[i] and out on link_out_data[i], for i from 0 to 7. The tck domain (the TAP, the
 BIST status crossing and its reset synchronizer, 66 flip-flops) is not in any chain.
 
@@ -411,7 +421,18 @@ differs in all four patterns, at chain 1 positions 808 and 968 and chain 0 posit
 where the chain map has them. That is the bit that A_DIN[32] folds into. The stuck net also
 feeds A_DIN[32] of banks 9, 10 and 11, but bank 11's fold takes bit 32 from another branch
 of the write data net, so its observation flip-flop (chain 0 position 1012) does not see
-the fault. The read capture flip-flops read_data[32] of banks 3, 10 and 11 differ in some
+the fault. Bank 11's macro pin is fed by the buffer wire13666 (sg13g2_buf_4), which hangs on
+net13666 behind bank 10's observation tap, while bank 11's fold takes bit 32 from net13671
+on the south branch of the same tree. A stuck-at fault on the output of wire13666, or on its
+net net13665 up to bank 11's A_DIN[32], is therefore seen by no observation flip-flop. BIST
+does not see it either, because BIST writes through the macros' BIST ports. Such a fault
+shows only in functional operation, as a wrong bit 32 in every row that bank 11 stores, so
+it is left to the functional test. Tracing the whole tree of bit 32 from
+u_core.u_frame_writer.write_data[32]_reg finds one more such segment: bank 5's pin is fed by
+max_length13673 (sg13g2_buf_4) on net13672, which no fold reads, since bank 5's fold also
+takes net13671. Every other segment of the tree of bit 32 reaches at least one bank's fold.
+The trees of the other 63 write data bits were not traced. The ECO of release 1.3 does not
+touch these nets. The read capture flip-flops read_data[32] of banks 3, 10 and 11 differ in some
 of the first three patterns, and these are masked on unload (see "Capture"). In all, 17
 unloaded bits differ over the four patterns. This is the one place where a simulation
 confirms positions of the map rather than lengths. The net on A_DIN[5] is also the scan

@@ -8,7 +8,7 @@ ECO_TIME = /usr/bin/time -f '%e s, %M kB' -o $(ECO_LOGS)/$(1).time
 # release 1.2's final database (run R24), which the base masks are made from
 RELEASE_12_SHA256 := 6868ec2bc43887be58f84eea513fd1fdea8bf7e54157bf10f0b5ecd1b5dff76d
 
-.PHONY: eco-source eco-synth eco-start eco-route eco-gds eco-signoff release-1.3
+.PHONY: eco-source eco-synth eco-start eco-route eco-gds eco-signoff release-1.3 eco-wire-timing test-eco-wire-timing
 
 eco-source: $(ECO_BUILD)/src/patched
 eco-synth: $(ECO_BUILD)/1_synth.v
@@ -107,3 +107,26 @@ release-1.3:
 	  case "$${part%%:*}" in "release 1.2 database"|"start check"|"change and GDS") [ $$status -eq 0 ] || break;; esac; \
 	done; \
 	cat $(ECO_LOGS)/release_parts.txt; exit $$status
+
+# each net that the change joined, timed in every mode at three corners on the parasitics
+# of release 1.3's sign-off, without its derate
+ECO_WIRE_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+eco-wire-timing: $(ECO_BUILD)/6_final.odb
+	@mkdir -p $(ECO_BUILD)/reports
+	for mode in func shift capture bist; do for pair in $(ECO_WIRE_CORNERS); do \
+	  DATABASE=$(ECO_BUILD)/6_final.odb MODE=$$mode CORNER=$${pair%%:*} \
+	    SPEF=$(ECO_SIGNOFF)/parasitics/$${pair#*:}.spef $(OPENROAD) eco/new_wire_timing.tcl || exit 1; \
+	done; done > $(ECO_BUILD)/reports/new_wire_timing.txt; status=$$?; \
+	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(ECO_BUILD)/reports/new_wire_timing.txt; exit $$status
+
+# setup uncertainty that the new read data paths cannot meet must fail
+test-eco-wire-timing: $(ECO_BUILD)/6_final.odb
+	@mkdir -p $(ECO_LOGS)
+	@if DATABASE=$(ECO_BUILD)/6_final.odb MODE=func CORNER=slow SDC=tests/cases/new_wire_timing_uncertainty.sdc \
+	  SPEF=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef $(OPENROAD) eco/new_wire_timing.tcl \
+	  > $(ECO_LOGS)/new_wire_timing_uncertainty.log 2>&1; then \
+	  echo "tests/cases/new_wire_timing_uncertainty.sdc: passed the check but must fail"; exit 1; \
+	else \
+	  echo "tests/cases/new_wire_timing_uncertainty.sdc: fails as it must"; grep -h '^FAIL' $(ECO_LOGS)/new_wire_timing_uncertainty.log; \
+	fi

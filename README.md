@@ -32,6 +32,7 @@ logic in the channel.
 | 1.0 | 64e3f7d | [R16](runs/r16_release_clean_run.rst) | [R17](runs/r17_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 35.95 mW |
 | 1.1 | 1c3e35d | [R19](runs/r19_release_clean_run.rst) | [R21](runs/r21_release_run.rst) ([R20](runs/r20_release_run.rst) failed its record check) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.70 mW |
 | 1.2 | 022c4bc | [R24](runs/r24_release_clean_run.rst) ([R23](runs/r24_release_clean_run.rst) at 1b130ca stopped in a project script) | [R25](runs/r25_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.49 mW |
+| 1.3 | be847a2 | [R27](runs/r27_release_clean_run.rst) | [R28](runs/r28_release_run.rst) | RESULT13 | POWER13 |
 
 A release is the design at its commit, rebuilt from an empty folder. Each release is built
 again with `git checkout COMMIT` in a fresh clone, an empty `build/`, and `make signoff`: release 1.0 from 64e3f7d (about 3.5 hours, R14's database bit
@@ -49,12 +50,33 @@ the clock tree from 1c3e35d again for R24's tree comparison), and release 1.2 fr
   map [doc/scan_chains.csv](doc/scan_chains.csv);
 - from release 1.2, the spare cell map [doc/spare_cells.csv](doc/spare_cells.csv).
 
+Release 1.3 is built with `make release-1.3` in a fresh clone of be847a2 with an empty
+`build/`. It builds release 1.2's final database with the same flow, stops unless its
+sha256 is release 1.2's (6868ec2bc438), copies it to `build/eco/start.odb`, applies the
+change (`eco/status_bits.tcl`) and writes its GDS, synthesizes the patched RTL, runs the
+sign-off of [signoff/knifefish_status.toml](signoff/knifefish_status.toml) with the
+project's scripts (`make eco-signoff`), and writes and reads back the views of release 1.3
+into `build/eco/views/`. Release 1.2 stays buildable at that commit: `make signoff` still
+builds and signs release 1.2 from the same tree.
+
 Release 1.1 put the register groups that hold most cycles behind eleven more clock gates
 (805 flip-flops), for the reasons in the specification's power section, and sized the
 clock tree's cells. The eleven are 22 gate cells in the netlist, since the bank gate stands
 in each of the twelve banks, and the tree builder adds two copies of bank gates; release
 1.1's records gave 23. With the older gates, which stand in every FIFO entry, slot and map,
 the final database of release 1.2 holds 168 clock gate cells.
+
+Release 1.3 is a metal-only change on release 1.2's masks. The base layers and their
+fill are release 1.2's, and the masks of Metal1 to Metal5 and Via1 to Via4, with the metal
+fill on Metal2 to Metal5, are new (`make mask-layers`, R27). STATUS gains bit 5, high while
+the ROI at the head of the queue has waited for its frame and its record has not started,
+and bit 6, set by a record with the wait-limit flag and cleared with the counters; release
+1.2 reads both as 0 ([doc/interface.rst](doc/interface.rst)). The change lives in `eco/`:
+a patch of the RTL, the model and a new bench (`eco/status_bits.patch`, applied to a copy in
+`build/eco/src/`; `rtl/` stays release 1.2's), and the ECO stage, which takes six spares of
+cluster 19 into use, names each tie pin cut and net joined, and reroutes the 19 nets that it
+touches. The spare flop that holds bit 6 is stitched into chain 3. The specification's spare
+section gives the change as built.
 
 Release 1.2 changes no RTL. It adds spare cells in the base layers, so that a later change
 can be made in the metal layers alone: 390 cells in 30 clusters placed after global
@@ -116,7 +138,7 @@ also needs rumur (Debian package).
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | sign-off lock, design, bench, coverage and mutants and the March SS fault list, beside the flow to placement, the early sign-off on the placed database, the floorplan and spare cell checks, the reset four-state check, the scan shift simulation and the failing cases of the project's checks |
+| `make ci` | sign-off lock, design, bench, coverage and mutants, the March SS fault list and the STATUS bench with its bad inputs, beside the flow to placement, the early sign-off on the placed database, the floorplan and spare cell checks, the reset four-state check, the scan shift simulation and the failing cases of the project's checks |
 | `make place` | synthesis, floorplan, power grid, placement, scan stitching and spare cells into `build/knifefish/` |
 | `make gds` | clock tree with test-mode hold repair, routing, two ECO rounds each on parasitics extracted from its input, delay cells on the scan outputs and a third ECO round, final database and netlist, GDS with seal ring and fill |
 | `make signoff` | the sign-off command at every check, writing its figures to `runs/signoff.csv`, then the project's own scripts on the final layout (below), the spare cell check and the clock tree count among them |
@@ -129,14 +151,19 @@ also needs rumur (Debian package).
 | `make ddr-checks` | worst slack of the data checks at the link output muxes, every mode at both corners |
 | `make pin-edge` | distances from the read data capture registers to their A_DOUT pins, and from each link output's stage to its pad |
 | `make bondpad-slew` | the own check that stands in for sign-off at the output bond pad pins, at every corner |
-| `make chain-map` | the scan chain map `doc/scan_chains.csv` from the final database (`make check-chain-map` compares it with the shift script's trace) |
-| `make check-spares` | holds a database to the spare cell map and plan: cells and positions, cluster contents, tied inputs, open outputs, supplies, fixed status and dont_touch, keep-outs, and every register within reach of a cluster (`make test-spares` runs its six failing cases) |
+| `make chain-map` | the scan chain map `doc/scan_chains.csv` from the final database, or release 1.3's `doc/scan_chains_1_3.csv` with `CHAIN_MAP_FILE` (`make check-chain-map` compares it with the shift script's trace) |
+| `make check-spares` | holds a database of a release (`SPARE_RELEASE`, default 1.2) to the spare cell map and plan: cells and positions, cluster contents, the spares in use against the map's marks, tied inputs and open outputs of the others, supplies, fixed status and dont_touch, keep-outs, and every register within reach of a cluster (`make test-spares` runs its eight failing cases) |
 | `make spare-map` | the spare cell map `doc/spare_cells.csv` from a database (`SPARE_DB`) |
 | `make clock-tree-levels` | the clock tree's buffers and inverters by level and by gated branch, against a fanout-8 tree (`make test-clock-tree-levels` runs its failing case) |
 | `make mbist-faults` | every March SS fault primitive through the RTL MBIST, with first failing bank and address checked |
 | `make power-loads` | power and IR drop at both heavy loads |
 | `scripts/power_breakdown.py` | sign-off's power by group and by unit, as tables for the run records |
 | `scripts/power_estimate.tcl` | power of a placed or tree database with a sign-off run's activity, for choosing fixes |
+| `make release-1.3` | release 1.3 from an empty build folder: release 1.2's database, its sha256 check, the change, its sign-off and its views, each part timed in `build/eco/logs/release_parts.txt` |
+| `make eco-route` | the metal-only change on `build/eco/start.odb` into `build/eco/6_final.odb` (`make eco-gds` for its GDS, `make eco-synth` for the patched RTL synthesized) |
+| `make eco-signoff` | the sign-off command with `signoff/knifefish_status.toml`, then the project's scripts on release 1.3's database |
+| `make status-bench` | the bench of STATUS bits 5 and 6 on the patched RTL (`make test-status-bench` runs its three bad inputs, `make status-bench-gates` runs it on a netlist) |
+| `make mask-layers` | GDS XOR by layer between releases 1.2 and 1.3, failing if a base layer differs (`make test-mask-layers` runs its failing cases) |
 | `make drc` | quick DRC with the kit's deck on the GDS |
 | `make model` | the Murphi models of the frame store, outside CI |
 
@@ -153,7 +180,11 @@ also needs rumur (Debian package).
 - [doc/scan_chains.csv](doc/scan_chains.csv) and [doc/scan_chains.rst](doc/scan_chains.rst):
   the scan chain map, generated by `scripts/chain_map.tcl`.
 - [doc/spare_cells.csv](doc/spare_cells.csv): the spare cell map (name, cell, centre,
-  cluster, nearest unit), generated by `scripts/spare_map.tcl` from the final database.
+  cluster, nearest unit, release that uses it), generated by `scripts/spare_map.tcl` from
+  release 1.3's final database.
+- [doc/scan_chains_1_3.csv](doc/scan_chains_1_3.csv) and
+  [doc/scan_chains_1_3.rst](doc/scan_chains_1_3.rst): release 1.3's scan chain map, with the
+  used spare flop in chain 3.
 
 ## Open items
 
