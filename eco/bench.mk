@@ -67,13 +67,17 @@ test-status-bench: $(STATUS_BENCH_WORK)/kit_cells.v
 	  fi; \
 	done
 
-# the same runs on a netlist in place of the RTL, with the kit's cells from Liberty
+# The same runs on a netlist in place of the RTL, with the kit's cells from Liberty. The pads'
+# inout pin on a top-level input and the tie cells shared by pins are errors that the netlist
+# raises and the RTL does not, demoted because the testbench drives the ports.
 STATUS_NETLIST ?= build/eco/6_final.v
+STATUS_GATES_BUILD = $(subst --binary --timing,--binary --timing -Wno-ASSIGNIN -Wno-MULTIDRIVEN,\
+  $(subst $(addprefix $$tree/src/,$(STATUS_BENCH_DESIGN)),$(STATUS_NETLIST),$(STATUS_BENCH_BUILD)))
 
 status-bench-gates: $(STATUS_BENCH_WORK)/kit_cells.v $(STATUS_NETLIST)
 	@tree=$(STATUS_BENCH_WORK)/gates; \
 	$(STATUS_BENCH_TREE) && \
-	$(subst $(addprefix $$tree/src/,$(STATUS_BENCH_DESIGN)),$(STATUS_NETLIST),$(STATUS_BENCH_BUILD)); \
+	$(STATUS_GATES_BUILD); \
 	$(STATUS_BENCH_RUNS); \
 	if [ $$failed -ne 0 ]; then \
 	  for test in $(STATUS_BENCH_TESTS); do grep -h 'ERROR\|BENCH FAIL' $$tree/$$test.log; done; exit 1; \

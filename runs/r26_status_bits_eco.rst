@@ -98,6 +98,26 @@ of the paths into D pins is untimed, because scan enable selects every scan inpu
 and in capture mode the removal check of the reset branch. Its failing case, 6 ns of setup
 uncertainty on core_clk, fails on 9 nets.
 
+New bench
+---------
+
+``make status-bench`` runs the three tests of ``knifefish_status_tb`` on the patched RTL and
+passes, and ``make test-status-bench`` fails each of the three bad inputs (bit 6 set by any
+wait, bit 6 cleared by a pixel soft reset, bit 5 held after the record starts). The same
+bench built by hand on release 1.2's RTL fails every test at its first STATUS read during a
+wait, which shows that release 1.2 reads bit 5 as 0:
+
+.. code-block:: text
+
+   ERROR at 13952.9 ns: ROI on frame 1 waits: STATUS 01000009, expected 01000029 under mask ff00ffff (waiting 0, wait limit seen 0)
+   BENCH FAIL frame_end: 3 errors, 7 checks
+
+The patch takes ``record_flags[1]`` as the set condition of bit 6. It is a level, high from
+the wait-limit decision until the next ROI is resolved, not a pulse. Every reset that clears
+bit 6 (rst_n, a core soft reset) also resets the extractor, so no clear is undone by a flag
+still high, and the bench's pixel reset case sends a record without the flag first so that
+its bad input cannot pass on the leftover level.
+
 Project checks that changed
 ---------------------------
 
