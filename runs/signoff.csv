@@ -20,3 +20,24 @@ knifefish,setup_slack_ns,0.325733
 knifefish,synth_cells,29391
 knifefish,timed_endpoints,82549
 knifefish,wire_length_um,4.81061e+06
+knifefish-status,bench_bist_end_ns,148757
+knifefish-status,bench_bist_start_ns,53157
+knifefish-status,bench_extract_words_per_cycle,0.9984
+knifefish-status,bench_link_utilization_pct,98.83
+knifefish-status,bench_mbist_cycles,11322
+knifefish-status,bench_readout_end_ns,154393
+knifefish-status,bench_readout_start_ns,61716
+knifefish-status,cell_area_um2,956840
+knifefish-status,core_area_um2,5.36019e+06
+knifefish-status,die_area_um2,1.07297e+07
+knifefish-status,excepted_endpoints,18515
+knifefish-status,exceptions,35
+knifefish-status,hold_slack_ns,0.05797
+knifefish-status,max_delays_ns,168.333
+knifefish-status,multicycles,0
+knifefish-status,period_ns,8.333
+knifefish-status,power_mw,112.597
+knifefish-status,setup_slack_ns,0.330701
+knifefish-status,synth_cells,29409
+knifefish-status,timed_endpoints,82561
+knifefish-status,wire_length_um,4.81263e+06
