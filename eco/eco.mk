@@ -81,6 +81,7 @@ eco-signoff: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/src/pa
 	  PARASITICS=$(ECO_SIGNOFF)/parasitics REPORTS=$(ECO_BUILD)/reports || status=1; \
 	$(MAKE) bondpad-slew test-bondpad-slew BONDPAD_DB=$(ECO_BUILD)/6_final.odb \
 	  PARASITICS=$(ECO_SIGNOFF)/parasitics REPORTS=$(ECO_BUILD)/reports || status=1; \
+	$(MAKE) eco-wire-timing test-eco-wire-timing || status=1; \
 	$(MAKE) chain-map check-chain-map test-chain-map CHAIN_MAP_DB=$(ECO_BUILD)/6_final.odb \
 	  CHAIN_MAP_FILE=doc/scan_chains_1_3.csv || status=1; \
 	FLOORPLAN_DB=$(ECO_BUILD)/6_final.odb $(MAKE) check-floorplan || status=1; \
@@ -91,20 +92,21 @@ eco-signoff: $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/1_synth.v $(ECO_BUILD)/src/pa
 	$(MAKE) mask-layers test-mask-layers || status=1; \
 	exit $$status
 
-# The whole of release 1.3 from an empty build folder: release 1.2's database, the start
-# check, the change, its sign-off and its views. Each part's time goes to
+# The whole of release 1.3 from an empty build folder: release 1.2's database and GDS (the
+# mask layer list compares the two GDS files), the start check, the change, its sign-off and
+# its views. Each part's time goes to
 # $(ECO_LOGS)/release_parts.txt.
 release-1.3:
 	@mkdir -p $(ECO_LOGS)
 	@: > $(ECO_LOGS)/release_parts.txt
 	@status=0; \
-	for part in "release 1.2 database:$(BUILD)/6_final.odb" "start check:eco-start" \
+	for part in "release 1.2 database and GDS:$(BUILD)/6_final.gds" "start check:eco-start" \
 	    "change and GDS:eco-route eco-gds eco-synth" "sign-off:eco-signoff" \
 	    "views:views views-check test-views-check VIEWS_BUILD=$(ECO_BUILD)"; do \
 	  start=$$(date +%s); \
 	  $(MAKE) $${part#*:} || { status=1; echo "$${part%%:*}: FAILED" >> $(ECO_LOGS)/release_parts.txt; }; \
 	  echo "$${part%%:*}: $$(( $$(date +%s) - start )) s" >> $(ECO_LOGS)/release_parts.txt; \
-	  case "$${part%%:*}" in "release 1.2 database"|"start check"|"change and GDS") [ $$status -eq 0 ] || break;; esac; \
+	  case "$${part%%:*}" in "release 1.2 database and GDS"|"start check"|"change and GDS") [ $$status -eq 0 ] || break;; esac; \
 	done; \
 	cat $(ECO_LOGS)/release_parts.txt; exit $$status
 
