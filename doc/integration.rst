@@ -21,6 +21,41 @@ hand-off view figures are release 1.2's. The pad order and the seal ring give re
 1.0's (R13), since no release since has moved a pad.
 Each figure names the run that made it.
 
+Release 1.3 (commit f0108ab, final database sha256 d98b0b4654ad, clean run R30) is release
+1.2's base layers with new masks of Metal1 to Metal5 and Via1 to Via4 and new metal fill
+on Metal2 to Metal5. It adds STATUS bits 5 and 6 with six spare cells and changes no pin,
+pad, outline or port timing budget. The LEF, the pad order and the pin positions are release
+1.2's. The figures that differ from release 1.2's are in the table below, and every other
+figure in these notes holds for both releases.
+
+.. list-table:: Figures of release 1.3 that differ from release 1.2's
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (R24)
+     - release 1.3 (R30)
+   * - worst setup slack at slow, func, capture and bist
+     - +0.326 ns
+     - +0.331 ns
+   * - power with BIST on all macros
+     - 112.59 mW
+     - 112.60 mW (core power at readout stays 27.49 mW)
+   * - cells counted by sign-off, registers
+     - 29,115 and 8,574
+     - 29,133 and 8,575 (the six spares in use)
+   * - scan chain 3
+     - 1,063 scan flip-flops
+     - 1,064, with spare_19_sdfrbpq_1_0 at position 514
+
+The views of release 1.3 are written by ``make views VIEWS_BUILD=build/eco`` into
+``build/eco/views/``, from the changed database and the patched RTL's synthesized netlist,
+and read back by ``make views-check VIEWS_BUILD=build/eco``: 52 of 52 checks passed on
+R27's build, and the six damaged copies of ``make test-views-check`` failed as they must.
+The LEF equals release 1.2's. Of the 382 timing tables of each Liberty view, 11 differ from
+release 1.2's: core_clk's clock tree path, 12 ps shorter at slow in both its minimum and
+maximum (8 ps at typical, 5 ps at fast), and the arcs of rst_n and link_out_data[7], by
+0.4 ps at most. The new paths of STATUS bits 5 and 6 lie inside the core.
+
 Outline
 -------
 

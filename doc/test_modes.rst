@@ -23,7 +23,7 @@ at position 514, between u_core.u_framer.map_bits[6]_reg and u_core.u_framer.map
 which share its clock leaf. Chain 3 therefore holds 1,064 scan flip-flops and shifts 1,065
 cycles, the other chains keep their lengths, and the scan patterns must be generated again
 from the chain map of release 1.3 (``doc/scan_chains_1_3.csv``). Everything else in this
-manual holds for both releases, with the 1.3 figures of the clean run R27 where they differ.
+manual holds for both releases, with the 1.3 figures of the clean run R30 where they differ.
 
 The gate-level BIST runs and the timing of each mode are those of R24's sign-off. The
 scan shift simulation, the scan observation check, the chain map and its comparison were

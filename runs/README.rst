@@ -291,6 +291,56 @@ on the placed design. Area is standard cells and macros over the core.
      - 0
      - 51.45%
      - `release run of release 1.2 <r25_release_run.rst>`_
+   * - R26
+     - be847a2
+     - the metal-only change of release 1.3 on R24's build in the builder's tree: a first stitch missed hold by 0.18 ns, the second passed every sign-off check but the record row and the 'tool:' rows
+     - +0.331
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 51.45%
+     - `STATUS bits by ECO <r26_status_bits_eco.rst>`_
+   * - R27
+     - be847a2
+     - ``make release-1.3`` from a clean checkout: release 1.2's database bit for bit, the change, SIGNOFF OPEN on the 'tool:' rows with release 1.3's figures recorded; the gate-level run of the new bench stopped at its build, and the mask layer list found no release 1.2 GDS
+     - +0.331
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 51.45%
+     - `clean runs of release 1.3 <r30_release_clean_run.rst>`_
+   * - R28
+     - bb7a7c7
+     - ``make release-1.3`` from a clean checkout, stopped in release 1.2's flow once R27 showed that the target left out release 1.2's GDS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `clean runs of release 1.3 <r30_release_clean_run.rst>`_
+   * - R29
+     - 92dc483
+     - ``signoff run --release`` of release 1.3 on R27's build
+     - +0.331
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 51.45%
+     - `release run of release 1.3 <r29_release_run.rst>`_
+   * - R30
+     - f0108ab
+     - ``make release-1.3`` from a clean checkout of the release commit of 1.3
+     - +0.331
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 51.45%
+     - `clean runs of release 1.3 <r30_release_clean_run.rst>`_
    * - B03
      - 1c3e35d
      - the gating bench and its bad inputs, Verilator; sign-off lock, design, bench, coverage, mutants

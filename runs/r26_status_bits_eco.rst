@@ -6,7 +6,7 @@ release 1.2's final database and without touching its base layers. R26 is the de
 of that change in the builder's own tree, whose ``build/knifefish/`` holds R24's build
 (final database sha256 6868ec2bc438). It covers the ECO stage ``eco/status_bits.tcl``, the
 sign-off configuration ``signoff/knifefish_status.toml`` and the project checks that had to
-learn about used spares. The clean run of the release commit is R27.
+learn about used spares. The clean runs are R27 (be847a2), R28 (bb7a7c7, stopped) and R30 (f0108ab, the release commit).
 
 Finding the nets
 ----------------
@@ -57,7 +57,7 @@ stage, and every spare it uses is held to the spare map before it is touched.
 
 The change uses six spares (15 tie pins cut, 6 new nets) and moves three existing pins:
 the D pins of ``read_request_data[5]_reg`` and ``read_request_data[6]_reg`` and the scan
-input of ``map_bits[17]_reg``. The wire lengths are in R27's record, which built the same
+input of ``map_bits[17]_reg``. The wire lengths are in R30's record, which built the same
 database.
 
 Sign-off on the builder's tree
@@ -81,7 +81,7 @@ signoff/knifefish_status.toml``, without ``--record``):
    SIGNOFF FAIL knifefish-status (not signed off): 29 passed; failed: record; open: electrical; not applicable: rebuilt, levels, faults
 
 The record check failed because ``runs/signoff.csv`` had no row of the new configuration
-yet; the clean run writes them with ``--record``. Everything else passed, and electrical is
+yet; the clean runs write them with ``--record``. Everything else passed, and electrical is
 open on the two bond pad 'tool:' rows alone, which the configuration's own pending rows
 (``knifefish-status:electrical:...``) list: the rows of ``knifefish`` do not cover a
 configuration of another name. The frozen figures are 0 cells added, removed, resized or

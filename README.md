@@ -9,18 +9,22 @@ March SS memory BIST on all twelve macros, and an IEEE 1149.1 TAP.
 
 ![layout](doc/images/knifefish_layout.png)
 
-The design is not signed off. Release 1.2 was built by the clean run R24, `make signoff`
-in a fresh clone of commit 022c4bc with an empty build folder and no stop, which ended in
-SIGNOFF OPEN with 28 checks passed. The one open check is electrical, and its only misses
-are the slew of the 19 output bond pad pins: the sign-off command judges them against the
-core's 1.0 ns limit and will not take them as board-facing pad pins. Those two rows stand in
-[signoff/pending](signoff/pending) as limits of the command ('tool:' rows), and the
-project's own `make bondpad-slew` stands in for them and passes. Every project script
-passed on R24's layout. The block carries 390 spare cells in 30 clusters for metal-only
-changes; their map is [doc/spare_cells.csv](doc/spare_cells.csv) and their plan is in the
-specification's spare cell section. The figures below are release 1.2's, from R24.
+The design is not signed off. Release 1.3 was built by the clean run R30, `make
+release-1.3` in a fresh clone of commit f0108ab with an empty build folder and no stop. It
+rebuilt release 1.2's final database bit for bit (sha256 6868ec2bc438), made the metal-only
+change of release 1.3 on it with six spare cells, and signed the result with
+[signoff/knifefish_status.toml](signoff/knifefish_status.toml): RESULT_SENTENCE The open
+check is electrical, and its only misses are the slew of the 19 output bond pad pins: the
+sign-off command judges them against the core's 1.0 ns limit and will not take them as
+board-facing pad pins. Those rows stand in [signoff/pending](signoff/pending) as limits of
+the command ('tool:' rows), for both configurations, and the project's own `make
+bondpad-slew` stands in for them and passes. Release 1.2 (R24) ended the same way. The
+block carries 390 spare cells in 30 clusters for metal-only changes, six of them in use
+from release 1.3; their map is [doc/spare_cells.csv](doc/spare_cells.csv) and their plan is
+in the specification's spare cell section. The figures below are release 1.3's, from R30,
+beside release 1.2's where they differ.
 
-The picture is the routed chip of R24 (6,761 x 1,587 um): seal ring, pad ring with the pixel
+The picture is the routed chip of R24 (6,761 x 1,587 um; R27's GDS of release 1.3 gives the same image byte for byte, since its metal changes are below the picture's scale): seal ring, pad ring with the pixel
 bus on the south edge and the link buses on the north, core supply pads spread along both
 long edges, the two macro rows with their pin edges facing the central channel, and the
 logic in the channel.
@@ -32,7 +36,7 @@ logic in the channel.
 | 1.0 | 64e3f7d | [R16](runs/r16_release_clean_run.rst) | [R17](runs/r17_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 35.95 mW |
 | 1.1 | 1c3e35d | [R19](runs/r19_release_clean_run.rst) | [R21](runs/r21_release_run.rst) ([R20](runs/r20_release_run.rst) failed its record check) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.70 mW |
 | 1.2 | 022c4bc | [R24](runs/r24_release_clean_run.rst) ([R23](runs/r24_release_clean_run.rst) at 1b130ca stopped in a project script) | [R25](runs/r25_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.49 mW |
-| 1.3 | be847a2 | [R27](runs/r27_release_clean_run.rst) | [R28](runs/r28_release_run.rst) | RESULT13 | POWER13 |
+| 1.3 | f0108ab | [R30](runs/r30_release_clean_run.rst) ([R27](runs/r30_release_clean_run.rst) at be847a2 failed two project targets, [R28](runs/r30_release_clean_run.rst) at bb7a7c7 was stopped) | [R29](runs/r29_release_run.rst) | RESULT13 | 27.49 mW |
 
 A release is the design at its commit, rebuilt from an empty folder. Each release is built
 again with `git checkout COMMIT` in a fresh clone, an empty `build/`, and `make signoff`: release 1.0 from 64e3f7d (about 3.5 hours, R14's database bit
@@ -50,7 +54,7 @@ the clock tree from 1c3e35d again for R24's tree comparison), and release 1.2 fr
   map [doc/scan_chains.csv](doc/scan_chains.csv);
 - from release 1.2, the spare cell map [doc/spare_cells.csv](doc/spare_cells.csv).
 
-Release 1.3 is built with `make release-1.3` in a fresh clone of be847a2 with an empty
+Release 1.3 is built with `make release-1.3` in a fresh clone of f0108ab with an empty
 `build/`. It builds release 1.2's final database with the same flow, stops unless its
 sha256 is release 1.2's (6868ec2bc438), copies it to `build/eco/start.odb`, applies the
 change (`eco/status_bits.tcl`) and writes its GDS, synthesizes the patched RTL, runs the
@@ -68,7 +72,7 @@ the final database of release 1.2 holds 168 clock gate cells.
 
 Release 1.3 is a metal-only change on release 1.2's masks. The base layers and their
 fill are release 1.2's, and the masks of Metal1 to Metal5 and Via1 to Via4, with the metal
-fill on Metal2 to Metal5, are new (`make mask-layers`, R27). STATUS gains bit 5, high while
+fill on Metal2 to Metal5, are new (`make mask-layers`, R30). STATUS gains bit 5, high while
 the ROI at the head of the queue has waited for its frame and its record has not started,
 and bit 6, set by a record with the wait-limit flag and cleared with the counters; release
 1.2 reads both as 0 ([doc/interface.rst](doc/interface.rst)). The change lives in `eco/`:
@@ -104,29 +108,30 @@ corner with a 5% derate unless a corner is named.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core power at full readout | at most 28.0 mW (release 1.1's 27.70 mW and the spares' leakage), typical, pads aside | 27.49 mW (clock network 7.39, sequential 9.35, combinational 7.69, macros 3.06); pads 30.65 mW | R24, 022c4bc |
-| power with BIST on all macros | at most 115 mW | 112.6 mW | R24, 022c4bc |
-| core clock | 120 MHz, slow corner, 5% OCV | +0.326 ns setup slack in func, capture and bist (+0.342 ns at fast) | R24, 022c4bc |
-| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | R24, 022c4bc |
-| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner, hold +0.058 ns at fast (link_out_data[10]) | R24, 022c4bc |
-| hold | 50 ps uncertainty, slow and fast | met in every mode, link output +0.058 ns at fast, elsewhere +0.101 ns at fast (shift and capture) | R24, 022c4bc |
-| port skew | 0.5 ns of the mean (pix_clk; release 1.2 aims at 0.40 ns) | sign-off's port registers at slow: pix_clk 0.185 ns (a pixel receiver register; 0.485 ns in release 1.1), link_clk 0.394 ns (of 0.6) over the 9 link input registers; the 38 link output stage registers are judged by `make ddr-checks` instead (all 47 link_clk port registers of `make clock-report`: 0.530 ns from the mean at most) | R24, 022c4bc |
-| clock pin slew | 150 ps at typical | 135 ps | R24, 022c4bc |
-| cells | about 31,000 | 29,391 synthesized, 29,115 by sign-off's count (ROI_QUEUE_DEPTH 40), and 390 spare cells with 120 ties | R24, 022c4bc |
-| spare cells | 1 to 2% of the standard cells, every register near a cluster | 390 (1.3%) in 30 clusters, every register within 343 um of a cluster (plan: 350 um) | R24, 022c4bc |
-| core utilization | 52% | 51.45% routed | R24, 022c4bc |
-| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | R24, 022c4bc |
-| scan chains | within 10 flops | 8 chains of 1,063 to 1,064 scan flops and a head, all shifting in simulation on the final netlist | R24, 022c4bc |
-| BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | R24, 022c4bc |
-| extraction | 0.95 words per cycle | 0.9984 | R24, 022c4bc |
-| link utilization | 90% | 98.83% | R24, 022c4bc |
-| static IR drop | 1.6% at the heavier load | 0.28% at BIST (112.6 mW); 0.12% at readout (58.1 mW) | R24, 022c4bc |
-| layers | signals on Metal1 to Metal5 | met, port terminals included | R24, 022c4bc |
-| DRC | clean | 0 markers; the kit's extra rules left out, as sign-off does above 10,000 cells | R24, 022c4bc |
-| LVS | clean | passed (25 of 25 items) | R24, 022c4bc |
-| equivalence | final netlist equal to RTL | proved | R24, 022c4bc |
-| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included | R24, 022c4bc |
-| coverage and mutants | 90% of lines and branches; the sign-off bars | 99.26% and 98.43% (97.9% and 97.6% by the pin-level bench alone); 30 of 30 and 18 of 20 mutants caught (28 of 30 by the pin-level bench alone; control survivors 96 and 104) | R24, 022c4bc |
+| core power at full readout | at most 28.0 mW (release 1.1's 27.70 mW and the spares' leakage), typical, pads aside | 27.49 mW (clock network 7.39, sequential 9.36, combinational 7.69, macros 3.06); pads 30.65 mW; release 1.2 the same but sequential 9.35 | R30, f0108ab |
+| power with BIST on all macros | at most 115 mW | 112.6 mW (112.60; release 1.2 112.59) | R30, f0108ab |
+| core clock | 120 MHz, slow corner, 5% OCV | +0.331 ns setup slack in func, capture and bist (release 1.2 +0.326 ns; +0.342 ns at fast) | R30, f0108ab |
+| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | R30, f0108ab |
+| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner, hold +0.058 ns at fast (link_out_data[10]) | R30, f0108ab |
+| hold | 50 ps uncertainty, slow and fast | met in every mode, link output +0.058 ns at fast, elsewhere +0.101 ns at fast (shift and capture) | R30, f0108ab |
+| port skew | 0.5 ns of the mean (pix_clk; release 1.2 aims at 0.40 ns) | sign-off's port registers at slow: pix_clk 0.185 ns (a pixel receiver register; 0.485 ns in release 1.1), link_clk 0.394 ns (of 0.6) over the 9 link input registers; the 38 link output stage registers are judged by `make ddr-checks` instead (all 47 link_clk port registers of `make clock-report`: 0.530 ns from the mean at most) | R30, f0108ab |
+| clock pin slew | 150 ps at typical | 135 ps | R30, f0108ab |
+| cells | about 31,000 | 29,409 synthesized from the patched RTL, 29,133 by sign-off's count with the six spares in use (release 1.2: 29,391 and 29,115; ROI_QUEUE_DEPTH 40), and 390 spare cells with 120 ties | R30, f0108ab |
+| spare cells | 1 to 2% of the standard cells, every register near a cluster | 390 (1.3%) in 30 clusters, six of cluster 19 in use from release 1.3, every register within 343 um of a cluster (plan: 350 um) | R30, f0108ab |
+| core utilization | 52% | 51.45% routed, unchanged by the metal-only change | R30, f0108ab |
+| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | R30, f0108ab |
+| scan chains | within 10 flops | 8 chains of 1,063 to 1,064 scan flops and a head, chain 3 with the used spare flop, all shifting in simulation on the final netlist | R30, f0108ab |
+| BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | R30, f0108ab |
+| extraction | 0.95 words per cycle | 0.9984 | R30, f0108ab |
+| link utilization | 90% | 98.83% | R30, f0108ab |
+| static IR drop | 1.6% at the heavier load | 0.28% at BIST (112.6 mW); 0.12% at readout (58.1 mW) | R30, f0108ab |
+| layers | signals on Metal1 to Metal5 | met, port terminals included | R30, f0108ab |
+| DRC | clean | 0 markers; the kit's extra rules left out, as sign-off does above 10,000 cells | R30, f0108ab |
+| LVS | clean | passed (25 of 25 items) | R30, f0108ab |
+| equivalence | final netlist equal to RTL | proved against the patched RTL synthesized, and compared with the patched RTL | R30, f0108ab |
+| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included; the new STATUS bench passes on the final netlist by `make status-bench-gates` (3 of 3) | R30, f0108ab |
+| coverage and mutants | 90% of lines and branches; the sign-off bars | 99.26% and 98.63% on the patched RTL (97.9% and 97.7% by the pin-level bench alone); 30 of 30 and 18 of 20 mutants caught (28 of 30 by the pin-level bench alone; control survivors 96 and 104) | R30, f0108ab |
+| metal-only change | no cell added, removed, moved or resized; base layers and their fill as in 1.2 | 0, 0, 0 and 0 by sign-off's frozen check (8 of 8), 22 nets rerouted; `make mask-layers` finds every base layer equal | R30, f0108ab |
 
 ## Use
 
@@ -225,6 +230,24 @@ Mutant survivors:
 
 Other weaknesses, which sign-off does not fail:
 
+- Release 1.3 leaves the dead repair buffer wire17439 (sg13g2_buf_16, input on the pix_clk
+  leaf clknet_4_0__leaf_pix_clk_core_regs, no load) as release 1.2 has it. Cutting its input
+  in metal would leave a 16x input floating or need a 255 um tie wire from cluster 17, and
+  would take a sink from the frozen pix_clk tree. Its removal belongs to the next release
+  that changes the base layers.
+- Release 1.3's bit 6 is set from ``record_flags[1]``, a level that stays high from the
+  wait-limit decision until the next ROI is resolved. Every reset that clears bit 6 also
+  resets the extractor, so no clear is undone; a later change that clears bit 6 by another
+  means must take a pulse instead.
+- The new bench of release 1.3 is an extra bench, so it does not count for coverage and
+  mutants at a release, and the locked bench masks STATUS bits 5 and 6. A mutant drawn in
+  the new logic would be caught at a release only where it changes another pin.
+- The STATUS select wire of release 1.3 is 324 um without a repeater, over the plan's 300 um;
+  its slack (+3.47 ns at slow) and sign-off's slew check did not call for one.
+- ``make eco-wire-timing`` times the new wires without sign-off's derate, and in shift mode
+  the hold of the paths into D pins is untimed there, since scan enable selects every scan
+  input. Sign-off's slack check times every endpoint in every mode with its derate.
+
 - Against release 1.1, three figures of release 1.2 are worse though within their limits:
   the link_clk port skew rose from 0.352 to 0.394 ns at slow (limit 0.6 ns), the hold
   slack at fast fell from +0.068 to +0.058 ns on link_out_data[10], and the clock pin
@@ -241,12 +264,16 @@ Other weaknesses, which sign-off does not fail:
   (R22) it missed by 0.029 ns at slow; R24 meets it.
 - The leaves of the gated clock branches are sg13g2_buf_8, not the plan's sg13g2_buf_4,
   because the tree builder's leaf buffer applies only to the nets it clusters. One
-  sg13g2_buf_16 made by repair on a pix_clk leaf net (wire17439) drives nothing.
+  sg13g2_buf_16 made by repair on a pix_clk leaf net (wire17439) drives nothing (see
+  release 1.3 above).
 - The worst register lies 343 um from a spare cluster against the plan's 350 um, so a
   placement change can break the spare check's reach.
 - In the scan observation check on R23's database, bank 11's observation XOR takes
-  A_DIN[32] from another branch of its buffered net than the macro pin, so a fault on that
-  branch is not seen by bank 11's observation bit.
+  A_DIN[32] from another branch of its buffered net than the macro pin. A stuck-at fault on
+  the buffer wire13666 that alone feeds bank 11's pin, and on max_length13673 that alone
+  feeds bank 5's, is seen by no observation flip-flop and not by BIST; only functional
+  operation shows it (the test-mode description). The trees of the other 63 write data bits
+  were not traced.
 - Pixel input registers on port paths keep their tree net, since the ECO does not buffer
   registers on port paths.
 - Supply port terminals are on the bond pads' Metal5 with the signal ports, so sign-off
