@@ -341,6 +341,16 @@ on the placed design. Area is standard cells and macros over the core.
      - 0
      - 51.45%
      - `clean runs of release 1.3 <r30_release_clean_run.rst>`_
+   * - R31
+     - f0108ab
+     - ``make signoff`` of release 1.2 at the release commit of 1.3, on R27's build of release 1.2's database; SIGNOFF OPEN on the 'tool:' rows, figures equal to R24's, every project script passed
+     - +0.326
+     - 0
+     - +0.058 (fast)
+     - 0
+     - 0
+     - 51.45%
+     - `clean runs of release 1.3 <r30_release_clean_run.rst>`_
    * - B03
      - 1c3e35d
      - the gating bench and its bad inputs, Verilator; sign-off lock, design, bench, coverage, mutants

@@ -5,15 +5,44 @@ Release 1.3 is release 1.2's base masks with new metal masks: STATUS bit 5 (wait
 bit 6 (wait limit seen), made with six spare cells on release 1.2's final database. R30 is
 ``make release-1.3`` in a fresh clone of the release commit f0108ab, standing beside the
 lock, with an empty build folder and no stop. R27 and R28 were the same command at two
-earlier commits, and each found a fault in a project target, described below. The one
-command built release 1.2's final
-database with release 1.2's flow, checked its sha256, applied the change, wrote its GDS,
+earlier commits: R27 found two faults in project targets, and R28, started on the first
+fix, was stopped when the second showed (below). The one command built release 1.2's
+final database with release 1.2's flow, checked its sha256, applied the change, wrote its GDS,
 synthesized the patched RTL, ran the sign-off of ``signoff/knifefish_status.toml`` with
 ``--record`` and the project's scripts on the changed database, and wrote and read back the
-views of release 1.3. Release 1.2's own sign-off was not run again, since the start
-database is R24's bit for bit.
+views of release 1.3. Release 1.2's own sign-off is not part of the command, since the
+start database is R24's bit for bit; R31 ran it separately at the release commit.
 
-PARTS
+R30 ran from 08:09 to 10:00 (1 h 51 min) beside R31 and without a stop, and ended with exit
+0. Each part's time, from ``build/eco/logs/release_parts.txt``:
+
+.. list-table:: Parts of R30
+   :header-rows: 1
+
+   * - part
+     - seconds
+   * - release 1.2's database and GDS (release 1.2's flow, final database sha256 6868ec2bc438)
+     - 2,498
+   * - start check (sha256 of the final database, copy to ``build/eco/start.odb``)
+     - 2
+   * - the change (ECO stage 250 s on 8 threads), its GDS and the patched RTL synthesized
+     - 320
+   * - sign-off of ``signoff/knifefish_status.toml`` with ``--record``, then the project's scripts
+     - 3,008
+   * - views of release 1.3 (``make views``, ``make views-check``, ``make test-views-check``)
+     - 822
+
+Every project script passed on the changed database: the new bench on the patched RTL (3
+of 3) and its three bad inputs, the new bench on the final netlist (3 of 3), scan shift 10 of
+10 with the stitched flop (chain 3 at 1,064 scan flops), the four-state reset simulation 279
+and 424, the clock report, the DDR data checks, the pin edge distances, the bond pad slew
+at three corners and its failing case, ``make eco-wire-timing`` (12 of 12 mode and corner
+sessions) and its failing case, the chain map 9 of 9 with its three failing cases, the
+floorplan check at 51.45%, the spare check 9 of 9 with the six used spares counted apart
+and its eight failing cases, the clock tree count (1,684 walked), ``make power-loads`` 3 of
+3, the mask layer list and its two failing cases, and the views 52 of 52 with six failing
+cases. The regenerated chain map of release 1.3 equals the committed one.
+
 
 Sign-off
 --------
@@ -66,7 +95,12 @@ R27's views part. Commit f0108ab builds release 1.2's GDS in the first part and 
 eco-wire-timing`` to the sign-off part. Every other project check of R27 passed. R30 is the
 clean run of f0108ab.
 
-R28SIG
+R30's sign-off gave the same verdict, SIGNOFF OPEN with 29 checks passed and only the bond
+pad 'tool:' rows open (lock 2 of 2, frozen 8 of 8, lvs 25 of 25 at 1,121 s, drc 3 of 3 at
+1,361 s). Its final database has R27's sha256 (d98b0b4654ad), built on a start database
+with R24's (6868ec2bc438), and 160 of its 161 sign-off figures equal R27's; only the RTL
+simulation's seconds differ. The 21 figures that it wrote to runs/signoff.csv equal R27's,
+which were committed in 92dc483 and judged by the release run R29.
 
 Before and after
 ----------------
@@ -345,7 +379,110 @@ at sign-off. The tie nets of cluster 19 lost their cut pins and are 0.2 to 11.6 
 Mask layers
 -----------
 
-MASKS
+``make mask-layers`` compared release 1.2's GDS (sha256 bd7aef16a4e4) with release 1.3's
+(4304fc22c735), flat, in 200 um tiles. All 20 base layers are equal in shapes and area,
+Activ, GatPoly, Cont, NWell, pSD and their fill among them, and so are the pin, text and
+resistor layers and TopMetal1, TopMetal2 and TopVia1 and 2. The layers below differ, so the
+mask set of release 1.3 takes new masks of Metal1 to Metal5 and Via1 to Via4. The fill of
+Metal2 to Metal5 is part of those masks and follows the new wires; Metal1's fill is
+unchanged. Metal1 differs in 11 small pieces (0.11 um2), the router's pin access at the
+joined pins. Both failing cases (a missing GDS and a GatPoly fill stripe moved by 0.5 um)
+failed as they must. The comparison is the project's own list for the mask order; the frozen
+check of sign-off is the judge of the base layers.
+
+.. list-table:: Mask layers that differ, R30 (``make mask-layers``)
+   :header-rows: 1
+
+   * - layer
+     - shapes 1.2
+     - shapes 1.3
+     - XOR polygons
+     - XOR area (um2)
+   * - Metal1.drawing (8/0)
+     - 11,199,581
+     - 11,199,587
+     - 11
+     - 0.110
+   * - Metal2.drawing (10/0)
+     - 5,107,661
+     - 5,107,711
+     - 127
+     - 132.411
+   * - Metal2.filler (10/22)
+     - 356,708
+     - 356,627
+     - 469
+     - 1070.613
+   * - Via1.drawing (19/0)
+     - 4,570,585
+     - 4,570,591
+     - 39
+     - 1.090
+   * - Via2.drawing (29/0)
+     - 2,774,193
+     - 2,774,216
+     - 149
+     - 5.379
+   * - Metal3.drawing (30/0)
+     - 2,049,489
+     - 2,049,560
+     - 70
+     - 325.577
+   * - Metal3.filler (30/22)
+     - 246,970
+     - 246,788
+     - 338
+     - 649.849
+   * - Via3.drawing (49/0)
+     - 1,789,287
+     - 1,789,296
+     - 21
+     - 0.758
+   * - Metal4.drawing (50/0)
+     - 262,765
+     - 262,771
+     - 14
+     - 136.211
+   * - Metal4.filler (50/22)
+     - 310,182
+     - 310,156
+     - 564
+     - 2394.594
+   * - Via4.drawing (66/0)
+     - 1,335,905
+     - 1,335,900
+     - 7
+     - 0.253
+   * - Metal5.drawing (67/0)
+     - 88,210
+     - 88,200
+     - 3
+     - 60.968
+   * - Metal5.filler (67/22)
+     - 326,655
+     - 326,630
+     - 58
+     - 301.893
+
+Release 1.2 at the release commit
+---------------------------------
+
+R31 is ``make signoff`` in a fresh clone of f0108ab on R27's build, whose release 1.2
+database R27 had built bit for bit (sha256 6868ec2bc438); only release 1.2's GDS was
+missing, and make built it first. It ran from 08:22 to 09:03 and ended with exit 0:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   SIGNOFF OPEN knifefish (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+Its sign-off wrote release 1.2's 21 figures to runs/signoff.csv equal to R24's, and every
+project script passed on release 1.2's database with the changed checks: scan shift 10 of
+10, the four-state reset simulation 279 and 424, the chain map 9 of 9 with its three failing
+cases, the floorplan check, the spare check 9 of 9 (the six spares marked for release 1.3
+still tied), the clock tree count (1,684 walked) and ``make power-loads`` 3 of 3. The
+regenerated chain map and summary equal the committed ones. Release 1.2 therefore stays
+buildable and signed as before at the release commit of 1.3.
 
 Review findings on release 1.2
 ------------------------------
@@ -375,11 +512,6 @@ Review findings on release 1.2
 Not run or not checked
 ----------------------
 
-- Release 1.2's own ``make signoff`` was not run at f0108ab. Its start database is R24's bit
-  for bit, its configuration differs from 1.2's only in that the shared settings moved to
-  ``signoff/knifefish.common.toml`` (its lock check still passes 3 of 3), and the project
-  checks that changed (spare check, chain map, scan shift, floorplan check) were run on
-  release 1.2's database in R26 and passed.
 - The scan patterns were not generated again; the project has no pattern generator, and
   the chain map of release 1.3 is what the tester's patterns must follow.
 - The stricter antenna deck of the closing notes was not run on release 1.3's GDS.

@@ -13,7 +13,9 @@ The design is not signed off. Release 1.3 was built by the clean run R30, `make
 release-1.3` in a fresh clone of commit f0108ab with an empty build folder and no stop. It
 rebuilt release 1.2's final database bit for bit (sha256 6868ec2bc438), made the metal-only
 change of release 1.3 on it with six spare cells, and signed the result with
-[signoff/knifefish_status.toml](signoff/knifefish_status.toml): RESULT_SENTENCE The open
+[signoff/knifefish_status.toml](signoff/knifefish_status.toml): SIGNOFF OPEN with 29 checks passed,
+the frozen check among them (no cell added, removed, moved or resized), and every project
+script passed on the changed layout. The open
 check is electrical, and its only misses are the slew of the 19 output bond pad pins: the
 sign-off command judges them against the core's 1.0 ns limit and will not take them as
 board-facing pad pins. Those rows stand in [signoff/pending](signoff/pending) as limits of
@@ -36,7 +38,7 @@ logic in the channel.
 | 1.0 | 64e3f7d | [R16](runs/r16_release_clean_run.rst) | [R17](runs/r17_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 35.95 mW |
 | 1.1 | 1c3e35d | [R19](runs/r19_release_clean_run.rst) | [R21](runs/r21_release_run.rst) ([R20](runs/r20_release_run.rst) failed its record check) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.70 mW |
 | 1.2 | 022c4bc | [R24](runs/r24_release_clean_run.rst) ([R23](runs/r24_release_clean_run.rst) at 1b130ca stopped in a project script) | [R25](runs/r25_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.49 mW |
-| 1.3 | f0108ab | [R30](runs/r30_release_clean_run.rst) ([R27](runs/r30_release_clean_run.rst) at be847a2 failed two project targets, [R28](runs/r30_release_clean_run.rst) at bb7a7c7 was stopped) | [R29](runs/r29_release_run.rst) | RESULT13 | 27.49 mW |
+| 1.3 | f0108ab | [R30](runs/r30_release_clean_run.rst) ([R27](runs/r30_release_clean_run.rst) at be847a2 failed two project targets, [R28](runs/r30_release_clean_run.rst) at bb7a7c7 was stopped) | [R29](runs/r29_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.49 mW |
 
 A release is the design at its commit, rebuilt from an empty folder. Each release is built
 again with `git checkout COMMIT` in a fresh clone, an empty `build/`, and `make signoff`: release 1.0 from 64e3f7d (about 3.5 hours, R14's database bit
@@ -61,7 +63,8 @@ change (`eco/status_bits.tcl`) and writes its GDS, synthesizes the patched RTL, 
 sign-off of [signoff/knifefish_status.toml](signoff/knifefish_status.toml) with the
 project's scripts (`make eco-signoff`), and writes and reads back the views of release 1.3
 into `build/eco/views/`. Release 1.2 stays buildable at that commit: `make signoff` still
-builds and signs release 1.2 from the same tree.
+builds and signs release 1.2 from the same tree (R31: SIGNOFF OPEN on the 'tool:' rows,
+R24's figures, every project script passed).
 
 Release 1.1 put the register groups that hold most cycles behind eleven more clock gates
 (805 flip-flops), for the reasons in the specification's power section, and sized the
