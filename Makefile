@@ -1,7 +1,9 @@
 NUM_CORES ?= 4
 DESIGN_JSON ?= design.json
 SDC_FUNC ?= flow/sdc/func.sdc
-SDC_FILES = $(sort $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))*.sdc))
+# the layout is built at the 133 MHz grade and signed at both
+CORE_PERIOD ?= 7.5
+SDC_FILES = $(sort $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))*.sdc)) CORE_PERIOD=$(CORE_PERIOD)
 
 BUILD := build/knifefish
 STAMPS := $(BUILD)/stamps
@@ -9,7 +11,7 @@ LOGS := $(BUILD)/logs
 OPENROAD := openroad -threads $(NUM_CORES) -exit -no_init
 TIME = /usr/bin/time -f '%e s, %M kB' -o $(LOGS)/$(1).time
 
-export DESIGN_JSON SDC_FUNC NUM_CORES
+export DESIGN_JSON SDC_FUNC NUM_CORES CORE_PERIOD
 
 .DELETE_ON_ERROR:
 

@@ -30,7 +30,7 @@ set kit(tie_high) {sg13g2_tiehi L_HI}
 set kit(tie_low) {sg13g2_tielo L_LO}
 
 # synthesis
-set synth(clock_period_ps) 8333
+set synth(clock_period_ps) 7500
 # pads would serve ABC as buffers, probe and multi-supply cells are not for logic
 set synth(dont_use) {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
 set synth(abc_driver) sg13g2_buf_4

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Reference model of the Knifefish-DHP ROI records and their CRC-32."""
+"""Reference model of the Knifefish-DHP ROI records, their CRC-32 and the STATUS register."""
 
 import argparse
 import random
@@ -18,6 +18,9 @@ FLAG_UNALIGNED = 1
 FLAG_WAIT_LIMIT = 2
 
 MARKER = 0xA55A
+
+STATUS_WAITING = 1 << 5
+STATUS_WAIT_LIMIT_SEEN = 1 << 6
 
 
 def pixel_value(sequence, row, column):
@@ -100,6 +103,92 @@ def short_record(record_type, flags, tag, frame, dropped, word1):
     return words
 
 
+class StatusBits:
+    """STATUS bits 5 (waiting) and 6 (wait limit seen), from the extractor's events.
+
+    Both bits are new in release 1.3, and release 1.2 reads them as 0. Bit 6 shares the
+    counters' reset, so only rst_n and a core soft reset clear it. A BIST run resets the ROI
+    queue and the extractor, which drops a waiting ROI, but leaves bit 6 alone.
+    """
+
+    def __init__(self):
+        self.waiting = False
+        self.wait_limit_seen = False
+
+    def wait_decided(self):
+        """The ROI at the head of the queue is resolved to wait for its frame."""
+        self.waiting = True
+
+    def record_made(self, flags):
+        if flags & FLAG_WAIT_LIMIT:
+            self.wait_limit_seen = True
+
+    def record_started(self):
+        """The framer takes the record of the ROI at the head."""
+        self.waiting = False
+
+    def reset(self, kind):
+        # a pixel reset ends a wait only through the record that the aborted frame brings
+        if kind in ("rst_n", "core"):
+            self.waiting = False
+            self.wait_limit_seen = False
+        elif kind == "bist":
+            self.waiting = False
+        elif kind not in ("pixel", "link"):
+            raise ValueError(f"unknown reset {kind}")
+
+    def bits(self, release=(1, 3)):
+        if release < (1, 3):
+            return 0
+        return (STATUS_WAITING if self.waiting else 0) | (STATUS_WAIT_LIMIT_SEEN if self.wait_limit_seen else 0)
+
+
+def status_word(aligned, ring_holds, writing, writing_ring, ring_frames, occupancy, bits):
+    """STATUS (register 0x04); bits comes from StatusBits.bits()."""
+    return (int(aligned) | int(ring_holds[0]) << 1 | int(ring_holds[1]) << 2 | int(writing) << 3
+            | int(writing_ring) << 4 | bits | ring_frames[0] << 8 | ring_frames[1] << 16 | occupancy << 24)
+
+
+def status_check():
+    status = StatusBits()
+
+    # a wait that its frame ends
+    status.wait_decided()
+    assert status.bits() == STATUS_WAITING
+    status.record_made(0)
+    status.record_started()
+    assert status.bits() == 0
+
+    # a wait that runs to its limit; the record is made before the framer takes it
+    status.wait_decided()
+    status.record_made(FLAG_WAIT_LIMIT)
+    assert status.bits() == STATUS_WAITING | STATUS_WAIT_LIMIT_SEEN
+    status.record_started()
+    assert status.bits() == STATUS_WAIT_LIMIT_SEEN
+    assert status.bits(release=(1, 2)) == 0
+
+    # later records and the resets that leave bit 6 set
+    status.record_made(0)
+    status.record_started()
+    for kind in ("pixel", "link", "bist"):
+        status.wait_decided()
+        status.reset(kind)
+        assert status.bits() == (STATUS_WAITING if kind != "bist" else 0) | STATUS_WAIT_LIMIT_SEEN, kind
+        status.record_started()
+
+    # the resets that clear it
+    for kind in ("core", "rst_n"):
+        status.wait_decided()
+        status.record_made(FLAG_WAIT_LIMIT)
+        status.reset(kind)
+        assert status.bits() == 0, kind
+
+    # frame 1 written in ring 1 after frame 0, one ROI waiting
+    status.wait_decided()
+    assert status_word(True, (True, False), True, 1, (0, 1), 1, status.bits()) == 0x0101003B
+    assert status_word(True, (True, False), True, 1, (0, 1), 1, status.bits(release=(1, 2))) == 0x0101001B
+
+
 def self_check():
     assert crc32(b"123456789") == 0xCBF43926
     generator = random.Random(7)
@@ -117,6 +206,7 @@ def self_check():
     assert crc32(word_bytes(words[:-1])) == words[-1]
     # appending the CRC least significant byte first leaves the residue of IEEE 802.3
     assert crc32(word_bytes(words[:-1]) + words[-1].to_bytes(4, "little")) == 0x2144DF1C
+    status_check()
 
 
 def record_cases():

@@ -21,6 +21,7 @@ module extractor (
 
   output logic        record_valid,
   input  logic        record_ready,
+  output logic        waiting,
   output logic [3:0]  record_type,
   output logic [3:0]  record_flags,
   output logic [45:0] record_descriptor,
@@ -43,8 +44,9 @@ module extractor (
   localparam logic [3:0] FLAG_UNALIGNED = 4'b0001;
   localparam logic [3:0] FLAG_WAIT_LIMIT = 4'b0010;
 
-  // two frame periods of 61.44 us at 120 MHz, counted from the first wait decision
-  localparam logic [13:0] WAIT_LAST = 14'd14744;
+  // 16,400 core cycles from the first wait decision: two frame periods of 61.44 us and
+  // 120 ns at 133 MHz, and 136.7 us at 120 MHz
+  localparam logic [14:0] WAIT_LAST = 15'd16398;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -61,7 +63,7 @@ module extractor (
   logic [6:0]  quotient;
   logic        bounds_error;
   logic        waited;
-  logic [13:0] wait_count;
+  logic [14:0] wait_count;
 
   logic [7:0]  roi_frame;
   logic [9:0]  roi_row_first;
@@ -127,6 +129,10 @@ module extractor (
     end
   end
 
+  // STATUS bit 5, from release 1.3: the ROI at the head has waited for its frame and its
+  // record has not yet been taken by the framer
+  assign waiting = waited;
+
   assign handoff = state == HANDOFF && (!walking || walk_done);
   assign pop = state == RECORD && record_ready;
 
@@ -137,13 +143,13 @@ module extractor (
       quotient <= 7'd0;
       bounds_error <= 1'b0;
       waited <= 1'b0;
-      wait_count <= 14'd0;
+      wait_count <= 15'd0;
       record_valid <= 1'b0;
       record_type <= 4'd0;
       record_flags <= 4'd0;
     end else begin
       if (waited) begin
-        wait_count <= wait_count + 14'd1;
+        wait_count <= wait_count + 15'd1;
       end
 
       case (state)
@@ -176,7 +182,7 @@ module extractor (
           end else if (frame_ahead) begin
             if (!waited) begin
               waited <= 1'b1;
-              wait_count <= 14'd0;
+              wait_count <= 15'd0;
             end
             state <= WAIT;
           end else if (frame_held) begin

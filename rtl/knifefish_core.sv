@@ -109,7 +109,29 @@ module knifefish_core #(
   // aborted run keeps its idle cycle before the first functional access
   assign core_func_reset_request_n = core_reset_request_n & (scan_mode | ~(bist_mode | bist_enable));
   assign pixel_reset_request_n = rst_n & (scan_mode | ~(pixel_soft_reset | core_soft_reset));
-  assign link_reset_request_n = rst_n & (scan_mode | ~link_soft_reset);
+  // The link soft reset is taken into link_clk before it asserts. Asserted at any other
+  // time it cleared the output stage between the rising and the falling beat, which left a
+  // rising beat alone that is not a marker.
+  logic link_por_n;
+  logic link_soft_reset_link;
+
+  reset_sync u_reset_link_por (
+    .clock        (link_clock),
+    .reset_n      (rst_n),
+    .scan_mode    (scan_mode),
+    .sync_reset_n (link_por_n)
+  );
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_link_soft_reset_sync (
+    .clock    (link_clock),
+    .reset_n  (link_por_n),
+    .data_in  (link_soft_reset),
+    .data_out (link_soft_reset_link)
+  );
+
+  assign link_reset_request_n = rst_n & (scan_mode | ~link_soft_reset_link);
 
 
   // reset synchronizers
@@ -348,6 +370,8 @@ module knifefish_core #(
   logic [7:0]  link_malformed_count;
   logic [7:0]  link_dropped_count;
   logic        aligned;
+  logic        extract_waiting;
+  logic        wait_limit_record;
 
   command_decoder u_command_decoder (
     .clock                (core_clock),
@@ -398,6 +422,8 @@ module knifefish_core #(
     .writing              (writing),
     .writing_ring         (writing_ring),
     .occupancy            (roi_occupancy),
+    .waiting              (extract_waiting),
+    .wait_limit_record    (wait_limit_record),
     .roi_dropped          (roi_dropped),
     .link_errors_valid    (link_errors_valid),
     .link_malformed_count (link_malformed_count),
@@ -442,6 +468,9 @@ module knifefish_core #(
     .pop             (head_pop)
   );
 
+  // a record made with the wait-limit flag sets STATUS bit 6
+  assign wait_limit_record = record_flags[1];
+
   extractor u_extractor (
     .clock               (core_clock),
     .reset_n             (core_func_reset_n),
@@ -461,6 +490,7 @@ module knifefish_core #(
     .frame_finished      (frame_finished),
     .record_valid        (record_valid),
     .record_ready        (record_ready),
+    .waiting             (extract_waiting),
     .record_type         (record_type),
     .record_flags        (record_flags),
     .record_descriptor   (record_descriptor),

@@ -26,6 +26,8 @@ module register_file (
   input  logic        writing,
   input  logic        writing_ring,
   input  logic [5:0]  occupancy,
+  input  logic        waiting,
+  input  logic        wait_limit_record,
 
   input  logic        roi_dropped,
   input  logic        link_errors_valid,
@@ -170,13 +172,25 @@ module register_file (
     end
   end
 
+  // wait limit seen, STATUS bit 6 from release 1.3: set by a record made with the
+  // wait-limit flag and cleared only with the counters (rst_n and a core soft reset)
+  logic wait_limit_seen;
+
+  always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      wait_limit_seen <= 1'b0;
+    end else if (wait_limit_record) begin
+      wait_limit_seen <= 1'b1;
+    end
+  end
+
   // read mux
   always_comb begin
     case (register_address)
       ADDRESS_ID: register_read_data = CHIP_ID;
       ADDRESS_SCRATCH: register_read_data = scratch;
       ADDRESS_FRAME_NEXT: register_read_data = {24'd0, frame_next_number};
-      ADDRESS_STATUS: register_read_data = {2'd0, occupancy, ring_frame1, ring_frame0, 3'd0, writing_ring, writing, ring_holds, aligned};
+      ADDRESS_STATUS: register_read_data = {2'd0, occupancy, ring_frame1, ring_frame0, 1'b0, wait_limit_seen, waiting, writing_ring, writing, ring_holds, aligned};
       ADDRESS_ROI_DROPPED: register_read_data = {16'd0, roi_dropped_count};
       ADDRESS_LINK_ERRORS: register_read_data = {command_dropped_count, malformed_count};
       ADDRESS_PIXEL_ERRORS: register_read_data = {short_count, overrun_count};

@@ -1,3 +1,8 @@
+[files]
+synth = "build/knifefish/1_synth.v"
+odb = "build/knifefish/6_final.odb"
+gds = "build/knifefish/6_final.gds"
+
 # the power and IR workload; the other heavy load is run with -D as make power-loads does
 [vars]
 workload = "test=bist_pass"
@@ -36,6 +41,14 @@ inc = ["tb"]
 timescale = "1ns/1ps"
 plusargs = ["+test=dropped_commands"]
 
+# STATUS bits 5 and 6, from release 1.3
+[[extra_bench]]
+top = "knifefish_status_tb"
+files = ["tb/record_model_pkg.sv", "tb/sram_macro_model.sv", "tb/knifefish_status_tb.sv"]
+inc = ["tb", "tests/cases"]
+timescale = "1ns/1ps"
+plusargs = ["+test=frame_end", "+test=limit_held", "+test=limit_cleared"]
+
 [power]
 workload = "$workload"
 mode = "$power_mode"
@@ -56,23 +69,6 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# modes, func first
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["flow/sdc/capture.sdc"]
-
-[[mode]]
-name = "bist"
-sdc = ["flow/sdc/bist.sdc"]
 
 [timing]
 max_fanout = 8
@@ -119,8 +115,13 @@ reason = "IEEE 1149.1 test reset, which resets the TAP asynchronously and is rel
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_register_file.core_soft_reset*", "u_core.u_register_file.pixel_soft_reset*", "u_core.u_register_file.link_soft_reset*"]
+from = ["u_core.u_register_file.core_soft_reset*", "u_core.u_register_file.pixel_soft_reset*"]
 reason = "soft reset pulses of 32 core cycles, asserted asynchronously in the target domain and released through its reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_register_file.link_soft_reset*"]
+reason = "link soft reset pulse of 32 core cycles (twelve link cycles at 133 MHz), taken into link_clk through a two-flop synchronizer so that it asserts at a link clock edge, then released through the link reset synchronizer"
 
 [[crossing]]
 scheme = "reset"

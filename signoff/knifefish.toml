@@ -1,8 +1,22 @@
 include = ["signoff/knifefish.limits.toml", "signoff/knifefish.common.toml"]
 design = "design.json"
 
-[files]
-synth = "build/knifefish/1_synth.v"
-odb = "build/knifefish/6_final.odb"
-gds = "build/knifefish/6_final.gds"
+# modes, func first, at the grade's core period
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+vars = { CORE_PERIOD = "8.333" }
 
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/capture.sdc"]
+vars = { CORE_PERIOD = "8.333" }
+
+[[mode]]
+name = "bist"
+sdc = ["flow/sdc/bist.sdc"]
+vars = { CORE_PERIOD = "8.333" }

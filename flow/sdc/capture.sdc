@@ -1,5 +1,7 @@
 set mode capture
-set core_period 8.333
+# the speed grade's period (8.333 or 7.5 ns), which the flow and each sign-off
+# configuration set
+set core_period $::env(CORE_PERIOD)
 set pixel_period 10.0
 set link_period 20.0
 set test_period 100.0

@@ -1,0 +1,23 @@
+include = ["signoff/knifefish-133.limits.toml", "signoff/knifefish.common.toml"]
+name = "knifefish-133"
+design = "design-133.json"
+
+# modes, func first, at the grade's core period
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/func.sdc"]
+vars = { CORE_PERIOD = "7.5" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/sdc/capture.sdc"]
+vars = { CORE_PERIOD = "7.5" }
+
+[[mode]]
+name = "bist"
+sdc = ["flow/sdc/bist.sdc"]
+vars = { CORE_PERIOD = "7.5" }
