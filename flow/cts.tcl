@@ -118,7 +118,7 @@ proc remove_unloaded_buffers {block names} {
     incr removed
     if {$input ne "NULL"} {
       set driver [$input getFirstOutput]
-      if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+      if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
         lappend names [[$driver getInst] getName]
       }
     }
@@ -274,6 +274,7 @@ while {1} {
 set inverter_master [[ord::get_db] findMaster $cts(head_inverter)]
 set heads [lsort -integer -index 1 $heads]
 set group 0
+set feeds {}
 for {set first 0} {$first < [llength $heads]} {incr first $cts(max_fanout)} {
   set inverter [odb::dbInst_create $block $inverter_master scan_head_clock_$group]
   set net [odb::dbNet_create $block scan_head_clock_$group]
@@ -288,6 +289,7 @@ for {set first 0} {$first < [llength $heads]} {incr first $cts(max_fanout)} {
     set old_inverter [[$old_net getFirstOutput] getInst]
     $clock_pin disconnect
     if {[llength [$old_net getITerms]] == 1} {
+      lappend feeds [[[[$old_inverter findITerm A] getNet] getFirstOutput] getInst]
       odb::dbInst_destroy $old_inverter
       odb::dbNet_destroy $old_net
     }
@@ -300,6 +302,11 @@ for {set first 0} {$first < [llength $heads]} {incr first $cts(max_fanout)} {
   $inverter setPlacementStatus PLACED
   incr group
 }
+
+# The tree builder's long-wire repair put buffers between the leaves and the far old
+# inverters. Once those inverters are gone such a buffer drives nothing, so it goes too.
+set feeds [lmap buffer [lsort -unique $feeds] {expr {[string match sg13g2_buf_* [[$buffer getMaster] getName]] ? [$buffer getName] : [continue]}}]
+puts "buffers left without loads by the old head inverters, removed: [remove_unloaded_buffers $block $feeds]"
 
 global_connect
 detailed_placement
