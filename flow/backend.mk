@@ -100,27 +100,45 @@ drc: $(BUILD)/6_final.gds
 	  --disable_extra_rules > $(LOGS)/drc.log 2>&1
 
 # hand-off views: GDS, LEF, Liberty and SPEF for each corner, both netlists, SDC for each mode
+# at each grade
 # VIEWS_BUILD names the build whose final database they are written from (release 1.3: build/eco).
 VIEWS_BUILD ?= $(BUILD)
 VIEWS_STAMPS := $(VIEWS_BUILD)/stamps
 VIEWS_LOGS := $(VIEWS_BUILD)/logs
 VIEWS_TIME = /usr/bin/time -f '%e s, %M kB' -o $(VIEWS_LOGS)/$(1).time
 VIEWS_DIR := $(VIEWS_BUILD)/views
+VIEWS_CORNERS := slow typ fast
+VIEWS_MODES := func shift capture bist
+
+# grades by the name of their sign-off configuration, each with its core period
+VIEWS_GRADES := knifefish knifefish-133
+VIEWS_PERIOD_knifefish := 8.333
+VIEWS_PERIOD_knifefish-133 := 7.5
+VIEWS_SDC := $(foreach grade,$(VIEWS_GRADES),$(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sdc/$(grade).$(mode).sdc))
+VIEWS_SDC_INPUTS = $(filter-out CORE_PERIOD=%,$(SDC_FILES))
+
 VIEWS := $(VIEWS_DIR)/knifefish.gds $(VIEWS_DIR)/knifefish.lef $(VIEWS_DIR)/knifefish.v \
   $(VIEWS_DIR)/knifefish.synth.v \
-  $(foreach corner,slow typ fast,$(VIEWS_DIR)/knifefish.$(corner).lib $(VIEWS_DIR)/knifefish.$(corner).spef) \
-  $(foreach mode,func shift capture bist,$(VIEWS_DIR)/sdc/knifefish.$(mode).sdc)
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/knifefish.$(corner).lib $(VIEWS_DIR)/knifefish.$(corner).spef) \
+  $(VIEWS_SDC)
 
 views: $(VIEWS)
 
-# make would delete the stamps of a pattern rule as intermediate files, and redo the views
-.PRECIOUS: $(VIEWS_STAMPS)/views_%.hash
+# The stamp macro also makes the flow's log folder, so it is pointed at the views' own.
+$(VIEWS_STAMPS)/%.hash: LOGS = $(VIEWS_LOGS)
 
-$(VIEWS_STAMPS)/views_%.hash: $(VIEWS_BUILD)/6_final.odb FORCE
-	@mkdir -p $(VIEWS_LOGS)
-	$(call stamp,kit,flow/views.tcl $(SDC_FILES) $(VIEWS_BUILD)/6_final.odb,views_$*,$(VIEWS_STAMPS))
+# Liberty and SPEF with the flow's func constraints, so at the flow's grade
+$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_STAMPS)/views_$(corner).hash): $(VIEWS_STAMPS)/views_%.hash: \
+  $(VIEWS_BUILD)/6_final.odb FORCE
+	$(call stamp,kit,flow/views.tcl $(VIEWS_SDC_INPUTS) $(VIEWS_BUILD)/6_final.odb \
+	  CORE_PERIOD=$(CORE_PERIOD),views_$*,$(VIEWS_STAMPS))
 
-# one session for each corner and one for each mode
+$(patsubst $(VIEWS_DIR)/sdc/%.sdc,$(VIEWS_STAMPS)/views_sdc_%.hash,$(VIEWS_SDC)): $(VIEWS_STAMPS)/views_sdc_%.hash: \
+  $(VIEWS_BUILD)/6_final.odb FORCE
+	$(call stamp,kit,flow/views.tcl $(VIEWS_SDC_INPUTS) $(VIEWS_BUILD)/6_final.odb \
+	  CORE_PERIOD=$(VIEWS_PERIOD_$(basename $*)),views_sdc_$*,$(VIEWS_STAMPS))
+
+# one session for each corner and one for each mode at each grade
 $(VIEWS_DIR)/knifefish.%.lib $(VIEWS_DIR)/knifefish.%.spef: $(VIEWS_STAMPS)/views_%.hash
 	VIEW_CORNER=$* FLOW_BUILD=$(VIEWS_BUILD) $(call VIEWS_TIME,views_$*) $(OPENROAD) flow/views.tcl \
 	  > $(VIEWS_LOGS)/views_$*.log 2>&1
@@ -128,8 +146,9 @@ $(VIEWS_DIR)/knifefish.%.lib $(VIEWS_DIR)/knifefish.%.spef: $(VIEWS_STAMPS)/view
 $(VIEWS_DIR)/knifefish.lef: $(VIEWS_DIR)/knifefish.typ.lib
 	test -s $@
 
-$(VIEWS_DIR)/sdc/knifefish.%.sdc: $(VIEWS_STAMPS)/views_sdc_%.hash
-	VIEW_MODE=$* FLOW_BUILD=$(VIEWS_BUILD) $(call VIEWS_TIME,views_sdc_$*) $(OPENROAD) flow/views.tcl \
+$(VIEWS_SDC): $(VIEWS_DIR)/sdc/%.sdc: $(VIEWS_STAMPS)/views_sdc_%.hash
+	VIEW_NAME=$(basename $*) VIEW_MODE=$(patsubst .%,%,$(suffix $*)) CORE_PERIOD=$(VIEWS_PERIOD_$(basename $*)) \
+	  FLOW_BUILD=$(VIEWS_BUILD) $(call VIEWS_TIME,views_sdc_$*) $(OPENROAD) flow/views.tcl \
 	  > $(VIEWS_LOGS)/views_sdc_$*.log 2>&1
 
 # the final GDS already holds the seal ring and the fill

@@ -9,7 +9,9 @@ file mkdir $views
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 
-# constraints of one mode, as read on the final database with the clock tree propagated
+# constraints of one mode at one grade, as read on the final database with the clock tree propagated
+# The view takes the name of the grade's sign-off configuration (VIEW_NAME), and the mode's SDC
+# reads the grade's core period from CORE_PERIOD.
 if {[info exists ::env(VIEW_MODE)]} {
   set mode $::env(VIEW_MODE)
   foreach lib $kit(typ_libs) {
@@ -18,7 +20,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   read_sdc flow/sdc/$mode.sdc
   set_propagated_clock [all_clocks]
   file mkdir $views/sdc
-  write_sdc -no_timestamp $views/sdc/$design.$mode.sdc
+  write_sdc -no_timestamp $views/sdc/$::env(VIEW_NAME).$mode.sdc
   exit
 }
 

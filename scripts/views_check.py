@@ -5,6 +5,7 @@ Usage: $PYTHON_EXE scripts/views_check.py [--work DIR] [--database ODB] [--edit 
 The Python must have the klayout module. Exits 1 on any failed check.
 """
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -18,6 +19,8 @@ import klayout.db
 DESIGN = "knifefish"
 CORNERS = ["slow", "typ", "fast"]
 MODES = ["func", "shift", "capture", "bist"]
+# the grades by the names of their sign-off configurations, each with limits of its own
+GRADES = ["knifefish", "knifefish-133"]
 SESSION_SECONDS = 1800
 LIMITS = "signoff/knifefish.limits.toml"
 
@@ -39,7 +42,7 @@ def expected_views():
     names = [f"{DESIGN}.gds", f"{DESIGN}.lef", f"{DESIGN}.v", f"{DESIGN}.synth.v"]
     names += [f"{DESIGN}.{corner}.lib" for corner in CORNERS]
     names += [f"{DESIGN}.{corner}.spef" for corner in CORNERS]
-    names += [f"sdc/{DESIGN}.{mode}.sdc" for mode in MODES]
+    names += [f"sdc/{grade}.{mode}.sdc" for grade in GRADES for mode in MODES]
     return names
 
 
@@ -174,7 +177,8 @@ def check_design(views, work, database):
         text = openroad_session(f"design_{corner}", "design", views, work, database, VIEW_CORNER=corner)
         for key, label in [("func_setup_ns", "func setup"), ("func_hold_ns", "func hold")]:
             for value in figures(text, key):
-                print(f"  {corner}: {label} slack {value[0]} ns ({value[1]}) on the view's SPEF and SDC")
+                print(f"  {corner}: {label} slack {value[0]} ns ({value[1]}) on the view's SPEF and "
+                      f"sdc/{DESIGN}.func.sdc")
         for name in ["pixel_inputs", "link_inputs", "link_outputs"]:
             for setup, setup_pin, hold, hold_pin in figures(text, f"ports_{name}"):
                 print(f"  {corner}: {name} setup slack {setup} ns ({setup_pin}), hold slack {hold} ns ({hold_pin})")
@@ -182,16 +186,40 @@ def check_design(views, work, database):
             print(f"  {corner}: nets without wires, so without parasitics: {' '.join(value)}")
 
 
+def core_clock(grade, mode):
+    """The specification's core_clk period and setup uncertainty in one mode at one grade."""
+    with open(f"signoff/{grade}.limits.toml", "rb") as handle:
+        limits = tomllib.load(handle)
+    found = [(clock["period_ns"], clock["uncertainty_ns"][1]) for clock in limits["timing"]["clock"]
+             if mode in clock["modes"] and any(fnmatch.fnmatchcase("core_clk", name) for name in clock["name"])]
+    return found[0] if len(found) == 1 else None
+
+
 def check_constraints(views, work, database):
-    for mode in MODES:
-        fingerprints = {}
-        for source in ["view", "flow"]:
-            text = openroad_session(f"sdc_{mode}_{source}", "sdc", views, work, database, VIEW_MODE=mode,
-                                    VIEWS_SDC=source)
-            fingerprints[source] = [line for line in (text or "").splitlines() if line.startswith("FIGURE ")]
-        same = fingerprints["view"] == fingerprints["flow"] and len(fingerprints["view"]) > 0
-        record(f"sdc {mode}", same, "clocks and worst setup and hold paths (no parasitics) as with the flow's "
-               f"constraints: {'; '.join(line[len('FIGURE '):] for line in fingerprints['view'])}")
+    for grade in GRADES:
+        period = core_clock(grade, "func")
+        core_period = f"{period[0]:g}" if period else "none"
+        for mode in MODES:
+            fingerprints = {}
+            for source in ["view", "flow"]:
+                text = openroad_session(f"sdc_{grade}.{mode}_{source}", "sdc", views, work, database,
+                                        VIEW_MODE=mode, VIEW_NAME=grade, VIEWS_SDC=source, CORE_PERIOD=core_period)
+                fingerprints[source] = [line for line in (text or "").splitlines() if line.startswith("FIGURE ")]
+            same = fingerprints["view"] == fingerprints["flow"] and len(fingerprints["view"]) > 0
+            record(f"sdc {grade}.{mode}", same, f"clocks and worst setup and hold paths (no parasitics) as with the "
+                   f"flow's constraints at CORE_PERIOD={core_period}: "
+                   f"{'; '.join(line[len('FIGURE '):] for line in fingerprints['view'])}")
+
+            # The comparison holds the view to the flow's SDC only, so its core clock is also held
+            # to the grade's own limits.
+            specified = core_clock(grade, mode)
+            found = figures("\n".join(fingerprints["view"]), "core_clk")
+            written = tuple(float(value) for value in found[0]) if len(found) == 1 else None
+            matches = specified is not None and written is not None and \
+                all(abs(value - limit) < 0.0005 for value, limit in zip(written, specified))
+            record(f"grade {grade}.{mode}", matches,
+                   f"core_clk period and setup uncertainty {written or 'not found'} ns in the view, "
+                   f"{specified or 'no single core_clk entry'} ns in signoff/{grade}.limits.toml")
 
 
 def kit_liberty():

@@ -231,7 +231,7 @@ switch $step {
   }
 
   sdc {
-    # one mode, from the view or from the flow's own constraints, for the driver to compare
+    # one mode at one grade, from the view or from the flow's own constraints, for the driver to compare
     set mode $::env(VIEW_MODE)
     read_db $::env(VIEWS_DATABASE)
     foreach lib $kit(typ_libs) {
@@ -239,7 +239,7 @@ switch $step {
     }
     set ::clock_tree_built 1
     if {$::env(VIEWS_SDC) eq "view"} {
-      read_sdc $views/sdc/$design.$mode.sdc
+      read_sdc $views/sdc/$::env(VIEW_NAME).$mode.sdc
     } else {
       read_sdc flow/sdc/$mode.sdc
       set_propagated_clock [all_clocks]
@@ -247,6 +247,17 @@ switch $step {
     foreach clock [all_clocks] {
       puts "FIGURE clock [get_name $clock] [format %.3f [get_property $clock period]]"
     }
+
+    # core clock period and setup uncertainty, the latter as a core_clk setup check applies it
+    sta::redirect_string_begin
+    report_checks -from [get_clocks core_clk] -to [get_clocks core_clk] -path_delay max -format full_clock \
+      -digits 3
+    set report [sta::redirect_string_end]
+    if {[regexp -line {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock uncertainty} $report -> uncertainty]} {
+      set period [get_property [get_clocks core_clk] period]
+      puts "FIGURE core_clk [format %.3f $period] [format %.3f [expr {-$uncertainty}]]"
+    }
+
     lassign [worst -path_delay max] slack endpoint
     puts "FIGURE setup_ns $slack $endpoint"
     lassign [worst -path_delay min] slack endpoint
