@@ -16,7 +16,7 @@ export DESIGN_JSON SDC_FUNC NUM_CORES CORE_PERIOD
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan pdn place check-floorplan test-floorplan clean FORCE
-.PHONY: ci ci-function ci-flow model clock-report clock-tree-levels test-clock-tree-levels ddr-checks test-ddr-checks pin-edge bondpad-slew test-bondpad-slew power-loads test-power-loads signoff
+.PHONY: ci ci-function ci-flow model signoff-scripts clock-report clock-tree-levels test-clock-tree-levels ddr-checks test-ddr-checks pin-edge bondpad-slew test-bondpad-slew power-loads test-power-loads signoff
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -195,12 +195,24 @@ test-power-loads:
 	  echo "tests/cases/power_loads_*.json: fails as it must"; \
 	fi
 
-# the whole sign-off: the command at every check, then the project's own scripts on the
-# final layout; each step runs even when an earlier one fails, and the target fails if any did.
-# The command writes its figures to runs/signoff.csv, which is committed with the run record.
+# the whole sign-off: the command at both grades, then the project's own scripts on the final
+# layout; each step runs even when an earlier one fails, and the target fails if any did.
+# The command writes its figures to runs/signoff.csv, which is committed with the run record,
+# so the two grades are recorded one after the other; the scripts run beside the second.
 signoff: $(BUILD)/6_final.gds
 	status=0; \
 	signoff run signoff/knifefish.toml --record --out $(SIGNOFF_OUT)/knifefish || status=1; \
+	signoff run signoff/knifefish-133.toml --record --out $(SIGNOFF_OUT)/knifefish-133 \
+	  > $(LOGS)/signoff_133.log 2>&1 & grade=$$!; \
+	$(MAKE) signoff-scripts || status=1; \
+	wait $$grade || status=1; \
+	cat $(LOGS)/signoff_133.log; \
+	exit $$status
+
+signoff-scripts: $(BUILD)/6_final.gds
+	status=0; \
+	$(MAKE) status-bench test-status-bench wait-limit-bench test-wait-limit-bench || status=1; \
+	$(MAKE) status-bench-gates STATUS_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) scan-shift SCAN_SHIFT_DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) reset-xcheck XCHECK_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) clock-report ddr-checks pin-edge CLOCK_REPORT_DB=$(BUILD)/6_final.odb PARASITICS=$(SIGNOFF_OUT)/knifefish/parasitics || status=1; \
@@ -208,8 +220,15 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) chain-map check-chain-map test-chain-map CHAIN_MAP_DB=$(BUILD)/6_final.odb || status=1; \
 	FLOORPLAN_DB=$(BUILD)/6_final.odb $(MAKE) check-floorplan || status=1; \
 	$(MAKE) check-spares SPARE_DB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) check-dangling test-dangling DANGLING_DB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) check-macro-taps test-macro-taps MACRO_TAPS_DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) clock-tree-levels CLOCK_TREE_DB=$(BUILD)/6_final.odb || status=1; \
+	for period in 8.333 7.5; do \
+	  $(MAKE) path-classes DATABASE=$(BUILD)/6_final.odb SPEF=$(SIGNOFF_OUT)/knifefish/parasitics/slow_1p08V_125C.spef \
+	    CORE_PERIOD=$$period REPORT=$(REPORTS)/path_classes_$$period.txt || status=1; \
+	done; \
 	$(MAKE) power-loads || status=1; \
+	$(MAKE) power-loads POWER_CONFIG=signoff/knifefish-133.toml POWER_OUT=$(SIGNOFF_OUT)/grade_133 || status=1; \
 	exit $$status
 
 # protocol models, outside CI
@@ -226,11 +245,12 @@ ci:
 ci-function:
 	signoff run signoff/knifefish.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
 	$(MAKE) mbist-faults test-mbist-faults
-	$(MAKE) status-bench test-status-bench
+	$(MAKE) status-bench test-status-bench wait-limit-bench test-wait-limit-bench
 
 ci-flow:
 	$(MAKE) place
 	signoff run signoff/knifefish.toml --early $(BUILD)/3_place.odb --out $(SIGNOFF_OUT)/ci_early
+	signoff run signoff/knifefish-133.toml --early $(BUILD)/3_place.odb --out $(SIGNOFF_OUT)/ci_early_133
 	$(MAKE) check-floorplan test-floorplan check-spares test-spares
 	$(MAKE) reset-xcheck test-reset-xcheck
 	$(MAKE) scan-shift test-scan-shift scan-observe test-power-loads test-ddr-checks
@@ -242,6 +262,7 @@ include scripts/chain_map.mk
 include scripts/spares.mk
 
 include scripts/mbist_faults.mk
-include eco/bench.mk
-include eco/eco.mk
-include scripts/mask_layers.mk
+include tb/benches.mk
+include scripts/dangling_cells.mk
+include scripts/macro_taps.mk
+include scripts/path_classes.mk

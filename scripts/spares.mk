@@ -1,7 +1,7 @@
 SPARE_DB ?= $(BUILD)/3_place.odb
 # release of SPARE_DB: spares that the map marks for this release or an earlier one must be in
 # use, the others tied and open
-SPARE_RELEASE ?= 1.2
+SPARE_RELEASE ?= 1.4
 SPARE_LOGS = $(dir $(SPARE_DB))logs
 
 .PHONY: spare-map check-spares test-spares
