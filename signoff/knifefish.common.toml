@@ -49,6 +49,14 @@ inc = ["tb", "tests/cases"]
 timescale = "1ns/1ps"
 plusargs = ["+test=frame_end", "+test=limit_held", "+test=limit_cleared"]
 
+# the ROI wait limit against two frame periods, at the grade's core period
+[[extra_bench]]
+top = "knifefish_wait_limit_tb"
+files = ["tb/record_model_pkg.sv", "tb/sram_macro_model.sv", "tb/knifefish_wait_limit_tb.sv"]
+inc = ["tb"]
+timescale = "1ns/1ps"
+plusargs = ["+test=frame_end", "+test=stream_stopped"]
+
 [power]
 workload = "$workload"
 mode = "$power_mode"

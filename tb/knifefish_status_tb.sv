@@ -29,8 +29,8 @@ module knifefish_status_tb;
   localparam logic [31:0] UNUSED = 32'hC000_0080;
   localparam logic [31:0] RINGS = RING0_HOLDS | RING1_HOLDS | WRITING | WRITING_RING | RING0_FRAME | RING1_FRAME;
 
-  // the wait limit of two frame times at 120 MHz
-  localparam int WAIT_LIMIT_CYCLES = 14746;
+  // the wait limit in core cycles, at least two frame periods at either core grade
+  localparam int WAIT_LIMIT_CYCLES = 16400;
 
   // clocks
 
