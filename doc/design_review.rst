@@ -228,3 +228,152 @@ cases and the writes during traffic were worked clean apart from these.
      - The table lists the BIST side of the banks under core_por_n.
      - not covered by a test: no bench run writes a core soft reset during a BIST run
 
+
+The 133 MHz grade of release 1.4 was reviewed before it was built, against the requirements
+and the plan, for faults against the budgets and at mode changes. Its findings are G1 to G4.
+The wait limit is an architecture rule, so its change was reviewed again on its own with
+concrete cases at both grades (W1 to W10), and W1 changed the count from 16,384 to 16,400
+core cycles before it was built. L1 was found by the locked testbench at 7.5 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A second configuration on design.json runs the testbench at 8.333 ns, so its goals
+       are measured at 120 MHz, and its power workload is 11% off a 7.5 ns SDC, so power
+       and IR drop fail.
+     - high
+     - Each grade has its own design file (design.json, design-133.json), and each
+       configuration sets the SDC's core period through CORE_PERIOD.
+     - knifefish-133's bench, goals, power and IR items, run at 7.5 ns (the bench check
+       reports the period each run applied)
+   * - G2
+     - By the Liberty alone the read capture has about 0.15 ns at 7.5 ns. Sign-off measured
+       +1.58 ns at 120 MHz because the capture clock arrives after A_CLK, so a tree change
+       can spend the margin.
+     - low
+     - The read budget is derived from the clock arrivals and held while the tree changes
+       (specification, section "Read and grant budgets").
+     - ``make path-classes`` at both grades: every bank's grant and read capture path with
+       the clock arrival at each end
+   * - G3
+     - The wait limit of 14,746 core cycles is 1.8 frame periods at 7.5 ns. An ROI for
+       frame n+1 that reaches the head 5 us into frame n is walked before its frame ends,
+       and its rows come back lost.
+     - medium
+     - A limit of at least two frame periods at both grades (W1), reviewed as an
+       architecture change. pix_clk can stop with the stream, so it does not count alone.
+     - ``knifefish_wait_limit_tb`` runs ``frame_end`` and ``stream_stopped`` under both
+       configurations. tests/cases/wait_limit_14746.patch fails ``frame_end`` at 7.5 ns.
+   * - G4
+     - Global route reads 0.6 to 0.8 ns worse than sign-off, so a gate of zero WNS at
+       global route would hold back databases that close.
+     - medium
+     - Global route is judged against release 1.3's own global-route reading at 7.5 ns.
+     - ``make path-classes`` on release 1.2's global-route database and each run's global
+       route, in the run records
+   * - W1
+     - With frames back to back, an ROI for frame n+1 resolved between the last row of
+       frame n-1 and the first of frame n waits until frame n+1 ends, 122.88 us later
+       within a cycle of synchronizer quantization and 12.3 ns more for every 100 ppm
+       that pix_clk runs slow. A count of 16,384 cycles ends at exactly 122.88 us at
+       133.3 MHz, so the limit and the frame end can fall in the same cycle and the ROI is
+       walked with every row lost.
+     - medium
+     - 16,400 cycles (WAIT_LAST = 16,398 in a 15-bit counter): 123.0 us at 133.3 MHz,
+       which leaves 120 ns, and 136.7 us at 120 MHz.
+     - ``knifefish_wait_limit_tb`` run ``stream_stopped`` measures the wait to 16,400 +- 8
+       cycles at both grades, and tests/cases/wait_limit_16384.patch fails it. The
+       worst-case ROI, resolved in the cycles between two frames, is not run end to end,
+       since the queue head time cannot be placed that exactly from the pins.
+   * - W2
+     - The locked testbench expects a wait-limit ROI's record by 20 us after two frame
+       periods at 120 MHz. At 16,400 cycles 6.2 us remain for the walk and the send, so a
+       full-width ROI of more than 37 rows, or a one-column ROI of all 768 rows, would be
+       late. No count that holds two frame periods at 133.3 MHz meets the deadline for
+       such records.
+     - medium
+     - The interface manual gives the wait's length at each grade, and a record's end
+       follows from its length.
+     - the locked testbench's wait-limit case passes at both grades, and
+       ``knifefish_wait_limit_tb`` run ``stream_stopped`` ends its record within 142.88 us
+       at both. Larger wait-limit ROIs are not run.
+   * - W3
+     - The interface manual and the specification gave the wait as at most two frame
+       periods. No single core count is at most two frame periods at 120 MHz and at least
+       two at 133.3 MHz, so for a frame that ends between two frame periods and the count
+       the record differs between the grades.
+     - medium
+     - Both documents give the count and its time at each grade. A frame that ends within
+       two frame periods of the wait's start is always walked without the flag, and for a
+       frame that ends later within the count the outcome depends on the grade.
+     - not covered by a test: no bench run places a frame end between two frame periods
+       and the count
+   * - W4
+     - The last word of a frame needs pix_clk edges after its last beat. If pix_clk stops
+       on the last beat, or one edge later, the frame never ends in the core, and an ROI
+       for it waits the whole limit and comes back with every row lost.
+     - medium
+     - The interface manual states that two pix_clk edges must follow the last beat of a
+       frame.
+     - not covered by a test in the repository: a variant of ``knifefish_wait_limit_tb``
+       showed that two trailing edges end the frame and fewer do not
+   * - W5
+     - The interface manual said that after the limit every row that the store does not
+       hold is lost. By the validity rule every read of a frame still being written is
+       lost, rows already written too.
+     - low
+     - The text follows the validity rule.
+     - ``knifefish_wait_limit_tb`` run ``stream_stopped`` (every row of the stopped frame
+       lost, with 383 rows written)
+   * - W6
+     - STATUS bit 6 is set at the wait-limit decision, so a BIST entry or a link reset that
+       cuts the record still leaves it set.
+     - low
+     - The interface manual sets bit 6 at the decision. The flag is on core_reset_n and an
+       ungated clock.
+     - ``knifefish_status_tb`` runs ``limit_held`` and ``limit_cleared``. BIST entered just
+       after a decision is not run.
+   * - W7
+     - Frames back to back and an ROI for frame n+1 at the head 5 us into frame n: it
+       waits 117.88 us, and the limit leaves 5.1 us at 133.3 MHz and 18.8 us at 120 MHz.
+     - none
+     - Sound.
+     - ``knifefish_wait_limit_tb`` run ``frame_end`` under both configurations
+   * - W8
+     - A pixel soft reset during a wait resolves the ROI at once, also with pix_clk
+       stopped. A core soft reset of 32 cycles lasts 240 ns at 7.5 ns (12 link cycles) and
+       drops the waiting ROI. BIST holds the extractor and the queue in reset.
+     - none
+     - Sound.
+     - bench runs ``resets`` and ``bist_traffic`` at both grades
+   * - W9
+     - A walk started by the limit reads a frame still being written, and each read is
+       judged by the validity rule in its grant cycle, so a late start changes nothing in
+       the rule.
+     - none
+     - Sound.
+     - bench runs ``boundary`` and ``grant_sweep``; the Murphi models do not depend on the
+       count
+   * - W10
+     - Each ROI's limit starts when it reaches the head, so a full queue of 40 behind a
+       stopped stream drains in 4.92 ms at 133.3 MHz and 5.47 ms at 120 MHz. No answer
+       time is required for ROIs behind the head.
+     - none
+     - Sound.
+     - not covered by a test: no bench run fills the queue behind a stopped stream
+   * - L1
+     - At 7.5 ns the locked testbench's ``link_reset`` run saw a rising beat alone with data
+       a5f0 that was no marker. The link soft reset asserted asynchronously and cleared
+       the DDR output stage between the rising and the falling beat of a cycle.
+     - serious
+     - The link soft reset passes a two-flop synchronizer on link_clk before it asserts,
+       so a cut record ends on a whole output cycle. rst_n still asserts at once.
+     - bench run ``link_reset`` at both grades; sign-off crossings check with the new
+       synchronizer entry

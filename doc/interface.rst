@@ -27,7 +27,7 @@ Every signal passes through an IHP SG13G2 I/O pad. All inputs use ``sg13g2_IOPad
      - in
      - 1
      - 
-     - core clock, 120 MHz
+     - core clock, 120 MHz or 133.3 MHz by speed grade
    * - rst_n
      - in
      - 1
@@ -141,6 +141,50 @@ of one half period with 4.0 ns of setup before the capturing edge and none after
 beat launched at a rising edge carries bits 31:16 of a record word, and the beat launched
 at the following falling edge carries bits 15:0.
 
+Core speed grades
+~~~~~~~~~~~~~~~~~
+
+The chip is made in two core speed grades, with core_clk at 120 MHz (8.333 ns) or at
+133.3 MHz (7.5 ns). Every other clock, and all port timing, is the same at both grades.
+Figures that the chip counts in core cycles change in time with the grade, and the others
+are fixed in time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - counted in
+     - 120 MHz
+     - 133.3 MHz
+   * - wait limit of an ROI (section "ROI requests")
+     - 16,400 core cycles
+     - 136.7 us
+     - 123.0 us
+   * - soft-reset pulse (section "Resets")
+     - 32 core cycles
+     - 266.7 ns
+     - 240 ns
+   * - BIST run from Update-IR until the status shows done (section "BIST run")
+     - at most 11,274 core cycles and 3 tck cycles
+     - 94.3 us
+     - 84.9 us
+   * - end of a soft reset after the last byte of its packet
+     - time
+     - 1.0 us at most
+     - 1.0 us at most
+   * - frame at full rate
+     - pix_clk cycles
+     - 61.44 us
+     - 61.44 us
+   * - record word on the link output
+     - link_out_clk cycles
+     - 20 ns
+     - 20 ns
+   * - first accepted transfer after rst_n
+     - cycles of the port's own clock
+     - fourth rising edge
+     - fourth rising edge
+
 Pixel bus
 ---------
 
@@ -148,7 +192,10 @@ A row of 32 pixels of 8 bits is sent in eight beats. Beat b of a row carries col
 4b+3, with column 4b+i on pix_data[8i+7:8i]. A beat is taken on a rising edge of pix_clk
 where pix_valid is high. pix_sof is high on the first beat of a frame, which is beat 0 of
 row 0, and is ignored while pix_valid is low. A frame has 768 rows. At full rate pix_valid
-stays high, so a row takes 80 ns and a frame 61.44 us.
+stays high, so a row takes 80 ns and a frame 61.44 us. At least two pix_clk edges must
+follow the last beat of a frame for the frame to end in the core. If pix_clk stops earlier,
+the frame ends only at the next pix_sof or a pixel reset, and an ROI for it waits for the
+wait limit and comes back with every row lost.
 
 The chip counts beats and rows from each pix_sof. Beats after the last beat of row 767 and
 before the next pix_sof are dropped and counted as an overrun. A pix_sof before the end of
@@ -237,13 +284,17 @@ At the head of the queue the ROI is resolved once against the frame store:
      - expired record
 
 A waiting ROI is resolved again when a frame ends, is cut short or is aborted. A wait
-ends after 2 x 61.44 us (14,746 core cycles) at most. The ROI is then walked with the wait
-flag set, and every row that the store does not hold is lost.
+ends at the latest 16,400 core cycles after the ROI was first resolved to wait, which is
+136.7 us at 120 MHz and 123.0 us at 133.3 MHz, and at least two frame periods at either
+grade. The ROI is then walked with the wait flag set. Its reads follow the rule of section
+"Walk and lost rows", so every read of a frame that is still being written is lost, rows
+already written too, and reads granted after the frame ends are valid. The row map is exact
+in both cases.
 
 From release 1.3, STATUS bit 5 is 1 while the ROI at the head has waited for its frame and
-its record has not yet started, which is when the framer takes it. STATUS bit 6 is set when
-a record is made with the wait flag, and a wait that a frame end resolves leaves it
-unchanged. It stays set until rst_n or a core soft reset.
+its record has not yet started, which is when the framer takes it. STATUS bit 6 is set at
+the wait-limit decision, even if a BIST run or a link reset then cuts the record, and a
+wait that a frame end resolves leaves it unchanged. It stays set until rst_n or a core soft reset.
 
 Walk and lost rows
 ~~~~~~~~~~~~~~~~~~
@@ -307,7 +358,8 @@ STATUS bit 6 is cleared with them.
        the same for ring 1, bit 3 a frame is being written, bit 4 ring being written, bit 5
        the ROI at the head is waiting, bit 6 a wait has reached its limit since the last
        clear, bits 15:8 frame in ring 0, bits 23:16 frame in ring 1, bits 29:24 ROI queue
-       occupancy. Bits 5 and 6 are from release 1.3 and read 0 in release 1.2
+       occupancy. Bits 5 and 6 are from release 1.3 and read 0 in release 1.2. Bit 5 stays 1
+       until the ROI's record starts
    * - 0x05
      - ROI_DROPPED
      - RO

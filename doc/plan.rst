@@ -9,8 +9,10 @@ each end of a sensor module. Each chip serves 32 columns by 768 rows of 8-bit pi
 Rows arrive on a 32-bit pixel bus at 100 MHz and are written into a frame store of twelve
 512x64 SRAMs. ROI requests arrive later on an 8-bit, 50 MHz link, wait in a queue, and are
 answered by ROI records with CRC-32 on a 16-bit DDR output. The chip is one flat level,
-``knifefish``, with its pad ring, in IHP SG13G2. Everything seen at the pins is given in
-the interface manual (Knifefish-DHP interface), which this specification does not repeat.
+``knifefish``, with its pad ring, in IHP SG13G2. One layout is signed at two core speed
+grades, 120 MHz and 133.3 MHz (section "Core speed grades"). Everything seen at the pins is
+given in the interface manual (Knifefish-DHP interface), which this specification does not
+repeat.
 
 Rates
 -----
@@ -25,25 +27,26 @@ Rates
      - 256 bits, 8 beats, 80 ns
      - 32 columns x 8 bits on 32 bits at 100 MHz
    * - row period
-     - 9.6 core cycles
-     - 80 ns / 8.333 ns
+     - 9.6 core cycles at 120 MHz, 10.7 at 133.3 MHz
+     - 80 ns over the core period
    * - frame
-     - 768 rows, 61.44 us, 7,373 core cycles
+     - 768 rows, 61.44 us, 7,373 core cycles at 120 MHz, 8,192 at 133.3 MHz
      -
    * - store writes
-     - 4 words per row, 42% of core cycles
+     - 4 words per row, 42% of core cycles at 120 MHz, 37.5% at 133.3 MHz
      - one bank of one ring at a time
    * - extractor peak
-     - one 64-bit word per core cycle, 7.68 Gb/s
+     - one 64-bit word per core cycle, 7.68 Gb/s at 120 MHz, 8.53 Gb/s at 133.3 MHz
      - one read per cycle
    * - output link
      - 32 bits per link cycle, 1.6 Gb/s
      - 16 bits on each edge of 50 MHz
 
 The output link limits a sustained readout whenever an ROI selects at least 1.67 bytes per
-word read (200 MB/s over 120 M reads per second). ROIs that select fewer, such as one
-column or two columns that straddle a word boundary, are limited by the extractor. A
-record costs one marker cycle on the link in addition to its words.
+word read at 120 MHz (200 MB/s over 120 M reads per second), or 1.5 bytes at 133.3 MHz.
+ROIs that select fewer, such as one column or two columns that straddle a word boundary,
+are limited by the extractor. A record costs one marker cycle on the link in addition to
+its words.
 
 Units
 -----
@@ -159,6 +162,18 @@ decided again for every read, in its grant cycle, by the rule of the interface m
 so a short or aborted frame whose ring is being overwritten still reads its missing rows
 as lost.
 
+An ROI that waits for its frame is resolved again when a frame ends, is cut short or is
+aborted by a pixel reset, and the wait limit releases it at the latest. The limit is 16,400
+core cycles from the cycle in which the ROI is first resolved to wait to the cycle in which
+its record is requested, which is 136.7 us at 120 MHz and 123.0 us at 133.3 MHz. It must be
+at least two frame periods (122.88 us) at both grades, because an ROI for the frame after
+the one arriving can wait that long for its frame to end. The 120 ns above two frame periods
+at 133.3 MHz cover three cycles of synchronizer quantization and about 790 ppm of pix_clk
+running slow against core_clk. The extractor's WAIT_LAST is 16,398, two less than the limit,
+because its 15-bit wait counter starts from zero at the end of the decision cycle and the
+record is requested at the edge after the counter reaches WAIT_LAST. The ROI is then walked with the wait-limit flag, and each of its reads is checked
+by the validity rule as in any other walk.
+
 In every cycle the hazard unit takes at most one write and one read. The write always
 gets its bank in the cycle it asks, and a read of the same bank stalls. A read that is not
 valid is not performed. The column packer stages one row until its last read has been
@@ -273,7 +288,7 @@ What the models leave out
 The message model has no ROI queue, dropped ROIs, register reads, overrun beats,
 link reset or read_stall. It writes FRAME_NEXT only with the next number or the
 one after it. The wait limit may expire at any time, which includes its real
-length of 14,746 cycles. Of the error cases only a reversed row range is sent.
+length of 16,400 cycles. Of the error cases only a reversed row range is sent.
 
 The pipeline model starts a walk for any frame number without resolution, which
 includes walks started by the wait limit. It has no FRAME_NEXT writes, aligned
@@ -339,7 +354,7 @@ column.
      - an ROI for the next frame waits, the pixel stream stops, the ROI is never
        answered
      - an ROI for frame n+1 with the pixel bus stopped after frame n is answered
-       within 14,746 core cycles with the wait-limit flag and every row lost
+       within 16,400 core cycles with the wait-limit flag and every row lost
      - ``frames`` (stopped frame)
    * - read path held in reset with the writer
      - a read is in flight when a core reset or BIST run starts, and it reaches
@@ -361,7 +376,7 @@ Clocks, resets and crossings
      - period
    * - core_clk
      - pad, west
-     - 8.333 ns
+     - 8.333 ns (120 MHz grade) or 7.5 ns (133.3 MHz grade)
    * - pix_clk
      - forwarded, pad in the pixel bus
      - 10 ns
@@ -433,7 +448,7 @@ Modes and test
      - functional periods
    * - bist
      - TAP MBIST_RUN or MBIST_STATUS
-     - core_clk 8.333 ns, tck 100 ns
+     - core_clk at the grade's period, tck 100 ns
 
 Each mode is a level that the TAP holds while its instruction is in the instruction
 register, and that trst_n and Test-Logic-Reset clear. The core synchronizes it. On entering
@@ -764,8 +779,8 @@ hold miss of 0.18 ns at slow on the flop's scan output.
 Timing budgets
 --------------
 
-Budgets are at the slow corner (1.08 V, 125 C) with a 5% derate and 0.25 ns of setup
-uncertainty on core_clk. The SRAM figures are read from the kit's Liberty at the clock slew
+Budgets are at the slow corner (1.08 V, 125 C) with a 5% derate and a setup uncertainty of
+3% of the core period on core_clk. The SRAM figures are read from the kit's Liberty at the clock slew
 set for macro pins (0.15 ns) and the worst data slew up to 0.6 ns, as
 ``scripts/sram_budgets.py 0.15`` prints them, not at the tables' 8 ps corner.
 
@@ -777,15 +792,15 @@ set for macro pins (0.15 ns) and the worst data slew up to 0.6 ns, as
      - consequence
    * - A_CLK to A_DOUT
      - 6.49 ns, 6.81 ns derated
-     - about 1.27 ns left for wire, setup and clock arrival, so the capture register sits at
-       the pin edge and is clocked no earlier than the macro
+     - the capture register sits at the pin edge and is clocked no earlier than the macro
+       (section "Read and grant budgets")
    * - capture register to read data register
      - one cycle
      - up to 2.8 mm of read bus and the bank mux
    * - bank grant
      - one cycle
      - registered row and write pointers, compare, grant, port mux and A_MEN/A_WEN/A_REN
-       across half the core
+       across half the core (section "Read and grant budgets")
    * - A_MEN, A_WEN setup
      - up to 0.84 ns
      -
@@ -805,6 +820,186 @@ set for macro pins (0.15 ns) and the worst data slew up to 0.6 ns, as
        port transition comes from the select, and three delay cells on the data give the hold.
        Data checks at each mux time that load (setup to the selecting edge, 10 ns) and the
        race at the deselecting edge, on which the same register loads again (hold 0)
+
+Core speed grades
+-----------------
+
+One layout is signed at two core speed grades. Only core_clk differs between them. pix_clk
+(10 ns), link_clk and link_out_clk (20 ns) and tck (100 ns) keep their periods, scan shift
+runs core_clk, pix_clk and link_clk at 40 ns (25 MHz) at both grades, and every mode, port
+budget and target is the same. Each grade has its own sign-off configuration, limits file and design file, so
+the testbench and the power workload run at its core period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - core_clk period
+     - setup uncertainty
+     - configuration
+     - limits
+     - design file
+   * - 120 MHz
+     - 8.333 ns
+     - 0.25 ns
+     - ``knifefish``
+     - ``signoff/knifefish.limits.toml``
+     - ``design.json``
+   * - 133.3 MHz
+     - 7.5 ns
+     - 0.225 ns
+     - ``knifefish-133``
+     - ``signoff/knifefish-133.limits.toml``
+     - ``design-133.json``
+
+The constraints of func, capture and bist read the core period from CORE_PERIOD, which each
+configuration sets, so the uncertainty and the crossing bounds follow the grade. The flow
+synthesizes and builds the layout at 7.5 ns.
+
+Figures in core cycles
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure of the RTL that is counted in core cycles and stands for a time, or that is
+set against the rate of another clock, is listed below with its time at each grade. The
+rate figures of the data path (row period, frame, share of store writes, extractor peak)
+are given under "Rates". Pipeline depths that only order events in the core, such as the
+BIST compare delay of five cycles, have no meaning in time and are not listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - core cycles
+     - 120 MHz
+     - 133.3 MHz
+     - requirement and result
+   * - wait limit (``extractor``, WAIT_LAST)
+     - 16,400
+     - 136.7 us
+     - 123.0 us
+     - at least two frame periods (122.88 us). Holds with 13.79 us to spare at 120 MHz
+       and 120 ns at 133.3 MHz
+   * - soft-reset pulse (``register_file``, SOFT_RESET_LAST = 31)
+     - 32
+     - 266.7 ns
+     - 240 ns
+     - at least eight cycles of link_clk (160 ns). Holds with 13.3 and 12 cycles
+   * - end of a soft reset after the last byte of its packet
+     - about 40, with 5 link_clk cycles
+     - about 0.43 us
+     - about 0.40 us
+     - at most 1.0 us at the pins. Holds
+   * - two-flop synchronizer and reset synchronizer into core_clk
+     - 2
+     - 16.7 ns
+     - 15 ns
+     - one period of settling per stage. Holds, the settling time is 0.83 ns shorter at
+       133.3 MHz
+   * - crossing bound (set_max_delay on Gray pointers, FIFO entries, levels and rst_n)
+     - 1
+     - 8.333 ns
+     - 7.5 ns
+     - the smaller period of the two clocks, which is core_clk in every crossing. Timed by
+       each configuration
+   * - pixel FIFO, 8 entries of one 64-bit word
+     - one entry every 2.4 or 2.67 cycles, popped in the cycle it is seen
+     - at most 5 entries occupied as the writer sees them
+     - at most 5 entries occupied as the writer sees them
+     - no entry dropped at full rate. Holds
+   * - record FIFO, 8 entries of one 32-bit word
+     - pop to refill about 4 core and 4 link_clk cycles
+     - 5.7 link_clk cycles
+     - 5.5 link_clk cycles
+     - one word per link_clk cycle needs a refill within 8 link_clk cycles. Holds
+   * - command FIFO, 8 entries
+     - one command taken per cycle
+     - packets at least 7.2 cycles apart
+     - packets at least 8 cycles apart
+     - fills only behind a held register read. Holds
+   * - read pipeline, address of a row's last word to its output FIFO entry
+     - 8
+     - 66.7 ns
+     - 60 ns
+     - a cycle bound that keeps the marks exact. Holds
+   * - bank grant
+     - 1
+     - 8.333 ns
+     - 7.5 ns
+     - section "Read and grant budgets"
+   * - read stall behind writes
+     - at most 4 in a row
+     - 33.3 ns
+     - 30 ns
+     - a cycle bound of the models. Holds
+   * - BIST run, Update-IR to done (``mbist``, 11,264 operations)
+     - 11,274 at most
+     - 94.0 us
+     - 84.6 us
+     - under 12,000 cycles. Holds. The done flag then takes 3 tck cycles (300 ns) to
+       reach the TAP
+
+The wait limit has the least margin at 133.3 MHz. The longest wait that the resolution
+rule allows is that of an ROI for frame n+1 resolved just after frame n-1 ends, which lasts
+until frame n+1 ends, two frame periods later at full rate. At 7.5 ns the limit exceeds that
+wait by 120 ns (16 cycles). A count of 16,384 cycles would have equalled it, so such an ROI
+could have reached the limit in the cycle that its frame ends and been walked with every
+row lost.
+
+The power figures under "Power" are at 120 MHz. Dynamic power grows with the core rate,
+by about 11% at 133.3 MHz, so the heavier load for static IR drop is that of the faster
+grade. Each configuration measures power and IR drop at its own core period.
+
+Read and grant budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The figures of this section come from the timing run of each grade's configuration. The
+routed slack of the read capture and of the bank grant at each grade is taken from that
+run, and the derivation below gives the terms that it is checked against.
+
+The bank grant takes one cycle. The registered request of the extractor and the registered
+ring table and write pointer of the frame writer launch it. The hazard unit at the centre
+of the channel compares row age, grants the bank with the write first, and drives the port
+mux and A_MEN, A_WEN, A_REN and A_ADDR of a macro up to half the core away. The budget is
+the period less the uncertainty and the A_MEN setup of up to 0.84 ns, which leaves 7.24 ns
+at 120 MHz and 6.43 ns at 133.3 MHz for clock to output, logic and wire, less any lead of
+the macro's A_CLK over the launching clock.
+
+The read capture is bounded by the macro's read access at slow (A_CLK to A_DOUT) and the
+capture register's setup, against the period plus the arrival of the capture register's
+clock after A_CLK. The capture register is clocked through its own clock gate
+(``u_capture_gate``), so its clock normally arrives after A_CLK. The terms from the slow
+Liberty, at the clock slew set for macro pins (0.15 ns) and 9 fF on A_DOUT, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - 120 MHz
+     - 133.3 MHz
+   * - period
+     - 8.333 ns
+     - 7.5 ns
+   * - setup uncertainty
+     - 0.25 ns
+     - 0.225 ns
+   * - A_CLK to A_DOUT, 6.49 ns with the 5% derate
+     - 6.81 ns
+     - 6.81 ns
+   * - setup of the capture register (sg13g2_sdfrbpq_1, D)
+     - 0.31 ns
+     - 0.31 ns
+   * - left for the A_DOUT wire with the capture clock arriving with A_CLK
+     - 0.96 ns
+     - 0.15 ns
+
+Over the whole table of the macro's slow Liberty (clock slew 8 ps to 0.6 ns, load 0.8 to
+64 fF), A_CLK to A_DOUT is 6.42 to 6.73 ns for a rising output, and a falling output is
+about 0.11 ns faster. The capture register's setup is 0.31 ns for both edges at a data slew
+of 0.06 to 0.08 ns, which A_DOUT has at 9 fF. With the Liberty alone, 0.15 ns is left at
+7.5 ns, so the read capture at 133.3 MHz rests on the capture clock's arrival after A_CLK
+and on the short A_DOUT wire. The capture register must stay at its A_DOUT pin, and the
+clock arrivals at A_CLK and at the capture registers of every bank must be held whenever
+the clock tree is rebuilt or changed by an ECO.
 
 Timing exceptions inside one clock
 ----------------------------------
