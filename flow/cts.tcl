@@ -312,6 +312,51 @@ global_connect
 detailed_placement
 estimate_parasitics -placement
 
+# port registers on a branch net
+# The tree builder can hang a sink on a branch net near a branch point, one buffer level above
+# the leaves. A link_clk port register placed so arrived 0.25 ns ahead of the other eight and
+# broke the port skew bar (release 1.4's first routed run), so each port register on a net that
+# also drives clock buffers gets a leaf buffer of its own.
+set leaf_master [[ord::get_db] findMaster $cts(leaf_buffer)]
+set port_leaves 0
+foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [string match scan_head_* [$inst getName]]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set branch 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_* [[$iterm getInst] getName]]} {
+      set branch 1
+    }
+  }
+  if {!$branch} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $leaf_master port_leaf_$port_leaves]
+  set leaf [odb::dbNet_create $block port_leaf_$port_leaves]
+  $leaf setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf
+  $clock_pin disconnect
+  $clock_pin connect $leaf
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "[$inst getName]: leaf buffer port_leaf_$port_leaves on [$net getName]"
+  incr port_leaves
+}
+puts "port registers given a leaf buffer: $port_leaves"
+if {$port_leaves > 0} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set head_clock_pins {}
 foreach pin [all_registers -clock [get_clocks $scan(head_clock_port)] -clock_pins] {
   dict set head_clock_pins [get_full_name $pin] 1
