@@ -41,7 +41,7 @@ PDN_INPUTS := flow/pdn.tcl $(BUILD)/2_1_floorplan.odb
 GLOBAL_PLACE_INPUTS := flow/global_place.tcl flow/layers.tcl $(BUILD)/2_2_pdn.odb
 SCAN_INPUTS := flow/scan.tcl $(BUILD)/3_1_global_place.odb
 SPARES_INPUTS := flow/spares.tcl $(BUILD)/3_2_scan.odb
-DETAIL_PLACE_INPUTS := flow/detail_place.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/3_3_spares.odb
+DETAIL_PLACE_INPUTS := flow/detail_place.tcl flow/macro_taps.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/3_3_spares.odb
 
 $(STAMPS)/synth.hash: FORCE
 	$(call stamp,kit synth,$(SYNTH_INPUTS),synth)

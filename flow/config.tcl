@@ -100,6 +100,10 @@ set place(repair_free) {ports scan_en 0 pins u_core.u_tap_controller.scan_mode_t
 set place(max_utilization_pct) 60
 # repeaters on the long bank buses; the fanout repair alone left 4 mm wires
 set place(max_wire_length_um) 600
+# the kit's fanout limit, which a moved observation tap must keep, and the buffer that carries
+# a moved tap from beside the driver of the macro pin's net
+set place(max_fanout) 8
+set place(tap_buffer) sg13g2_buf_2
 set place(derate) 0.05
 set place(worst_paths) 10
 

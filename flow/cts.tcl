@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/macro_taps.tcl
 
 read_db $build/3_place.odb
 define_corners slow fast
@@ -413,6 +414,7 @@ foreach net $clock_nets {
 foreach {kind name value} $place(repair_free) {
   set_case_analysis $value [get_$kind $name]
 }
+move_macro_taps $block
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/macro_taps.tcl
 
 read_db $build/3_3_spares.odb
 foreach lib $kit(slow_libs) {
@@ -63,6 +64,9 @@ repair_timing -setup -repair_tns 100 -max_utilization $place(max_utilization_pct
 foreach net $clock_nets {
   $net setDoNotTouch 0
 }
+
+# observation taps back on the macro pin nets
+move_macro_taps $block
 detailed_placement
 optimize_mirroring
 check_placement -verbose

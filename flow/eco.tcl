@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/legalize.tcl
+source flow/macro_taps.tcl
 
 # the round
 # Round one repairs the routed database, round two round one's result, and round three the
@@ -82,6 +83,10 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
     set_case_analysis $value [get_$kind $name]
   }
 
+  # observation taps back on the macro pin nets
+  # A moved tap changes no cell, so its two nets are rerouted by name below.
+  set tap_nets [move_macro_taps $block]
+
   # register clock pins far from their tree buffer
   # The tree builder hangs a few register clock pins on trunk nets, one of them 1.2 mm from
   # its driver, which gave 334 ps of clock slew at typical in R07 against 150 ps, and one
@@ -157,6 +162,9 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
         dict set nets [$net getName] $net
       }
     }
+  }
+  foreach net $tap_nets {
+    dict set nets [$net getName] $net
   }
   dict for {name net} $nets {
     set wire [$net getWire]

@@ -39,12 +39,22 @@ opt
 
 setundef -zero
 
+# the XOR trees that fold each bank's macro inputs onto its observation flops
+select -set fold sram_bank*/c:*observe_register*_reg %ci:+\[D\] %ci*:+\$_XOR_,\$_XNOR_,\$_NOT_\[A,B,Y\]
+
 set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell $synth(abc_driver)"
 puts $constraints "set_load $synth(abc_load_ff)"
 close $constraints
 abc -script flow/abc.script -liberty $stdcell_lib {*}$dont_use \
-  -constr $build/abc.constr -D $synth(clock_period_ps)
+  -constr $build/abc.constr -D $synth(clock_period_ps) * @fold %d
+
+# observation folds on their own
+# Mapped with the bank logic, the fold of each bank's A_ADDR[2] and A_WEN became a copy of the
+# address multiplexer, so no observation flop read the net on the macro pin. The folds are
+# mapped afterwards, with the macro inputs as their primary inputs. Area mapping keeps them in
+# XOR cells, where the delay mapping took 1.7 times the area.
+abc -script +strash\;map,-a -liberty $stdcell_lib {*}$dont_use @fold
 
 splitnets
 opt_clean -purge

@@ -1,4 +1,5 @@
 source flow/config.tcl
+source flow/macro_taps.tcl
 
 # hold repair in a test mode
 # Scan inputs and link inputs have no hold budget in shift and capture, which the functional
@@ -28,6 +29,7 @@ foreach corner {slow fast} {
     [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
 }
 repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $place(max_utilization_pct)
+move_macro_taps [ord::get_db_block]
 detailed_placement
 check_placement -verbose
 global_connect
