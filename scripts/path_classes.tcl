@@ -104,6 +104,14 @@ set microns [$block getDbUnitsPerMicron]
 proc net_length {pin} {
   global length_kind microns hpwl_nets
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  # a port's net is found through its terminal, where the crash in the length report came from
+  if {$net eq "NULL"} {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      fail "no net on [get_full_name $pin]"
+    }
+    set net [$bterm getNet]
+  }
   if {$length_kind ne "hpwl"} {
     utl::redirectStringBegin
     grt::report_net_wire_length $net [expr {$length_kind eq "global"}] [expr {$length_kind eq "detailed"}] 0 ""
