@@ -219,7 +219,7 @@ signoff-scripts: $(BUILD)/6_final.gds
 	$(MAKE) bondpad-slew test-bondpad-slew PARASITICS=$(SIGNOFF_OUT)/knifefish/parasitics || status=1; \
 	$(MAKE) chain-map check-chain-map test-chain-map CHAIN_MAP_DB=$(BUILD)/6_final.odb || status=1; \
 	FLOORPLAN_DB=$(BUILD)/6_final.odb $(MAKE) check-floorplan || status=1; \
-	$(MAKE) check-spares SPARE_DB=$(BUILD)/6_final.odb || status=1; \
+	$(MAKE) spare-map check-spares SPARE_DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) check-dangling test-dangling DANGLING_DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) check-macro-taps test-macro-taps MACRO_TAPS_DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) clock-tree-levels CLOCK_TREE_DB=$(BUILD)/6_final.odb || status=1; \
