@@ -351,6 +351,36 @@ on the placed design. Area is standard cells and macros over the core.
      - 0
      - 51.45%
      - `clean runs of release 1.3 <r30_release_clean_run.rst>`_
+   * - R32
+     - b2e4263
+     - ``make path-classes`` on release 1.3's final database at 7.5 ns with R30's sign-off parasitics, and on release 1.2's global-route database; the table the 133 MHz grade is judged against
+     - -0.477 (7.5 ns); -1.046 at global route
+     - -17.70; -77.0
+     - 
+     - 
+     - 
+     - 
+     - `release 1.3 at 7.5 ns <r32_grade_before_table.rst>`_
+   * - R33
+     - 9d88200
+     - flow at 7.5 ns to global route, before the wait limit and link reset fixes (flow readings, the kit's Liberty)
+     - -0.498
+     - -11.71
+     - +0.122
+     - 0
+     - 
+     - 51%
+     - `first builds at 7.5 ns <r34_first_133_build.rst>`_
+   * - R34
+     - 9d88200
+     - whole flow at 7.5 ns, signed by knifefish and knifefish-133 without recording; failed link_clk port skew (0.718 ns) and the record item
+     - +0.355 (8.333 ns), +0.240 (7.5 ns)
+     - 0
+     - +0.097 (fast)
+     - 0
+     - 0
+     - 51.47%
+     - `first builds at 7.5 ns <r34_first_133_build.rst>`_
    * - B03
      - 1c3e35d
      - the gating bench and its bad inputs, Verilator; sign-off lock, design, bench, coverage, mutants
