@@ -225,7 +225,7 @@ signoff-scripts: $(BUILD)/6_final.gds
 	$(MAKE) clock-tree-levels CLOCK_TREE_DB=$(BUILD)/6_final.odb || status=1; \
 	for period in 8.333 7.5; do \
 	  $(MAKE) path-classes DATABASE=$(BUILD)/6_final.odb SPEF=$(SIGNOFF_OUT)/knifefish/parasitics/slow_1p08V_125C.spef \
-	    CORE_PERIOD=$$period REPORT=$(REPORTS)/path_classes_$$period.txt || status=1; \
+	    PATH_CLASSES_PERIOD=$$period REPORT=$(REPORTS)/path_classes_$$period.txt || status=1; \
 	done; \
 	$(MAKE) power-loads || status=1; \
 	$(MAKE) power-loads POWER_CONFIG=signoff/knifefish-133.toml POWER_OUT=$(SIGNOFF_OUT)/grade_133 || status=1; \

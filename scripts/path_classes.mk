@@ -1,6 +1,8 @@
 DATABASE ?= $(BUILD)/6_final.odb
 SPEF ?=
-REPORT ?= $(REPORTS)/path_classes_$(CORE_PERIOD).txt
+# the grade to time at; not CORE_PERIOD, which would change the stages' settings and rebuild them
+PATH_CLASSES_PERIOD ?= $(CORE_PERIOD)
+REPORT ?= $(REPORTS)/path_classes_$(PATH_CLASSES_PERIOD).txt
 
 .PHONY: path-classes test-path-classes
 
@@ -8,7 +10,7 @@ REPORT ?= $(REPORTS)/path_classes_$(CORE_PERIOD).txt
 # without SPEF the database's own global route is estimated
 path-classes: $(DATABASE)
 	@mkdir -p $(dir $(REPORT))
-	DATABASE=$(DATABASE) SPEF=$(SPEF) CORE_PERIOD=$(CORE_PERIOD) REPORT=$(REPORT) \
+	DATABASE=$(DATABASE) SPEF=$(SPEF) CORE_PERIOD=$(PATH_CLASSES_PERIOD) REPORT=$(REPORT) \
 	  $(OPENROAD) scripts/path_classes.tcl
 
 # the placed database has neither a route nor parasitics, so the script must stop
