@@ -6,20 +6,41 @@ knifefish,bench_link_utilization_pct,98.83
 knifefish,bench_mbist_cycles,11322
 knifefish,bench_readout_end_ns,154393
 knifefish,bench_readout_start_ns,61716
-knifefish,cell_area_um2,956840
+knifefish,cell_area_um2,958292
 knifefish,core_area_um2,5.36019e+06
 knifefish,die_area_um2,1.07297e+07
-knifefish,excepted_endpoints,18510
+knifefish,excepted_endpoints,18565
 knifefish,exceptions,35
-knifefish,hold_slack_ns,0.05797
+knifefish,hold_slack_ns,0.095519
 knifefish,max_delays_ns,168.333
 knifefish,multicycles,0
 knifefish,period_ns,8.333
-knifefish,power_mw,112.588
-knifefish,setup_slack_ns,0.325733
-knifefish,synth_cells,29391
-knifefish,timed_endpoints,82549
-knifefish,wire_length_um,4.81061e+06
+knifefish,power_mw,112.655
+knifefish,setup_slack_ns,0.385647
+knifefish,synth_cells,29322
+knifefish,timed_endpoints,82627
+knifefish,wire_length_um,4.91399e+06
+knifefish-133,bench_bist_end_ns,139257
+knifefish-133,bench_bist_start_ns,53157
+knifefish-133,bench_extract_words_per_cycle,0.9983
+knifefish-133,bench_link_utilization_pct,98.85
+knifefish-133,bench_mbist_cycles,11313
+knifefish-133,bench_readout_end_ns,154393
+knifefish-133,bench_readout_start_ns,61716
+knifefish-133,cell_area_um2,958292
+knifefish-133,core_area_um2,5.36019e+06
+knifefish-133,die_area_um2,1.07297e+07
+knifefish-133,excepted_endpoints,18565
+knifefish-133,exceptions,35
+knifefish-133,hold_slack_ns,0.095519
+knifefish-133,max_delays_ns,167.5
+knifefish-133,multicycles,0
+knifefish-133,period_ns,7.5
+knifefish-133,power_mw,124.395
+knifefish-133,setup_slack_ns,0.330807
+knifefish-133,synth_cells,29322
+knifefish-133,timed_endpoints,82627
+knifefish-133,wire_length_um,4.91399e+06
 knifefish-status,bench_bist_end_ns,148757
 knifefish-status,bench_bist_start_ns,53157
 knifefish-status,bench_extract_words_per_cycle,0.9984
