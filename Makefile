@@ -242,10 +242,16 @@ SIGNOFF_OUT := build/signoff
 ci:
 	$(MAKE) -j2 ci-function ci-flow
 
+# ci runs its two halves side by side, so each bench goes to a make of its own: a target
+# list in one make would build a bench and its failing cases at once in the same folder
 ci-function:
 	signoff run signoff/knifefish.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_function
-	$(MAKE) mbist-faults test-mbist-faults
-	$(MAKE) status-bench test-status-bench wait-limit-bench test-wait-limit-bench
+	$(MAKE) mbist-faults
+	$(MAKE) test-mbist-faults
+	$(MAKE) status-bench
+	$(MAKE) test-status-bench
+	$(MAKE) wait-limit-bench
+	$(MAKE) test-wait-limit-bench
 
 ci-flow:
 	$(MAKE) place

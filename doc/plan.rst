@@ -952,9 +952,12 @@ grade. Each configuration measures power and IR drop at its own core period.
 Read and grant budgets
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures of this section come from the timing run of each grade's configuration. The
-routed slack of the read capture and of the bank grant at each grade is taken from that
-run, and the derivation below gives the terms that it is checked against.
+The derivation below gives the terms of the bank grant and of the read capture. The routed
+slack of both at each grade comes from ``make path-classes`` on the final database with
+sign-off's parasitics, which lists every bank's paths with the clock arrival at each end.
+On release 1.4's database (run R35) the worst read capture is bank 0's, +1.239 ns at
+120 MHz and +0.431 ns at 133.3 MHz, with A_CLK at 3.170 ns and the capture register's clock
+at 3.261 ns at slow. The grant paths from the extractor have +0.837 ns or more at 133.3 MHz.
 
 The bank grant takes one cycle. The registered request of the extractor and the registered
 ring table and write pointer of the frame writer launch it. The hazard unit at the centre

@@ -381,6 +381,16 @@ on the placed design. Area is standard cells and macros over the core.
      - 0
      - 51.47%
      - `first builds at 7.5 ns <r34_first_133_build.rst>`_
+   * - R35
+     - 5da7a75
+     - ``make signoff`` in a fresh clone, release 1.4's clean run: SIGNOFF OPEN under knifefish and knifefish-133 on the 'tool:' rows, 28 passed each, recorded; the target failed when its path-classes step rebuilt the flow (fixed in 444123a), the remaining scripts run after from 9e7b467
+     - +0.546 (8.333 ns), +0.331 (7.5 ns)
+     - 0
+     - +0.096 (fast)
+     - 0
+     - 0
+     - 51.48%
+     - `clean run of release 1.4 <r35_release_clean_run.rst>`_
    * - B03
      - 1c3e35d
      - the gating bench and its bad inputs, Verilator; sign-off lock, design, bench, coverage, mutants

@@ -195,6 +195,12 @@ foreach lib [[ord::get_db] getLibs] {{
     }}
   }}
 }}
+# nets named like an instance, as the final stage renames them
+foreach net [[ord::get_db_block] getNets] {{
+  if {{[[ord::get_db_block] findInst [$net getName]] ne "NULL"}} {{
+    $net rename "[$net getName]_net"
+  }}
+}}
 write_verilog -remove_cells $removed {{{netlist}}}
 
 # clock root of every register, through the clock tree and clock gates
