@@ -391,6 +391,26 @@ on the placed design. Area is standard cells and macros over the core.
      - 0
      - 51.48%
      - `clean run of release 1.4 <r35_release_clean_run.rst>`_
+   * - R36
+     - 9e7b467
+     - ``signoff run --release`` under knifefish on R35's build: record 23/23, SIGNOFF FAIL only on the bond pad 'tool:' rows, as every release
+     - +0.546
+     - 0
+     - +0.096 (fast)
+     - 
+     - 0
+     - 51.48%
+     - `release runs of release 1.4 <r36_release_runs.rst>`_
+   * - R37
+     - 9e7b467
+     - ``signoff run --release`` under knifefish-133 on R35's build: record 23/23, SIGNOFF FAIL only on the bond pad 'tool:' rows
+     - +0.331
+     - 0
+     - +0.096 (fast)
+     - 
+     - 0
+     - 51.48%
+     - `release runs of release 1.4 <r36_release_runs.rst>`_
    * - B03
      - 1c3e35d
      - the gating bench and its bad inputs, Verilator; sign-off lock, design, bench, coverage, mutants
