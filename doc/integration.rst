@@ -8,53 +8,45 @@ flex. Clocks, reset and the test access port are on the west end, and the east e
 pads. The chip is one flat level, ``knifefish``, and is handed over as the views listed
 under "Hand-off views".
 
-The design is not signed off. Release 1.2 is the layout of commit 022c4bc, built from an
-empty folder by ``make signoff`` in run R24 (final database sha256 6868ec2bc438; run R23
-at commit 1b130ca gave the same database). R24's sign-off ended in SIGNOFF OPEN with 28
-checks passed and only the bond pad slew rows open, each a limit of the sign-off command
-with the project's own check in its place (see "Open items"). Release 1.2 adds 390 spare
-cells, a chain-head inverter shared in the pix_clk tree and a clock tree whose gated
-branches end in leaves of eight sinks to release 1.1 (commit 1c3e35d, run R19, final
-database that of R18), which added clock gates and a resized clock tree to release 1.0
-(commit 64e3f7d, run R16, final database that of R13). The timing, port, power and
-hand-off view figures are release 1.2's. The pad order and the seal ring give release
-1.0's (R13), since no release since has moved a pad.
-Each figure names the run that made it.
+The design is not signed off. Release 1.4 is a new layout in every layer, built by the
+flow at the 133.3 MHz period and signed at two core speed grades. The figures in these
+notes are those of its clean run R35, ``make signoff`` in a fresh clone of commit 5da7a75
+(final database sha256 d6059efc9c1a). Both sign-offs of R35 ended SIGNOFF OPEN with 28
+checks passed, open only on the bond pad slew rows that stand open in every release (see
+"Open items"), and both were recorded. The power of the readout load at each grade was
+measured after the target on R35's build, and the views were built and read back there as
+well. Each figure names the run that made it.
 
-Release 1.3 (commit f0108ab, final database sha256 d98b0b4654ad, clean run R30) is release
-1.2's base layers with new masks of Metal1 to Metal5 and Via1 to Via4 and new metal fill
-on Metal2 to Metal5. It adds STATUS bits 5 and 6 with six spare cells and changes no pin,
-pad, outline or port timing budget. The LEF, the pad order and the pin positions are release
-1.2's. The figures that differ from release 1.2's are in the table below, and every other
-figure in these notes holds for both releases.
+Speed grades
+------------
 
-.. list-table:: Figures of release 1.3 that differ from release 1.2's
+The same die is used at both grades. A module integrates it at one of them, which sets only
+the rate of core_clk. Every other clock, the port timing, the pads and the outline are the
+same at both.
+
+.. list-table::
    :header-rows: 1
 
-   * - figure
-     - release 1.2 (R24)
-     - release 1.3 (R30)
-   * - worst setup slack at slow, func, capture and bist
-     - +0.326 ns
-     - +0.331 ns
-   * - power with BIST on all macros
-     - 112.59 mW
-     - 112.60 mW (core power at readout stays 27.49 mW)
-   * - cells counted by sign-off, registers
-     - 29,115 and 8,574
-     - 29,133 and 8,575 (the six spares in use)
-   * - scan chain 3
-     - 1,063 scan flip-flops
-     - 1,064, with spare_19_sdfrbpq_1_0 at position 514
+   * - grade
+     - core_clk
+     - sign-off configuration
+     - SDC views
+   * - 120 MHz
+     - 8.333 ns, setup uncertainty 0.25 ns
+     - ``knifefish``
+     - ``sdc/knifefish.{func,shift,capture,bist}.sdc``
+   * - 133.3 MHz
+     - 7.5 ns, setup uncertainty 0.225 ns
+     - ``knifefish-133``
+     - ``sdc/knifefish-133.{func,shift,capture,bist}.sdc``
 
-The views of release 1.3 are written by ``make views VIEWS_BUILD=build/eco`` into
-``build/eco/views/``, from the changed database and the patched RTL's synthesized netlist,
-and read back by ``make views-check VIEWS_BUILD=build/eco``: 52 of 52 checks passed on
-R27's build, and the six damaged copies of ``make test-views-check`` failed as they must.
-The LEF equals release 1.2's. Of the 382 timing tables of each Liberty view, 11 differ from
-release 1.2's: core_clk's clock tree path, 12 ps shorter at slow in both its minimum and
-maximum (8 ps at typical, 5 ps at fast), and the arcs of rst_n and link_out_data[7], by
-0.4 ps at most. The new paths of STATUS bits 5 and 6 lie inside the core.
+The two shift views hold the same constraints, since scan shift runs every functional clock
+at 40 ns. The LEF, the Liberty and SPEF views and both netlists serve both grades. Times
+that the chip counts in core cycles, such as the ROI wait limit, the soft-reset pulse and
+the BIST run, are given at each grade in the interface manual (Knifefish-DHP interface,
+section "Core speed grades"). The figures below that differ by grade are the core_clk setup
+slack, the BIST power and its static drop, and the BIST cycle count that the testbench
+measures.
 
 Outline
 -------
@@ -88,7 +80,8 @@ The pads are counted counter-clockwise from the south-west corner: the south edg
 to east, the north edge from east to west and the west edge from north to south. The
 position is the centre of the bond pad along its edge, x on the long edges and y on the
 west edge. The table is ``doc/pad_order.csv``, which ``scripts/pad_order.tcl`` writes from
-the final database, here R13's.
+the final database, here R13's. The pad ring is placed by the frozen outline script, and no
+release since has moved a pad.
 
 .. csv-table::
    :file: pad_order.csv
@@ -170,7 +163,6 @@ The five VDD and five VSS pads alternate along both long edges, about a fifth of
 apart, and each has its own strap to the core ring. The IR figures below assume that all
 ten are bonded. Four corner cells and pad fillers close the pad ring, so IOVDD and IOVSS
 run around the whole die, the east end included.
-
 Clocks
 ------
 
@@ -184,7 +176,7 @@ Clocks
      - source on the module
    * - core_clk
      - in
-     - 120 MHz
+     - 120 MHz or 133.3 MHz, by grade
      - rising
      - free-running oscillator
    * - pix_clk
@@ -222,7 +214,7 @@ reset through a synchronizer in its own clock, so the clocks must run for a rele
 effect. A soft reset is started by a write of SOFT_RESET on the link, which gets no reply,
 and lasts 32 core cycles. No port accepts a transfer while the logic behind it is in reset.
 The interface manual (Knifefish-DHP interface, section "Resets") gives the full effect of
-each reset at the pins.
+each reset at the pins. The bench runs in the table pass under both configurations (R35).
 
 .. list-table::
    :header-rows: 1
@@ -247,7 +239,8 @@ each reset at the pins.
      - a pix_sof at the first pix_clk edge from 1.0 us after the last byte of the packet
      - ``resets``
    * - link soft reset (bit 2)
-     - partial input packet and command FIFO. The record being sent is cut.
+     - partial input packet and command FIFO. The reset passes a two-flop synchronizer on
+       link_clk before it asserts, so the record being sent is cut on a whole output cycle.
      - a packet that begins 1.0 us after the SOFT_RESET packet. The parser first waits
        for one cycle with link_in_valid low, so a packet in flight across the release is
        ignored.
@@ -264,9 +257,10 @@ Port timing
 -----------
 
 The ports are held to the specification's budgets, which ``flow/sdc/ports.sdc`` applies
-and sign-off checks. func and bist run the interfaces at speed and take the interface
-budgets. Shift and capture allow 0 to 40% of the period of the port's clock, which runs at
-40 ns in shift. Delays count from the clock's edge at its pad.
+and sign-off checks. The budgets are the same at both grades. func and bist run the
+interfaces at speed and take the interface budgets. Shift and capture allow 0 to 40% of
+the period of the port's clock, which runs at 40 ns in shift. Delays count from the clock's
+edge at its pad.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +289,7 @@ budgets. Shift and capture allow 0 to 40% of the period of the port's clock, whi
 
 Every input is driven by ``sg13g2_buf_4`` and every output drives 5 pF. Timing holds at
 the slow (1.08 V, 125 C) and fast (1.32 V, -40 C) corners with 5% OCV, setup uncertainty
-of 3% of the period and 50 ps for hold.
+of 3% of the core period and 50 ps for hold.
 
 .. list-table::
    :header-rows: 1
@@ -303,104 +297,85 @@ of 3% of the period and 50 ps for hold.
    * - signed-off item
      - result
      - run
-   * - setup and hold in every mode
-     - met at every corner (sign-off's slack check, 78 of 78 items)
-     - R24
+   * - setup and hold in every mode, at each grade
+     - met at every corner (sign-off's slack check, 78 of 78 items under each configuration)
+     - R35
    * - port register skew from the mean, slow, over sign-off's port registers (for
        link_clk the 9 input registers; the output stages are judged by the DDR data checks)
-     - pix_clk 0.185 ns, link_clk 0.394 ns, tck 0.579 ns (release 1.1, R18: 0.485, 0.352
-       and 0.437 ns)
-     - R24
+     - pix_clk 0.212 ns and link_clk 0.334 ns against 0.5 and 0.6 ns, tck 0.579 ns
+     - R35
    * - data checks at the DDR output multiplexers, 36 in each mode (``make ddr-checks``)
-     - func, capture and bist setup 6.744 ns at slow, shift setup 16.144 ns at slow, hold
-       0.181 ns at fast in every mode (release 1.1, R18: 6.744, 16.144 and 0.220 ns)
-     - R24
+     - func, capture and bist setup 7.376 ns at slow, shift setup 16.776 ns at slow, hold
+       0.237 ns at fast in every mode
+     - R35
 
-.. list-table:: Worst slack of each mode over the whole chip
+.. list-table:: Worst slack of each mode over the whole chip (ns)
    :header-rows: 1
 
    * - mode
-     - setup at slow, typical, fast
-     - hold at slow, typical, fast
-     - run
+     - setup at slow, typical, fast, 120 MHz
+     - setup at slow, typical, fast, 133.3 MHz
+     - hold at slow, typical, fast, both grades
    * - func and bist
-     - 0.326, 0.370, 0.342 ns
-     - 0.278, 0.174, 0.058 ns
-     - R24
+     - 0.546, 0.439, 0.386
+     - 0.331, 0.439, 0.386
+     - 0.273, 0.160, 0.096
    * - capture
-     - 0.326, 0.870, 0.842 ns
-     - 0.278, 0.174, 0.101 ns
-     - R24
+     - 0.546, 0.939, 0.886
+     - 0.331, 0.939, 0.886
+     - 0.273, 0.160, 0.096
    * - shift
-     - 0.521, 2.970, 2.942 ns
-     - 0.278, 0.174, 0.101 ns
-     - R24
+     - 0.546, 3.039, 2.986
+     - 0.546, 3.039, 2.986
+     - 0.286, 0.172, 0.096
 
-The worst slacks above and the port slacks below are those of R24's sign-off timing, on
-sign-off's own extraction of the final database with 5% OCV. func and bist take the same
-port budgets and give the same port slacks, which sign-off gives as below.
+The slacks above and the port slacks below are those of R35's sign-off timing, on
+sign-off's own extraction of the final database with 5% OCV, and include the port paths.
+The core_clk paths set the setup slack at slow at 133.3 MHz (u_core.u_output_fifo
+head_entry[33] into u_core.u_framer map_bits[2]). At 120 MHz they keep 1.139 ns, and tdo
+and the pixel inputs at the scan heads set the figure. func and bist take the same port
+budgets and give the same port slacks, which are equal at both grades.
 
-.. list-table:: Port slacks in func and bist, R24 sign-off
+.. list-table:: Port slacks in func and bist, R35 sign-off, both grades (ns)
    :header-rows: 1
 
    * - corner
-     - pixel inputs setup, hold
-     - link inputs setup, hold
+     - pixel inputs setup
+     - link inputs setup
      - link outputs setup, hold
      - tdo setup
    * - slow
-     - 0.440, 0.673 ns
-     - 5.879, 3.393 ns
-     - 1.706, 0.642 ns
-     - 0.521 ns
+     - 0.552
+     - 5.873
+     - 1.700, 0.851
+     - 0.546
    * - typical
-     - 0.370, 0.440 ns
-     - 7.222, 2.869 ns
-     - 3.033, 0.238 ns
-     - 3.030 ns
+     - 0.439
+     - 7.217
+     - 3.101, 0.342
+     - 3.045
    * - fast
-     - 0.342, 0.290 ns
-     - 7.964, 2.564 ns
-     - 3.751, 0.058 ns
-     - 4.309 ns
+     - 0.386
+     - 7.958
+     - 3.813, 0.113
+     - 4.318
 
-The worst pixel input setup is at a scan chain head (pix_data[6] to scan_head_6), on the
-falling edge, and at the typical and fast corners it is also the worst setup path of the
-chip. The worst link output hold is link_out_data[10] at the fast corner. In shift the
-scan outputs on link_out_data[7:0] keep 20.0 ns of setup at slow and 0.215 ns of hold at
-fast (link_out_data[2]) against link_out_clk at its pad (R24). Two delay cells
-(``sg13g2_dlygate4sd3_1``) between each chain's last flip-flop and its scan-out gate,
-added on the routed database, give that hold. The strobe point is given in the test-mode
-description (Knifefish-DHP test modes, section "Shift").
-
-The views of R24's final database give the port slacks below, flat, with the func SDC view
-and its OCV and with the SPEF view of each corner. The SPEF is the flow's own extraction,
-on which the func setup slack at slow is 0.080 ns against sign-off's 0.326 ns.
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - pixel inputs setup, hold
-     - link inputs setup, hold
-     - link outputs setup, hold
-   * - slow
-     - 0.422, 0.657 ns
-     - 5.865, 3.377 ns
-     - 1.668, 0.614 ns
-   * - typical
-     - 0.357, 0.431 ns
-     - 7.212, 2.858 ns
-     - 3.005, 0.216 ns
-   * - fast
-     - 0.330, 0.279 ns
-     - 7.956, 2.554 ns
-     - 3.727, 0.041 ns
+The worst pixel input setup is at a scan chain head (pix_data[5] to scan_head_5), on the
+falling edge of pix_clk, and at the typical and fast corners it is also the worst setup
+path of the chip. The worst link output hold is link_out_data[12] at the fast corner.
+Sign-off's reports list five paths a clock, which hold no input hold path, so the input
+hold slacks are not given here. Sign-off's hold check passed on every endpoint. In shift
+the scan outputs on link_out_data[7:0] keep 0.244 ns of hold at fast (link_out_data[6])
+against link_out_clk at its pad (R35). Two delay cells (``sg13g2_dlygate4sd3_1``) between
+each chain's last flip-flop and its scan-out gate, added on the routed database, give that
+hold. The strobe point is given in the test-mode description (Knifefish-DHP test modes,
+section "Shift").
 
 The Liberty views give the delays below at the board load of 5 pF. The forwarded clock has
 edge arcs from link_clk like the data, so a module's timing takes the data against
 link_out_clk from the two delays. They are those of abstract timing models, and so
-estimates of the flat timing.
+estimates of the flat timing. No clock in these arcs changes with the grade. The table is
+release 1.4's (``make views-check`` on R35's build).
 
 .. list-table::
    :header-rows: 1
@@ -410,66 +385,82 @@ estimates of the flat timing.
      - link_clk to link_out_clk
      - tck to tdo
    * - slow
-     - 7.844 to 9.881 ns
-     - 6.107 to 6.869 ns
-     - 6.158 ns
+     - 7.662 to 9.190 ns
+     - 6.588 to 6.875 ns
+     - 6.144 ns
    * - typical
-     - 4.609 to 6.064 ns
-     - 3.532 to 4.198 ns
-     - 3.753 ns
+     - 4.499 to 5.650 ns
+     - 3.780 to 4.204 ns
+     - 3.741 ns
    * - fast
-     - 3.015 to 4.129 ns
-     - 2.298 to 2.861 ns
-     - 2.543 ns
-
-Both tables are from ``make views-check`` on R24's build at commit 03eadd2, which differs
-from the release commit 022c4bc only in recorded figures and generated maps. Its parasitics
-step counts the 390 open spare outputs apart, as pins without a net, since commit 6c99f3d;
-before that it stopped there on R23's database.
+     - 2.945 to 3.852 ns
+     - 2.441 to 2.867 ns
+     - 2.544 ns
 
 Power and static IR drop
 ------------------------
 
 Sign-off measures power at the typical corner (1.20 V, 25 C) on the final netlist with
 extracted parasitics, over the bench's own windows of each workload, and the static drop on
-the core grid fed at the ten core supply bond pads. The pads' own current is left out.
-``make power-loads`` runs these checks once for each load. On R24's final database it
-passed 3 of 3 checks, including the check that BIST is the heavier load.
+the core grid fed at the ten core supply bond pads. Each configuration runs the workload
+at its own core period. The pads' own current is left out. ``make power-loads`` runs these
+checks once for each load, and ``make signoff`` runs it under both configurations.
 
 .. list-table::
    :header-rows: 1
 
    * - load
+     - grade
      - power
      - of which pads
      - static drop
      - run
-   * - BIST on all twelve macros at 120 MHz
-     - 112.6 mW (release 1.1: 114.0 mW)
-     - 3.7 mW
-     - VDD 0.26%, VSS 0.28% (3.33 mV)
-     - R24
+   * - BIST on all twelve macros
+     - 120 MHz
+     - 112.66 mW
+     - 3.66 mW
+     - VDD 0.26%, VSS 0.28% (3.31 mV)
+     - R35
+   * - BIST on all twelve macros
+     - 133.3 MHz
+     - 124.40 mW
+     - 3.66 mW
+     - VDD 0.29%, VSS 0.31% (3.66 mV)
+     - R35
    * - full readout with extraction at link rate
-     - 58.1 mW (release 1.1: 58.4 mW)
-     - 30.7 mW
-     - VDD 0.11%, VSS 0.12% (1.41 mV)
-     - R24
+     - 120 MHz
+     - 58.42 mW (core 27.77 mW)
+     - 30.65 mW
+     - VDD 0.12%, VSS 0.12% (1.44 mV)
+     - R35
+   * - full readout with extraction at link rate
+     - 133.3 MHz
+     - 59.51 mW (core 28.85 mW)
+     - 30.66 mW
+     - VDD 0.12%, VSS 0.13% (1.51 mV)
+     - R35
 
-BIST is the heavier load. The specification allows 2% per rail at 1.25 times it, which is
-1.6% at the load itself. Static drop scales with current, so at 1.25 times the BIST load
-the die drops 0.39% on VSS in release 1.0 (R13), 0.35% in release 1.1 (R18) and 0.35% in
-release 1.2 (R24). The drop between the module's supply and the bond pads adds to this, so
-the module's share of the 2% is 1.61% at that current. Taken as core current, 112.6 mW is
-about 94 mA at 1.20 V, and 117 mA at 1.25 times, which is about 23 mA for each VDD pad.
+Release 1.4 holds the core at full readout, pads aside, to 28.0 mW at 120 MHz and
+31.0 mW at 133.3 MHz, and the chip with BIST on all macros to 115 mW and 127 mW. The
+readout rows come from ``make power-loads`` under each configuration, run on R35's build
+after its ``make signoff``.
+
+BIST is the heavier load, and it is heaviest at 133.3 MHz. The specification allows 2% per
+rail at 1.25 times that load, which is 1.6% at the load itself. Static drop scales with
+current, so at 1.25 times the BIST load the die drops 0.34% on VSS at 120 MHz and 0.38% at
+133.3 MHz (R35). The drop between the module's supply and the bond pads adds to this, so
+the module's share of the 2% is 1.62% at the current of the faster grade. Taken as core
+current, 124.40 mW is about 104 mA at 1.20 V, and 130 mA at 1.25 times, which is about
+26 mA for each VDD pad.
 
 Test access
 -----------
 
 Production test uses the TAP (tck, tms, tdi, tdo, trst_n) and scan_en on the west edge.
 Scan data enters on pix_data[7:0] and leaves on link_out_data[7:0], with core_clk, pix_clk
-and link_clk driven in phase at 25 MHz. Memory BIST runs March SS on all twelve macros in
-about 11,300 core cycles and reports through the TAP. The sequences are in the test-mode
-description (Knifefish-DHP test modes).
+and link_clk driven in phase at 25 MHz at both grades. Memory BIST runs March SS on all
+twelve macros in about 11,300 core cycles at the grade's core rate and reports through the
+TAP. The sequences are in the test-mode description (Knifefish-DHP test modes).
 
 On the module, trst_n held low keeps the TAP in Test-Logic-Reset with IDCODE loaded, which
 is the func mode. scan_en is read only in scan mode and should be tied low. To run BIST on
@@ -480,7 +471,7 @@ Hand-off views
 --------------
 
 ``make views`` builds the views from the final database into ``build/knifefish/views``.
-Each Liberty and SPEF corner and each mode's SDC is written in an OpenROAD session of its
+Each Liberty and SPEF corner and each SDC view is written in an OpenROAD session of its
 own, because corners loaded together gave the fast model slow delays and modes read into
 one session merged their constraints. ``make views-check`` reads every view back with a tool
 that uses it and fails on a view that is missing, empty, does not read without an error or
@@ -501,69 +492,70 @@ warning, or disagrees with another view.
      - OpenROAD: class BLOCK, 75 pins, every pin with shapes, obstruction on every layer,
        pins and directions equal to each Liberty view's
    * - ``knifefish.{slow,typ,fast}.lib``
-     - timing model of func mode at each corner, with the view's SPEF
+     - timing model of func mode at each corner, with the view's SPEF, written with the
+       func constraints at the flow's core period of 7.5 ns
      - OpenROAD: in a wrapper with the func clocks and input budgets, pins and directions
        equal to the LEF's, link output delay ordered slow, typical, fast
    * - ``knifefish.{slow,typ,fast}.spef``
      - parasitics by the kit's OpenRCX rules, wire capacitance 12% above and below typical
      - OpenROAD: on the final database with the func SDC view, every routed net
-       annotated (port slacks above)
-   * - ``sdc/knifefish.{func,shift,capture,bist}.sdc``
-     - the mode's constraints as read on the final database, clocks propagated
+       annotated
+   * - ``sdc/knifefish.{func,shift,capture,bist}.sdc`` and
+       ``sdc/knifefish-133.{func,shift,capture,bist}.sdc``
+     - the constraints of each mode at each grade as read on the final database, clocks
+       propagated
      - OpenROAD: clocks, worst paths, total negative slack and violating endpoints equal to
-       those of the flow's own constraints
+       those of the flow's own constraints at the grade's core period, and core_clk's
+       period and setup uncertainty equal to the grade's limits
    * - ``knifefish.v``
      - final netlist, without fill, pad fillers, corners and bond pads
-     - Yosys: against the kit's cells, 46,636 cells, 12 macros, 93 pad cells, ports equal
-       to the LEF's 71 signal pins
+     - Yosys: against the kit's cells, 12 macros, 93 pad cells, ports equal to the LEF's
+       71 signal pins
    * - ``knifefish.synth.v``
      - synthesized netlist
-     - Yosys: as the final netlist, 29,887 cells
+     - Yosys: as the final netlist
 
 .. list-table::
    :header-rows: 1
 
    * - run
      - result
-   * - ``make views-check`` on R13's final database, commit fe5710b
-     - 52 of 52 checks passed
-   * - ``make views-check`` on R16's final database, commit c9090cf (release 1.0 is
-       64e3f7d; the two differ only in a run record)
-     - 52 of 52 checks passed; the views equal R13's but for the date fields of the SPEF
-       and GDS files
-   * - ``make test-views-check``, the same views and commit
-     - each of the six damaged copies in ``tests/cases/views_*.sh`` fails at its named
+   * - ``make views-check`` on release 1.4's final database (sha256 d6059efc9c1a), R35's
+       build in its clone of 5da7a75
+     - 72 of 72 checks passed, with the SDC views of both grades
+   * - ``make test-views-check``, the same views
+     - each of the seven damaged copies in ``tests/cases/views_*.sh`` fails at its named
        check
-   * - ``make views-check`` on a copy of R18's build (release 1.1's database), commit
-       a76ddb1
-     - 52 of 52 checks passed
+   * - ``make views-check`` on release 1.2's final database (sha256 6868ec2bc438), commit
+       d37cfa0
+     - 72 of 72 checks passed, with the SDC views of both grades
    * - ``make test-views-check``, the same views and commit
-     - each of the six damaged copies fails at its named check
-   * - ``make views-check`` on R24's build (release 1.2), commit 03eadd2
-     - 52 of 52 checks passed
-   * - ``make test-views-check``, the same views and commit
-     - each of the six damaged copies fails at its named check
+     - each of the seven damaged copies in ``tests/cases/views_*.sh`` fails at its named
+       check, among them a 120 MHz SDC view under the 133 MHz name
+   * - ``make views-check`` before the second grade, on the builds of R13, R16, R18 (a
+       copy), R24, and release 1.3's views in R27 and R30
+     - 52 of 52 checks passed each time
 
-The views were built by ``make views`` on R13's final database, on the copy of R18's
-build and on R24's build, none of which rebuilt a stage.
-Some of the hand-off was not checked. Release 1.2's GDS view is a copy of the file that
-passed R24's DRC and LVS (the same sha256, 75bd7346df5e) and was checked again only by the
-read-back above. The SPEF is the flow's own extraction, not sign-off's, and the Liberty models carry
-func mode only. Every supply pin of the LEF also lists the core ring and straps on
-TopMetal1 and TopMetal2, which are not bonding points. IOVDD and IOVSS were not analysed
-for drop.
+``make signoff`` does not write the views, so those of release 1.4 were written by ``make
+views`` and read back by ``make views-check`` on R35's build after the target, with the
+damaged cases, in 1,748 s. Some of the hand-off is not checked by the read-back. The SPEF
+is the flow's own extraction, not sign-off's, and the Liberty models carry func mode only. Every supply pin
+of the LEF also lists the core ring and straps on TopMetal1 and TopMetal2, which are not
+bonding points. IOVDD and IOVSS were not analysed for drop.
 
-The 71 nets that carry no parasitics each join a pad cell to its bond pad by abutment.
-Every cell output in R24's final netlist has a load except the 390 spare cell outputs,
-which are open by design, and one repair buffer (``wire17439``, an sg13g2_buf_16 on a
-pix_clk leaf net) that drives nothing.
+The 71 nets that carry no parasitics each join a pad cell to its bond pad by abutment. In
+R35's final database every cell output drives a load except the 390 spare cell outputs,
+which are open by design (``make check-dangling``: 0 of 42,805 cells).
 
 Open items
 ----------
 
-The only rows of R24's sign-off that are not met are the slew of the 19 output bond pad
-pins, at the slow and typical corners in every mode. They stand in ``signoff/pending``
-with a ``tool:`` reason and in the run records.
+The only rows of R35's sign-off, under either configuration, that stand open are the slew
+of the 19 output bond pad pins, at the slow and typical corners in every mode. They stand
+in ``signoff/pending`` with a ``tool:`` reason for each configuration and in the run
+records. A release run does not accept them, so the release runs of release 1.4, R36
+under ``knifefish`` and R37 under ``knifefish-133``, failed on these rows alone, with 29
+checks passed each.
 
 .. list-table::
    :header-rows: 1
@@ -572,23 +564,24 @@ with a ``tool:`` reason and in the run records.
      - figure
      - run
    * - output bond pad slew, slow
-     - 19 pins against the core slew limit of 1.0 ns, tdo 1.983 ns and the link outputs
-       1.563 ns
-     - R24
+     - 19 pins against the core slew limit of 1.0 ns, tdo 1.988 ns and the link outputs
+       1.563 ns, at both grades
+     - R35
    * - output bond pad slew, typical
      - 19 pins against the core slew limit of 1.0 ns, tdo 1.064 ns and the link outputs
-       1.026 ns
-     - R24
+       1.026 ns, at both grades
+     - R35
 
 The bond pad pin is the board-facing node of its output pad. The sign-off command takes
 the output pads' own pad pins under ``[[timing.macro_pin]]`` and holds them to the pads'
 delay tables, but it will not take the bond pad pins, because the kit's bond pad is a
 COVER cell, so it judges them by the core limit. ``make bondpad-slew`` stands in for
 these rows. It requires each bond pad pin's slew to be at most that of its pad's listed
-pin, with the pad inside its tables, and it passed for all 19 output pads at slow,
-typical and fast on R13 and again on R24.
+pin, with the pad inside its tables. It passed for all 19 output pads at slow, typical
+and fast on R13, on R24 and on R35, and its failing case, a board of 20 pF, failed in R35
+as it must.
 
-.. list-table:: make bondpad-slew on R24, 5 pF load (tdo 5.25 pF at slow, 5.24 pF otherwise)
+.. list-table:: make bondpad-slew on R35 (release 1.4), 5 pF load (tdo 5.25 pF at slow, 5.24 pF otherwise)
    :header-rows: 1
 
    * - corner
@@ -596,7 +589,7 @@ typical and fast on R13 and again on R24.
      - tdo, pad pin and bond pad
    * - slow
      - 2.084, 1.563 ns
-     - 2.644, 1.983 ns
+     - 2.651, 1.988 ns
    * - typical
      - 1.368, 1.026 ns
      - 1.419, 1.064 ns

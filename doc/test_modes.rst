@@ -7,31 +7,23 @@ the BIST result. This manual gives the tester the pins, the sequences and the ex
 results of each mode. The port list, the port timing in functional operation and the
 register map are in the interface manual (Knifefish-DHP interface).
 
-The figures below are those of release 1.2, the layout of commit 022c4bc, which run R24
-built from an empty folder with ``make signoff`` (final database sha256 6868ec2bc438).
-Run R23, the same flow at commit 1b130ca, gave the same final database. Against release
-1.1 (commit 1c3e35d, final database that of run R18) release 1.2 adds 390 spare cells, a
-chain-head inverter shared in the pix_clk tree and a clock tree whose gated branches end
-in leaves of eight sinks. The flow stitched the chains again, and they came out in release
-1.1's order and lengths. The chain map differs from R18's only in the drive strength of 22
-scan flip-flops.
+The figures below are those of release 1.4, a new layout in every layer, built by the
+flow at the 133.3 MHz period and signed at both core speed grades. They come from its clean
+run R35, ``make signoff`` in a fresh clone of commit 5da7a75 (final database sha256
+d6059efc9c1a). Release 1.4 stitched its chains again in the order of its own placement, so
+its chain map and scan patterns are its own. The metal-only change of release 1.3, which
+stitched a spare flip-flop into chain 3, is not part of release 1.4. Its two STATUS bits
+are built from the RTL, and every spare cell is unused.
 
-Release 1.3 (final database sha256 d98b0b4654ad) is release 1.2's base layers with new metal
-masks. It takes six spare cells into use for two STATUS bits, and one of them is a flip-flop,
-spare_19_sdfrbpq_1_0, which holds the wait-limit flag. It is stitched in metal into chain 3
-at position 514, between u_core.u_framer.map_bits[6]_reg and u_core.u_framer.map_bits[17]_reg,
-which share its clock leaf. Chain 3 therefore holds 1,064 scan flip-flops and shifts 1,065
-cycles, the other chains keep their lengths, and the scan patterns must be generated again
-from the chain map of release 1.3 (``doc/scan_chains_1_3.csv``). Everything else in this
-manual holds for both releases, with the 1.3 figures of the clean run R30 where they differ.
-
-The gate-level BIST runs and the timing of each mode are those of R24's sign-off. The
-scan shift simulation, the scan observation check, the chain map and its comparison were
-run on R23's build, whose final database is R24's, and the March SS fault list on the RTL,
-which release 1.2 does not change. Each section names its simulations and what they leave
-out. The simulations use the kit's functional cell models without delays, so the timing
-that they do not show is taken from R24's sign-off timing of the shift, capture and bist
-modes.
+The gate-level BIST runs and the timing of each mode are those of R35's sign-off under
+both configurations. The scan shift simulation, the chain map and its comparison ran in
+R35's ``make signoff`` on the final database, and the scan observation simulation ran on
+the same database after it. CI runs the shift and observation simulations on the placed
+database of every landing. The March SS fault list runs on the RTL, whose MBIST and banks
+release 1.4 does not change. Each section names its simulations and what they leave out.
+The simulations use the kit's functional cell models without delays, so the timing that
+they do not show is taken from sign-off's timing of the shift, capture and bist modes. The
+sequences are the same at both grades, apart from the rate of core_clk in bist.
 
 Modes
 -----
@@ -62,7 +54,8 @@ functional operation.
    * - bist
      - MBIST_RUN or MBIST_STATUS
      - ignored
-     - core_clk at 8.333 ns (120 MHz) or slower
+     - core_clk at the grade's period, 8.333 ns (120 MHz) or 7.5 ns (133.3 MHz), or
+       slower
 
 Pins in each mode
 ~~~~~~~~~~~~~~~~~
@@ -81,7 +74,7 @@ Run-Test/Idle.
    * - core_clk
      - shift clock
      - one pulse in the domain under test, else low
-     - 120 MHz or slower
+     - the grade's rate or slower
    * - pix_clk
      - shift clock, chain heads on its falling edge
      - one pulse in the domain under test, else low
@@ -130,8 +123,8 @@ Run-Test/Idle.
 In scan mode rst_n drives every asynchronous reset directly, so rst_n low clears every
 chain flip-flop that has a reset. In bist mode the link outputs carry no record and are
 masked for that reason. Their timing is met all the same, since bist takes the func
-budgets (R24: worst link output setup slack 1.706 ns at the slow corner, on
-link_out_data[3]).
+budgets (R35: worst link output setup slack 1.700 ns at the slow corner, on
+link_out_data[7], at both grades).
 
 TAP
 ---
@@ -198,10 +191,9 @@ Scan
 
 Every flip-flop outside the tck domain is in one of eight chains, except the unused spare
 flip-flops of the base layers, whose clock, reset and scan pins are tied low (Knifefish-DHP
-specification, section "Spare cells"). Release 1.2 has 60 of them. Release 1.3 has 59,
-since its used spare flip-flop is in chain 3. Chain i shifts in from
-pix_data[i] and out on link_out_data[i], for i from 0 to 7. The tck domain (the TAP, the
-BIST status crossing and its reset synchronizer, 66 flip-flops) is not in any chain.
+specification, section "Spare cells"). Chain i shifts in from pix_data[i] and out on
+link_out_data[i], for i from 0 to 7. The tck domain (the TAP, the BIST status crossing and
+its reset synchronizer, 66 flip-flops) is not in any chain.
 
 Entry and exit
 ~~~~~~~~~~~~~~
@@ -233,7 +225,7 @@ pads.
      - core_clk, pix_clk and link_clk rise together, and the chains shift
    * - 0 to 16 ns
      - pix_data[7:0] and scan_en may change
-   * - 7.9 ns
+   * - 7.7 ns
      - link_out_data[7:0] settled with the bit of the last position
    * - 20 ns
      - the three clocks fall, and each chain head takes its scan input
@@ -243,27 +235,26 @@ pads.
      - next rising edge
 
 The input window is that of the shift constraints (inputs 0 to 40% of the period after
-the edge). The output times are R24's in shift mode, read on its final database with
-sign-off's parasitics and constraints, in a timing session set up as sign-off sets up its
-own and giving the same slacks. The latest scan output settles 7.85 ns after the edge
-(chain 7 at the slow corner) and the earliest changes 2.50 ns after the next edge (chain 2
-at the fast corner). The strobe at 35 ns therefore has 27.1 ns of margin after the settling
-time and 7.5 ns before the next change. The scan input reaches the head flip-flops with
-3.04 ns of setup to spare at the slow corner (chain 6).
+the edge). The output times are those of R35's sign-off timing in shift mode, on its own
+parasitics at the 5 pF board load, from the clock edge at the pads. The latest scan output
+settled 7.66 ns after the edge (chain 2 at the slow corner) and the earliest changed
+2.52 ns after the next edge (chain 6 at the fast corner), so the strobe at 35 ns has
+27.3 ns of margin after the settling time and 7.5 ns before the next change. The scan
+input has 3.15 ns of setup at the head flip-flops at the slow corner (pix_data[5] into
+chain 5). Shift timing is the same at both grades.
 
 Each chain's last flip-flop reaches its scan-out gate through two delay cells
 (``sg13g2_dlygate4sd3_1``), which are added on the routed database. The output pad falls
 sooner than it rises at the fast corner, and in shift the scan data can fall where the
 forwarded clock rises, so without the delay the scan outputs missed hold against
-link_out_clk at its pad. With them R24 meets hold in shift at every corner. At the fast
-corner the scan outputs keep 0.215 ns (link_out_data[2]) and the worst path inside the
-chip keeps 0.101 ns (``u_core.u_pixel_receiver.low_half[12]_reg`` into the scan input of
-``u_core.u_pixel_receiver.entry_data[12]_reg``). Release 1.0 kept 0.269 and 0.112 ns
-(R13).
+link_out_clk at its pad. With them R35 meets hold in shift at every corner. At the fast
+corner the scan outputs keep 0.244 ns (link_out_data[6]) and the worst path inside the
+chip keeps 0.096 ns (``u_core.gen_bank[1].u_bank.compare_delay[0]_reg`` into the scan
+input of ``u_core.u_frame_writer.write_data[30]_reg``).
 
-scan_en is a constant in the constraints of every mode, so its delay to the 8,508 scan
-flip-flops and the clock gates is not timed. Changing it in the input window leaves it at
-least 24 ns to settle before the next rising edge.
+scan_en is a constant in the constraints of every mode, so its delay to the 8,514 scan
+flip-flops (R35) and the clock gates is not timed. Changing it in the input window leaves
+it at least 24 ns to settle before the next rising edge.
 
 Each chain begins with a head flip-flop on the falling edge of pix_clk, which takes the
 scan input half a cycle ahead of the chain, so a chain shifts one bit more than it has scan
@@ -282,8 +273,11 @@ Chains
 The chains are stitched in placement order after global placement, so their order is a
 property of the final database. ``make chain-map`` writes it from there: the summary below
 and ``doc/scan_chains.csv``, which lists every element of every chain in shift order.
-Positions count from 0 at the head. The map comes from R24's final database. The summary
-below was written from R18's and holds for R24, whose chains have the same order.
+Positions count from 0 at the head. The map names the database that it was written from.
+The committed map is release 1.4's, written by R35's ``make signoff`` from its final
+database. Release 1.4's chains differ from release 1.2's. Chains 0 to 5 hold 1,064 scan
+flip-flops and chains 6 and 7 hold 1,065, each behind its head, so they shift 1,065 and
+1,066 cycles. Scan patterns must be generated from the map of the release under test.
 
 .. include:: scan_chains.rst
 
@@ -306,7 +300,8 @@ below was written from R18's and holds for R24, whose chains have the same order
    * - segment
      - a number that changes wherever the clock or edge changes
    * - inverted
-     - 1 where the data arrive inverted from the scan input, which R24 has nowhere
+     - 1 where the data arrive inverted from the scan input, which the committed map has
+       nowhere
 
 Capture
 ~~~~~~~
@@ -316,7 +311,8 @@ under test pulses once. scan_en falls in the input window of the last shift cycl
 rises in the input window of the capture cycle. The pattern inputs are applied with it.
 All link outputs are masked in the capture cycle.
 
-The capture constraints time every domain at its functional period, but paths between
+The capture constraints time every domain at its functional period, core_clk at the
+grade's period, but paths between
 two of the functional clocks end in synchronizers or FIFO entries and have no hold check
 in capture. Only one of core_clk, pix_clk and link_clk should therefore pulse in a capture
 cycle.
@@ -338,6 +334,64 @@ macro inputs, which BIST does not use. A stuck macro input then shows in the unl
 flipped observation bit. rst_n clears them. The BIST status also reports their parity in
 bit 21.
 
+A fold observes a macro input only where it reads the net that drives the pin. Timing and
+slew repair buffer the macro input nets by position, and can leave a fold input on one
+branch of a buffer tree and the macro pin on another. A stuck-at fault on the pin's own
+branch then reaches no observation flip-flop. BIST writes through the BIST ports and does
+not see it either, so such a fault shows only in functional operation. From release 1.4
+the folds are mapped on their own in synthesis, and after each repair (placement, clock
+tree, test-mode hold and the ECO rounds) every fold input that sits on another branch moves
+behind a buffer on the net of its bank's own pin (``flow/macro_taps.tcl``).
+
+``make check-macro-taps`` traces each of the 912 functional macro inputs from its pin up
+the buffer tree and fails on an input with a segment that no fold of its bank reads.
+``make test-macro-taps`` puts a buffer in front of bank 3's A_DIN[32] pin, and the check
+must fail on that pin.
+
+.. list-table:: make check-macro-taps on each final database
+   :header-rows: 1
+
+   * - final database
+     - inputs with an unobserved segment
+     - unobserved nets
+     - run of the database
+   * - release 1.2 (sha256 6868ec2bc438)
+     - 261 of 912 (217 A_DIN, 41 A_ADDR, 3 A_MEN)
+     - 502
+     - R30's build
+   * - release 1.3 (sha256 d98b0b4654ad)
+     - 261 of 912 (217 A_DIN, 41 A_ADDR, 3 A_MEN)
+     - 502
+     - R30
+   * - release 1.4 before the fix (9d88200)
+     - 288 of 912
+     - 520
+     - R34
+   * - release 1.4 (sha256 d6059efc9c1a)
+     - 0 of 912
+     - 0
+     - R35
+
+The first three rows were checked with the script of a22dd87, and release 1.4 in R35's
+``make signoff``, where the failing case failed as it must. On release 1.3 banks 5 and 11
+have the most (40 and 42 A_DIN inputs). Two of these inputs were known from the scan
+observation simulation of release 1.2, in which bank 11's fold read A_DIN[32] from another
+branch of the write data tree and missed a stuck pin. The others were not traced before
+the check. On release 1.4 the simulation sees that fault in bank 11 (see "Scan
+simulations").
+
+Spare flip-flops
+~~~~~~~~~~~~~~~~
+
+The base layers carry 390 spare cells in 30 clusters, among them 60 spare flip-flops
+(``sg13g2_sdfrbpq_1``), two in each cluster. Release 1.4 uses none of them. An unused spare
+flip-flop has its clock, reset, data, scan data and scan enable pins tied low, so it is in
+no chain and is held in reset. The scan shift simulation and the chain map count it apart
+from the chains, and fail on a spare flip-flop that is clocked but not stitched. A later
+metal-only change that takes a spare flip-flop into use stitches it into the nearest chain
+in metal (Knifefish-DHP specification, section "Spare cells"), which adds one shift cycle
+to that chain, and the chain map and the scan patterns must then be generated again.
+
 Scan simulations
 ~~~~~~~~~~~~~~~~
 
@@ -345,63 +399,16 @@ Scan simulations
 and simulates in it the entry above, a load of pseudo-random bits on every chain, one
 capture with all three clocks pulsed and an unload. It checks Capture-IR, that every
 flip-flop outside the tck domain is in the chain report, and that every chain shifts
-exactly its length before and after the capture. On R24's final database it passed 10 of 10
-checks, with 8,508 scan flip-flops, 8 heads, 66 flip-flops on tck and 60 spare flip-flops
-with a tied clock, and Capture-IR read 0001. The strobe in that testbench is 5 ns before
-the rising edge. Its inputs and scan_en change 10 ns before the edge, outside the timed
-window, which makes no difference without delays.
+exactly its length before and after the capture. The strobe in that testbench is 5 ns
+before the rising edge. Its inputs and scan_en change 10 ns before the edge, outside the
+timed window, which makes no difference without delays. CI runs it on the placed database
+of every landing, and ``make signoff`` on the final one.
 
-.. list-table:: Scan shift simulation on R24's final netlist
-   :header-rows: 1
-
-   * - chain
-     - shift cycles measured
-     - chain map
-     - after the capture
-     - bits changed by the capture
-   * - 0
-     - 1,064
-     - 1,064
-     - 1,064
-     - 545
-   * - 1
-     - 1,064
-     - 1,064
-     - 1,064
-     - 554
-   * - 2
-     - 1,064
-     - 1,064
-     - 1,064
-     - 533
-   * - 3
-     - 1,064
-     - 1,064
-     - 1,064
-     - 543
-   * - 4
-     - 1,065
-     - 1,065
-     - 1,065
-     - 534
-   * - 5
-     - 1,065
-     - 1,065
-     - 1,065
-     - 522
-   * - 6
-     - 1,065
-     - 1,065
-     - 1,065
-     - 569
-   * - 7
-     - 1,065
-     - 1,065
-     - 1,065
-     - 533
-
-The shift cycles include the head, so the chains hold 1,063 and 1,064 scan flip-flops, as
-the chain map also gives for R24.
+On release 1.4's final database (R35) it passed 10 of 10 checks, with 8,514 scan
+flip-flops, 8 heads, 66 flip-flops on tck and 60 spare flip-flops with a tied clock, and
+Capture-IR read 0001. Every chain shifted its length from the chain report (1,065 cycles
+for chains 0 to 5 and 1,066 for chains 6 and 7, head included) before and after the
+capture, and the capture changed 510 to 578 bits a chain.
 
 ``make test-scan-shift`` runs the same simulation on two damaged netlists, each of which
 must fail. ``tests/cases/scan_shift_broken_chain.sed`` feeds chain 3's second lockup latch
@@ -409,46 +416,39 @@ from its first, and the run must fail on chain 3's length.
 ``tests/cases/scan_shift_bank0_capture_gate.sed`` is the netlist form of the RTL mutant
 that holds bank 0's scan enable low (mutant 24 of the sign-off's mutant check): it ties the
 SCE pin of bank 0's read capture gate low, so the 64 capture flip-flops of that bank are
-clocked in shift only after a read. Chain 7, which holds them, then matches no shift delay.
-On R24's final database both failed as they must, the first on chain 3, which measured 407
-shift cycles, and the second on chain 7.
+clocked in shift only after a read. The chain that holds them then matches no shift delay.
+On release 1.2's final database (R24) both failed as they must, the first on chain 3,
+which measured 407 shift cycles, and the second on chain 7. ``make signoff`` does not run
+them, so they were not run on R35's final database. CI runs them on the placed database of
+every landing.
 
 ``make scan-observe SCAN_SHIFT_DB=<final database>`` sticks the net on A_DIN[5] and then
 the net on A_DIN[32] of bank 3's macro at 0 and compares four capture patterns with the
-fault-free netlist. On R24's final database it passed 6 of 6 checks. With A_DIN[32] stuck,
-every chain still shifts, and bit 0 of the observation flip-flops of banks 3, 9 and 10
-differs in all four patterns, at chain 1 positions 808 and 968 and chain 0 position 733,
-where the chain map has them. That is the bit that A_DIN[32] folds into. The stuck net also
-feeds A_DIN[32] of banks 9, 10 and 11, but bank 11's fold takes bit 32 from another branch
-of the write data net, so its observation flip-flop (chain 0 position 1012) does not see
-the fault. Bank 11's macro pin is fed by the buffer wire13666 (sg13g2_buf_4), which hangs on
-net13666 behind bank 10's observation tap, while bank 11's fold takes bit 32 from net13671
-on the south branch of the same tree. A stuck-at fault on the output of wire13666, or on its
-net net13665 up to bank 11's A_DIN[32], is therefore seen by no observation flip-flop. BIST
-does not see it either, because BIST writes through the macros' BIST ports. Such a fault
-shows only in functional operation, as a wrong bit 32 in every row that bank 11 stores, so
-it is left to the functional test. Tracing the whole tree of bit 32 from
-u_core.u_frame_writer.write_data[32]_reg finds one more such segment: bank 5's pin is fed by
-max_length13673 (sg13g2_buf_4) on net13672, which no fold reads, since bank 5's fold also
-takes net13671. Every other segment of the tree of bit 32 reaches at least one bank's fold.
-The trees of the other 63 write data bits were not traced. The ECO of release 1.3 does not
-touch these nets. The read capture flip-flops read_data[32] of banks 3, 10 and 11 differ in some
-of the first three patterns, and these are masked on unload (see "Capture"). In all, 17
-unloaded bits differ over the four patterns. This is the one place where a simulation
-confirms positions of the map rather than lengths. The net on A_DIN[5] is also the scan
-path out of write_data[5] in chain 2, so that fault breaks the chain as well, and its
-captures (541 to 592 differing bits a pattern) come from corrupted loads. It does not show
-the observation path alone.
+fault-free netlist. On release 1.4's final database (R35) it passed 6 of 6 checks. With
+either fault every chain still shifted, so only a capture can detect it. With A_DIN[32]
+stuck, bit 0 of the observation flip-flops of banks 3, 9, 10 and 11 differed in all four
+patterns, at the positions that the chain map gives them. That is the bit that A_DIN[32]
+folds into. The stuck net also feeds A_DIN[32] of banks 9, 10 and 11, and the fold of each
+bank reads the net of its own pin, so all four banks see the fault. The read capture
+flip-flop read_data[32] of bank 9 differed in the third pattern, and it is masked on
+unload (see "Capture"). In all, 17 unloaded bits differed over the four patterns. The
+fault on A_DIN[5] gave the same picture on bit 5 of the observation flip-flops of banks 3,
+9, 10 and 11, with bank 9's read_data[5] in the third pattern, 17 bits in all. This is the
+one place where a simulation confirms positions of the map rather than lengths. On release
+1.2 (R24) the same run had seen A_DIN[32] only in banks 3, 9 and 10, and the A_DIN[5]
+fault had broken chain 2, whose scan path shared that net.
 
 Both simulations pulse all three clocks in every capture, which is safe only without
 delays. A capture of one domain alone, the exit from scan mode and the shift timing are
 not simulated.
 
 ``make check-chain-map`` compares the chain map with the chain trace of the scan shift
-script on the same database, position by position. On R24's final database it passed 9 of 9
-checks: all eight chains agree, and the map names that database's hash. The two traces read
-the same connections, so they agree on the order of the flip-flops but do not prove it by
-simulation. Apart from the positions above, the simulations show the chain lengths only.
+script on the same database, position by position. On release 1.4's final database (R35)
+it passed 9 of 9 checks: all eight chains agree, and the map names that database's hash.
+Its three failing cases (a forked chain head, an unstitched spare flip-flop and two swapped
+positions) failed as they must. The two traces read the same connections, so they agree on
+the order of the flip-flops but do not prove it by simulation. Apart from the positions
+above, the simulations show the chain lengths only.
 
 Memory BIST
 -----------
@@ -461,14 +461,14 @@ the frame writer, the ROI queue, the read path and the framer are held in reset.
 Start, poll and read
 ~~~~~~~~~~~~~~~~~~~~
 
-1. Apply core_clk at 120 MHz or slower and release rst_n.
+1. Apply core_clk at the grade's rate (120 MHz or 133.3 MHz) or slower and release rst_n.
 2. Load MBIST_RUN (0x9). A run starts when bist mode is entered, so a run also starts from
    scan mode or on MBIST_STATUS. Changing between MBIST_RUN and MBIST_STATUS keeps bist mode
    and starts no run. The bist level reaches the core within three core cycles of
    Update-IR.
 3. Wait for done. It rises 11,274 core cycles after Update-IR at the latest, and its
-   crossing to tck takes three more tck cycles. At 120 MHz with tck at 10 MHz that is
-   11,310 core cycles (94.3 us).
+   crossing to tck takes three more tck cycles. With tck at 10 MHz that is 11,310 core
+   cycles (94.3 us) at 120 MHz and 11,314 core cycles (84.9 us) at 133.3 MHz.
 4. Shift the 32-bit status out. MBIST_RUN and MBIST_STATUS both select it, and reading it
    does not start a run.
 5. Load IDCODE or BYPASS to leave bist mode. Both frame rings are then empty, and the frame
@@ -516,34 +516,37 @@ starts a new run.
 BIST simulations
 ~~~~~~~~~~~~~~~~
 
-The gate-level simulation of R24's sign-off (``make signoff`` at commit 022c4bc) runs
-the twelve tests of the testbench on the synthesized and on the final netlist, each from
-three random initial states and one of all ones, and all 24 items passed. Three of the
-tests run BIST, and their twelve runs on the final netlist gave the results below:
+The gate-level simulation of R35's sign-off runs the twelve tests of the testbench on the
+synthesized and on the final netlist, each from three random initial states and one of all
+ones. All 24 items passed under each configuration, with core_clk at 8.333 ns and at
+7.5 ns. Three of the tests run BIST, and their runs on the final netlist gave the results
+below. The testbench checks each status against the expected word shown.
 
 .. list-table::
    :header-rows: 1
 
    * - test
      - sequence
-     - result on R24's final netlist
+     - result on R35's final netlist
    * - bist_pass
      - IDCODE, BYPASS and SCAN_MODE loads, observation capture in scan mode, a run left
        halfway, a full run with status read in MBIST_RUN and MBIST_STATUS, exit, TAP
        reset and core reset alone
-     - first poll showing done at 11,322 core cycles after Update-IR, status 0x00000003
+     - first poll showing done at 11,322 core cycles after Update-IR at 120 MHz and
+       11,313 at 133.3 MHz, status 0x00000003
    * - bist_fault
      - stuck-at-1 cells in banks 9 and 4 at address 77 and in bank 2 at address 200, a run
        entered by MBIST_STATUS and moved to MBIST_RUN halfway, then a second run from
        IDCODE
-     - bank 4, address 77, operation 1 (status 0x000126A5), 11,322 core cycles each
+     - bank 4, address 77, operation 1 (status 0x000126A5), 11,322 and 11,313 core
+       cycles each
    * - bist_traffic
      - BIST entered during a readout and left again, then a record of a frame written
        after the run
-     - 11,322 core cycles, status 0x00000003, the record after the run correct
+     - 11,322 and 11,313 core cycles, status 0x00000003, the record after the run correct
 
-The 11,322 cycles are an upper bound of the wait in step 3, because the testbench polls
-every five tck cycles. Its poll before, at 11,262 cycles, read zero.
+The cycle counts are an upper bound of the wait in step 3, because the testbench polls
+every five tck cycles (60 core cycles at 120 MHz, about 67 at 133.3 MHz).
 
 The status reads zero while a run is going on, so polling bit 0 is enough to wait for the
 end.
@@ -564,7 +567,8 @@ Single-cell primitives sit in one cell. A two-cell primitive has its aggressor i
 word of the same macro, once below and once above the victim, so each primitive of tables 1
 and 2 gives two cases, as in the paper's table 4. Cells at addresses 0 and 511, adjacent
 words and all twelve banks are among the cases. The table lists ``make mbist-faults`` on
-release 1.2's RTL (180 simulations, 55 s including the testbench build).
+release 1.2's RTL (180 simulations, 55 s including the testbench build). Release 1.4 does
+not change ``mbist`` or ``sram_bank``.
 
 .. list-table::
    :header-rows: 1
@@ -717,4 +721,4 @@ Limits of the result:
   agreement does not check how a primitive is interpreted. Table 3 of the paper is an
   outside reference for CFds, CFwd, CFdrd and CFtr only.
 * The observe bit is checked at 0 only, since no scan capture precedes these runs.
-* The check runs outside CI.
+* The check runs in CI (``make ci``), with core_clk at 8.333 ns only.

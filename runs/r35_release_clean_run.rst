@@ -55,8 +55,8 @@ Timing
 At 133 MHz the worst core_clk path is output_fifo head_entry[33] to framer map_bits[2].
 No path class of R32 is within 0.3 ns at either grade. The read capture margin at 133 MHz
 rests on the capture clock arriving 0.09 ns after A_CLK in bank 0, and after A_CLK in every
-bank. ``make path-classes`` reports the worst path into A_MEN in any mode; in seven banks
-that is rst_n in capture mode, where rst_n drives the resets directly, so their functional
+bank. ``make path-classes`` reports the worst path into A_MEN in any mode; in six banks
+(1, 2, 3, 4, 9 and 10) that is rst_n in capture mode, where rst_n drives the resets directly, so their functional
 grant slack is not in the table. Where the grant is listed it is +0.837 ns or more at 7.5 ns.
 
 Clocks and power

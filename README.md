@@ -4,67 +4,81 @@ Knifefish-DHP is the region-of-interest data-handling chip of a DEPFET pixel ver
 detector, in IHP SG13G2. It stores the frames of one pixel readout chip (32 columns by 768
 rows of 8-bit pixels, a row every 80 ns on a 32-bit bus at 100 MHz) in twelve 512x64
 SRAMs, and answers ROI requests from an 8-bit, 50 MHz link with CRC-protected records on a
-16-bit DDR output. The core runs at 120 MHz. Production test is full scan in eight chains,
-March SS memory BIST on all twelve macros, and an IEEE 1149.1 TAP.
+16-bit DDR output. The core runs at 120 MHz or 133.3 MHz. One layout is signed at both
+core speed grades, each under a sign-off configuration of its own. Production test is full
+scan in eight chains, March SS memory BIST on all twelve macros, and an IEEE 1149.1 TAP.
 
 ![layout](doc/images/knifefish_layout.png)
 
-The design is not signed off. Release 1.3 was built by the clean run R30, `make
-release-1.3` in a fresh clone of commit f0108ab with an empty build folder and no stop. It
-rebuilt release 1.2's final database bit for bit (sha256 6868ec2bc438), made the metal-only
-change of release 1.3 on it with six spare cells, and signed the result with
-[signoff/knifefish_status.toml](signoff/knifefish_status.toml): SIGNOFF OPEN with 29 checks passed,
-the frozen check among them (no cell added, removed, moved or resized), and every project
-script passed on the changed layout. The open
-check is electrical, and its only misses are the slew of the 19 output bond pad pins: the
-sign-off command judges them against the core's 1.0 ns limit and will not take them as
-board-facing pad pins. Those rows stand in [signoff/pending](signoff/pending) as limits of
-the command ('tool:' rows), for both configurations, and the project's own `make
-bondpad-slew` stands in for them and passes. Release 1.2 (R24) ended the same way. The
-block carries 390 spare cells in 30 clusters for metal-only changes, six of them in use
-from release 1.3; their map is [doc/spare_cells.csv](doc/spare_cells.csv) and their plan is
-in the specification's spare cell section. The figures below are release 1.3's, from R30,
-beside release 1.2's where they differ.
+The design is not signed off. Release 1.4 is a full build of the flow at the 133.3 MHz
+period (7.5 ns), signed by `make signoff` under `knifefish` (120 MHz) and `knifefish-133`
+(133.3 MHz). Its clean run R35 ([record](runs/r35_release_clean_run.rst)) is `make
+signoff` in a fresh clone of commit 5da7a75 with an empty build folder. The flow reached
+the GDS in 66 minutes of stage time (final database sha256 d6059efc9c1a), and both
+sign-offs ended SIGNOFF OPEN with 28 checks passed, open only on the bond pad rows below.
+Both are recorded in `runs/signoff.csv`. The target itself exited with an error after
+7,329 s, because its path-classes step handed the core period to a sub-make, which then
+began to rebuild the flow from detailed placement. The rebuild was stopped before it
+reached the final database, the step was fixed in 444123a, and the steps that had not run
+(path classes and power at both grades) were run afterwards from 9e7b467 on R35's build.
+As in every release, the slew rows of the 19 output bond pad pins stand open in
+[signoff/pending](signoff/pending) as limits of the command ('tool:' rows), now for both
+configurations, and the project's own `make bondpad-slew` stands in for them.
 
-The picture is the routed chip of R24 (6,761 x 1,587 um; R27's GDS of release 1.3 gives the same image byte for byte, since its metal changes are below the picture's scale): seal ring, pad ring with the pixel
-bus on the south edge and the link buses on the north, core supply pads spread along both
-long edges, the two macro rows with their pin edges facing the central channel, and the
-logic in the channel.
+The picture is the routed chip of R35 (6,761 x 1,587 um): seal ring, pad ring with the
+pixel bus on the south edge and the link buses on the north, core supply pads spread along
+both long edges, the two macro rows with their pin edges facing the central channel, and
+the logic in the channel.
 
 ## Releases
 
-| release | commit | clean run | release run | verdict | core power at readout |
+| release | commit | clean run | release run | verdict | core power at readout (120 MHz) |
 |---|---|---|---|---|---|
 | 1.0 | 64e3f7d | [R16](runs/r16_release_clean_run.rst) | [R17](runs/r17_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 35.95 mW |
 | 1.1 | 1c3e35d | [R19](runs/r19_release_clean_run.rst) | [R21](runs/r21_release_run.rst) ([R20](runs/r20_release_run.rst) failed its record check) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.70 mW |
 | 1.2 | 022c4bc | [R24](runs/r24_release_clean_run.rst) ([R23](runs/r24_release_clean_run.rst) at 1b130ca stopped in a project script) | [R25](runs/r25_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.49 mW |
 | 1.3 | f0108ab | [R30](runs/r30_release_clean_run.rst) ([R27](runs/r30_release_clean_run.rst) at be847a2 failed two project targets, [R28](runs/r30_release_clean_run.rst) at bb7a7c7 was stopped) | [R29](runs/r29_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.49 mW |
+| 1.4 | 5da7a75 | [R35](runs/r35_release_clean_run.rst) ([R34](runs/r34_first_133_build.rst) at 9d88200, not recorded) | [R36 and R37](runs/r36_release_runs.rst) at 9e7b467, on R35's build | SIGNOFF OPEN under both configurations on their two 'tool:' rows each; the release runs fail on them | 27.77 mW |
 
-A release is the design at its commit, rebuilt from an empty folder. Each release is built
-again with `git checkout COMMIT` in a fresh clone, an empty `build/`, and `make signoff`: release 1.0 from 64e3f7d (about 3.5 hours, R14's database bit
-for bit in R16), release 1.1 from 1c3e35d (R19, 3 h 19 min beside another run; rebuilt to
-the clock tree from 1c3e35d again for R24's tree comparison), and release 1.2 from 022c4bc
-(R24, 1 h 28 min beside other work). Each holds, all rebuilt by `make` from the committed files:
+A release is the design at its commit, rebuilt from an empty folder in a fresh clone of
+that commit. Releases 1.0 to 1.3 are each rebuilt from their own commit with the targets
+of that commit, since later commits have removed the machinery of 1.3:
+
+- releases 1.0, 1.1 and 1.2: `git checkout COMMIT`, an empty `build/` and `make signoff`.
+  Release 1.0 from 64e3f7d took about 3.5 hours (R14's database bit for bit in R16),
+  release 1.1 from 1c3e35d 3 h 19 min beside another run (R19), and release 1.2 from
+  022c4bc 1 h 28 min beside other work (R24, final database sha256 6868ec2bc438);
+- release 1.3: `make release-1.3` in a fresh clone of f0108ab (its records follow up to
+  0b7c4c0). It builds release 1.2's final database, stops unless its sha256 is
+  6868ec2bc438, applies the metal-only change, signs the result with that commit's
+  `signoff/knifefish_status.toml` and writes its views into `build/eco/views/` (R30, 1 h
+  51 min).
+
+Release 1.4 is built by `make signoff` in a fresh clone of its commit with an empty
+`build/`. The target builds the flow at 7.5 ns to GDS, runs the sign-off command under
+`signoff/knifefish.toml` and `signoff/knifefish-133.toml`, each with `--record` so that
+`runs/signoff.csv` holds a row set for `knifefish` and one for `knifefish-133`, and runs the
+project's scripts on the final layout (`make signoff-scripts`). `make views` and `make
+views-check` then write and read back its views. At 5da7a75 the path-classes step of the
+target rebuilds the flow, as it did in R35, so a rebuild of release 1.4 takes the targets
+of 444123a or later. The design files of 9e7b467 are those of 5da7a75.
+
+The sign-off lock, which fixes the limits files and the pending list, now also holds
+`signoff/knifefish-133.limits.toml`. Commits before 9d88200 lack that file, so release 1.0,
+1.1, 1.2 or 1.3 rebuilt beside today's lock fails its lock check on that one missing file.
+Every other check of those releases is judged as before.
+
+Each release holds, all rebuilt by `make` from the committed files:
 
 - the GDS with seal ring and fill (`make gds`, `build/knifefish/6_final.gds`);
 - the pad order, [doc/pad_order.csv](doc/pad_order.csv);
 - the final netlist and the synthesized netlist;
 - the hand-off views by `make views` (GDS, LEF, Liberty and SPEF for each corner, both
-  netlists, SDC for each mode) and their read-back by `make views-check`, described in
-  [doc/integration.rst](doc/integration.rst);
+  netlists, SDC for each mode, from release 1.4 at each grade) and their read-back by
+  `make views-check`, described in [doc/integration.rst](doc/integration.rst);
 - the test-mode description, [doc/test_modes.rst](doc/test_modes.rst), with the scan chain
   map [doc/scan_chains.csv](doc/scan_chains.csv);
 - from release 1.2, the spare cell map [doc/spare_cells.csv](doc/spare_cells.csv).
-
-Release 1.3 is built with `make release-1.3` in a fresh clone of f0108ab with an empty
-`build/`. It builds release 1.2's final database with the same flow, stops unless its
-sha256 is release 1.2's (6868ec2bc438), copies it to `build/eco/start.odb`, applies the
-change (`eco/status_bits.tcl`) and writes its GDS, synthesizes the patched RTL, runs the
-sign-off of [signoff/knifefish_status.toml](signoff/knifefish_status.toml) with the
-project's scripts (`make eco-signoff`), and writes and reads back the views of release 1.3
-into `build/eco/views/`. Release 1.2 stays buildable at that commit: `make signoff` still
-builds and signs release 1.2 from the same tree (R31: SIGNOFF OPEN on the 'tool:' rows,
-R24's figures, every project script passed).
 
 Release 1.1 put the register groups that hold most cycles behind eleven more clock gates
 (805 flip-flops), for the reasons in the specification's power section, and sized the
@@ -72,18 +86,6 @@ clock tree's cells. The eleven are 22 gate cells in the netlist, since the bank 
 in each of the twelve banks, and the tree builder adds two copies of bank gates; release
 1.1's records gave 23. With the older gates, which stand in every FIFO entry, slot and map,
 the final database of release 1.2 holds 168 clock gate cells.
-
-Release 1.3 is a metal-only change on release 1.2's masks. The base layers and their
-fill are release 1.2's, and the masks of Metal1 to Metal5 and Via1 to Via4, with the metal
-fill on Metal2 to Metal5, are new (`make mask-layers`, R30). STATUS gains bit 5, high while
-the ROI at the head of the queue has waited for its frame and its record has not started,
-and bit 6, set by a record with the wait-limit flag and cleared with the counters; release
-1.2 reads both as 0 ([doc/interface.rst](doc/interface.rst)). The change lives in `eco/`:
-a patch of the RTL, the model and a new bench (`eco/status_bits.patch`, applied to a copy in
-`build/eco/src/`; `rtl/` stays release 1.2's), and the ECO stage, which takes six spares of
-cluster 19 into use, names each tie pin cut and net joined, and reroutes the 19 nets that it
-touches. The spare flop that holds bit 6 is stitched into chain 3. The specification's spare
-section gives the change as built.
 
 Release 1.2 changes no RTL. It adds spare cells in the base layers, so that a later change
 can be made in the metal layers alone: 390 cells in 30 clusters placed after global
@@ -94,124 +96,194 @@ signoff` on the final one. The chain heads share one sg13g2_inv_16 per group of 
 the first net below the pix_clk pad driver, which brings the pix_clk port skew from
 0.485 ns to 0.185 ns at slow. The gated branches' leaves are filled to eight sinks, which
 takes the clock tree from 2,247 to 1,623 buffers and inverters at the tree stage (R24's
-record). The commits after 022c4bc change only documents, records and scripts that the flow
-does not read.
+record).
+
+Release 1.3 was a metal-only change on release 1.2's masks: STATUS bit 5, high while the
+ROI at the head of the queue waits for its frame and its record has not started, and bit
+6, set by a record with the wait-limit flag and cleared with the counters. It took six
+spare cells of cluster 19 into use and stitched one spare flop into chain 3. Its ECO stage,
+patch, configuration and mask layer comparison exist only at its own commits.
+
+Release 1.4 is a new set of base layers, built by the whole flow at 7.5 ns and signed at
+both grades. It changes the following against release 1.3:
+
+- STATUS bits 5 and 6 are in `rtl/`, the model and the testbenches, with the bench
+  `tb/knifefish_status_tb.sv` run as an extra bench under both configurations. The spares
+  of release 1.3 are tied and open again, so the 390 spare cells are all free.
+- The ROI wait limit is 16,400 core cycles, at least two frame periods at both grades,
+  after review finding W1. The new bench `tb/knifefish_wait_limit_tb.sv` runs under both
+  configurations.
+- The link soft reset asserts at a link_clk edge through a two-flop synchronizer, so a cut
+  record ends on a whole output cycle (review finding L1, seen by the locked testbench's
+  `link_reset` run at 7.5 ns).
+- The clock tree stage no longer leaves the repair buffer in front of a removed chain-head
+  inverter (release 1.2's and 1.3's `wire17439`, which drove nothing), and `make
+  check-dangling` fails on any cell whose outputs drive nothing. R35's final database passes
+  it (0 of 42,805 cells).
+- The observation folds of the macro inputs are mapped on their own in synthesis, and after
+  each repair every fold input that sits on another branch of a macro input's buffer tree
+  moves behind a buffer on the net of the pin itself (`flow/macro_taps.tcl`). `make
+  check-macro-taps` traces all 912 functional macro inputs, and on R35's final database it
+  finds none unobserved.
+- A port register that the tree builder hangs on a branch net above the leaves gets a leaf
+  buffer of its own. R35's link_clk port skew is 0.334 ns at slow, where R34 missed the
+  0.6 ns limit with 0.718 ns.
+
+The constraints of func, capture and bist read the core period from CORE_PERIOD. The flow
+is driven at 7.5 ns (`CORE_PERIOD ?= 7.5` in the Makefile), and each sign-off configuration
+sets the period of its grade. The specification's section on core speed grades gives the
+configurations and the figures counted in core cycles at each grade.
 
 ## RTL freeze
 
 The RTL is frozen at commit 61deeda. A later change to `rtl/` needs a reason from a
-report, a review or a failing test, and its commit names that reason. The one change since
-is 2e4fe89, the clock gates of release 1.1, for the power report of R16 and after the
-review of the power plan (P1 to P6 in the design review).
+report, a review or a failing test, and its commit names that reason. Two changes have been
+made since: 2e4fe89, the clock gates of release 1.1, for the power report of R16 and after
+the review of the power plan (P1 to P6 in the design review), and 9d88200, the RTL of
+release 1.4, which takes STATUS bits 5 and 6 from release 1.3's change, sets the wait
+limit after review findings G3 and W1, and synchronizes the link soft reset after finding
+L1.
 
 ## Targets
 
-Figures name the run that made them (see [runs](runs/README.rst)). Timing is at the slow
-corner with a 5% derate unless a corner is named.
+Figures name the run that made them (see [runs](runs/README.rst)). They are those of R35,
+the clean run of release 1.4, with the project's scripts of its `make signoff` on the final
+layout. Path classes and the power of both heavy loads were run after the target on R35's
+build, as its record gives. Timing is at the slow corner with a 5% derate unless a corner
+is named. Both grades sign the same layout, so the cells without a grade hold for both.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core power at full readout | at most 28.0 mW (release 1.1's 27.70 mW and the spares' leakage), typical, pads aside | 27.49 mW (clock network 7.39, sequential 9.36, combinational 7.69, macros 3.06); pads 30.65 mW; release 1.2 the same but sequential 9.35 | R30, f0108ab |
-| power with BIST on all macros | at most 115 mW | 112.6 mW (112.60; release 1.2 112.59) | R30, f0108ab |
-| core clock | 120 MHz, slow corner, 5% OCV | +0.331 ns setup slack in func, capture and bist (release 1.2 +0.326 ns; +0.342 ns at fast) | R30, f0108ab |
-| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | R30, f0108ab |
-| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner, hold +0.058 ns at fast (link_out_data[10]) | R30, f0108ab |
-| hold | 50 ps uncertainty, slow and fast | met in every mode, link output +0.058 ns at fast, elsewhere +0.101 ns at fast (shift and capture) | R30, f0108ab |
-| port skew | 0.5 ns of the mean (pix_clk; release 1.2 aims at 0.40 ns) | sign-off's port registers at slow: pix_clk 0.185 ns (a pixel receiver register; 0.485 ns in release 1.1), link_clk 0.394 ns (of 0.6) over the 9 link input registers; the 38 link output stage registers are judged by `make ddr-checks` instead (all 47 link_clk port registers of `make clock-report`: 0.530 ns from the mean at most) | R30, f0108ab |
-| clock pin slew | 150 ps at typical | 135 ps | R30, f0108ab |
-| cells | about 31,000 | 29,409 synthesized from the patched RTL, 29,133 by sign-off's count with the six spares in use (release 1.2: 29,391 and 29,115; ROI_QUEUE_DEPTH 40), and 390 spare cells with 120 ties | R30, f0108ab |
-| spare cells | 1 to 2% of the standard cells, every register near a cluster | 390 (1.3%) in 30 clusters, six of cluster 19 in use from release 1.3, every register within 343 um of a cluster (plan: 350 um) | R30, f0108ab |
-| core utilization | 52% | 51.45% routed, unchanged by the metal-only change | R30, f0108ab |
-| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | R30, f0108ab |
-| scan chains | within 10 flops | 8 chains of 1,063 to 1,064 scan flops and a head, chain 3 with the used spare flop, all shifting in simulation on the final netlist | R30, f0108ab |
-| BIST | under 12,000 cycles | 11,322 (bench, polled upper bound) | R30, f0108ab |
-| extraction | 0.95 words per cycle | 0.9984 | R30, f0108ab |
-| link utilization | 90% | 98.83% | R30, f0108ab |
-| static IR drop | 1.6% at the heavier load | 0.28% at BIST (112.6 mW); 0.12% at readout (58.1 mW) | R30, f0108ab |
-| layers | signals on Metal1 to Metal5 | met, port terminals included | R30, f0108ab |
-| DRC | clean | 0 markers; the kit's extra rules left out, as sign-off does above 10,000 cells | R30, f0108ab |
-| LVS | clean | passed (25 of 25 items) | R30, f0108ab |
-| equivalence | final netlist equal to RTL | proved against the patched RTL synthesized, and compared with the patched RTL | R30, f0108ab |
-| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included; the new STATUS bench passes on the final netlist by `make status-bench-gates` (3 of 3) | R30, f0108ab |
-| coverage and mutants | 90% of lines and branches; the sign-off bars | 99.26% and 98.63% on the patched RTL (97.9% and 97.7% by the pin-level bench alone); 30 of 30 and 18 of 20 mutants caught (28 of 30 by the pin-level bench alone; control survivors 96 and 104) | R30, f0108ab |
-| metal-only change | no cell added, removed, moved or resized; base layers and their fill as in 1.2 | 0, 0, 0 and 0 by sign-off's frozen check (8 of 8), 22 nets rerouted; `make mask-layers` finds every base layer equal | R30, f0108ab |
+| target | specification | 120 MHz (`knifefish`) | 133.3 MHz (`knifefish-133`) | run |
+|---|---|---|---|---|
+| core clock | 8.333 ns with 0.25 ns setup uncertainty, or 7.5 ns with 0.225 ns; slow and fast corners, 5% OCV | +0.386 ns setup slack in func and bist, at fast on pix_data[5] to scan_head_5 (+0.546 ns at slow, on tdo); core_clk paths +1.139 ns at slow | +0.331 ns in func, capture and bist at slow (output_fifo head_entry[33] to framer map_bits[2]); +0.386 ns at fast | R35 |
+| read capture and bank grant | one cycle each, held with the clock arrivals of the specification's read and grant budgets | worst read capture +1.239 ns (bank 0), worst grant +1.645 ns (bank 11) | worst read capture +0.431 ns (bank 0), worst grant +0.837 ns (bank 11) | R35, `make path-classes` |
+| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | the same | R35 |
+| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner, setup +1.700 ns at slow (link_out_data[7]), hold +0.113 ns at fast (link_out_data[12]) | the same | R35 |
+| hold | 50 ps uncertainty, slow and fast | met in every mode, link output +0.113 ns at fast, elsewhere +0.096 ns at fast (bank 1's compare_delay[0] into the scan input of frame_writer write_data[30]) | the same | R35 |
+| port skew | sign-off's limits at slow: 0.5 ns of the mean for pix_clk, 0.6 ns for link_clk, 3 ns for tck | pix_clk 0.212 ns, link_clk 0.334 ns, tck 0.579 ns | the same | R35 |
+| clock pin slew | 150 ps at typical | 128 ps | the same | R35 |
+| core power at full readout | at most 28.0 mW at 120 MHz (release 1.1's 27.70 mW and the spares' leakage) and 31.0 mW at 133.3 MHz, typical, pads aside | 27.77 mW | 28.85 mW | R35, `make power-loads` |
+| power with BIST on all macros | at most 115 mW at 120 MHz and 127 mW at 133.3 MHz | 112.66 mW | 124.40 mW | R35 |
+| static IR drop | 1.6% at the heavier load | 0.28% at BIST (112.7 mW); readout 0.12% at 58.4 mW | 0.31% at BIST (124.4 mW); readout 0.13% at 59.5 mW | R35 |
+| cells | about 31,000 | 29,322 synthesized, 29,045 by sign-off's count, 8,580 registers (ROI_QUEUE_DEPTH 40), and 390 spare cells with 120 ties | the same netlist | R35 |
+| spare cells | 1 to 2% of the standard cells, every register within 350 um of a cluster | 390 (1.3%) in 30 clusters, none in use; reach 319.30 um (bank 9's read_data[22] to cluster 14) | the same | R35, `make check-spares` |
+| core utilization | 52% | 51.48% routed | the same | R35 |
+| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | the same | R35 |
+| scan chains | within 10 flops | 8 chains of 1,064 to 1,065 scan flops and a head; the shift simulation on the final netlist measured 1,065 and 1,066 shift cycles | the same | R35, `make scan-shift` |
+| observation of macro inputs | every functional macro input observed on the net of its pin | 0 of 912 inputs unobserved (R34, before the fix of a22dd87: 288; release 1.3: 261) | the same | R35, `make check-macro-taps` |
+| BIST | under 12,000 cycles | 11,322 (bench and final netlist, polled upper bound) | 11,313 | R35 |
+| extraction | 0.95 words per cycle | 0.9984 | 0.9983 | R35 |
+| link utilization | 90% | 98.83% | 98.85% | R35 |
+| layers | signals on Metal1 to Metal5 | met, port terminals included | the same | R35 |
+| DRC | clean | 0 markers; the kit's extra rules left out, as sign-off does above 10,000 cells | the same | R35 |
+| LVS | clean | passed (25 of 25 items) | the same | R35 |
+| equivalence | final netlist equal to RTL | proved (6 of 6 items) | the same | R35 |
+| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included | passed (24 of 24) at 7.5 ns | R35 |
+| coverage and mutants | 90% of lines and branches; the sign-off bars | 99.26% and 98.63% (97.9% and 97.7% by the pin-level bench alone); 30 of 30 and 18 of 20 mutants caught (28 of 30 by the pin-level bench alone; control survivors 96 and 104) | the same | R35 |
 
 ## Use
 
 The project needs the installed `signoff` command (its sign-off), Yosys with read_slang,
 OpenROAD, Verilator, Icarus Verilog, KLayout and the IHP SG13G2 kit in `$PDK_ROOT`, with
 OpenROAD-flow-scripts in `$FLOW_HOME` for the kit's bond-pad LEF and wire RC. `make model`
-also needs rumur (Debian package).
+also needs rumur (Debian package). The flow and the project's timing scripts take the core
+period from `CORE_PERIOD` (7.5 by default, 8.333 for the 120 MHz grade).
 
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | sign-off lock, design, bench, coverage and mutants, the March SS fault list and the STATUS bench with its bad inputs, beside the flow to placement, the early sign-off on the placed database, the floorplan and spare cell checks, the reset four-state check, the scan shift simulation and the failing cases of the project's checks |
+| `make ci` | sign-off lock, design, bench, coverage and mutants, the March SS fault list, and the STATUS and wait-limit benches at both core periods with their bad inputs, beside the flow to placement, the early sign-off on the placed database under `knifefish` and `knifefish-133`, the floorplan and spare cell checks, the reset four-state check, the scan shift and observation simulations and the failing cases of the project's checks |
 | `make place` | synthesis, floorplan, power grid, placement, scan stitching and spare cells into `build/knifefish/` |
 | `make gds` | clock tree with test-mode hold repair, routing, two ECO rounds each on parasitics extracted from its input, delay cells on the scan outputs and a third ECO round, final database and netlist, GDS with seal ring and fill |
-| `make signoff` | the sign-off command at every check, writing its figures to `runs/signoff.csv`, then the project's own scripts on the final layout (below), the spare cell check and the clock tree count among them |
-| `make views` | hand-off views in `build/knifefish/views/`: GDS, LEF, Liberty and SPEF for each corner, final and synthesized netlists, SDC for each mode |
-| `make views-check` | reads every view back with a tool that uses it (`make test-views-check` runs its failing cases) |
+| `make signoff` | the sign-off command under `knifefish` and then `knifefish-133`, each writing its figures to `runs/signoff.csv`, with the project's scripts on the final layout (`make signoff-scripts`) beside the second; fails if any step fails |
+| `make signoff-scripts` | the project's scripts alone: the STATUS and wait-limit benches and their bad inputs, the STATUS bench on the final netlist, scan shift, reset four-state check, clock report, DDR data checks, pin edges, bond pad slew, chain map, floorplan, spare map and spare check, dangling cells, macro taps, clock tree count, path classes at both periods, and power and IR drop at both heavy loads under each configuration |
+| `make views` | hand-off views in `build/knifefish/views/`: GDS, LEF, Liberty and SPEF for each corner, final and synthesized netlists, and the SDC of each mode at each grade (`sdc/knifefish.MODE.sdc`, `sdc/knifefish-133.MODE.sdc`) |
+| `make views-check` | reads every view back with a tool that uses it, 72 checks (`make test-views-check` runs its seven failing cases) |
+| `make status-bench` | the bench of STATUS bits 5 and 6 at 8.333 and 7.5 ns (`make test-status-bench` runs its three bad inputs, `make status-bench-gates` runs it on a netlist) |
+| `make wait-limit-bench` | the bench of the ROI wait limit at 8.333 and 7.5 ns (`make test-wait-limit-bench` runs its four bad inputs) |
 | `make scan-shift` | scan shift through all eight chains on the netlist of a database (`make test-scan-shift` runs its two failing netlists, one of them the netlist form of mutant 24) |
+| `make scan-observe` | stuck macro inputs of bank 3 compared in capture against the fault-free netlist |
+| `make check-macro-taps` | traces the 912 functional macro inputs and fails on any input whose pin net no observation fold reads (`make test-macro-taps` runs its failing case) |
+| `make check-dangling` | fails on any cell whose outputs drive nothing, spares, ties and physical cells aside (`make test-dangling` runs its failing case) |
+| `make path-classes` | failing core_clk setup endpoints by start and end unit, every bank's grant and read capture path, and the clock tree's insertion delay, at `PATH_CLASSES_PERIOD` (`CORE_PERIOD` by default; `make test-path-classes` runs its failing case) |
 | `make reset-xcheck` | four-state reset simulation in Icarus, RTL and synthesized or final netlist |
 | `make check-floorplan` | holds a database to the frozen outline and the floorplan and scan targets, and measures utilization |
 | `make clock-report` | insertion delay and skew of each clock, and at its port registers, at both corners (sign-off's parasitics in `make signoff`) |
 | `make ddr-checks` | worst slack of the data checks at the link output muxes, every mode at both corners |
 | `make pin-edge` | distances from the read data capture registers to their A_DOUT pins, and from each link output's stage to its pad |
-| `make bondpad-slew` | the own check that stands in for sign-off at the output bond pad pins, at every corner |
-| `make chain-map` | the scan chain map `doc/scan_chains.csv` from the final database, or release 1.3's `doc/scan_chains_1_3.csv` with `CHAIN_MAP_FILE` (`make check-chain-map` compares it with the shift script's trace) |
-| `make check-spares` | holds a database of a release (`SPARE_RELEASE`, default 1.2) to the spare cell map and plan: cells and positions, cluster contents, the spares in use against the map's marks, tied inputs and open outputs of the others, supplies, fixed status and dont_touch, keep-outs, and every register within reach of a cluster (`make test-spares` runs its eight failing cases) |
+| `make bondpad-slew` | the project's check that stands in for sign-off at the output bond pad pins, at every corner |
+| `make chain-map` | the scan chain map `doc/scan_chains.csv` from the final database (`make check-chain-map` compares it with the shift script's trace) |
+| `make check-spares` | holds a database of a release (`SPARE_RELEASE`, default 1.4) to the spare cell map and plan: cells and positions, cluster contents, the spares in use against the map's marks, tied inputs and open outputs of the others, supplies, fixed status and dont_touch, keep-outs, and every register within reach of a cluster (`make test-spares` runs its eight failing cases) |
 | `make spare-map` | the spare cell map `doc/spare_cells.csv` from a database (`SPARE_DB`) |
 | `make clock-tree-levels` | the clock tree's buffers and inverters by level and by gated branch, against a fanout-8 tree (`make test-clock-tree-levels` runs its failing case) |
 | `make mbist-faults` | every March SS fault primitive through the RTL MBIST, with first failing bank and address checked |
-| `make power-loads` | power and IR drop at both heavy loads |
+| `make power-loads` | power and IR drop at both heavy loads under `POWER_CONFIG` (`signoff/knifefish.toml` by default) |
 | `scripts/power_breakdown.py` | sign-off's power by group and by unit, as tables for the run records |
 | `scripts/power_estimate.tcl` | power of a placed or tree database with a sign-off run's activity, for choosing fixes |
-| `make release-1.3` | release 1.3 from an empty build folder: release 1.2's database, its sha256 check, the change, its sign-off and its views, each part timed in `build/eco/logs/release_parts.txt` |
-| `make eco-route` | the metal-only change on `build/eco/start.odb` into `build/eco/6_final.odb` (`make eco-gds` for its GDS, `make eco-synth` for the patched RTL synthesized) |
-| `make eco-signoff` | the sign-off command with `signoff/knifefish_status.toml`, then the project's scripts on release 1.3's database |
-| `make status-bench` | the bench of STATUS bits 5 and 6 on the patched RTL (`make test-status-bench` runs its three bad inputs, `make status-bench-gates` runs it on a netlist) |
-| `make mask-layers` | GDS XOR by layer between releases 1.2 and 1.3, failing if a base layer differs (`make test-mask-layers` runs its failing cases) |
 | `make drc` | quick DRC with the kit's deck on the GDS |
 | `make model` | the Murphi models of the frame store, outside CI |
 
 ## Documents
 
-- [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking and budgets.
-- [doc/interface.rst](doc/interface.rst): everything seen at the pins and registers.
-- [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them.
+- [doc/plan.rst](doc/plan.rst): the specification, with floorplan, clocking, budgets and
+  the core speed grades.
+- [doc/interface.rst](doc/interface.rst): everything seen at the pins and registers, with
+  the figures of each speed grade.
+- [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover
+  them, the 133 MHz grade's among them (G1 to G4, W1 to W10, L1).
 - [doc/test_modes.rst](doc/test_modes.rst): scan, BIST and TAP sequences for the tester, and
   the March SS fault coverage.
 - [doc/integration.rst](doc/integration.rst): outline, pads, supplies, clocks, resets, port
-  timing and power for the module.
+  timing, power and views for the module, at both grades.
 - [doc/pad_order.csv](doc/pad_order.csv): the pad order, generated by `scripts/pad_order.tcl`.
 - [doc/scan_chains.csv](doc/scan_chains.csv) and [doc/scan_chains.rst](doc/scan_chains.rst):
-  the scan chain map, generated by `scripts/chain_map.tcl`.
+  the scan chain map, generated by `scripts/chain_map.tcl`. The committed map names the
+  database it was written from, R35's final database (sha256 d6059efc9c1a).
 - [doc/spare_cells.csv](doc/spare_cells.csv): the spare cell map (name, cell, centre,
-  cluster, nearest unit, release that uses it), generated by `scripts/spare_map.tcl` from
-  release 1.3's final database.
-- [doc/scan_chains_1_3.csv](doc/scan_chains_1_3.csv) and
-  [doc/scan_chains_1_3.rst](doc/scan_chains_1_3.rst): release 1.3's scan chain map, with the
-  used spare flop in chain 3.
+  cluster, nearest unit, release that uses it), generated by `scripts/spare_map.tcl`. `make
+  signoff` writes it again from the final database before the spare check. The committed
+  map is R35's, with no spare in use.
+- [runs/README.rst](runs/README.rst): the table of runs and their records.
 
 ## Open items
 
-The open list in [signoff/pending](signoff/pending) holds two rows, both limits of the
-sign-off command rather than of the design:
+The open list in [signoff/pending](signoff/pending) holds four rows, the two bond pad slew
+rows under each configuration, all limits of the sign-off command rather than of the
+design:
 
-- Output bond pad slew at slow, and the same at typical. The 19 output bond pad pins are
-  judged against the core's 1.0 ns slew limit (R24: tdo 1.983 ns and the link outputs
-  1.563 ns at slow, 1.064 and 1.026 ns at typical). They lie on the board-facing node of the
-  output pads' pad pins, which are listed under [[timing.macro_pin]] and held to the pads'
-  tables, but the command takes only macro and pad pins there, and the kit's bond pad is a
-  cover cell (signoff 1.6d: "matches no macro or pad pin"; the rows were tried again with
-  signoff 1.6d in R22 and R24, with the same answer). Every output pad of the kit,
-  by its own tables at slow, has an edge slower than 1.0 ns into a board load of 2 pF
-  (sg13g2_IOPadOut30mA falls in 1.47 ns), so no choice of pad meets the core limit at that
-  node. `make bondpad-slew` stands in: each bond pad pin's slew is at
-  most its pad pin's (1.563 against 2.084 ns, tdo 1.983 against 2.643 ns at slow) and each
-  pad works inside its own tables. It passed on R19's and R24's layout, and its failing case (a 20 pF
-  board) fails.
+- Output bond pad slew at slow, and the same at typical, under `knifefish` and under
+  `knifefish-133`. The 19 output bond pad pins are judged against the core's 1.0 ns slew
+  limit (R35 at both grades: tdo 1.988 ns and the link outputs 1.563 ns at slow, 1.064 and
+  1.026 ns at typical). They lie on the board-facing node of the output pads' pad pins,
+  which are listed under [[timing.macro_pin]] and held to the pads' tables, but the command
+  takes only macro and pad pins there, and the kit's bond pad is a cover cell (signoff
+  1.6d: "matches no macro or pad pin"; the rows were tried again with signoff 1.6d in R22
+  and R24, with the same answer). Every output pad of the kit, by its own tables at slow,
+  has an edge slower than 1.0 ns into a board load of 2 pF (sg13g2_IOPadOut30mA falls in
+  1.47 ns), so no choice of pad meets the core limit at that node. `make bondpad-slew`
+  stands in: each bond pad pin's slew is at most its pad pin's (R35: 1.563 against
+  2.084 ns, tdo 1.988 against 2.651 ns at slow) and each pad works inside its own tables.
+  It passed on R19's, R24's and R35's layout, and its failing case (a 20 pF board) fails.
+
+Release 1.4 after R35:
+
+- `make signoff` at 5da7a75 fails in its path-classes step, which rebuilds the flow (fixed
+  in 444123a). In R35 the steps from path classes on were therefore run afterwards from
+  9e7b467, and the intermediate databases from `3_place.odb` to `5_1_grt.odb` in its build
+  folder come from the stopped rebuild, not from the clean run.
+- `make views`, the scan observation simulation and the release runs are not part of `make
+  signoff`, and ran on R35's build after it. `make views-check` passed 72 of 72 checks,
+  `make scan-observe` 6 of 6, and the release runs R36 (`knifefish`) and R37
+  (`knifefish-133`) failed only on the bond pad rows, with their record checks passed
+  (23 of 23 each). The failing netlists of `make test-scan-shift` were not run on R35's
+  final database.
+- A clean `make signoff` at a commit with the fix (444123a or later) has not been run, so
+  no single run has yet built and signed release 1.4 with the target ending in success.
+  A local CI run in a fresh clone with an empty HOME passed at 288ace1 (884 s), after two
+  CI faults it found at 9e7b467 were fixed (the scan shift netlist's nets named like an
+  instance, and two benches built at once under `make -j2`).
+- Against release 1.3 (R30), line and branch coverage fell from 99.3% and 98.6% to 97.9%
+  and 97.7%, and the first mutant figure from 30 of 30 to 28 of 30 (survivors 24 and 29 now
+  count there), in R35 to R37. The bars hold, and the cause was not traced.
 
 Mutant survivors:
 
@@ -230,63 +302,48 @@ Mutant survivors:
 - No drawn mutant lies in a gate enable of release 1.1. The mutants check runs the benches
   on a flattened design, where the gating bench's unit checks cannot bind, so a mutant
   there would be caught only where it changes a pin ([B03](runs/b03_gating_bench.rst)).
+- The STATUS and wait-limit benches are extra benches, so they do not count for coverage
+  and mutants at a release, and the locked bench masks STATUS bits 5 and 6. A mutant drawn
+  in their logic would be caught at a release only where it changes another pin.
+
+Cases of the 133 MHz review that no test covers (doc/design_review.rst):
+
+- W3: for a frame that ends between two frame periods after the wait starts and the end of
+  the count, the record differs between the grades, and no bench run places a frame end in
+  that window.
+- W4: two pix_clk edges must follow the last beat of a frame for the frame to end in the
+  core. A variant of the wait-limit bench showed that two trailing edges end the frame and
+  fewer do not, but no test in the repository runs it.
+- W10: no bench run fills the queue behind a stopped stream, where the ROIs drain one wait
+  limit each (5.47 ms at 120 MHz, 4.92 ms at 133.3 MHz for 40 ROIs).
 
 Other weaknesses, which sign-off does not fail:
 
-- Release 1.3 leaves the dead repair buffer wire17439 (sg13g2_buf_16, input on the pix_clk
-  leaf clknet_4_0__leaf_pix_clk_core_regs, no load) as release 1.2 has it. Cutting its input
-  in metal would leave a 16x input floating or need a 255 um tie wire from cluster 17, and
-  would take a sink from the frozen pix_clk tree. Its removal belongs to the next release
-  that changes the base layers.
-- Release 1.3's bit 6 is set from ``record_flags[1]``, a level that stays high from the
-  wait-limit decision until the next ROI is resolved. Every reset that clears bit 6 also
-  resets the extractor, so no clear is undone; a later change that clears bit 6 by another
-  means must take a pulse instead.
-- The new bench of release 1.3 is an extra bench, so it does not count for coverage and
-  mutants at a release, and the locked bench masks STATUS bits 5 and 6. A mutant drawn in
-  the new logic would be caught at a release only where it changes another pin.
-- The STATUS select wire of release 1.3 is 324 um without a repeater, over the plan's 300 um;
-  its slack (+3.47 ns at slow) and sign-off's slew check did not call for one.
-- ``make eco-wire-timing`` times the new wires without sign-off's derate, and in shift mode
-  the hold of the paths into D pins is untimed there, since scan enable selects every scan
-  input. Sign-off's slack check times every endpoint in every mode with its derate.
-
-- Against release 1.1, three figures of release 1.2 are worse though within their limits:
-  the link_clk port skew rose from 0.352 to 0.394 ns at slow (limit 0.6 ns), the hold
-  slack at fast fell from +0.068 to +0.058 ns on link_out_data[10], and the clock pin
-  slew rose from 128 to 135 ps at typical (a ROI queue register). The filled gated leaves
-  account for them: R22, with spares and the shared head inverter on the tree builder's
-  own tree, gave 0.318 ns, +0.066 ns and 127 ps. The link input registers sit near the
-  link_clk root, and filling the leaves moved the mean of all link_clk registers, against
-  which sign-off measures, 38 ps later. The fill was kept because R22 missed capture setup
-  (below) and the fill removed 616 clock buffers; the paths behind the hold and slew
-  figures were not traced further.
+- At 133.3 MHz BIST draws 124.40 mW (R35) against 127 mW, a margin of 2%, so a change that
+  adds clock or macro activity can reach the limit at that grade first.
+- The flow reads the kit's slow standard-cell Liberty (`sg13g2_stdcell_slow_1p08V_125C.lib`,
+  revision 0.1.4), and sign-off reads the platform's copy in OpenROAD-flow-scripts
+  (revision 0.1.3). The flow therefore reads setup worse than sign-off. In R35 the third ECO
+  round found -0.048 ns at slow on its input's extraction at 7.5 ns (into crc32
+  data_term[20]), and sign-off found +0.331 ns on the final database after that round's
+  repair. The difference is left as margin.
 - The BIST observation parity path (bank observation flip-flops to
   `u_core.u_mbist.observe_sampled_reg`) is timed only in capture mode, which the ECO
   rounds do not repair, so its slack follows placement. With the tree builder's own tree
-  (R22) it missed by 0.029 ns at slow; R24 meets it.
+  (R22) it missed by 0.029 ns at slow; R24, R34 and R35 meet it.
 - The leaves of the gated clock branches are sg13g2_buf_8, not the plan's sg13g2_buf_4,
-  because the tree builder's leaf buffer applies only to the nets it clusters. One
-  sg13g2_buf_16 made by repair on a pix_clk leaf net (wire17439) drives nothing (see
-  release 1.3 above).
-- The worst register lies 343 um from a spare cluster against the plan's 350 um, so a
-  placement change can break the spare check's reach.
-- In the scan observation check on R23's database, bank 11's observation XOR takes
-  A_DIN[32] from another branch of its buffered net than the macro pin. A stuck-at fault on
-  the buffer wire13666 that alone feeds bank 11's pin, and on max_length13673 that alone
-  feeds bank 5's, is seen by no observation flip-flop and not by BIST; only functional
-  operation shows it (the test-mode description). The trees of the other 63 write data bits
-  were not traced.
-- Pixel input registers on port paths keep their tree net, since the ECO does not buffer
-  registers on port paths.
+  because the tree builder's leaf buffer applies only to the nets it clusters.
+- The worst register lies 319.30 um from a spare cluster against the plan's 350 um (R35,
+  343 um in release 1.3), so a placement change can break the spare check's reach.
+- Pixel input registers on port paths keep their tree net, since the flow's ECO rounds do
+  not buffer registers on port paths.
 - Supply port terminals are on the bond pads' Metal5 with the signal ports, so sign-off
   feeds its IR analysis there rather than on TopMetal2. IOVDD and IOVSS were not analysed
   for drop.
 - The ECO rounds repair on the flow's own extraction, which matches sign-off's rules; each
   round then reroutes what it changed, and the next round's extraction is the judge. The
-  line each round logs after its reroute is on global-route estimates for every net, and
-  it reads -0.080 ns at slow on a path that no round changes and that the extraction finds
-  met.
+  line each round logs after its reroute is on global-route estimates for every net (R35:
+  -0.099 ns at slow at 7.5 ns after the third round, where sign-off finds every path met).
 - Sign-off's DRC leaves out 1,076 markers inside the kit's pad cells where a bond pad meets
   its I/O cell (Pad.fR rules on Metal2 to TopMetal2), as black-box content, and the kit's
   extra rules, as sign-off does above 10,000 cells.
@@ -297,9 +354,9 @@ Other weaknesses, which sign-off does not fail:
 - The chip has 93 pads against the specification's "about 94".
 - `make clock-report` estimates wires from placement unless it is given sign-off's
   parasitics, as `make signoff` does.
-- The chain map targets (`make chain-map`, `make check-chain-map`) run in `make signoff`
-  but not in CI. `make spare-map` runs in neither; the committed map is checked against
-  the placed database in CI and the final one in `make signoff`.
+- The chain map targets (`make chain-map`, `make check-chain-map`) and `make spare-map` run
+  in `make signoff` but not in CI. CI holds the placed database to the committed spare map,
+  so a commit that moves the spares must commit the map again.
 - `grant_sweep` cannot see its own meetings with the writer at the pins; they follow from
   the bench's fixed clock phases, and the probe in `tests/cases/grant_collision_probe.sv`
   must be run again by hand after a change of latency. The meetings of `sweep` were not
