@@ -431,3 +431,13 @@ on the placed design. Area is standard cells and macros over the core.
      - 
      - 
      - `dropped commands <b04_dropped_commands.rst>`_
+   * - B05
+     - 2ec7930
+     - sign-off coverage and mutants of release 1.4, and coverage of release 1.3 at f0108ab, each over every bench and over the own testbench alone
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `coverage by bench <b05_coverage_by_bench.rst>`_

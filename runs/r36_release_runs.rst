@@ -18,10 +18,10 @@ in R17, R21, R25 and R29.
 The figures equal R35's: setup +0.546 ns at slow and +0.386 ns at fast under knifefish,
 +0.331 ns at slow under knifefish-133, hold +0.096 ns, BIST power 112.66 and 124.40 mW, IR
 drop 0.28% and 0.31%, extraction 0.9984 and 0.9983 words per cycle, link utilization
-98.83% and 98.85%, BIST 11,322 and 11,313 cycles. The bars hold, but two figures fell
-against release 1.3 (R30). Line and branch coverage are 97.9% and 97.7% at both grades,
-against 99.3% and 98.6%. Mutants are 28 of 30 and 18 of 20, against 30 of 30 and 18 of 20,
-with the same four survivors as before (24, 29, 96 and 104), of which 24 and 29 now count
-against the first figure. The cause of either change was not traced.
+98.83% and 98.85%, BIST 11,322 and 11,313 cycles. Line and branch coverage are 97.9% and
+97.7% at both grades, and mutants 28 of 30 and 18 of 20 (survivors 24, 29, 96 and 104),
+all counted over the own testbench alone, as a release counts them. This record first set
+them against R30's 99.3%, 98.6% and 30 of 30, which are counted over every bench, and
+called that a fall. B05 compares like with like, and nothing fell.
 
 ``make bondpad-slew`` stands in for the open rows and passed in R35.

@@ -281,9 +281,10 @@ Release 1.4 after R35:
   A local CI run in a fresh clone with an empty HOME passed at 288ace1 (884 s), after two
   CI faults it found at 9e7b467 were fixed (the scan shift netlist's nets named like an
   instance, and two benches built at once under `make -j2`).
-- Against release 1.3 (R30), line and branch coverage fell from 99.3% and 98.6% to 97.9%
-  and 97.7%, and the first mutant figure from 30 of 30 to 28 of 30 (survivors 24 and 29 now
-  count there), in R35 to R37. The bars hold, and the cause was not traced.
+- Coverage and mutants equal release 1.3's when counted alike ([B05](runs/b05_coverage_by_bench.rst)).
+  Over every bench they are 99.26% of lines, 98.63% of branches and 30 of 30 mutants, and
+  over the own testbench alone, which binds at a release, 97.9%, 97.7% and 28 of 30. The
+  R36 record had set the second kind against R30's first kind.
 
 Mutant survivors:
 
