@@ -6,7 +6,8 @@ BENCH_DESIGN = $(shell python3 -c 'import json; print(" ".join(json.load(open("$
 
 STATUS_BENCH_TESTS := frame_end limit_held limit_cleared
 STATUS_BENCH_CASES = $(sort $(wildcard tests/cases/status_*.patch))
-WAIT_LIMIT_BENCH_TESTS := frame_end stream_stopped
+WAIT_LIMIT_BENCH_TESTS := frame_end stream_stopped late_frame_end two_trailing_edges one_trailing_edge \
+  no_trailing_edge queue_drain
 WAIT_LIMIT_BENCH_CASES = $(sort $(wildcard tests/cases/wait_limit_*.patch))
 
 .PHONY: status-bench test-status-bench status-bench-gates wait-limit-bench test-wait-limit-bench

@@ -18,6 +18,20 @@ module knifefish_wait_limit_tb;
   // reaches the queue head close to 5 us after it and waits 117.9 us for frame 1 to end.
   localparam real ROI_FIRST_BYTE_NS = 4700.0;
 
+  // A frame that ends this long after its ROI is past two frame periods, 7.2 us inside the
+  // limit at 120 MHz and 6.5 us past it at 133.3 MHz. A frame end within the clearance of the
+  // limit fails the run, because the run must show one outcome or the other plainly.
+  localparam real LATE_FRAME_END_NS = 129500.0;
+  localparam real LIMIT_CLEARANCE_NS = 3000.0;
+
+  // time from an ROI's last byte to its marker, beyond any wait
+  localparam real ANSWER_NS = 2000.0;
+
+  // queue depth, and the time beyond the limit that each ROI of a full queue may take after
+  // the one before
+  localparam int QUEUE_DEPTH = 40;
+  localparam real DRAIN_MARGIN_NS = 200.0;
+
   // clocks
 
   real core_period = 8.333;
@@ -149,10 +163,12 @@ module knifefish_wait_limit_tb;
   endtask
 
   // pixel bus: back-to-back frames from a queue of row counts, beats driven 3 ns after a
-  // rising edge; with stop_at_end the stream and its clock stop after the last queued row
+  // rising edge; with stop_at_end the stream and its clock stop trailing_edges rising edges
+  // after the last queued row
 
   int frame_rows[$];
   bit stop_at_end = 1'b0;
+  int trailing_edges = 0;
   realtime pixel_not_before = 1.0e12;
   int pixel_sequence = -1;
   int rows_sent = 0;
@@ -175,10 +191,17 @@ module knifefish_wait_limit_tb;
 
       // the edge just seen took the last beat
       if (stop_at_end && pixel_sequence >= 0 && beat == beats && frame_rows.size() == 0) begin
+        #3;
+        pix_valid = 1'b0;
+        pix_sof = 1'b0;
+        pix_data = '0;
+        repeat (trailing_edges) begin
+          @(posedge pix_clk);
+        end
         pix_running = 1'b0;
         stream_stop_time = $realtime;
-        $display("%0.1f ns: pixel stream and pix_clk stopped after row %0d of frame %0d", $realtime, rows_sent - 1,
-                 pixel_sequence);
+        $display("%0.1f ns: pixel stream and pix_clk stopped after row %0d of frame %0d, trailing edges %0d",
+                 $realtime, rows_sent - 1, pixel_sequence, trailing_edges);
         wait (pix_running);
       end
 
@@ -249,6 +272,7 @@ module knifefish_wait_limit_tb;
     int col_last;
     logic [3:0] flags;
     bit all_lost;
+    int dropped;
     realtime sent;
   } roi_t;
 
@@ -266,6 +290,7 @@ module knifefish_wait_limit_tb;
     roi.col_last = col_last;
     roi.flags = flags;
     roi.all_lost = all_lost;
+    roi.dropped = 0;
     send_packet('{8'h01, 8'(roi.tag), 8'(frame), 8'(row_first >> 8), 8'(row_first), 8'(row_last >> 8),
                   8'(row_last), 8'(col_first), 8'(col_last)}, not_before);
     roi.sent = last_byte_time;
@@ -374,7 +399,7 @@ module knifefish_wait_limit_tb;
       lost[row] = roi.all_lost;
     end
     model = roi_record(8'(roi.tag), 8'(roi.frame), roi.row_first, roi.row_last, roi.col_first, roi.col_last,
-                       frame_index, lost, roi.flags, 0);
+                       frame_index, lost, roi.flags, roi.dropped);
     records_checked++;
 
     lost_count = 0;
@@ -581,6 +606,176 @@ module knifefish_wait_limit_tb;
     finish_test();
   endtask
 
+  // The ROI on frame 1 reaches the head 5 us into frame 0, and frame 1 follows after a pause
+  // so that it ends LATE_FRAME_END_NS after the ROI. Where that is inside the limit the ROI is
+  // walked at the frame end. Where the limit comes first, the ROI is walked while frame 1 is
+  // written, so every row is lost, those already written too.
+  task automatic test_late_frame_end();
+    roi_t roi;
+    Record record;
+    realtime limit_ns;
+    realtime frame_end_after;
+    bit limit_first;
+    int writer_row;
+    frame_rows = '{ROWS};
+    start_chip();
+
+    wait_rows(0, 0);
+    send_roi("ROI on the late frame 1", 1, 672, 703, 0, 7, 4'b0000, 1'b0, roi, sof_time[0] + ROI_FIRST_BYTE_NS);
+    $display("%0.1f ns: last ROI byte %0.1f ns after the pix_sof of frame 0", $realtime, roi.sent - sof_time[0]);
+
+    // frame 1's last beat is taken LATE_FRAME_END_NS after the ROI
+    pixel_not_before = roi.sent + LATE_FRAME_END_NS - FRAME_NS + pix_period;
+    frame_rows.push_back(ROWS);
+
+    take_record(roi.name, LATE_FRAME_END_NS + 10000.0, record);
+    if (record == null) begin
+      return;
+    end
+    wait_rows(1, ROWS);
+
+    limit_ns = WAIT_LIMIT_CYCLES * core_period;
+    frame_end_after = frame_end_time[1] - roi.sent;
+    limit_first = limit_ns < frame_end_after;
+    if (limit_first) begin
+      $display("%0.1f ns: frame 1 ended %0.1f ns after the ROI, after the limit (%0.1f ns)", $realtime,
+               frame_end_after, limit_ns);
+    end else begin
+      $display("%0.1f ns: frame 1 ended %0.1f ns after the ROI, before the limit (%0.1f ns)", $realtime,
+               frame_end_after, limit_ns);
+    end
+    if (frame_end_after < WAIT_LIMIT_NS
+        || (frame_end_after > limit_ns - LIMIT_CLEARANCE_NS && frame_end_after < limit_ns + LIMIT_CLEARANCE_NS)) begin
+      fail($sformatf("frame 1 ended %0.1f ns after the ROI, outside the window of this run", frame_end_after));
+    end
+
+    if (limit_first) begin
+      roi.flags = FLAG_WAIT_LIMIT;
+      roi.all_lost = 1'b1;
+      if (record.start_time < roi.sent + limit_ns || record.start_time > roi.sent + limit_ns + ANSWER_NS) begin
+        fail($sformatf("record started %0.1f ns after the ROI, not at the limit", record.start_time - roi.sent));
+      end
+
+      // the walk must meet rows already written as well as rows to come
+      writer_row = int'((record.start_time - sof_time[1]) / (8.0 * pix_period));
+      $display("%0.1f ns: frame 1 was at row %0d when the record started", $realtime, writer_row);
+      if (writer_row <= roi.row_first || writer_row > roi.row_last) begin
+        fail($sformatf("frame 1 was at row %0d at the limit, outside the ROI", writer_row));
+      end
+    end else if (record.start_time < frame_end_time[1] || record.start_time > frame_end_time[1] + 5000.0) begin
+      fail($sformatf("record started %0.1f ns after frame 1 ended", record.start_time - frame_end_time[1]));
+    end
+    check_record(roi, record, 1);
+    finish_test();
+  endtask
+
+  // The stream and pix_clk stop a given number of rising edges after the last beat of frame 0.
+  // Two end the frame and its waiting ROI gets its data. With fewer the frame never ends in the
+  // core, and the ROI comes back at the limit with every row lost.
+  task automatic test_trailing_edges(int edges);
+    roi_t roi;
+    Record record;
+    realtime limit_ns;
+    bit frame_ends;
+    frame_ends = edges >= 2;
+    frame_rows = '{ROWS};
+    stop_at_end = 1'b1;
+    trailing_edges = edges;
+    start_chip();
+
+    wait_rows(0, 0);
+    send_roi("ROI on the last frame", 0, ROWS - 32, ROWS - 1, 0, COLUMNS - 1, frame_ends ? 4'b0000 : FLAG_WAIT_LIMIT,
+             !frame_ends, roi, sof_time[0] + ROI_FIRST_BYTE_NS);
+
+    limit_ns = WAIT_LIMIT_CYCLES * core_period;
+    take_record(roi.name, limit_ns + 10000.0, record);
+    if (record == null) begin
+      return;
+    end
+    $display("%0.1f ns: record %0.1f ns after the last beat and %0.1f ns after the ROI", $realtime,
+             record.start_time - frame_end_time[0], record.start_time - roi.sent);
+    if (stream_stop_time == 0 || stream_stop_time > record.start_time) begin
+      fail("the pixel stream had not stopped when the record started");
+    end
+    if (frame_ends && record.start_time > stream_stop_time + 5000.0) begin
+      fail($sformatf("record started %0.1f ns after the last pix_clk edge", record.start_time - stream_stop_time));
+    end
+    if (!frame_ends
+        && (record.start_time < roi.sent + limit_ns || record.start_time > roi.sent + limit_ns + ANSWER_NS)) begin
+      fail($sformatf("record started %0.1f ns after the ROI, not at the limit", record.start_time - roi.sent));
+    end
+    check_record(roi, record, 0);
+    finish_test();
+  endtask
+
+  // The stream and pix_clk stop halfway through frame 0 and a full queue of ROIs for it
+  // follows, with one more that is dropped. Each ROI's limit runs from when it reaches the
+  // head, so the records come one limit apart.
+  task automatic test_queue_drain();
+    roi_t rois [QUEUE_DEPTH];
+    roi_t extra;
+    Record record;
+    realtime limit_ns;
+    realtime previous_start;
+    realtime gap;
+    realtime shortest_gap;
+    realtime longest_gap;
+    realtime drain_ns;
+    frame_rows = '{ROWS / 2};
+    stop_at_end = 1'b1;
+    start_chip();
+
+    while (stream_stop_time == 0) begin
+      @(posedge link_clk);
+    end
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      send_roi($sformatf("queued ROI %0d", index + 1), 0, 18 * index, 18 * index + 1, 8, 15, FLAG_WAIT_LIMIT, 1'b1,
+               rois[index]);
+    end
+
+    // The waiting head still counts among the 40, so this ROI is dropped and counted in the
+    // header of the first record.
+    send_roi("ROI at a full queue", 0, 0, 0, 0, 0, 4'b0000, 1'b0, extra);
+    rois[0].dropped = 1;
+
+    limit_ns = WAIT_LIMIT_CYCLES * core_period;
+    shortest_gap = 1.0e12;
+    longest_gap = 0;
+    for (int index = 0; index < QUEUE_DEPTH; index++) begin
+      take_record(rois[index].name, limit_ns + ANSWER_NS + 10000.0, record);
+      if (record == null) begin
+        return;
+      end
+      if (index == 0) begin
+        if (record.start_time < rois[0].sent + limit_ns
+            || record.start_time > rois[0].sent + limit_ns + ANSWER_NS) begin
+          fail($sformatf("%s: record started %0.1f ns after the ROI, not at the limit", rois[0].name,
+                         record.start_time - rois[0].sent));
+        end
+      end else begin
+        gap = record.start_time - previous_start;
+        shortest_gap = gap < shortest_gap ? gap : shortest_gap;
+        longest_gap = gap > longest_gap ? gap : longest_gap;
+        if (gap < limit_ns - WAIT_TOLERANCE_CYCLES * core_period || gap > limit_ns + DRAIN_MARGIN_NS) begin
+          fail($sformatf("%s: record %0.1f ns after the one before, not within %0.1f ns of the limit (%0.1f ns)",
+                         rois[index].name, gap, DRAIN_MARGIN_NS, limit_ns));
+        end
+      end
+      check_record(rois[index], record, 0);
+      previous_start = record.start_time;
+    end
+
+    // the first answer time, then one limit and the margin for each ROI
+    drain_ns = record.end_time - rois[0].sent;
+    $display("%0.1f ns: queue drained %0.1f us after its first ROI, records %0.1f to %0.1f ns apart", $realtime,
+             drain_ns / 1000.0, shortest_gap, longest_gap);
+    if (drain_ns > ANSWER_NS + QUEUE_DEPTH * (limit_ns + DRAIN_MARGIN_NS)) begin
+      fail($sformatf("the queue took %0.1f us to drain, more than %0.1f us", drain_ns / 1000.0,
+                     (ANSWER_NS + QUEUE_DEPTH * (limit_ns + DRAIN_MARGIN_NS)) / 1000.0));
+    end
+    finish_test();
+  endtask
+
   // dispatch and watchdog
 
   initial begin
@@ -589,6 +784,9 @@ module knifefish_wait_limit_tb;
     case (test_name)
       "frame_end": watchdog_ns = 160000.0;
       "stream_stopped": watchdog_ns = 180000.0;
+      "late_frame_end": watchdog_ns = 180000.0;
+      "two_trailing_edges", "one_trailing_edge", "no_trailing_edge": watchdog_ns = 180000.0;
+      "queue_drain": watchdog_ns = 5700000.0;
       default: watchdog_ns = 1000.0;
     endcase
     fork
@@ -601,6 +799,11 @@ module knifefish_wait_limit_tb;
     case (test_name)
       "frame_end": test_frame_end();
       "stream_stopped": test_stream_stopped();
+      "late_frame_end": test_late_frame_end();
+      "two_trailing_edges": test_trailing_edges(2);
+      "one_trailing_edge": test_trailing_edges(1);
+      "no_trailing_edge": test_trailing_edges(0);
+      "queue_drain": test_queue_drain();
       default: begin
         $display("BENCH FAIL unknown test %s", test_name);
         $finish;
