@@ -313,8 +313,11 @@ core cycles before it was built. L1 was found by the locked testbench at 7.5 ns.
      - Both documents give the count and its time at each grade. A frame that ends within
        two frame periods of the wait's start is always walked without the flag, and for a
        frame that ends later within the count the outcome depends on the grade.
-     - not covered by a test: no bench run places a frame end between two frame periods
-       and the count
+     - ``knifefish_wait_limit_tb`` run ``late_frame_end``: frame 1 ends 129.5 us after its
+       ROI. At 120 MHz the record starts 0.19 us after the frame end without the flag and
+       with all 32 rows held. At 133.3 MHz it starts 123.2 us after the ROI with the flag
+       and all 32 rows lost, with frame 1 at row 689. tests/cases/wait_limit_last_started.patch
+       fails it at 120 MHz.
    * - W4
      - The last word of a frame needs pix_clk edges after its last beat. If pix_clk stops
        on the last beat, or one edge later, the frame never ends in the core, and an ROI
@@ -322,8 +325,14 @@ core cycles before it was built. L1 was found by the locked testbench at 7.5 ns.
      - medium
      - The interface manual states that two pix_clk edges must follow the last beat of a
        frame.
-     - not covered by a test in the repository: a variant of ``knifefish_wait_limit_tb``
-       showed that two trailing edges end the frame and fewer do not
+     - ``knifefish_wait_limit_tb`` runs ``two_trailing_edges``, ``one_trailing_edge`` and
+       ``no_trailing_edge`` at both grades. With two edges the record starts 0.2 us after
+       the last beat with every row held. With one or none it comes with the flag and
+       every row lost, 136.9 us after the ROI at 120 MHz and 123.2 us at 133.3 MHz.
+       tests/cases/wait_limit_input_stage.patch (three edges needed) fails
+       ``two_trailing_edges``, wait_limit_entry_unregistered.patch (one edge ends a frame)
+       fails ``one_trailing_edge``, and wait_limit_last_word_early.patch fails
+       ``no_trailing_edge``.
    * - W5
      - The interface manual said that after the limit every row that the store does not
        hold is lost. By the validity rule every read of a frame still being written is
@@ -367,7 +376,12 @@ core cycles before it was built. L1 was found by the locked testbench at 7.5 ns.
        time is required for ROIs behind the head.
      - none
      - Sound.
-     - not covered by a test: no bench run fills the queue behind a stopped stream
+     - ``knifefish_wait_limit_tb`` run ``queue_drain``: 40 ROIs behind a stream stopped in
+       mid-frame, and a 41st that is dropped and counted in the first header. Every record
+       has the flag and its rows lost. At 133.3 MHz the records start 123.02 to 123.04 us
+       apart and the queue drains in 4.922 ms. At 120 MHz the figures are 136.70 to
+       136.72 us and 5.469 ms. tests/cases/wait_limit_count_kept.patch and
+       wait_limit_queue_depth_32.patch fail it.
    * - L1
      - At 7.5 ns the locked testbench's ``link_reset`` run saw a rising beat alone with data
        a5f0 that was no marker. The link soft reset asserted asynchronously and cleared
