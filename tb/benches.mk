@@ -38,7 +38,8 @@ BENCH_RTL = $(addprefix $$root/,$(BENCH_DESIGN))
 
 # Every test of $(1) at every core period, as sign-off runs it with +period_ns last. A run
 # passes only when its last line, Verilator's own report aside, is BENCH PASS. $$failed
-# counts the others.
+# counts the others. With $$first_failure set, the runs stop at the first that fails, which is
+# all that a failing case needs.
 BENCH_RUNS = failed=0; \
   for period in $(BENCH_PERIODS); do \
     for test in $(1); do \
@@ -50,6 +51,7 @@ BENCH_RUNS = failed=0; \
         verdict=FAIL; failed=$$((failed + 1)); \
       fi; \
       echo "$$test at $$period ns: $$verdict, $$(grep -o 'finish at [^;]*; walltime [0-9.]* s' $$log)"; \
+      if [ -n "$$first_failure" ] && [ $$failed -ne 0 ]; then break 2; fi; \
     done; \
   done
 
@@ -70,7 +72,7 @@ define bench_cases
 	  work=$(BENCH_WORK)/test/$(3)/$$(basename $$case .patch); root=$$work/src; \
 	  $(BENCH_CASE_TREE) && \
 	  $(call BENCH_BUILD,$(1),$(BENCH_RTL)) || exit 1; \
-	  $(call BENCH_RUNS,$(2)) > $$work/runs.txt; \
+	  first_failure=1; $(call BENCH_RUNS,$(2)) > $$work/runs.txt; \
 	  if [ $$failed -eq 0 ]; then \
 	    cat $$work/runs.txt; echo "$$case: passed the bench but must fail"; exit 1; \
 	  else \
