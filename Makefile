@@ -249,9 +249,9 @@ ci-function:
 	$(MAKE) mbist-faults
 	$(MAKE) test-mbist-faults
 	$(MAKE) status-bench
-	$(MAKE) test-status-bench
+	$(MAKE) -j3 --output-sync=target test-status-bench
 	$(MAKE) wait-limit-bench
-	$(MAKE) test-wait-limit-bench
+	$(MAKE) -j3 --output-sync=target test-wait-limit-bench
 
 ci-flow:
 	$(MAKE) place

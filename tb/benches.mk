@@ -66,32 +66,37 @@ define bench_target
 endef
 
 # Every case is a bug patched into a copy of the sources and must fail a run. A case that does
-# not apply or build stops the target instead of counting as a failure.
-define bench_cases
-	@for case in $(4); do \
-	  work=$(BENCH_WORK)/test/$(3)/$$(basename $$case .patch); root=$$work/src; \
-	  $(BENCH_CASE_TREE) && \
-	  $(call BENCH_BUILD,$(1),$(BENCH_RTL)) || exit 1; \
-	  first_failure=1; $(call BENCH_RUNS,$(2)) > $$work/runs.txt; \
-	  if [ $$failed -eq 0 ]; then \
-	    cat $$work/runs.txt; echo "$$case: passed the bench but must fail"; exit 1; \
-	  else \
-	    echo "$$case: fails as it must"; grep -h 'FAIL' $$work/runs.txt; $(BENCH_ERRORS); \
-	  fi; \
-	done
+# not apply or build stops the target instead of counting as a failure. Each case is a target
+# of its own, so that make -j builds several at once.
+define bench_case
+	@work=$(BENCH_WORK)/test/$(3)/$$(basename $(4) .patch); root=$$work/src; case=$(4); \
+	$(BENCH_CASE_TREE) && \
+	$(call BENCH_BUILD,$(1),$(BENCH_RTL)) || exit 1; \
+	first_failure=1; $(call BENCH_RUNS,$(2)) > $$work/runs.txt; \
+	if [ $$failed -eq 0 ]; then \
+	  cat $$work/runs.txt; echo "$$case: passed the bench but must fail"; exit 1; \
+	else \
+	  echo "$$case: fails as it must"; grep -h 'FAIL' $$work/runs.txt; $(BENCH_ERRORS); \
+	fi
 endef
 
 status-bench: $(BENCH_WORK)/kit_cells.v
 	$(call bench_target,knifefish_status_tb,$(STATUS_BENCH_TESTS),status)
 
-test-status-bench: $(BENCH_WORK)/kit_cells.v
-	$(call bench_cases,knifefish_status_tb,$(STATUS_BENCH_TESTS),status,$(STATUS_BENCH_CASES))
+STATUS_CASE_TARGETS = $(patsubst tests/cases/%.patch,bench-case-%,$(STATUS_BENCH_CASES))
+.PHONY: $(STATUS_CASE_TARGETS)
+test-status-bench: $(STATUS_CASE_TARGETS)
+$(STATUS_CASE_TARGETS): bench-case-%: $(BENCH_WORK)/kit_cells.v
+	$(call bench_case,knifefish_status_tb,$(STATUS_BENCH_TESTS),status,tests/cases/$*.patch)
 
 wait-limit-bench: $(BENCH_WORK)/kit_cells.v
 	$(call bench_target,knifefish_wait_limit_tb,$(WAIT_LIMIT_BENCH_TESTS),wait_limit)
 
-test-wait-limit-bench: $(BENCH_WORK)/kit_cells.v
-	$(call bench_cases,knifefish_wait_limit_tb,$(WAIT_LIMIT_BENCH_TESTS),wait_limit,$(WAIT_LIMIT_BENCH_CASES))
+WAIT_LIMIT_CASE_TARGETS = $(patsubst tests/cases/%.patch,bench-case-%,$(WAIT_LIMIT_BENCH_CASES))
+.PHONY: $(WAIT_LIMIT_CASE_TARGETS)
+test-wait-limit-bench: $(WAIT_LIMIT_CASE_TARGETS)
+$(WAIT_LIMIT_CASE_TARGETS): bench-case-%: $(BENCH_WORK)/kit_cells.v
+	$(call bench_case,knifefish_wait_limit_tb,$(WAIT_LIMIT_BENCH_TESTS),wait_limit,tests/cases/$*.patch)
 
 # The STATUS runs on a final netlist in place of the RTL, with the kit's cells from Liberty. The
 # pads' inout pin on a top-level input and the tie cells shared by pins are errors that the
