@@ -351,13 +351,15 @@ foreach cell [get_cells -filter "ref_name == $floorplan(macro_master)" *] {
 if {[llength $macros] == 0} {
   fail "no $floorplan(macro_master) in $database"
 }
-emit "bank paths: grant to A_MEN and read from A_DOUT, clock insertion late at launch and early at capture"
+emit "bank paths: grant from a register to A_MEN in func and read from A_DOUT, clock insertion late at launch and early at capture"
 emit [format "%4s %-7s %8s %7s %7s  %-46s | %-7s %8s %7s %7s  %s" bank mode grant launch A_CLK start \
   mode read A_CLK capture end]
 set grant_lines {}
 foreach macro [lsort -integer -index 0 $macros] {
   lassign $macro bank name
-  set grant [worst_path $modes [list -to [get_pins $name/A_MEN]]]
+  # The grant is judged in func from the row-age registers. In capture mode rst_n reaches
+  # A_MEN from its port and was the worst path of six banks, which hid their grant.
+  set grant [worst_path {func} [list -from [all_registers -edge_triggered] -to [get_pins $name/A_MEN]]]
   set read [worst_path $modes [list -from [get_pins $name/A_CLK]]]
   if {$grant eq "" || $read eq ""} {
     fail "bank $bank: no core_clk path to A_MEN or from A_DOUT"
