@@ -411,6 +411,16 @@ on the placed design. Area is standard cells and macros over the core.
      - 0
      - 51.48%
      - `release runs of release 1.4 <r36_release_runs.rst>`_
+   * - R38
+     - 2ec7930
+     - ``make signoff`` in a fresh clone, release 1.4's clean run: exit 0 in 254 min, SIGNOFF OPEN under knifefish and knifefish-133 on the 'tool:' rows, 28 passed each, recorded; every project script passed
+     - +0.545 (8.333 ns), +0.315 (7.5 ns)
+     - 0
+     - +0.094 (fast)
+     - 0
+     - 0
+     - 51.48%
+     - `clean run of release 1.4 <r38_release_clean_run.rst>`_
    * - B03
      - 1c3e35d
      - the gating bench and its bad inputs, Verilator; sign-off lock, design, bench, coverage, mutants
