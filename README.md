@@ -12,20 +12,17 @@ scan in eight chains, March SS memory BIST on all twelve macros, and an IEEE 114
 
 The design is not signed off. Release 1.4 is a full build of the flow at the 133.3 MHz
 period (7.5 ns), signed by `make signoff` under `knifefish` (120 MHz) and `knifefish-133`
-(133.3 MHz). Its clean run R35 ([record](runs/r35_release_clean_run.rst)) is `make
-signoff` in a fresh clone of commit 5da7a75 with an empty build folder. The flow reached
-the GDS in 66 minutes of stage time (final database sha256 d6059efc9c1a), and both
-sign-offs ended SIGNOFF OPEN with 28 checks passed, open only on the bond pad rows below.
-Both are recorded in `runs/signoff.csv`. The target itself exited with an error after
-7,329 s, because its path-classes step handed the core period to a sub-make, which then
-began to rebuild the flow from detailed placement. The rebuild was stopped before it
-reached the final database, the step was fixed in 444123a, and the steps that had not run
-(path classes and power at both grades) were run afterwards from 9e7b467 on R35's build.
-As in every release, the slew rows of the 19 output bond pad pins stand open in
-[signoff/pending](signoff/pending) as limits of the command ('tool:' rows), now for both
-configurations, and the project's own `make bondpad-slew` stands in for them.
+(133.3 MHz). Its clean run R38 ([record](runs/r38_release_clean_run.rst)) is `make
+signoff` in a fresh clone of commit 2ec7930 with an empty build folder, which ended with
+exit 0 after 254 minutes. The flow reached the GDS in 126 minutes of stage time (final
+database sha256 72a150ced6fa), both sign-offs ended SIGNOFF OPEN with 28 checks passed,
+open only on the bond pad rows below, and every project script passed. Both sign-offs are
+recorded in `runs/signoff.csv`. As in every release, the slew rows of the 19 output bond
+pad pins stand open in [signoff/pending](signoff/pending) as limits of the command ('tool:'
+rows), for both configurations, and the project's own `make bondpad-slew` stands in for
+them.
 
-The picture is the routed chip of R35 (6,761 x 1,587 um): seal ring, pad ring with the
+The picture is the routed chip of R38 (6,761 x 1,587 um): seal ring, pad ring with the
 pixel bus on the south edge and the link buses on the north, core supply pads spread along
 both long edges, the two macro rows with their pin edges facing the central channel, and
 the logic in the channel.
@@ -38,7 +35,7 @@ the logic in the channel.
 | 1.1 | 1c3e35d | [R19](runs/r19_release_clean_run.rst) | [R21](runs/r21_release_run.rst) ([R20](runs/r20_release_run.rst) failed its record check) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.70 mW |
 | 1.2 | 022c4bc | [R24](runs/r24_release_clean_run.rst) ([R23](runs/r24_release_clean_run.rst) at 1b130ca stopped in a project script) | [R25](runs/r25_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.49 mW |
 | 1.3 | f0108ab | [R30](runs/r30_release_clean_run.rst) ([R27](runs/r30_release_clean_run.rst) at be847a2 failed two project targets, [R28](runs/r30_release_clean_run.rst) at bb7a7c7 was stopped) | [R29](runs/r29_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.49 mW |
-| 1.4 | 5da7a75 | [R35](runs/r35_release_clean_run.rst) ([R34](runs/r34_first_133_build.rst) at 9d88200, not recorded) | [R36 and R37](runs/r36_release_runs.rst) at 9e7b467, on R35's build | SIGNOFF OPEN under both configurations on their two 'tool:' rows each; the release runs fail on them | 27.77 mW |
+| 1.4 | 2ec7930 | [R38](runs/r38_release_clean_run.rst) ([R35](runs/r35_release_clean_run.rst) at 5da7a75 stopped in a project script, [R34](runs/r34_first_133_build.rst) at 9d88200, not recorded) | R39 and R40 on R38's build (see its record) | SIGNOFF OPEN under both configurations on their two 'tool:' rows each; the release runs fail on them | 27.77 mW |
 
 A release is the design at its commit, rebuilt from an empty folder in a fresh clone of
 that commit. Releases 1.0 to 1.3 are each rebuilt from their own commit with the targets
@@ -59,9 +56,12 @@ Release 1.4 is built by `make signoff` in a fresh clone of its commit with an em
 `signoff/knifefish.toml` and `signoff/knifefish-133.toml`, each with `--record` so that
 `runs/signoff.csv` holds a row set for `knifefish` and one for `knifefish-133`, and runs the
 project's scripts on the final layout (`make signoff-scripts`). `make views` and `make
-views-check` then write and read back its views. At 5da7a75 the path-classes step of the
-target rebuilds the flow, as it did in R35, so a rebuild of release 1.4 takes the targets
-of 444123a or later. The design files of 9e7b467 are those of 5da7a75.
+views-check` then write and read back its views. Release 1.4 is commit 2ec7930. Later
+commits change no file of `rtl/`, `flow/`, the design files or the sign-off configurations,
+and add runs to the wait-limit bench of `make wait-limit-bench`. R38's final database
+differs from R35's, built from the same flow inputs on another machine, by one flop's drive
+strength and a few routes, so a rebuild is not bit for bit across machines; its figures
+stay within a few picoseconds.
 
 The sign-off lock, which fixes the limits files and the pending list, now also holds
 `signoff/knifefish-133.limits.toml`. Commits before 9d88200 lack that file, so release 1.0,
@@ -118,15 +118,15 @@ both grades. It changes the following against release 1.3:
   `link_reset` run at 7.5 ns).
 - The clock tree stage no longer leaves the repair buffer in front of a removed chain-head
   inverter (release 1.2's and 1.3's `wire17439`, which drove nothing), and `make
-  check-dangling` fails on any cell whose outputs drive nothing. R35's final database passes
-  it (0 of 42,805 cells).
+  check-dangling` fails on any cell whose outputs drive nothing. R38's final database passes
+  it (0 of 42,802 cells).
 - The observation folds of the macro inputs are mapped on their own in synthesis, and after
   each repair every fold input that sits on another branch of a macro input's buffer tree
   moves behind a buffer on the net of the pin itself (`flow/macro_taps.tcl`). `make
-  check-macro-taps` traces all 912 functional macro inputs, and on R35's final database it
+  check-macro-taps` traces all 912 functional macro inputs, and on R38's final database it
   finds none unobserved.
 - A port register that the tree builder hangs on a branch net above the leaves gets a leaf
-  buffer of its own. R35's link_clk port skew is 0.334 ns at slow, where R34 missed the
+  buffer of its own. R38's link_clk port skew is 0.329 ns at slow, where R34 missed the
   0.6 ns limit with 0.718 ns.
 
 The constraints of func, capture and bist read the core period from CORE_PERIOD. The flow
@@ -146,39 +146,39 @@ L1.
 
 ## Targets
 
-Figures name the run that made them (see [runs](runs/README.rst)). They are those of R35,
+Figures name the run that made them (see [runs](runs/README.rst)). They are those of R38,
 the clean run of release 1.4, with the project's scripts of its `make signoff` on the final
-layout. Path classes and the power of both heavy loads were run after the target on R35's
-build, as its record gives. Timing is at the slow corner with a 5% derate unless a corner
+layout. The bank grant rows come from `make path-classes` of ac4cae8 on R38's database,
+after the target. Timing is at the slow corner with a 5% derate unless a corner
 is named. Both grades sign the same layout, so the cells without a grade hold for both.
 
 | target | specification | 120 MHz (`knifefish`) | 133.3 MHz (`knifefish-133`) | run |
 |---|---|---|---|---|
-| core clock | 8.333 ns with 0.25 ns setup uncertainty, or 7.5 ns with 0.225 ns; slow and fast corners, 5% OCV | +0.386 ns setup slack in func and bist, at fast on pix_data[5] to scan_head_5 (+0.546 ns at slow, on tdo); core_clk paths +1.139 ns at slow | +0.331 ns in func, capture and bist at slow (output_fifo head_entry[33] to framer map_bits[2]); +0.386 ns at fast | R35 |
-| read capture and bank grant | one cycle each, held with the clock arrivals of the specification's read and grant budgets | worst read capture +1.239 ns (bank 0), worst grant +1.645 ns (bank 11) | worst read capture +0.431 ns (bank 0), worst grant +0.837 ns (bank 11) | R35, `make path-classes` |
-| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | the same | R35 |
-| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner, setup +1.700 ns at slow (link_out_data[7]), hold +0.113 ns at fast (link_out_data[12]) | the same | R35 |
-| hold | 50 ps uncertainty, slow and fast | met in every mode, link output +0.113 ns at fast, elsewhere +0.096 ns at fast (bank 1's compare_delay[0] into the scan input of frame_writer write_data[30]) | the same | R35 |
-| port skew | sign-off's limits at slow: 0.5 ns of the mean for pix_clk, 0.6 ns for link_clk, 3 ns for tck | pix_clk 0.212 ns, link_clk 0.334 ns, tck 0.579 ns | the same | R35 |
-| clock pin slew | 150 ps at typical | 128 ps | the same | R35 |
-| core power at full readout | at most 28.0 mW at 120 MHz (release 1.1's 27.70 mW and the spares' leakage) and 31.0 mW at 133.3 MHz, typical, pads aside | 27.77 mW | 28.85 mW | R35, `make power-loads` |
-| power with BIST on all macros | at most 115 mW at 120 MHz and 127 mW at 133.3 MHz | 112.66 mW | 124.40 mW | R35 |
-| static IR drop | 1.6% at the heavier load | 0.28% at BIST (112.7 mW); readout 0.12% at 58.4 mW | 0.31% at BIST (124.4 mW); readout 0.13% at 59.5 mW | R35 |
-| cells | about 31,000 | 29,322 synthesized, 29,045 by sign-off's count, 8,580 registers (ROI_QUEUE_DEPTH 40), and 390 spare cells with 120 ties | the same netlist | R35 |
-| spare cells | 1 to 2% of the standard cells, every register within 350 um of a cluster | 390 (1.3%) in 30 clusters, none in use; reach 319.30 um (bank 9's read_data[22] to cluster 14) | the same | R35, `make check-spares` |
-| core utilization | 52% | 51.48% routed | the same | R35 |
-| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | the same | R35 |
-| scan chains | within 10 flops | 8 chains of 1,064 to 1,065 scan flops and a head; the shift simulation on the final netlist measured 1,065 and 1,066 shift cycles | the same | R35, `make scan-shift` |
-| observation of macro inputs | every functional macro input observed on the net of its pin | 0 of 912 inputs unobserved (R34, before the fix of a22dd87: 288; release 1.3: 261) | the same | R35, `make check-macro-taps` |
-| BIST | under 12,000 cycles | 11,322 (bench and final netlist, polled upper bound) | 11,313 | R35 |
-| extraction | 0.95 words per cycle | 0.9984 | 0.9983 | R35 |
-| link utilization | 90% | 98.83% | 98.85% | R35 |
-| layers | signals on Metal1 to Metal5 | met, port terminals included | the same | R35 |
-| DRC | clean | 0 markers; the kit's extra rules left out, as sign-off does above 10,000 cells | the same | R35 |
-| LVS | clean | passed (25 of 25 items) | the same | R35 |
-| equivalence | final netlist equal to RTL | proved (6 of 6 items) | the same | R35 |
-| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included | passed (24 of 24) at 7.5 ns | R35 |
-| coverage and mutants | 90% of lines and branches; the sign-off bars | 99.26% and 98.63% (97.9% and 97.7% by the pin-level bench alone); 30 of 30 and 18 of 20 mutants caught (28 of 30 by the pin-level bench alone; control survivors 96 and 104) | the same | R35 |
+| core clock | 8.333 ns with 0.25 ns setup uncertainty, or 7.5 ns with 0.225 ns; slow and fast corners, 5% OCV | +0.389 ns setup slack in func and bist, at fast on pix_data[5] to scan_head_5 (+0.545 ns at slow, on tdo); core_clk paths +1.123 ns at slow | +0.315 ns in func, capture and bist at slow (output_fifo head_entry[33] to framer map_bits[2]); +0.389 ns at fast | R38 |
+| read capture and bank grant | one cycle each, held with the clock arrivals of the specification's read and grant budgets | worst read capture +1.249 ns (bank 0), worst grant +1.630 ns (bank 11) | worst read capture +0.441 ns (bank 0), worst grant +0.822 ns (bank 11), each bank's grant taken in func from a register | R38, `make path-classes` |
+| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | the same | R38 |
+| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner, setup +1.730 ns at slow (link_out_data[7]), hold +0.112 ns at fast (link_out_data[12]) | the same | R38 |
+| hold | 50 ps uncertainty, slow and fast | met in every mode, link output +0.112 ns at fast, elsewhere +0.094 ns at fast (bank 1's compare_delay[0] into the scan input of frame_writer write_data[30]) | the same | R38 |
+| port skew | sign-off's limits at slow: 0.5 ns of the mean for pix_clk, 0.6 ns for link_clk, 3 ns for tck | pix_clk 0.219 ns, link_clk 0.329 ns, tck 0.580 ns | the same | R38 |
+| clock pin slew | 150 ps at typical | 128 ps | the same | R38 |
+| core power at full readout | at most 28.0 mW at 120 MHz (release 1.1's 27.70 mW and the spares' leakage) and 31.0 mW at 133.3 MHz, typical, pads aside | 27.77 mW | 28.84 mW | R38, `make power-loads` |
+| power with BIST on all macros | at most 115 mW at 120 MHz and 127 mW at 133.3 MHz | 112.65 mW | 124.39 mW | R38 |
+| static IR drop | 1.6% at the heavier load | 0.28% at BIST (112.7 mW); readout 0.12% at 58.4 mW | 0.31% at BIST (124.4 mW); readout 0.13% at 59.5 mW | R38 |
+| cells | about 31,000 | 29,322 synthesized, 29,045 by sign-off's count, 8,580 registers (ROI_QUEUE_DEPTH 40), and 390 spare cells with 120 ties | the same netlist | R38 |
+| spare cells | 1 to 2% of the standard cells, every register within 350 um of a cluster | 390 (1.3%) in 30 clusters, none in use; reach 319.30 um (bank 9's read_data[22] to cluster 14) | the same | R38, `make check-spares` |
+| core utilization | 52% | 51.48% routed | the same | R38 |
+| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | the same | R38 |
+| scan chains | within 10 flops | 8 chains of 1,064 to 1,065 scan flops and a head; the shift simulation on the final netlist measured 1,065 and 1,066 shift cycles | the same | R38, `make scan-shift` |
+| observation of macro inputs | every functional macro input observed on the net of its pin | 0 of 912 inputs unobserved (R34, before the fix of a22dd87: 288; release 1.3: 261) | the same | R38, `make check-macro-taps` |
+| BIST | under 12,000 cycles | 11,322 (bench and final netlist, polled upper bound) | 11,313 | R38 |
+| extraction | 0.95 words per cycle | 0.9984 | 0.9983 | R38 |
+| link utilization | 90% | 98.83% | 98.85% | R38 |
+| layers | signals on Metal1 to Metal5 | met, port terminals included | the same | R38 |
+| DRC | clean | 0 markers; the kit's extra rules left out, as sign-off does above 10,000 cells | the same | R38 |
+| LVS | clean | passed (25 of 25 items) | the same | R38 |
+| equivalence | final netlist equal to RTL | proved (6 of 6 items) | the same | R38 |
+| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included | passed (24 of 24) at 7.5 ns | R38 |
+| coverage and mutants | 90% of lines and branches; the sign-off bars | 99.26% and 98.63% (97.9% and 97.7% by the pin-level bench alone); 30 of 30 and 18 of 20 mutants caught (28 of 30 by the pin-level bench alone; control survivors 96 and 104) | the same | R38 |
 
 ## Use
 
@@ -237,11 +237,11 @@ period from `CORE_PERIOD` (7.5 by default, 8.333 for the 120 MHz grade).
 - [doc/pad_order.csv](doc/pad_order.csv): the pad order, generated by `scripts/pad_order.tcl`.
 - [doc/scan_chains.csv](doc/scan_chains.csv) and [doc/scan_chains.rst](doc/scan_chains.rst):
   the scan chain map, generated by `scripts/chain_map.tcl`. The committed map names the
-  database it was written from, R35's final database (sha256 d6059efc9c1a).
+  database it was written from, R38's final database (sha256 72a150ced6fa).
 - [doc/spare_cells.csv](doc/spare_cells.csv): the spare cell map (name, cell, centre,
   cluster, nearest unit, release that uses it), generated by `scripts/spare_map.tcl`. `make
   signoff` writes it again from the final database before the spare check. The committed
-  map is R35's, with no spare in use.
+  map is R38's, with no spare in use.
 - [runs/README.rst](runs/README.rst): the table of runs and their records.
 
 ## Open items
@@ -252,35 +252,31 @@ design:
 
 - Output bond pad slew at slow, and the same at typical, under `knifefish` and under
   `knifefish-133`. The 19 output bond pad pins are judged against the core's 1.0 ns slew
-  limit (R35 at both grades: tdo 1.988 ns and the link outputs 1.563 ns at slow, 1.064 and
+  limit (R38 at both grades: tdo 1.988 ns and the link outputs 1.563 ns at slow, 1.064 and
   1.026 ns at typical). They lie on the board-facing node of the output pads' pad pins,
   which are listed under [[timing.macro_pin]] and held to the pads' tables, but the command
   takes only macro and pad pins there, and the kit's bond pad is a cover cell (signoff
-  1.6d: "matches no macro or pad pin"; the rows were tried again with signoff 1.6d in R22
-  and R24, with the same answer). Every output pad of the kit, by its own tables at slow,
+  1.6d: "matches no macro or pad pin"; the rows were tried again with signoff 1.6d in R22,
+  R24 and R38, with the same answer). Every output pad of the kit, by its own tables at slow,
   has an edge slower than 1.0 ns into a board load of 2 pF (sg13g2_IOPadOut30mA falls in
   1.47 ns), so no choice of pad meets the core limit at that node. `make bondpad-slew`
-  stands in: each bond pad pin's slew is at most its pad pin's (R35: 1.563 against
+  stands in: each bond pad pin's slew is at most its pad pin's (R38: 1.563 against
   2.084 ns, tdo 1.988 against 2.651 ns at slow) and each pad works inside its own tables.
-  It passed on R19's, R24's and R35's layout, and its failing case (a 20 pF board) fails.
+  It passed on R19's, R24's, R35's and R38's layout, and its failing case (a 20 pF board) fails.
 
-Release 1.4 after R35:
+Release 1.4 after R38:
 
-- `make signoff` at 5da7a75 fails in its path-classes step, which rebuilds the flow (fixed
-  in 444123a). In R35 the steps from path classes on were therefore run afterwards from
-  9e7b467, and the intermediate databases from `3_place.odb` to `5_1_grt.odb` in its build
-  folder come from the stopped rebuild, not from the clean run.
-- `make views`, the scan observation simulation and the release runs are not part of `make
-  signoff`, and ran on R35's build after it. `make views-check` passed 72 of 72 checks,
-  `make scan-observe` 6 of 6, and the release runs R36 (`knifefish`) and R37
-  (`knifefish-133`) failed only on the bond pad rows, with their record checks passed
-  (23 of 23 each). The failing netlists of `make test-scan-shift` were not run on R35's
-  final database.
-- A clean `make signoff` at a commit with the fix (444123a or later) has not been run, so
-  no single run has yet built and signed release 1.4 with the target ending in success.
-  A local CI run in a fresh clone with an empty HOME passed at 288ace1 (884 s), after two
-  CI faults it found at 9e7b467 were fixed (the scan shift netlist's nets named like an
-  instance, and two benches built at once under `make -j2`).
+- `make views`, the scan observation simulation, the failing netlists of `make
+  test-scan-shift` and the release runs are not part of `make signoff`. They ran on R38's
+  build after it, with the results given in its record.
+- R35 at 5da7a75 stopped in its path-classes step, which handed the core period to a
+  sub-make and rebuilt the flow (fixed in 444123a). Its figures stand in its record, and
+  R38 replaces it as the clean run.
+- CI adds the wait-limit runs of review rows W3, W4 and W10 and six failing cases. A local
+  CI run at 1f547ae in a fresh clone with an empty HOME passed in 34 min 47 s beside R38's
+  sign-off, on a machine where R38's stages ran about 1.8 times slower than R35's. Each
+  bench case is now a make target of its own, and CI builds three at once (75ffe05), which
+  has not yet run in CI.
 - Coverage and mutants equal release 1.3's when counted alike ([B05](runs/b05_coverage_by_bench.rst)).
   Over every bench they are 99.26% of lines, 98.63% of branches and 30 of 30 mutants, and
   over the own testbench alone, which binds at a release, 97.9%, 97.7% and 28 of 30. The
@@ -307,20 +303,15 @@ Mutant survivors:
   and mutants at a release, and the locked bench masks STATUS bits 5 and 6. A mutant drawn
   in their logic would be caught at a release only where it changes another pin.
 
-Cases of the 133 MHz review that no test covers (doc/design_review.rst):
-
-- W3: for a frame that ends between two frame periods after the wait starts and the end of
-  the count, the record differs between the grades, and no bench run places a frame end in
-  that window.
-- W4: two pix_clk edges must follow the last beat of a frame for the frame to end in the
-  core. A variant of the wait-limit bench showed that two trailing edges end the frame and
-  fewer do not, but no test in the repository runs it.
-- W10: no bench run fills the queue behind a stopped stream, where the ROIs drain one wait
-  limit each (5.47 ms at 120 MHz, 4.92 ms at 133.3 MHz for 40 ROIs).
+Every case of the 133 MHz review has a test or a run (doc/design_review.rst). The runs of
+W3 (a frame end between two frame periods and the wait limit), W4 (trailing pix_clk edges)
+and W10 (a full queue behind a stopped stream, 5.469 ms at 120 MHz and 4.922 ms at 133.3
+MHz) are in `make wait-limit-bench` only, not in sign-off's extra bench, because sign-off
+repeats extra-bench runs for mutants and `queue_drain` alone takes about 15 s.
 
 Other weaknesses, which sign-off does not fail:
 
-- At 133.3 MHz BIST draws 124.40 mW (R35) against 127 mW, a margin of 2%, so a change that
+- At 133.3 MHz BIST draws 124.39 mW (R38) against 127 mW, a margin of 2%, so a change that
   adds clock or macro activity can reach the limit at that grade first.
 - The flow reads the kit's slow standard-cell Liberty (`sg13g2_stdcell_slow_1p08V_125C.lib`,
   revision 0.1.4), and sign-off reads the platform's copy in OpenROAD-flow-scripts
@@ -331,10 +322,10 @@ Other weaknesses, which sign-off does not fail:
 - The BIST observation parity path (bank observation flip-flops to
   `u_core.u_mbist.observe_sampled_reg`) is timed only in capture mode, which the ECO
   rounds do not repair, so its slack follows placement. With the tree builder's own tree
-  (R22) it missed by 0.029 ns at slow; R24, R34 and R35 meet it.
+  (R22) it missed by 0.029 ns at slow; R24, R34, R35 and R38 meet it.
 - The leaves of the gated clock branches are sg13g2_buf_8, not the plan's sg13g2_buf_4,
   because the tree builder's leaf buffer applies only to the nets it clusters.
-- The worst register lies 319.30 um from a spare cluster against the plan's 350 um (R35,
+- The worst register lies 319.30 um from a spare cluster against the plan's 350 um (R38,
   343 um in release 1.3), so a placement change can break the spare check's reach.
 - Pixel input registers on port paths keep their tree net, since the flow's ECO rounds do
   not buffer registers on port paths.
