@@ -10,12 +10,12 @@ under "Hand-off views".
 
 The design is not signed off. Release 1.4 is a new layout in every layer, built by the
 flow at the 133.3 MHz period and signed at two core speed grades. The figures in these
-notes are those of its clean run R35, ``make signoff`` in a fresh clone of commit 5da7a75
-(final database sha256 d6059efc9c1a). Both sign-offs of R35 ended SIGNOFF OPEN with 28
+notes are those of its clean run R38, ``make signoff`` in a fresh clone of commit 2ec7930
+(final database sha256 72a150ced6fa). Both sign-offs of R38 ended SIGNOFF OPEN with 28
 checks passed, open only on the bond pad slew rows that stand open in every release (see
-"Open items"), and both were recorded. The power of the readout load at each grade was
-measured after the target on R35's build, and the views were built and read back there as
-well. Each figure names the run that made it.
+"Open items"), and both were recorded. The same target measured the power of the readout
+load at each grade, and the views were built and read back on R38's build after it. Each
+figure names the run that made it.
 
 Speed grades
 ------------
@@ -214,7 +214,7 @@ reset through a synchronizer in its own clock, so the clocks must run for a rele
 effect. A soft reset is started by a write of SOFT_RESET on the link, which gets no reply,
 and lasts 32 core cycles. No port accepts a transfer while the logic behind it is in reset.
 The interface manual (Knifefish-DHP interface, section "Resets") gives the full effect of
-each reset at the pins. The bench runs in the table pass under both configurations (R35).
+each reset at the pins. The bench runs in the table pass under both configurations (R38).
 
 .. list-table::
    :header-rows: 1
@@ -299,15 +299,15 @@ of 3% of the core period and 50 ps for hold.
      - run
    * - setup and hold in every mode, at each grade
      - met at every corner (sign-off's slack check, 78 of 78 items under each configuration)
-     - R35
+     - R38
    * - port register skew from the mean, slow, over sign-off's port registers (for
        link_clk the 9 input registers; the output stages are judged by the DDR data checks)
-     - pix_clk 0.212 ns and link_clk 0.334 ns against 0.5 and 0.6 ns, tck 0.579 ns
-     - R35
+     - pix_clk 0.219 ns and link_clk 0.329 ns against 0.5 and 0.6 ns, tck 0.580 ns
+     - R38
    * - data checks at the DDR output multiplexers, 36 in each mode (``make ddr-checks``)
-     - func, capture and bist setup 7.376 ns at slow, shift setup 16.776 ns at slow, hold
+     - func, capture and bist setup 7.377 ns at slow, shift setup 16.777 ns at slow, hold
        0.237 ns at fast in every mode
-     - R35
+     - R38
 
 .. list-table:: Worst slack of each mode over the whole chip (ns)
    :header-rows: 1
@@ -317,26 +317,26 @@ of 3% of the core period and 50 ps for hold.
      - setup at slow, typical, fast, 133.3 MHz
      - hold at slow, typical, fast, both grades
    * - func and bist
-     - 0.546, 0.439, 0.386
-     - 0.331, 0.439, 0.386
-     - 0.273, 0.160, 0.096
+     - 0.545, 0.444, 0.389
+     - 0.315, 0.444, 0.389
+     - 0.225, 0.146, 0.094
    * - capture
-     - 0.546, 0.939, 0.886
-     - 0.331, 0.939, 0.886
-     - 0.273, 0.160, 0.096
+     - 0.545, 0.944, 0.889
+     - 0.315, 0.944, 0.889
+     - 0.225, 0.146, 0.094
    * - shift
-     - 0.546, 3.039, 2.986
-     - 0.546, 3.039, 2.986
-     - 0.286, 0.172, 0.096
+     - 0.545, 3.044, 2.989
+     - 0.545, 3.044, 2.989
+     - 0.225, 0.146, 0.094
 
-The slacks above and the port slacks below are those of R35's sign-off timing, on
+The slacks above and the port slacks below are those of R38's sign-off timing, on
 sign-off's own extraction of the final database with 5% OCV, and include the port paths.
 The core_clk paths set the setup slack at slow at 133.3 MHz (u_core.u_output_fifo
-head_entry[33] into u_core.u_framer map_bits[2]). At 120 MHz they keep 1.139 ns, and tdo
+head_entry[33] into u_core.u_framer map_bits[2]). At 120 MHz they keep 1.123 ns, and tdo
 and the pixel inputs at the scan heads set the figure. func and bist take the same port
 budgets and give the same port slacks, which are equal at both grades.
 
-.. list-table:: Port slacks in func and bist, R35 sign-off, both grades (ns)
+.. list-table:: Port slacks in func and bist, R38 sign-off, both grades (ns)
    :header-rows: 1
 
    * - corner
@@ -345,28 +345,28 @@ budgets and give the same port slacks, which are equal at both grades.
      - link outputs setup, hold
      - tdo setup
    * - slow
-     - 0.552
-     - 5.873
-     - 1.700, 0.851
-     - 0.546
+     - 0.559
+     - 5.868
+     - 1.730, 0.848
+     - 0.545
    * - typical
-     - 0.439
-     - 7.217
-     - 3.101, 0.342
-     - 3.045
+     - 0.444
+     - 7.212
+     - 3.104, 0.341
+     - 3.044
    * - fast
-     - 0.386
-     - 7.958
-     - 3.813, 0.113
-     - 4.318
+     - 0.389
+     - 7.955
+     - 3.816, 0.112
+     - 4.317
 
 The worst pixel input setup is at a scan chain head (pix_data[5] to scan_head_5), on the
 falling edge of pix_clk, and at the typical and fast corners it is also the worst setup
 path of the chip. The worst link output hold is link_out_data[12] at the fast corner.
 Sign-off's reports list five paths a clock, which hold no input hold path, so the input
 hold slacks are not given here. Sign-off's hold check passed on every endpoint. In shift
-the scan outputs on link_out_data[7:0] keep 0.244 ns of hold at fast (link_out_data[6])
-against link_out_clk at its pad (R35). Two delay cells (``sg13g2_dlygate4sd3_1``) between
+the scan outputs on link_out_data[7:0] keep 0.243 ns of hold at fast (link_out_data[6])
+against link_out_clk at its pad (R38). Two delay cells (``sg13g2_dlygate4sd3_1``) between
 each chain's last flip-flop and its scan-out gate, added on the routed database, give that
 hold. The strobe point is given in the test-mode description (Knifefish-DHP test modes,
 section "Shift").
@@ -374,8 +374,9 @@ section "Shift").
 The Liberty views give the delays below at the board load of 5 pF. The forwarded clock has
 edge arcs from link_clk like the data, so a module's timing takes the data against
 link_out_clk from the two delays. They are those of abstract timing models, and so
-estimates of the flat timing. No clock in these arcs changes with the grade. The table is
-release 1.4's (``make views-check`` on R35's build).
+estimates of the flat timing. No clock in these arcs changes with the grade. The table
+gives the views of R35's build as read by ``make views-check``. R38 was built from the same
+flow inputs, and on the views of its build the delays are @@VIEWS@@.
 
 .. list-table::
    :header-rows: 1
@@ -417,40 +418,40 @@ checks once for each load, and ``make signoff`` runs it under both configuration
      - run
    * - BIST on all twelve macros
      - 120 MHz
-     - 112.66 mW
+     - 112.65 mW
      - 3.66 mW
      - VDD 0.26%, VSS 0.28% (3.31 mV)
-     - R35
+     - R38
    * - BIST on all twelve macros
      - 133.3 MHz
-     - 124.40 mW
+     - 124.39 mW
      - 3.66 mW
      - VDD 0.29%, VSS 0.31% (3.66 mV)
-     - R35
+     - R38
    * - full readout with extraction at link rate
      - 120 MHz
      - 58.42 mW (core 27.77 mW)
      - 30.65 mW
      - VDD 0.12%, VSS 0.12% (1.44 mV)
-     - R35
+     - R38
    * - full readout with extraction at link rate
      - 133.3 MHz
-     - 59.51 mW (core 28.85 mW)
+     - 59.50 mW (core 28.84 mW)
      - 30.66 mW
      - VDD 0.12%, VSS 0.13% (1.51 mV)
-     - R35
+     - R38
 
 Release 1.4 holds the core at full readout, pads aside, to 28.0 mW at 120 MHz and
 31.0 mW at 133.3 MHz, and the chip with BIST on all macros to 115 mW and 127 mW. The
-readout rows come from ``make power-loads`` under each configuration, run on R35's build
-after its ``make signoff``.
+readout rows come from ``make power-loads`` under each configuration, which R38's ``make
+signoff`` runs among its project scripts.
 
 BIST is the heavier load, and it is heaviest at 133.3 MHz. The specification allows 2% per
 rail at 1.25 times that load, which is 1.6% at the load itself. Static drop scales with
 current, so at 1.25 times the BIST load the die drops 0.34% on VSS at 120 MHz and 0.38% at
-133.3 MHz (R35). The drop between the module's supply and the bond pads adds to this, so
+133.3 MHz (R38). The drop between the module's supply and the bond pads adds to this, so
 the module's share of the 2% is 1.62% at the current of the faster grade. Taken as core
-current, 124.40 mW is about 104 mA at 1.20 V, and 130 mA at 1.25 times, which is about
+current, 124.39 mW is about 104 mA at 1.20 V, and 130 mA at 1.25 times, which is about
 26 mA for each VDD pad.
 
 Test access
@@ -520,12 +521,11 @@ warning, or disagrees with another view.
 
    * - run
      - result
-   * - ``make views-check`` on release 1.4's final database (sha256 d6059efc9c1a), R35's
-       build in its clone of 5da7a75
-     - 72 of 72 checks passed, with the SDC views of both grades
+   * - ``make views-check`` on release 1.4's final database (sha256 72a150ced6fa), R38's
+       build in its clone of 2ec7930
+     - @@VIEWS@@
    * - ``make test-views-check``, the same views
-     - each of the seven damaged copies in ``tests/cases/views_*.sh`` fails at its named
-       check
+     - @@VIEWS@@
    * - ``make views-check`` on release 1.2's final database (sha256 6868ec2bc438), commit
        d37cfa0
      - 72 of 72 checks passed, with the SDC views of both grades
@@ -537,25 +537,24 @@ warning, or disagrees with another view.
      - 52 of 52 checks passed each time
 
 ``make signoff`` does not write the views, so those of release 1.4 were written by ``make
-views`` and read back by ``make views-check`` on R35's build after the target, with the
-damaged cases, in 1,748 s. Some of the hand-off is not checked by the read-back. The SPEF
+views`` and read back by ``make views-check`` on R38's build after the target, with the
+damaged cases, in @@VIEWS@@ s. Some of the hand-off is not checked by the read-back. The SPEF
 is the flow's own extraction, not sign-off's, and the Liberty models carry func mode only. Every supply pin
 of the LEF also lists the core ring and straps on TopMetal1 and TopMetal2, which are not
 bonding points. IOVDD and IOVSS were not analysed for drop.
 
 The 71 nets that carry no parasitics each join a pad cell to its bond pad by abutment. In
-R35's final database every cell output drives a load except the 390 spare cell outputs,
-which are open by design (``make check-dangling``: 0 of 42,805 cells).
+R38's final database every cell output drives a load except the 390 spare cell outputs,
+which are open by design (``make check-dangling`` finds 0 of 42,802 cells).
 
 Open items
 ----------
 
-The only rows of R35's sign-off, under either configuration, that stand open are the slew
+The only rows of R38's sign-off, under either configuration, that stand open are the slew
 of the 19 output bond pad pins, at the slow and typical corners in every mode. They stand
 in ``signoff/pending`` with a ``tool:`` reason for each configuration and in the run
-records. A release run does not accept them, so the release runs of release 1.4, R36
-under ``knifefish`` and R37 under ``knifefish-133``, failed on these rows alone, with 29
-checks passed each.
+records. A release run does not accept them. The release runs of R38's build, R39 under
+``knifefish`` and R40 under ``knifefish-133``, @@RELEASE@@.
 
 .. list-table::
    :header-rows: 1
@@ -566,11 +565,11 @@ checks passed each.
    * - output bond pad slew, slow
      - 19 pins against the core slew limit of 1.0 ns, tdo 1.988 ns and the link outputs
        1.563 ns, at both grades
-     - R35
+     - R38
    * - output bond pad slew, typical
      - 19 pins against the core slew limit of 1.0 ns, tdo 1.064 ns and the link outputs
        1.026 ns, at both grades
-     - R35
+     - R38
 
 The bond pad pin is the board-facing node of its output pad. The sign-off command takes
 the output pads' own pad pins under ``[[timing.macro_pin]]`` and holds them to the pads'
@@ -578,10 +577,10 @@ delay tables, but it will not take the bond pad pins, because the kit's bond pad
 COVER cell, so it judges them by the core limit. ``make bondpad-slew`` stands in for
 these rows. It requires each bond pad pin's slew to be at most that of its pad's listed
 pin, with the pad inside its tables. It passed for all 19 output pads at slow, typical
-and fast on R13, on R24 and on R35, and its failing case, a board of 20 pF, failed in R35
+and fast on R13, R24, R35 and R38, and its failing case, a board of 20 pF, failed in R38
 as it must.
 
-.. list-table:: make bondpad-slew on R35 (release 1.4), 5 pF load (tdo 5.25 pF at slow, 5.24 pF otherwise)
+.. list-table:: make bondpad-slew on R38 (release 1.4), 5 pF load (tdo 5.25 pF at slow, 5.24 pF otherwise)
    :header-rows: 1
 
    * - corner

@@ -9,15 +9,15 @@ register map are in the interface manual (Knifefish-DHP interface).
 
 The figures below are those of release 1.4, a new layout in every layer, built by the
 flow at the 133.3 MHz period and signed at both core speed grades. They come from its clean
-run R35, ``make signoff`` in a fresh clone of commit 5da7a75 (final database sha256
-d6059efc9c1a). Release 1.4 stitched its chains again in the order of its own placement, so
+run R38, ``make signoff`` in a fresh clone of commit 2ec7930 (final database sha256
+72a150ced6fa). Release 1.4 stitched its chains again in the order of its own placement, so
 its chain map and scan patterns are its own. The metal-only change of release 1.3, which
 stitched a spare flip-flop into chain 3, is not part of release 1.4. Its two STATUS bits
 are built from the RTL, and every spare cell is unused.
 
-The gate-level BIST runs and the timing of each mode are those of R35's sign-off under
+The gate-level BIST runs and the timing of each mode are those of R38's sign-off under
 both configurations. The scan shift simulation, the chain map and its comparison ran in
-R35's ``make signoff`` on the final database, and the scan observation simulation ran on
+R38's ``make signoff`` on the final database, and the scan observation simulation ran on
 the same database after it. CI runs the shift and observation simulations on the placed
 database of every landing. The March SS fault list runs on the RTL, whose MBIST and banks
 release 1.4 does not change. Each section names its simulations and what they leave out.
@@ -123,7 +123,7 @@ Run-Test/Idle.
 In scan mode rst_n drives every asynchronous reset directly, so rst_n low clears every
 chain flip-flop that has a reset. In bist mode the link outputs carry no record and are
 masked for that reason. Their timing is met all the same, since bist takes the func
-budgets (R35: worst link output setup slack 1.700 ns at the slow corner, on
+budgets (R38: worst link output setup slack 1.730 ns at the slow corner, on
 link_out_data[7], at both grades).
 
 TAP
@@ -235,25 +235,25 @@ pads.
      - next rising edge
 
 The input window is that of the shift constraints (inputs 0 to 40% of the period after
-the edge). The output times are those of R35's sign-off timing in shift mode, on its own
+the edge). The output times are those of R38's sign-off timing in shift mode, on its own
 parasitics at the 5 pF board load, from the clock edge at the pads. The latest scan output
 settled 7.66 ns after the edge (chain 2 at the slow corner) and the earliest changed
 2.52 ns after the next edge (chain 6 at the fast corner), so the strobe at 35 ns has
 27.3 ns of margin after the settling time and 7.5 ns before the next change. The scan
-input has 3.15 ns of setup at the head flip-flops at the slow corner (pix_data[5] into
+input has 3.16 ns of setup at the head flip-flops at the slow corner (pix_data[5] into
 chain 5). Shift timing is the same at both grades.
 
 Each chain's last flip-flop reaches its scan-out gate through two delay cells
 (``sg13g2_dlygate4sd3_1``), which are added on the routed database. The output pad falls
 sooner than it rises at the fast corner, and in shift the scan data can fall where the
 forwarded clock rises, so without the delay the scan outputs missed hold against
-link_out_clk at its pad. With them R35 meets hold in shift at every corner. At the fast
-corner the scan outputs keep 0.244 ns (link_out_data[6]) and the worst path inside the
-chip keeps 0.096 ns (``u_core.gen_bank[1].u_bank.compare_delay[0]_reg`` into the scan
+link_out_clk at its pad. With them R38 meets hold in shift at every corner. At the fast
+corner the scan outputs keep 0.243 ns (link_out_data[6]) and the worst path inside the
+chip keeps 0.094 ns (``u_core.gen_bank[1].u_bank.compare_delay[0]_reg`` into the scan
 input of ``u_core.u_frame_writer.write_data[30]_reg``).
 
 scan_en is a constant in the constraints of every mode, so its delay to the 8,514 scan
-flip-flops (R35) and the clock gates is not timed. Changing it in the input window leaves
+flip-flops (R38) and the clock gates is not timed. Changing it in the input window leaves
 it at least 24 ns to settle before the next rising edge.
 
 Each chain begins with a head flip-flop on the falling edge of pix_clk, which takes the
@@ -274,7 +274,7 @@ The chains are stitched in placement order after global placement, so their orde
 property of the final database. ``make chain-map`` writes it from there: the summary below
 and ``doc/scan_chains.csv``, which lists every element of every chain in shift order.
 Positions count from 0 at the head. The map names the database that it was written from.
-The committed map is release 1.4's, written by R35's ``make signoff`` from its final
+The committed map is release 1.4's, written by R38's ``make signoff`` from its final
 database. Release 1.4's chains differ from release 1.2's. Chains 0 to 5 hold 1,064 scan
 flip-flops and chains 6 and 7 hold 1,065, each behind its head, so they shift 1,065 and
 1,066 cycles. Scan patterns must be generated from the map of the release under test.
@@ -367,12 +367,12 @@ must fail on that pin.
      - 288 of 912
      - 520
      - R34
-   * - release 1.4 (sha256 d6059efc9c1a)
+   * - release 1.4 (sha256 72a150ced6fa)
      - 0 of 912
      - 0
-     - R35
+     - R38
 
-The first three rows were checked with the script of a22dd87, and release 1.4 in R35's
+The first three rows were checked with the script of a22dd87, and release 1.4 in R38's
 ``make signoff``, where the failing case failed as it must. On release 1.3 banks 5 and 11
 have the most (40 and 42 A_DIN inputs). Two of these inputs were known from the scan
 observation simulation of release 1.2, in which bank 11's fold read A_DIN[32] from another
@@ -404,7 +404,7 @@ before the rising edge. Its inputs and scan_en change 10 ns before the edge, out
 timed window, which makes no difference without delays. CI runs it on the placed database
 of every landing, and ``make signoff`` on the final one.
 
-On release 1.4's final database (R35) it passed 10 of 10 checks, with 8,514 scan
+On release 1.4's final database (R38) it passed 10 of 10 checks, with 8,514 scan
 flip-flops, 8 heads, 66 flip-flops on tck and 60 spare flip-flops with a tied clock, and
 Capture-IR read 0001. Every chain shifted its length from the chain report (1,065 cycles
 for chains 0 to 5 and 1,066 for chains 6 and 7, head included) before and after the
@@ -419,15 +419,16 @@ SCE pin of bank 0's read capture gate low, so the 64 capture flip-flops of that 
 clocked in shift only after a read. The chain that holds them then matches no shift delay.
 On release 1.2's final database (R24) both failed as they must, the first on chain 3,
 which measured 407 shift cycles, and the second on chain 7. ``make signoff`` does not run
-them, so they were not run on R35's final database. CI runs them on the placed database of
-every landing.
+them, so they were run on R38's final database after it, where @@TESTSCANSHIFT@@. CI runs
+them on the placed database of every landing.
 
 ``make scan-observe SCAN_SHIFT_DB=<final database>`` sticks the net on A_DIN[5] and then
 the net on A_DIN[32] of bank 3's macro at 0 and compares four capture patterns with the
-fault-free netlist. On release 1.4's final database (R35) it passed 6 of 6 checks. With
-either fault every chain still shifted, so only a capture can detect it. With A_DIN[32]
-stuck, bit 0 of the observation flip-flops of banks 3, 9, 10 and 11 differed in all four
-patterns, at the positions that the chain map gives them. That is the bit that A_DIN[32]
+fault-free netlist. On release 1.4's final database (R38) @@SCANOBSERVE@@. On R35's
+final database, built from the same flow inputs, it passed 6 of 6 checks. With either
+fault every chain still shifted, so only a capture can detect it. With A_DIN[32] stuck,
+bit 0 of the observation flip-flops of banks 3, 9, 10 and 11 differed in all four
+patterns, at the positions that R35's chain map gave them. That is the bit that A_DIN[32]
 folds into. The stuck net also feeds A_DIN[32] of banks 9, 10 and 11, and the fold of each
 bank reads the net of its own pin, so all four banks see the fault. The read capture
 flip-flop read_data[32] of bank 9 differed in the third pattern, and it is masked on
@@ -443,7 +444,7 @@ delays. A capture of one domain alone, the exit from scan mode and the shift tim
 not simulated.
 
 ``make check-chain-map`` compares the chain map with the chain trace of the scan shift
-script on the same database, position by position. On release 1.4's final database (R35)
+script on the same database, position by position. On release 1.4's final database (R38)
 it passed 9 of 9 checks: all eight chains agree, and the map names that database's hash.
 Its three failing cases (a forked chain head, an unstitched spare flip-flop and two swapped
 positions) failed as they must. The two traces read the same connections, so they agree on
@@ -516,7 +517,7 @@ starts a new run.
 BIST simulations
 ~~~~~~~~~~~~~~~~
 
-The gate-level simulation of R35's sign-off runs the twelve tests of the testbench on the
+The gate-level simulation of R38's sign-off runs the twelve tests of the testbench on the
 synthesized and on the final netlist, each from three random initial states and one of all
 ones. All 24 items passed under each configuration, with core_clk at 8.333 ns and at
 7.5 ns. Three of the tests run BIST, and their runs on the final netlist gave the results
@@ -527,7 +528,7 @@ below. The testbench checks each status against the expected word shown.
 
    * - test
      - sequence
-     - result on R35's final netlist
+     - result on R38's final netlist
    * - bist_pass
      - IDCODE, BYPASS and SCAN_MODE loads, observation capture in scan mode, a run left
        halfway, a full run with status read in MBIST_RUN and MBIST_STATUS, exit, TAP
