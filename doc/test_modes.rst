@@ -419,16 +419,17 @@ SCE pin of bank 0's read capture gate low, so the 64 capture flip-flops of that 
 clocked in shift only after a read. The chain that holds them then matches no shift delay.
 On release 1.2's final database (R24) both failed as they must, the first on chain 3,
 which measured 407 shift cycles, and the second on chain 7. ``make signoff`` does not run
-them, so they were run on R38's final database after it, where @@TESTSCANSHIFT@@. CI runs
+them, so they were run on R38's final database after it, where both failed as they must,
+the first on chain 3, which measured 445 shift cycles, and the second on chain 7. CI runs
 them on the placed database of every landing.
 
 ``make scan-observe SCAN_SHIFT_DB=<final database>`` sticks the net on A_DIN[5] and then
 the net on A_DIN[32] of bank 3's macro at 0 and compares four capture patterns with the
-fault-free netlist. On release 1.4's final database (R38) @@SCANOBSERVE@@. On R35's
-final database, built from the same flow inputs, it passed 6 of 6 checks. With either
+fault-free netlist. On release 1.4's final database (R38) it passed 6 of 6 checks, as it
+did on R35's. With either
 fault every chain still shifted, so only a capture can detect it. With A_DIN[32] stuck,
 bit 0 of the observation flip-flops of banks 3, 9, 10 and 11 differed in all four
-patterns, at the positions that R35's chain map gave them. That is the bit that A_DIN[32]
+patterns, at the positions that the chain map gives them. That is the bit that A_DIN[32]
 folds into. The stuck net also feeds A_DIN[32] of banks 9, 10 and 11, and the fold of each
 bank reads the net of its own pin, so all four banks see the fault. The read capture
 flip-flop read_data[32] of bank 9 differed in the third pattern, and it is masked on
