@@ -375,8 +375,7 @@ The Liberty views give the delays below at the board load of 5 pF. The forwarded
 edge arcs from link_clk like the data, so a module's timing takes the data against
 link_out_clk from the two delays. They are those of abstract timing models, and so
 estimates of the flat timing. No clock in these arcs changes with the grade. The table
-gives the views of R35's build as read by ``make views-check``. R38 was built from the same
-flow inputs, and on the views of its build the delays are @@VIEWS@@.
+gives the views of R38's build as read by ``make views-check``.
 
 .. list-table::
    :header-rows: 1
@@ -386,17 +385,17 @@ flow inputs, and on the views of its build the delays are @@VIEWS@@.
      - link_clk to link_out_clk
      - tck to tdo
    * - slow
-     - 7.662 to 9.190 ns
-     - 6.588 to 6.875 ns
-     - 6.144 ns
+     - 7.661 to 9.183 ns
+     - 6.585 to 6.872 ns
+     - 6.149 ns
    * - typical
-     - 4.499 to 5.650 ns
-     - 3.780 to 4.204 ns
-     - 3.741 ns
+     - 4.499 to 5.645 ns
+     - 3.779 to 4.203 ns
+     - 3.744 ns
    * - fast
      - 2.945 to 3.852 ns
-     - 2.441 to 2.867 ns
-     - 2.544 ns
+     - 2.440 to 2.866 ns
+     - 2.545 ns
 
 Power and static IR drop
 ------------------------
@@ -523,9 +522,9 @@ warning, or disagrees with another view.
      - result
    * - ``make views-check`` on release 1.4's final database (sha256 72a150ced6fa), R38's
        build in its clone of 2ec7930
-     - @@VIEWS@@
+     - 72 of 72 checks passed, with the SDC views of both grades
    * - ``make test-views-check``, the same views
-     - @@VIEWS@@
+     - each of the seven damaged copies in ``tests/cases/views_*.sh`` fails at its named check
    * - ``make views-check`` on release 1.2's final database (sha256 6868ec2bc438), commit
        d37cfa0
      - 72 of 72 checks passed, with the SDC views of both grades
@@ -538,7 +537,7 @@ warning, or disagrees with another view.
 
 ``make signoff`` does not write the views, so those of release 1.4 were written by ``make
 views`` and read back by ``make views-check`` on R38's build after the target, with the
-damaged cases, in @@VIEWS@@ s. Some of the hand-off is not checked by the read-back. The SPEF
+damaged cases, in 3,177 s beside the release runs. Some of the hand-off is not checked by the read-back. The SPEF
 is the flow's own extraction, not sign-off's, and the Liberty models carry func mode only. Every supply pin
 of the LEF also lists the core ring and straps on TopMetal1 and TopMetal2, which are not
 bonding points. IOVDD and IOVSS were not analysed for drop.
@@ -554,7 +553,8 @@ The only rows of R38's sign-off, under either configuration, that stand open are
 of the 19 output bond pad pins, at the slow and typical corners in every mode. They stand
 in ``signoff/pending`` with a ``tool:`` reason for each configuration and in the run
 records. A release run does not accept them. The release runs of R38's build, R39 under
-``knifefish`` and R40 under ``knifefish-133``, @@RELEASE@@.
+``knifefish`` and R40 under ``knifefish-133``, failed on these rows alone, with 29
+checks passed and their record checks passed (23 of 23 each).
 
 .. list-table::
    :header-rows: 1
