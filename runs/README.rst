@@ -421,6 +421,26 @@ on the placed design. Area is standard cells and macros over the core.
      - 0
      - 51.48%
      - `clean run of release 1.4 <r38_release_clean_run.rst>`_
+   * - R39
+     - b4e8dcb
+     - ``signoff run --release`` under knifefish on R38's build: record 23/23, SIGNOFF FAIL only on the bond pad 'tool:' rows, as every release
+     - +0.545
+     - 0
+     - +0.094 (fast)
+     - 
+     - 0
+     - 51.48%
+     - `release runs of release 1.4 <r39_release_runs.rst>`_
+   * - R40
+     - b4e8dcb
+     - ``signoff run --release`` under knifefish-133 on R38's build: record 23/23, SIGNOFF FAIL only on the bond pad 'tool:' rows
+     - +0.315
+     - 0
+     - +0.094 (fast)
+     - 
+     - 0
+     - 51.48%
+     - `release runs of release 1.4 <r39_release_runs.rst>`_
    * - B03
      - 1c3e35d
      - the gating bench and its bad inputs, Verilator; sign-off lock, design, bench, coverage, mutants

@@ -35,7 +35,7 @@ the logic in the channel.
 | 1.1 | 1c3e35d | [R19](runs/r19_release_clean_run.rst) | [R21](runs/r21_release_run.rst) ([R20](runs/r20_release_run.rst) failed its record check) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.70 mW |
 | 1.2 | 022c4bc | [R24](runs/r24_release_clean_run.rst) ([R23](runs/r24_release_clean_run.rst) at 1b130ca stopped in a project script) | [R25](runs/r25_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.49 mW |
 | 1.3 | f0108ab | [R30](runs/r30_release_clean_run.rst) ([R27](runs/r30_release_clean_run.rst) at be847a2 failed two project targets, [R28](runs/r30_release_clean_run.rst) at bb7a7c7 was stopped) | [R29](runs/r29_release_run.rst) | SIGNOFF OPEN on the two 'tool:' rows; the release run fails on them | 27.49 mW |
-| 1.4 | 2ec7930 | [R38](runs/r38_release_clean_run.rst) ([R35](runs/r35_release_clean_run.rst) at 5da7a75 stopped in a project script, [R34](runs/r34_first_133_build.rst) at 9d88200, not recorded) | R39 and R40 on R38's build (see its record) | SIGNOFF OPEN under both configurations on their two 'tool:' rows each; the release runs fail on them | 27.77 mW |
+| 1.4 | 2ec7930 | [R38](runs/r38_release_clean_run.rst) ([R35](runs/r35_release_clean_run.rst) at 5da7a75 stopped in a project script, [R34](runs/r34_first_133_build.rst) at 9d88200, not recorded) | [R39 and R40](runs/r39_release_runs.rst) at b4e8dcb, on R38's build | SIGNOFF OPEN under both configurations on their two 'tool:' rows each; the release runs fail on them | 27.77 mW |
 
 A release is the design at its commit, rebuilt from an empty folder in a fresh clone of
 that commit. Releases 1.0 to 1.3 are each rebuilt from their own commit with the targets
@@ -268,7 +268,10 @@ Release 1.4 after R38:
 
 - `make views`, the scan observation simulation, the failing netlists of `make
   test-scan-shift` and the release runs are not part of `make signoff`. They ran on R38's
-  build after it, with the results given in its record.
+  build after it ([R39 and R40](runs/r39_release_runs.rst)). `make views-check` passed 72
+  of 72 checks, `make scan-observe` 6 of 6, both failing scan shift netlists failed as they
+  must, and the release runs failed only on the bond pad rows, with their record checks
+  passed (23 of 23 each).
 - R35 at 5da7a75 stopped in its path-classes step, which handed the core period to a
   sub-make and rebuilt the flow (fixed in 444123a). Its figures stand in its record, and
   R38 replaces it as the clean run.
