@@ -251,7 +251,8 @@ its type gives, is dropped and counted in LINK_ERRORS. Packets are taken in the 
 arrival, and packets that arrive faster than the core takes them wait in a command FIFO
 of 8 entries. A packet that finds the command FIFO full is dropped and counted in
 LINK_ERRORS. A register read is held while a record is being sent, and the packets after
-it wait in the FIFO, so register reads sent during a long record can fill it.
+it wait in the FIFO, so register reads sent during a long record can fill it. The held read
+takes no FIFO entry.
 Otherwise the core takes one command in a few core cycles, and at link rate the FIFO does
 not fill.
 
@@ -260,9 +261,9 @@ ROI requests
 
 An ROI asks for the rectangle of rows row_first to row_last and columns col_first to
 col_last of frame ``frame``. Accepted ROIs wait in the ROI queue of 40 entries and are
-answered in order. The ROI at the head counts among the 40 while it waits or is
-resolved, until its record starts. An ROI that finds the queue full is dropped. It is counted in
-ROI_DROPPED and in the dropped count of the next record.
+answered in order. The ROI at the head counts among the 40 until the framer takes its
+record. An ROI that finds the queue full is dropped. It is counted in ROI_DROPPED and in
+the dropped count of the next record.
 
 At the head of the queue the ROI is resolved once against the frame store:
 
@@ -291,8 +292,8 @@ grade. The ROI is then walked with the wait flag set. Its reads follow the rule 
 already written too, and reads granted after the frame ends are valid. The row map is exact
 in both cases.
 
-From release 1.3, STATUS bit 5 is 1 while the ROI at the head has waited for its frame and
-its record has not yet started, which is when the framer takes it. STATUS bit 6 is set at
+From release 1.3, STATUS bit 5 is 1 once the ROI at the head has waited for its frame, and
+stays 1 until the framer takes the ROI's record. STATUS bit 6 is set at
 the wait-limit decision, even if a BIST run or a link reset then cuts the record, and a
 wait that a frame end resolves leaves it unchanged. It stays set until rst_n or a core soft reset.
 
@@ -355,16 +356,19 @@ STATUS bit 6 is cleared with them.
      - RO
      - 
      - bit 0 aligned, bit 1 ring 0 holds an ended frame and is not being written, bit 2
-       the same for ring 1, bit 3 a frame is being written, bit 4 ring being written, bit 5
-       the ROI at the head is waiting, bit 6 a wait has reached its limit since the last
-       clear, bits 15:8 frame in ring 0, bits 23:16 frame in ring 1, bits 29:24 ROI queue
-       occupancy. Bits 5 and 6 are from release 1.3 and read 0 in release 1.2. Bit 5 stays 1
-       until the ROI's record starts
+       the same for ring 1, bit 3 a frame is being written, bit 4 the ring of the frame
+       being written or last started, bit 5 the ROI at the head is waiting, bit 6 a wait has
+       reached its limit since the last clear, bits 15:8 the frame that ring 0 holds or that
+       is being written in it, bits 23:16 the same for ring 1, bits 29:24 ROI queue
+       occupancy. Bits 4, 15:8 and 23:16 are 0 after rst_n, a core soft reset or a BIST run,
+       and bits 15:8 and 23:16 stay 0 until a frame starts in their ring. Bits 5 and 6 are
+       from release 1.3 and read 0 in release 1.2. Bit 5 stays 1 until the framer takes the
+       ROI's record
    * - 0x05
      - ROI_DROPPED
      - RO
      - 0
-     - bits 15:0 ROIs dropped at a full queue
+     - bits 15:0 ROIs dropped at a full queue or while bist mode holds
    * - 0x06
      - LINK_ERRORS
      - RO
@@ -400,7 +404,8 @@ record continues with the payload and the row map, and every record ends with a 
      - type: 1 ROI data, 2 expired, 3 error, 4 register read
    * - 0
      - 27:24
-     - flags: bit 24 unaligned, bit 25 wait limit reached, bits 27:26 zero
+     - flags: bit 24 unaligned, bit 25 wait limit reached, bits 27:26 zero; zero for a
+       register read
    * - 0
      - 23:16
      - tag of the ROI; register address for a register read
@@ -409,7 +414,8 @@ record continues with the payload and the row map, and every record ends with a 
      - frame of the ROI; zero for a register read
    * - 0
      - 7:0
-     - ROIs dropped at a full queue since the previous record, saturating at 255
+     - ROIs dropped at a full queue since the previous record, saturating at 255. ROIs
+       dropped while bist mode holds are not counted here.
    * - 1
      - 31:22, 21:12, 11:7, 6:2
      - row_first, row_last, col_first, col_last, as received; for a register read, the
@@ -571,7 +577,8 @@ Simple RAM Faults" (section 4.2), to all twelve macros at once through their BIS
 It uses solid backgrounds (all zeros and all ones) and one operation per core cycle, and
 takes 22 x 512 = 11,264 operations plus a few cycles of start and finish. Operations are
 numbered 0 to 21 in the order of the sequence above. While bist mode holds, the frame
-writer, the ROI queue, the read path and the framer are held in reset. When bist mode
+writer, the ROI queue, the read path and the framer are held in reset. Frames on the pixel
+bus while bist mode holds are neither stored nor counted. When bist mode
 ends, both rings are empty, and writing restarts at the next pix_sof. A record cut by
 BIST entry is not completed. A waiting ROI is dropped with the queue, so STATUS bit 5 is 0
 after a run. The counters and STATUS bit 6 keep their values.

@@ -151,6 +151,10 @@ the clean run of release 1.4, with the project's scripts of its `make signoff` o
 layout. The bank grant rows come from `make path-classes` of ac4cae8 on R38's database,
 after the target. Timing is at the slow corner with a 5% derate unless a corner
 is named. Both grades sign the same layout, so the cells without a grade hold for both.
+The pin-level bench takes extraction as the reads of four back-to-back one-column ROIs of a
+held frame over the core cycles from the end of the record before them to the end of the
+last, and link utilization as the words of back-to-back ROI records over the link_out_clk
+cycles from the first record's marker to the last record's end.
 
 | target | specification | 120 MHz (`knifefish`) | 133.3 MHz (`knifefish-133`) | run |
 |---|---|---|---|---|
