@@ -207,17 +207,26 @@ module frame_writer (
   end
 
   // events
+  // every pixel reset is a frame event, also with no frame being written, so that a
+  // waiting roi is resolved again at once
+  logic pixel_in_reset_previous;
+  logic pixel_reset_start;
+
+  assign pixel_reset_start = pixel_in_reset && !pixel_in_reset_previous;
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
+      pixel_in_reset_previous <= 1'b1;
       frame_started <= 1'b0;
       frame_short <= 1'b0;
       frame_overrun <= 1'b0;
       frame_finished <= 1'b0;
     end else begin
+      pixel_in_reset_previous <= pixel_in_reset;
       frame_started <= take_start;
       frame_short <= take_start && writing;
       frame_overrun <= take_overrun;
-      frame_finished <= frame_abort || frame_complete || (take_start && writing);
+      frame_finished <= frame_abort || pixel_reset_start || frame_complete || (take_start && writing);
     end
   end
 
