@@ -2,17 +2,18 @@ module async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 8
 ) (
-  input  logic             scan_mode,
   input  logic             scan_enable,
 
   input  logic             write_clock,
   input  logic             write_reset_n,
+  input  logic             write_flush,
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_data,
   output logic             write_full,
 
   input  logic             read_clock,
   input  logic             read_reset_n,
+  input  logic             read_flush,
   input  logic             read_enable,
   output logic [WIDTH-1:0] read_data,
   output logic             read_empty
@@ -20,14 +21,6 @@ module async_fifo #(
 
   localparam int ADDRESS_WIDTH = $clog2(DEPTH);
   localparam int POINTER_WIDTH = ADDRESS_WIDTH + 1;
-
-  // whole-fifo reset
-  // each side is held until the other side's reset has been released and has
-  // crossed, so that neither side can move a pointer the other still holds at zero
-  logic read_reset_in_write_n;
-  logic write_reset_in_read_n;
-  logic write_side_reset_n;
-  logic read_side_reset_n;
 
   logic [POINTER_WIDTH-1:0] write_binary;
   logic [POINTER_WIDTH-1:0] write_gray;
@@ -45,31 +38,111 @@ module async_fifo #(
   logic                     read_accept;
   logic                     empty;
 
-  reset_sync u_read_reset_in_write (
-    .clock        (write_clock),
-    .reset_n      (read_reset_n),
-    .scan_mode    (scan_mode),
-    .sync_reset_n (read_reset_in_write_n)
+  // flush handshake
+  // a flush of either side empties the whole fifo. Each side clears its own pointer on its
+  // own clock, and only while the other side is frozen, so that no pointer ever jumps under
+  // a synchronizer whose output is in use. A side stays frozen for two cycles after the
+  // handshake ends, until its synchronizers hold the other side's pointer again.
+  logic       write_request;
+  logic       write_answered;
+  logic       write_read_request_seen;
+  logic [1:0] write_frozen_tail;
+  logic       write_frozen;
+  logic       write_clear;
+
+  logic       read_request;
+  logic       read_answered;
+  logic       read_write_request_seen;
+  logic [1:0] read_frozen_tail;
+  logic       read_frozen;
+  logic       read_clear;
+
+  // write side handshake
+  always_ff @(posedge write_clock or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      write_request <= 1'b0;
+      write_frozen_tail <= 2'b00;
+    end else begin
+      if (!write_request) begin
+        write_request <= write_flush & ~write_answered;
+      end else if (write_answered && !write_flush) begin
+        write_request <= 1'b0;
+      end
+      write_frozen_tail <= {write_frozen_tail[0], write_flush | write_request | write_read_request_seen};
+    end
+  end
+
+  assign write_frozen = write_flush | write_request | write_read_request_seen | (|write_frozen_tail);
+  assign write_clear = (write_request & write_answered) | write_read_request_seen;
+
+  // read side handshake
+  always_ff @(posedge read_clock or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      read_request <= 1'b0;
+      read_frozen_tail <= 2'b00;
+    end else begin
+      if (!read_request) begin
+        read_request <= read_flush & ~read_answered;
+      end else if (read_answered && !read_flush) begin
+        read_request <= 1'b0;
+      end
+      read_frozen_tail <= {read_frozen_tail[0], read_flush | read_request | read_write_request_seen};
+    end
+  end
+
+  assign read_frozen = read_flush | read_request | read_write_request_seen | (|read_frozen_tail);
+  assign read_clear = (read_request & read_answered) | read_write_request_seen;
+
+  // requests and answers
+  // each side answers a request by echoing it, since seeing it has frozen that side
+  sync_cell #(
+    .WIDTH (1)
+  ) u_read_request_sync (
+    .clock    (write_clock),
+    .reset_n  (write_reset_n),
+    .data_in  (read_request),
+    .data_out (write_read_request_seen)
   );
 
-  reset_sync u_write_reset_in_read (
-    .clock        (read_clock),
-    .reset_n      (write_reset_n),
-    .scan_mode    (scan_mode),
-    .sync_reset_n (write_reset_in_read_n)
+  sync_cell #(
+    .WIDTH (1)
+  ) u_write_request_sync (
+    .clock    (read_clock),
+    .reset_n  (read_reset_n),
+    .data_in  (write_request),
+    .data_out (read_write_request_seen)
   );
 
-  assign write_side_reset_n = write_reset_n & read_reset_in_write_n;
-  assign read_side_reset_n = read_reset_n & write_reset_in_read_n;
+  sync_cell #(
+    .WIDTH (1)
+  ) u_write_answer_sync (
+    .clock    (write_clock),
+    .reset_n  (write_reset_n),
+    .data_in  (read_write_request_seen),
+    .data_out (write_answered)
+  );
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_read_answer_sync (
+    .clock    (read_clock),
+    .reset_n  (read_reset_n),
+    .data_in  (write_read_request_seen),
+    .data_out (read_answered)
+  );
 
   // write pointer
-
-  assign write_accept = write_enable & ~full;
+  assign write_full = full | write_frozen;
+  assign write_accept = write_enable & ~write_full;
   assign write_binary_next = write_binary + POINTER_WIDTH'(write_accept);
   assign write_gray_next = (write_binary_next >> 1) ^ write_binary_next;
 
-  always_ff @(posedge write_clock or negedge write_side_reset_n) begin
-    if (!write_side_reset_n) begin
+  always_ff @(posedge write_clock or negedge write_reset_n) begin
+    if (!write_reset_n) begin
+      write_binary <= '0;
+      write_gray <= '0;
+      full <= 1'b1;
+    end else if (write_clear) begin
       write_binary <= '0;
       write_gray <= '0;
       full <= 1'b1;
@@ -80,13 +153,11 @@ module async_fifo #(
     end
   end
 
-  assign write_full = full;
-
   sync_cell #(
     .WIDTH (POINTER_WIDTH)
   ) u_read_pointer_sync (
     .clock    (write_clock),
-    .reset_n  (write_side_reset_n),
+    .reset_n  (write_reset_n),
     .data_in  (read_gray),
     .data_out (read_gray_in_write)
   );
@@ -114,13 +185,17 @@ module async_fifo #(
   end
 
   // read pointer
-
-  assign read_accept = read_enable & ~empty;
+  assign read_empty = empty | read_frozen;
+  assign read_accept = read_enable & ~read_empty;
   assign read_binary_next = read_binary + POINTER_WIDTH'(read_accept);
   assign read_gray_next = (read_binary_next >> 1) ^ read_binary_next;
 
-  always_ff @(posedge read_clock or negedge read_side_reset_n) begin
-    if (!read_side_reset_n) begin
+  always_ff @(posedge read_clock or negedge read_reset_n) begin
+    if (!read_reset_n) begin
+      read_binary <= '0;
+      read_gray <= '0;
+      empty <= 1'b1;
+    end else if (read_clear) begin
       read_binary <= '0;
       read_gray <= '0;
       empty <= 1'b1;
@@ -131,14 +206,13 @@ module async_fifo #(
     end
   end
 
-  assign read_empty = empty;
   assign read_data = storage[read_binary[ADDRESS_WIDTH-1:0]];
 
   sync_cell #(
     .WIDTH (POINTER_WIDTH)
   ) u_write_pointer_sync (
     .clock    (read_clock),
-    .reset_n  (read_side_reset_n),
+    .reset_n  (read_reset_n),
     .data_in  (write_gray),
     .data_out (write_gray_in_read)
   );

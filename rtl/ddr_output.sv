@@ -3,7 +3,6 @@ module ddr_output #(
   parameter int DELAY_STAGES = 0
 ) (
   input  logic             clock,
-  input  logic             reset_n,
   input  logic [WIDTH-1:0] rise_data,
   input  logic [WIDTH-1:0] fall_data,
   output logic [WIDTH-1:0] ddr_data
@@ -16,21 +15,15 @@ module ddr_output #(
   assign inverted_clock = ~clock;
 
   // each beat is taken in the half cycle before its own, so that a register never
-  // changes while the mux passes it and every port transition comes from the select
-  always_ff @(posedge inverted_clock or negedge reset_n) begin
-    if (!reset_n) begin
-      rise_held <= '0;
-    end else begin
-      rise_held <= rise_data;
-    end
+  // changes while the mux passes it and every port transition comes from the select.
+  // The stage has no reset, because a reset at any other point than a whole cycle
+  // would cut a word between its beats or shorten a pulse of the forwarded clock.
+  always_ff @(posedge inverted_clock) begin
+    rise_held <= rise_data;
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      fall_held <= '0;
-    end else begin
-      fall_held <= fall_data;
-    end
+  always_ff @(posedge clock) begin
+    fall_held <= fall_data;
   end
 
   // the clock selects the beat through a kit mux, so that the select path is the

@@ -4,7 +4,6 @@ module framer #(
   input  logic        clock,
   input  logic        reset_n,
   input  logic        scan_enable,
-  input  logic        link_in_reset,
 
   input  logic        record_valid,
   output logic        record_ready,
@@ -59,8 +58,6 @@ module framer #(
   logic        record_is_data;
   logic [31:0] second_word;
   logic [7:0]  dropped_count;
-  logic        discard;
-  logic        discard_now;
 
   logic        out_valid;
   logic [31:0] out_word;
@@ -133,18 +130,15 @@ module framer #(
   end
 
   // output word register
-  // a link reset cuts the record in progress, whose words are then dropped here
-  // at full rate without waiting for the record FIFO
-  assign discard_now = discard || link_in_reset;
-  assign out_taken = out_valid && (discard_now || !record_fifo_full);
+  assign out_taken = out_valid && !record_fifo_full;
   assign load = !out_valid || out_taken;
 
-  assign record_word_valid = out_valid && !discard_now && !record_fifo_full;
+  assign record_word_valid = out_valid && !record_fifo_full;
   assign record_word = out_word;
   assign record_word_start = out_start;
 
   // record start, register reads first and only between records
-  assign opening = running && phase == PHASE_IDLE && load && !link_in_reset;
+  assign opening = running && phase == PHASE_IDLE && load;
   assign read_request_ready = opening;
   assign start_read = opening && read_request_valid;
   assign start_record = opening && !read_request_valid && pending_valid;
@@ -168,18 +162,11 @@ module framer #(
       phase <= PHASE_IDLE;
       record_is_data <= 1'b0;
       second_word <= 32'd0;
-      discard <= 1'b0;
       out_valid <= 1'b0;
       out_word <= 32'd0;
       out_start <= 1'b0;
       out_fresh <= 1'b0;
     end else begin
-      if (start) begin
-        discard <= 1'b0;
-      end else if (link_in_reset) begin
-        discard <= 1'b1;
-      end
-
       out_fresh <= start || header_load || entry_pop || map_load;
       if (start || header_load || entry_pop || map_load || checksum_load) begin
         out_valid <= 1'b1;

@@ -108,10 +108,29 @@ module knifefish_core #(
   // the functional side stays in reset until the macros have left bist, so that an
   // aborted run keeps its idle cycle before the first functional access
   assign core_func_reset_request_n = core_reset_request_n & (scan_mode | ~(bist_mode | bist_enable));
-  assign pixel_reset_request_n = rst_n & (scan_mode | ~(pixel_soft_reset | core_soft_reset));
-  // The link soft reset is taken into link_clk before it asserts. Asserted at any other
-  // time it cleared the output stage between the rising and the falling beat, which left a
-  // rising beat alone that is not a marker.
+  // the pixel and link soft resets are taken into their own clock before they assert, so
+  // that the fifo flush they start is a level in that domain
+  logic pixel_por_n;
+  logic pixel_soft_reset_pixel;
+
+  reset_sync u_reset_pixel_por (
+    .clock        (pixel_clock),
+    .reset_n      (rst_n),
+    .scan_mode    (scan_mode),
+    .sync_reset_n (pixel_por_n)
+  );
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_pixel_soft_reset_sync (
+    .clock    (pixel_clock),
+    .reset_n  (pixel_por_n),
+    .data_in  (pixel_soft_reset),
+    .data_out (pixel_soft_reset_pixel)
+  );
+
+  assign pixel_reset_request_n = rst_n & (scan_mode | ~pixel_soft_reset_pixel);
+
   logic link_por_n;
   logic link_soft_reset_link;
 
@@ -179,13 +198,10 @@ module knifefish_core #(
     .sync_reset_n (link_reset_n)
   );
 
-  // domain resets seen in the core
+  // pixel reset seen in the core
   logic pixel_active;
-  logic link_active;
   logic pixel_active_core;
-  logic link_active_core;
   logic pixel_in_reset;
-  logic link_in_reset;
 
   sync_cell #(
     .WIDTH (1)
@@ -196,17 +212,16 @@ module knifefish_core #(
     .data_out (pixel_active_core)
   );
 
-  sync_cell #(
-    .WIDTH (1)
-  ) u_link_reset_sync (
-    .clock    (core_clock),
-    .reset_n  (core_por_n),
-    .data_in  (link_active),
-    .data_out (link_active_core)
-  );
-
   assign pixel_in_reset = ~pixel_active_core;
-  assign link_in_reset = ~link_active_core;
+
+  // fifo flushes
+  // each is the soft part of its side's reset, as a level in that side's clock, so that
+  // rst_n, which clears both sides at once, starts no flush
+  logic core_flush;
+  logic core_func_flush;
+
+  assign core_flush = ~scan_mode & core_soft_reset;
+  assign core_func_flush = ~scan_mode & (core_soft_reset | bist_mode | bist_enable);
 
   // pixel input
   logic        pixel_entry_valid;
@@ -242,15 +257,16 @@ module knifefish_core #(
     .WIDTH (68),
     .DEPTH (PIXEL_FIFO_DEPTH)
   ) u_pixel_fifo (
-    .scan_mode     (scan_mode),
     .scan_enable   (scan_enable),
     .write_clock   (pixel_clock),
-    .write_reset_n (pixel_reset_n),
+    .write_reset_n (pixel_por_n),
+    .write_flush   (~scan_mode & pixel_soft_reset_pixel),
     .write_enable  (pixel_entry_valid),
     .write_data    ({pixel_entry_overrun, pixel_entry_sof, pixel_entry_word, pixel_entry_data}),
     .write_full    (),
     .read_clock    (core_clock),
-    .read_reset_n  (core_func_reset_n),
+    .read_reset_n  (core_por_n),
+    .read_flush    (core_func_flush),
     .read_enable   (pixel_pop),
     .read_data     ({pixel_overrun, pixel_sof, pixel_word, pixel_data}),
     .read_empty    (pixel_fifo_empty)
@@ -323,30 +339,36 @@ module knifefish_core #(
   logic [47:0] command_out;
   logic        command_pop;
 
+  logic       soft_reset_toggle;
+  logic [2:0] soft_reset_domains;
+
   link_receiver u_link_receiver (
-    .clock         (link_clock),
-    .reset_n       (link_reset_n),
-    .link_in_valid (link_in_valid),
-    .link_in_data  (link_in_data),
-    .command_write (command_write),
-    .command       (command_in),
-    .command_full  (command_full),
-    .active        (link_active)
+    .clock              (link_clock),
+    .reset_n            (link_reset_n),
+    .por_n              (link_por_n),
+    .link_in_valid      (link_in_valid),
+    .link_in_data       (link_in_data),
+    .command_write      (command_write),
+    .command            (command_in),
+    .command_full       (command_full),
+    .soft_reset_toggle  (soft_reset_toggle),
+    .soft_reset_domains (soft_reset_domains)
   );
 
   async_fifo #(
     .WIDTH (48),
     .DEPTH (COMMAND_FIFO_DEPTH)
   ) u_command_fifo (
-    .scan_mode     (scan_mode),
     .scan_enable   (scan_enable),
     .write_clock   (link_clock),
-    .write_reset_n (link_reset_n),
+    .write_reset_n (link_por_n),
+    .write_flush   (~scan_mode & link_soft_reset_link),
     .write_enable  (command_write),
     .write_data    (command_in),
     .write_full    (command_full),
     .read_clock    (core_clock),
-    .read_reset_n  (core_reset_n),
+    .read_reset_n  (core_por_n),
+    .read_flush    (core_flush),
     .read_enable   (command_pop),
     .read_data     (command_out),
     .read_empty    (command_empty)
@@ -398,6 +420,31 @@ module knifefish_core #(
     .link_dropped_count   (link_dropped_count)
   );
 
+  // soft reset writes from the link
+  // the domains are held at the link side while the toggle crosses
+  logic       soft_reset_toggle_core;
+  logic       soft_reset_toggle_previous;
+  logic       soft_reset_write;
+
+  sync_cell #(
+    .WIDTH (1)
+  ) u_soft_reset_sync (
+    .clock    (core_clock),
+    .reset_n  (core_por_n),
+    .data_in  (soft_reset_toggle),
+    .data_out (soft_reset_toggle_core)
+  );
+
+  always_ff @(posedge core_clock or negedge core_por_n) begin
+    if (!core_por_n) begin
+      soft_reset_toggle_previous <= 1'b0;
+    end else begin
+      soft_reset_toggle_previous <= soft_reset_toggle_core;
+    end
+  end
+
+  assign soft_reset_write = soft_reset_toggle_core ^ soft_reset_toggle_previous;
+
   register_file u_register_file (
     .clock                (core_clock),
     .reset_n              (core_reset_n),
@@ -407,6 +454,8 @@ module knifefish_core #(
     .register_address     (register_address),
     .register_write_data  (register_write_data),
     .register_read_data   (register_read_data),
+    .soft_reset_write     (soft_reset_write),
+    .soft_reset_domains   (soft_reset_domains),
     .core_soft_reset      (core_soft_reset),
     .pixel_soft_reset     (pixel_soft_reset),
     .link_soft_reset      (link_soft_reset),
@@ -683,7 +732,6 @@ module knifefish_core #(
     .clock                (core_clock),
     .reset_n              (core_func_reset_n),
     .scan_enable          (scan_enable),
-    .link_in_reset        (link_in_reset),
     .record_valid         (record_valid),
     .record_ready         (record_ready),
     .record_type          (record_type),
@@ -719,15 +767,16 @@ module knifefish_core #(
     .WIDTH (33),
     .DEPTH (RECORD_FIFO_DEPTH)
   ) u_record_fifo (
-    .scan_mode     (scan_mode),
     .scan_enable   (scan_enable),
     .write_clock   (core_clock),
-    .write_reset_n (core_func_reset_n),
+    .write_reset_n (core_por_n),
+    .write_flush   (core_func_flush),
     .write_enable  (record_word_valid),
     .write_data    ({record_word_start, record_word}),
     .write_full    (record_fifo_full),
     .read_clock    (link_clock),
-    .read_reset_n  (link_reset_n),
+    .read_reset_n  (link_por_n),
+    .read_flush    (1'b0),
     .read_enable   (record_pop),
     .read_data     (record_entry),
     .read_empty    (record_empty)

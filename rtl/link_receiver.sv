@@ -1,6 +1,7 @@
 module link_receiver (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        por_n,
 
   input  logic        link_in_valid,
   input  logic [7:0]  link_in_data,
@@ -9,34 +10,30 @@ module link_receiver (
   output logic [47:0] command,
   input  logic        command_full,
 
-  output logic        active
+  output logic        soft_reset_toggle,
+  output logic [2:0]  soft_reset_domains
 );
 
   localparam logic [7:0] TYPE_ROI = 8'h01;
   localparam logic [7:0] TYPE_WRITE = 8'h02;
   localparam logic [7:0] TYPE_READ = 8'h03;
 
+  localparam logic [7:0] ADDRESS_SOFT_RESET = 8'h02;
+
   localparam logic [1:0] KIND_EVENTS = 2'd0;
   localparam logic [1:0] KIND_ROI = 2'd1;
   localparam logic [1:0] KIND_WRITE = 2'd2;
   localparam logic [1:0] KIND_READ = 2'd3;
 
-  // reset state seen by the core
-  always_ff @(posedge clock or negedge reset_n) begin
-    if (!reset_n) begin
-      active <= 1'b0;
-    end else begin
-      active <= 1'b1;
-    end
-  end
-
   // input registers
+  // byte_valid leaves reset high, so that the cycle after the release is not taken
+  // as the idle cycle that a packet must follow
   logic       byte_valid;
   logic [7:0] byte_data;
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      byte_valid <= 1'b0;
+      byte_valid <= 1'b1;
     end else begin
       byte_valid <= link_in_valid;
     end
@@ -81,6 +78,7 @@ module link_receiver (
   // packet check
   logic packet_end;
   logic packet_good;
+  logic packet_soft_reset;
   logic packet_push;
   logic packet_dropped;
   logic packet_malformed;
@@ -89,9 +87,24 @@ module link_receiver (
   assign packet_good = (packet_type == TYPE_ROI && byte_count == 4'd9)
                      | (packet_type == TYPE_WRITE && byte_count == 4'd6)
                      | (packet_type == TYPE_READ && byte_count == 4'd2);
-  assign packet_push = packet_end & packet_good & ~command_full;
-  assign packet_dropped = packet_end & packet_good & command_full;
+  assign packet_soft_reset = packet_type == TYPE_WRITE && payload[39:32] == ADDRESS_SOFT_RESET;
+  assign packet_push = packet_end & packet_good & ~packet_soft_reset & ~command_full;
+  assign packet_dropped = packet_end & packet_good & ~packet_soft_reset & command_full;
   assign packet_malformed = packet_end & ~packet_good;
+
+  // soft reset writes
+  // a SOFT_RESET write goes to the core beside the command fifo, so that it never waits
+  // behind a register read held there. The toggle and the domains are on rst_n alone,
+  // because the link reset that such a write starts must not move them.
+  always_ff @(posedge clock or negedge por_n) begin
+    if (!por_n) begin
+      soft_reset_toggle <= 1'b0;
+      soft_reset_domains <= 3'd0;
+    end else if (packet_end && packet_good && packet_soft_reset) begin
+      soft_reset_toggle <= ~soft_reset_toggle;
+      soft_reset_domains <= payload[2:0];
+    end
+  end
 
   // error events
   // errors are collected here and sent as an event entry when the fifo has room,

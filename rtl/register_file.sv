@@ -9,6 +9,8 @@ module register_file (
   input  logic [31:0] register_write_data,
   output logic [31:0] register_read_data,
 
+  input  logic        soft_reset_write,
+  input  logic [2:0]  soft_reset_domains,
   output logic        core_soft_reset,
   output logic        pixel_soft_reset,
   output logic        link_soft_reset,
@@ -40,7 +42,6 @@ module register_file (
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_SCRATCH = 8'h01;
-  localparam logic [7:0] ADDRESS_SOFT_RESET = 8'h02;
   localparam logic [7:0] ADDRESS_FRAME_NEXT = 8'h03;
   localparam logic [7:0] ADDRESS_STATUS = 8'h04;
   localparam logic [7:0] ADDRESS_ROI_DROPPED = 8'h05;
@@ -52,16 +53,16 @@ module register_file (
   localparam logic [4:0] SOFT_RESET_LAST = 5'd31;
 
   logic write_scratch;
-  logic write_soft_reset;
   logic write_frame_next;
 
   assign write_scratch = register_write & (register_address == ADDRESS_SCRATCH);
-  assign write_soft_reset = register_write & (register_address == ADDRESS_SOFT_RESET);
   assign write_frame_next = register_write & (register_address == ADDRESS_FRAME_NEXT);
 
   // soft reset pulses
   // the pulse generator runs on rst_n alone, so that a core pulse does not cut
-  // itself short. a second write during a pulse adds its domains and restarts it
+  // itself short. a second write during a pulse adds its domains and restarts it.
+  // A core reset resets the pixel domain with it, from one register, because the
+  // pulse crosses into pix_clk through a synchronizer.
   logic [4:0] soft_reset_count;
   logic       soft_reset_active;
 
@@ -72,12 +73,12 @@ module register_file (
       core_soft_reset <= 1'b0;
       pixel_soft_reset <= 1'b0;
       link_soft_reset <= 1'b0;
-    end else if (write_soft_reset && register_write_data[2:0] != 3'd0) begin
+    end else if (soft_reset_write && soft_reset_domains != 3'd0) begin
       soft_reset_count <= '0;
       soft_reset_active <= 1'b1;
-      core_soft_reset <= core_soft_reset | register_write_data[0];
-      pixel_soft_reset <= pixel_soft_reset | register_write_data[1];
-      link_soft_reset <= link_soft_reset | register_write_data[2];
+      core_soft_reset <= core_soft_reset | soft_reset_domains[0];
+      pixel_soft_reset <= pixel_soft_reset | soft_reset_domains[1] | soft_reset_domains[0];
+      link_soft_reset <= link_soft_reset | soft_reset_domains[2];
     end else if (soft_reset_active) begin
       soft_reset_count <= soft_reset_count + 5'd1;
       if (soft_reset_count == SOFT_RESET_LAST) begin
@@ -100,7 +101,7 @@ module register_file (
       pixel_in_reset_previous <= pixel_in_reset;
       if (bist_mode || (pixel_in_reset && !pixel_in_reset_previous)) begin
         aligned <= 1'b0;
-      end else if (write_soft_reset && register_write_data[0]) begin
+      end else if (soft_reset_write && soft_reset_domains[0]) begin
         aligned <= 1'b0;
       end else if (write_frame_next) begin
         aligned <= 1'b1;

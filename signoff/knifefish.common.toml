@@ -90,8 +90,18 @@ reason = "the specification's 5 pF board load on every output is above the outpu
 # levels into the core
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_pixel_receiver.active*", "u_core.u_link_receiver.active*"]
-reason = "pixel and link reset states, taken into the core as levels through two-flop synchronizers"
+from = ["u_core.u_pixel_receiver.active*"]
+reason = "pixel reset state, taken into the core as a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_receiver.soft_reset_toggle*"]
+reason = "toggle of a SOFT_RESET write, taken into the core through a two-flop synchronizer and an edge detector"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_link_receiver.soft_reset_domains*"]
+reason = "domains of a SOFT_RESET write, held from the toggle until the next write, at least seven link cycles later, and read only in the cycle after the toggle has crossed"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -122,25 +132,15 @@ from = ["trst_n"]
 reason = "IEEE 1149.1 test reset, which resets the TAP asynchronously and is released while tck is idle"
 
 [[crossing]]
-scheme = "reset"
-from = ["u_core.u_register_file.core_soft_reset*", "u_core.u_register_file.pixel_soft_reset*"]
-reason = "soft reset pulses of 32 core cycles, asserted asynchronously in the target domain and released through its reset synchronizer"
-
-[[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_register_file.link_soft_reset*"]
-reason = "link soft reset pulse of 32 core cycles (twelve link cycles at 133 MHz), taken into link_clk through a two-flop synchronizer so that it asserts at a link clock edge, then released through the link reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_core.u_reset_core.stage*", "u_core.u_reset_core_func.stage*", "u_core.u_reset_pixel.stage*", "u_core.u_reset_link.stage*"]
-reason = "an async FIFO is reset as a whole, so each side's reset is released on the other side through a reset synchronizer"
+from = ["u_core.u_register_file.pixel_soft_reset*", "u_core.u_register_file.link_soft_reset*"]
+reason = "soft reset pulses of 32 core cycles (twelve link cycles at 133 MHz), taken into pix_clk and link_clk through two-flop synchronizers, so that each asserts at an edge of its own clock and then acts through the domain's reset synchronizer; the pixel pulse also carries a core reset"
 
 # async FIFOs
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_pixel_fifo.write_*", "u_core.u_pixel_fifo.read_*", "u_core.u_command_fifo.write_*", "u_core.u_command_fifo.read_*", "u_core.u_record_fifo.write_*", "u_core.u_record_fifo.read_*"]
-reason = "Gray-coded FIFO pointers, one bit changing per write or read, through two-flop synchronizers (the names take in the binary counts too, because a pointer's top bit equals its count's and synthesis keeps either register for both)"
+from = ["u_core.u_pixel_fifo.write_*", "u_core.u_pixel_fifo.read_*", "u_core.u_command_fifo.write_*", "u_core.u_command_fifo.read_*", "u_core.u_record_fifo.write_*", "u_core.u_record_fifo.read_*", "u_core.u_pixel_fifo.u_*_request_sync.data_out*", "u_core.u_command_fifo.u_*_request_sync.data_out*", "u_core.u_record_fifo.u_*_request_sync.data_out*"]
+reason = "Gray-coded FIFO pointers, one bit changing per write or read, and the flush requests and their answers, levels of a four-phase handshake, through two-flop synchronizers (the names take in the binary counts too, because a pointer's top bit equals its count's and synthesis keeps either register for both)"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,25 +1,26 @@
 set fastest_period [expr {min($core_period, $pixel_period, $link_period)}]
 
 # functional clock crossings
-# Every path between two of these clocks ends in a two-flop synchronizer, a reset
-# synchronizer or a fifo entry that is read only after its pointer has crossed, so it
-# is bounded by the faster clock's period, clock latency aside, and has no hold check.
+# Every path between two of these clocks ends in a two-flop synchronizer or a fifo entry
+# that is read only after its pointer has crossed, so it is bounded by the faster clock's
+# period, clock latency aside, and has no hold check.
 # In shift the tester drives the three clocks in phase and these paths are timed.
 if {$mode ne "shift"} {
   set pair_bound [expr {min($core_period, $pixel_period)}]
-  # pixel fifo write pointer and entries, pixel reset level into the core
+  # pixel fifo write pointer, entries and flush handshake, pixel reset level into the core
   set_max_delay $pair_bound -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks core_clk]
-  # pixel fifo read pointer, core and soft resets into the pixel domain
+  # pixel fifo read pointer and flush handshake, pixel soft reset pulse
   set_max_delay $pair_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pix_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pix_clk]
 
   set pair_bound [expr {min($core_period, $link_period)}]
-  # command fifo write pointer and entries, link reset level into the core
+  # command fifo write pointer, entries and flush handshake, record fifo read pointer and
+  # flush handshake, SOFT_RESET toggle and domains
   set_max_delay $pair_bound -ignore_clock_latency -from [get_clocks link_clk] -to [get_clocks core_clk]
   set_false_path -hold -from [get_clocks link_clk] -to [get_clocks core_clk]
-  # record fifo write pointer and entries, command fifo read pointer, core and soft
-  # resets into the link domain
+  # record fifo write pointer, entries and flush handshake, command fifo read pointer and
+  # flush handshake, link soft reset pulse
   set_max_delay $pair_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks link_clk]
   set_false_path -hold -from [get_clocks core_clk] -to [get_clocks link_clk]
 }
