@@ -9,8 +9,10 @@ STATUS_BENCH_CASES = $(sort $(wildcard tests/cases/status_*.patch))
 WAIT_LIMIT_BENCH_TESTS := frame_end stream_stopped late_frame_end two_trailing_edges one_trailing_edge \
   no_trailing_edge queue_drain
 WAIT_LIMIT_BENCH_CASES = $(sort $(wildcard tests/cases/wait_limit_*.patch))
+RESET_BENCH_TESTS := link_cut rst_n_cut reset_behind_reads link_reset_behind_reads pixel_reset_behind_reads \
+  pixel_reset_waiting link_reset_records link_in_flight rst_n_in_flight
 
-.PHONY: status-bench test-status-bench status-bench-gates wait-limit-bench test-wait-limit-bench
+.PHONY: status-bench test-status-bench status-bench-gates wait-limit-bench test-wait-limit-bench reset-bench
 
 $(BENCH_WORK)/kit_cells.v:
 	@mkdir -p $(@D)
@@ -97,6 +99,9 @@ WAIT_LIMIT_CASE_TARGETS = $(patsubst tests/cases/%.patch,bench-case-%,$(WAIT_LIM
 test-wait-limit-bench: $(WAIT_LIMIT_CASE_TARGETS)
 $(WAIT_LIMIT_CASE_TARGETS): bench-case-%: $(BENCH_WORK)/kit_cells.v
 	$(call bench_case,knifefish_wait_limit_tb,$(WAIT_LIMIT_BENCH_TESTS),wait_limit,tests/cases/$*.patch)
+
+reset-bench: $(BENCH_WORK)/kit_cells.v
+	$(call bench_target,knifefish_reset_tb,$(RESET_BENCH_TESTS),reset)
 
 # The STATUS runs on a final netlist in place of the RTL, with the kit's cells from Liberty. The
 # pads' inout pin on a top-level input and the tie cells shared by pins are errors that the
