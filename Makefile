@@ -212,6 +212,7 @@ signoff: $(BUILD)/6_final.gds
 signoff-scripts: $(BUILD)/6_final.gds
 	status=0; \
 	$(MAKE) status-bench test-status-bench wait-limit-bench test-wait-limit-bench || status=1; \
+	$(MAKE) reset-bench test-reset-bench || status=1; \
 	$(MAKE) status-bench-gates STATUS_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) scan-shift SCAN_SHIFT_DB=$(BUILD)/6_final.odb || status=1; \
 	$(MAKE) reset-xcheck XCHECK_NETLIST=$(BUILD)/6_final.v || status=1; \
@@ -252,6 +253,8 @@ ci-function:
 	$(MAKE) -j3 --output-sync=target test-status-bench
 	$(MAKE) wait-limit-bench
 	$(MAKE) -j3 --output-sync=target test-wait-limit-bench
+	$(MAKE) reset-bench
+	$(MAKE) -j3 --output-sync=target test-reset-bench
 
 ci-flow:
 	$(MAKE) place

@@ -11,8 +11,10 @@ WAIT_LIMIT_BENCH_TESTS := frame_end stream_stopped late_frame_end two_trailing_e
 WAIT_LIMIT_BENCH_CASES = $(sort $(wildcard tests/cases/wait_limit_*.patch))
 RESET_BENCH_TESTS := link_cut rst_n_cut reset_behind_reads link_reset_behind_reads pixel_reset_behind_reads \
   pixel_reset_waiting link_reset_records link_in_flight rst_n_in_flight
+RESET_BENCH_CASES = $(sort $(wildcard tests/cases/reset_bench_*.patch))
 
-.PHONY: status-bench test-status-bench status-bench-gates wait-limit-bench test-wait-limit-bench reset-bench
+.PHONY: status-bench test-status-bench status-bench-gates wait-limit-bench test-wait-limit-bench reset-bench \
+  test-reset-bench
 
 $(BENCH_WORK)/kit_cells.v:
 	@mkdir -p $(@D)
@@ -102,6 +104,12 @@ $(WAIT_LIMIT_CASE_TARGETS): bench-case-%: $(BENCH_WORK)/kit_cells.v
 
 reset-bench: $(BENCH_WORK)/kit_cells.v
 	$(call bench_target,knifefish_reset_tb,$(RESET_BENCH_TESTS),reset)
+
+RESET_CASE_TARGETS = $(patsubst tests/cases/%.patch,bench-case-%,$(RESET_BENCH_CASES))
+.PHONY: $(RESET_CASE_TARGETS)
+test-reset-bench: $(RESET_CASE_TARGETS)
+$(RESET_CASE_TARGETS): bench-case-%: $(BENCH_WORK)/kit_cells.v
+	$(call bench_case,knifefish_reset_tb,$(RESET_BENCH_TESTS),reset,tests/cases/$*.patch)
 
 # The STATUS runs on a final netlist in place of the RTL, with the kit's cells from Liberty. The
 # pads' inout pin on a top-level input and the tie cells shared by pins are errors that the
