@@ -41,8 +41,10 @@ module async_fifo #(
   // flush handshake
   // a flush of either side empties the whole fifo. Each side clears its own pointer on its
   // own clock, and only while the other side is frozen, so that no pointer ever jumps under
-  // a synchronizer whose output is in use. A side stays frozen for two cycles after the
-  // handshake ends, until its synchronizers hold the other side's pointer again.
+  // a synchronizer whose output is in use. A frozen side reads full or empty from the
+  // cycle after, and stays frozen for two cycles after the handshake ends, until its
+  // synchronizers hold the other side's pointer again. The flags stay plain registers,
+  // because the writer and the reader decide on them in one cycle.
   logic       write_request;
   logic       write_answered;
   logic       write_read_request_seen;
@@ -132,7 +134,7 @@ module async_fifo #(
   );
 
   // write pointer
-  assign write_full = full | write_frozen;
+  assign write_full = full;
   assign write_accept = write_enable & ~write_full;
   assign write_binary_next = write_binary + POINTER_WIDTH'(write_accept);
   assign write_gray_next = (write_binary_next >> 1) ^ write_binary_next;
@@ -149,7 +151,8 @@ module async_fifo #(
     end else begin
       write_binary <= write_binary_next;
       write_gray <= write_gray_next;
-      full <= write_gray_next == {~read_gray_in_write[POINTER_WIDTH-1 -: 2], read_gray_in_write[POINTER_WIDTH-3:0]};
+      full <= write_frozen
+            | write_gray_next == {~read_gray_in_write[POINTER_WIDTH-1 -: 2], read_gray_in_write[POINTER_WIDTH-3:0]};
     end
   end
 
@@ -185,7 +188,7 @@ module async_fifo #(
   end
 
   // read pointer
-  assign read_empty = empty | read_frozen;
+  assign read_empty = empty;
   assign read_accept = read_enable & ~read_empty;
   assign read_binary_next = read_binary + POINTER_WIDTH'(read_accept);
   assign read_gray_next = (read_binary_next >> 1) ^ read_binary_next;
@@ -202,7 +205,7 @@ module async_fifo #(
     end else begin
       read_binary <= read_binary_next;
       read_gray <= read_gray_next;
-      empty <= read_gray_next == write_gray_in_read;
+      empty <= read_frozen | read_gray_next == write_gray_in_read;
     end
   end
 
