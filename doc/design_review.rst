@@ -121,9 +121,11 @@ covers it. The testbench runs are named by their ``+test`` argument.
      - After a reset cuts a record the receiver cannot find the next header, because
        nothing marks one.
      - serious
-     - Every record starts with a marker cycle whose rising beat alone is valid. The core
-       discards the rest of a record cut by a link reset.
-     - bench runs ``link_reset``, ``resets`` and ``bist_traffic``
+     - Every record starts with a marker cycle whose rising beat alone is valid. The link
+       transmitter drops the rest of a record cut by a link reset, up to the next record
+       start.
+     - bench runs ``link_reset``, ``resets`` and ``bist_traffic``; ``knifefish_reset_tb``
+       runs ``link_cut`` and ``link_reset_records``
    * - R4
      - No production test observes the functional macro inputs (76 per macro) or the
        port mux and grant logic in front of them, so a stuck A_DIN bit escapes.
@@ -233,7 +235,9 @@ The 133 MHz grade of release 1.4 was reviewed before it was built, against the r
 and the plan, for faults against the budgets and at mode changes. Its findings are G1 to G4.
 The wait limit is an architecture rule, so its change was reviewed again on its own with
 concrete cases at both grades (W1 to W10), and W1 changed the count from 16,384 to 16,400
-core cycles before it was built. L1 was found by the locked testbench at 7.5 ns.
+core cycles before it was built. L1 was found by the locked testbench at 7.5 ns. L2 to L5,
+and the second part of L1 and of W8, came from directed reset cases against the interface
+manual after release 1.4.
 
 .. list-table::
    :header-rows: 1
@@ -357,11 +361,14 @@ core cycles before it was built. L1 was found by the locked testbench at 7.5 ns.
      - ``knifefish_wait_limit_tb`` run ``frame_end`` under both configurations
    * - W8
      - A pixel soft reset during a wait resolves the ROI at once, also with pix_clk
-       stopped. A core soft reset of 32 cycles lasts 240 ns at 7.5 ns (12 link cycles) and
-       drops the waiting ROI. BIST holds the extractor and the queue in reset.
+       stopped and with no frame being written. A core soft reset of 32 cycles lasts 240 ns
+       at 7.5 ns (12 link cycles) and drops the waiting ROI. BIST holds the extractor and
+       the queue in reset.
      - none
-     - Sound.
-     - bench runs ``resets`` and ``bist_traffic`` at both grades
+     - Every pixel reset is a frame event for the extractor, also between frames.
+     - bench runs ``resets`` and ``bist_traffic`` at both grades; ``knifefish_reset_tb``
+       run ``pixel_reset_waiting``, which tests/cases/reset_bench_pixel_idle_no_event.patch
+       fails
    * - W9
      - A walk started by the limit reads a frame still being written, and each read is
        judged by the validity rule in its grant cycle, so a late start changes nothing in
@@ -387,7 +394,47 @@ core cycles before it was built. L1 was found by the locked testbench at 7.5 ns.
        a5f0 that was no marker. The link soft reset asserted asynchronously and cleared
        the DDR output stage between the rising and the falling beat of a cycle.
      - serious
-     - The link soft reset passes a two-flop synchronizer on link_clk before it asserts,
-       so a cut record ends on a whole output cycle. rst_n still asserts at once.
-     - bench run ``link_reset`` at both grades; sign-off crossings check with the new
-       synchronizer entry
+     - The beat registers and the DDR output stage have no reset, and the logic in front
+       of them is cleared, so every reset, rst_n included, cuts between two output cycles
+       and link_out_clk keeps running. The link soft reset passes a two-flop synchronizer on
+       link_clk before it asserts.
+     - bench run ``link_reset`` at both grades; ``knifefish_reset_tb`` runs ``link_cut``
+       and ``rst_n_cut``, which tests/cases/reset_bench_ddr_stage_cleared.patch fails
+   * - L2
+     - A second register read waited at the command FIFO head until the record being sent
+       ended, and a SOFT_RESET write behind it acted up to 100 us after its packet. A core
+       reset then emptied the FIFO, with packets sent 1.0 us after the write.
+     - serious
+     - The link receiver passes a SOFT_RESET write to the register file beside the command
+       FIFO, as a toggle and its domains, so it acts when its packet ends.
+     - ``knifefish_reset_tb`` runs ``reset_behind_reads``, ``link_reset_behind_reads`` and
+       ``pixel_reset_behind_reads``, which tests/cases/reset_bench_soft_reset_in_fifo.patch
+       fails
+   * - L3
+     - A link soft reset emptied the record FIFO, and the framer discarded the record it
+       had in progress. With short records both were later records than the one on the
+       link, and they were lost without a count.
+     - serious
+     - A link reset leaves the record FIFO and the framer alone. The link transmitter drops
+       words up to the next record start after its reset.
+     - ``knifefish_reset_tb`` run ``link_reset_records``, 16 resets among 31 back-to-back
+       records, which tests/cases/reset_bench_link_flushes_records.patch fails
+   * - L4
+     - The link receiver left reset with byte_valid low, which read as the idle cycle a
+       packet must follow, so the tail of a packet in flight across the release of a link
+       reset or rst_n was parsed as a new packet (03 04 as a read of STATUS).
+     - serious
+     - byte_valid leaves reset high.
+     - ``knifefish_reset_tb`` runs ``link_in_flight`` and ``rst_n_in_flight``, which
+       tests/cases/reset_bench_byte_valid_low.patch fails
+   * - L5
+     - Each async FIFO side had a reset synchronizer on the other side's reset, which
+       cleared its pointer and flag at any phase of its clock under logic that kept
+       running. The crossings check did not see it, because a reset entry covered every
+       domain reset's fan-out.
+     - serious
+     - Only rst_n clears a FIFO directly. A soft reset of either side flushes it by a
+       handshake of levels, in which each side clears its own pointer on its own clock while
+       the other side is frozen. The reset entry is removed.
+     - sign-off crossings check without the reset entry: release 1.4's floorplan database
+       fails it with 12 unlisted crossings in func and in bist, the new design passes it

@@ -214,7 +214,10 @@ reset through a synchronizer in its own clock, so the clocks must run for a rele
 effect. A soft reset is started by a write of SOFT_RESET on the link, which gets no reply,
 and lasts 32 core cycles. No port accepts a transfer while the logic behind it is in reset.
 The interface manual (Knifefish-DHP interface, section "Resets") gives the full effect of
-each reset at the pins. The bench runs in the table pass under both configurations (R38).
+each reset at the pins. The bench runs in the table are those of the locked testbench and,
+after the semicolon, of the reset testbench (``knifefish_reset_tb``, ``make reset-bench``).
+They pass under both configurations, the first in sign-off and the second at both core
+periods (R41).
 
 .. list-table::
    :header-rows: 1
@@ -227,24 +230,25 @@ each reset at the pins. The bench runs in the table pass under both configuratio
      - the whole chip but the TAP
      - a pixel beat and a link byte at the fourth rising edge of their clock after rst_n
        rises, and the first frame starts with the first pix_sof
-     - ``resets``
+     - ``resets``; ``rst_n_cut``, ``rst_n_in_flight``
    * - core soft reset (SOFT_RESET bit 0)
      - ROI queue, read path, record in progress, counters and the three FIFOs, and the
        pixel domain with them. Both rings are marked empty.
      - any transfer that begins 1.0 us after the last byte of the SOFT_RESET packet
-     - ``resets``, ``bist_pass``
+     - ``resets``, ``bist_pass``; ``reset_behind_reads``
    * - pixel soft reset (bit 1)
      - row in progress, pixel FIFO and aligned flag. The frame in progress is aborted and
        keeps its complete rows.
      - a pix_sof at the first pix_clk edge from 1.0 us after the last byte of the packet
-     - ``resets``
+     - ``resets``; ``pixel_reset_waiting``, ``pixel_reset_behind_reads``
    * - link soft reset (bit 2)
-     - partial input packet and command FIFO. The reset passes a two-flop synchronizer on
-       link_clk before it asserts, so the record being sent is cut on a whole output cycle.
+     - partial input packet and command FIFO. The record being sent is cut on a whole
+       output cycle, and the link transmitter drops its remaining words as they come.
      - a packet that begins 1.0 us after the SOFT_RESET packet. The parser first waits
        for one cycle with link_in_valid low, so a packet in flight across the release is
        ignored.
-     - ``link_reset``
+     - ``link_reset``; ``link_cut``, ``link_reset_records``, ``link_reset_behind_reads``,
+       ``link_in_flight``
    * - trst_n or Test-Logic-Reset
      - the TAP, which returns to IDCODE and leaves any test mode
      - TAP access after trst_n rises. No functional logic is reset and no BIST run starts.

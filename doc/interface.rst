@@ -250,11 +250,14 @@ bits 4:0. Other bits are ignored. A packet of another type, or with another leng
 its type gives, is dropped and counted in LINK_ERRORS. Packets are taken in the order of
 arrival, and packets that arrive faster than the core takes them wait in a command FIFO
 of 8 entries. A packet that finds the command FIFO full is dropped and counted in
-LINK_ERRORS. A register read is held while a record is being sent, and the packets after
-it wait in the FIFO, so register reads sent during a long record can fill it. The held read
-takes no FIFO entry.
-Otherwise the core takes one command in a few core cycles, and at link rate the FIFO does
-not fill.
+LINK_ERRORS. A register read is held while a record is being sent. The held read takes no
+FIFO entry, and the packets after it are still taken. A second register read waits at the
+head of the FIFO until the first has been answered, and the packets after it wait too, so
+register reads sent during a long record can fill the FIFO. Otherwise the core takes one
+command in a few core cycles, and at link rate the FIFO does not fill.
+
+A register write to SOFT_RESET takes no FIFO entry either. It acts when its packet ends,
+ahead of any packets still waiting in the FIFO, and it is never dropped at a full FIFO.
 
 ROI requests
 ~~~~~~~~~~~~
@@ -262,7 +265,8 @@ ROI requests
 An ROI asks for the rectangle of rows row_first to row_last and columns col_first to
 col_last of frame ``frame``. Accepted ROIs wait in the ROI queue of 40 entries and are
 answered in order. The ROI at the head counts among the 40 until the framer takes its
-record. An ROI that finds the queue full is dropped. It is counted in ROI_DROPPED and in
+record. The framer takes a record while it sends the one before, so an ROI can reach the
+head, and be resolved, while the record ahead of it still waits for its marker. An ROI that finds the queue full is dropped. It is counted in ROI_DROPPED and in
 the dropped count of the next record.
 
 At the head of the queue the ROI is resolved once against the frame store:
@@ -345,7 +349,7 @@ STATUS bit 6 is cleared with them.
      - SOFT_RESET
      - WO
      - 0
-     - bit 0 core, bit 1 pixel, bit 2 link: a 1 starts a reset of that domain
+     - bit 0 core, bit 1 pixel, bit 2 link: a 1 starts a reset of that domain. Reads 0.
    * - 0x03
      - FRAME_NEXT
      - RW
@@ -459,19 +463,25 @@ nothing and can fall anywhere, inside a record too. link_out_data is zero on a b
 link_out_valid low.
 
 A record that is cut by a reset is not completed. The receiver sees the marker of the
-next record before the length that the header gives, and discards the cut record.
+next record before the length that the header gives, and discards the cut record. A reset
+cuts the output between two cycles: the word whose beats have begun is sent whole, and
+idle cycles follow until the next marker. link_out_clk runs whenever link_clk runs, also
+through every reset, and its pulses are never shortened.
 
 Resets
 ------
 
 rst_n resets the whole chip, TAP aside. It is asserted asynchronously in every domain and
 released through a synchronizer in each of the core, pixel and link domains. Each port
-accepts transfers from the fourth rising edge of its clock after rst_n rises.
+accepts transfers from the fourth rising edge of its clock after rst_n rises. A packet
+whose bytes are already arriving when rst_n or a link reset is released is ignored and not
+counted, and the first packet taken is the one after the next idle link cycle.
 
 A write of SOFT_RESET starts a reset of one or more domains. The write itself gets no
-reply. The reset ends at most 1.0 us after the last byte of its packet, and a transfer that
-begins at that time or later is accepted. No port accepts a transfer while the logic
-behind it is in reset. A core soft reset clears every register, SCRATCH and the counters too.
+reply. The reset ends at most 1.0 us after the last byte of its packet, whatever register
+reads are pending, and a transfer that begins at that time or later is accepted. No port
+accepts a transfer while the logic behind it is in reset. A core soft reset clears every
+register, SCRATCH and the counters too.
 
 .. list-table::
    :header-rows: 1
@@ -482,16 +492,21 @@ behind it is in reset. A core soft reset clears every register, SCRATCH and the 
      - The ROI queue, the waiting and walking ROI, the read path and the record in
        progress are dropped. Both rings are marked empty, the frame count restarts at 0 and
        the aligned flag is cleared. The counters and STATUS bit 6 are cleared. The pixel,
-       command and record FIFOs are emptied. A frame in progress is not stored, and
-       writing restarts at the next pix_sof.
+       command and record FIFOs are emptied. Pending register reads, the held read and
+       those waiting in the command FIFO, are dropped without a reply. A frame in progress
+       is not stored, and writing restarts at the next pix_sof.
    * - pixel
      - The row in progress is dropped and the frame in progress is aborted. Its complete
-       rows stay readable. The pixel FIFO is emptied and the aligned flag is cleared.
-       Writing restarts at the next pix_sof. The counters and STATUS bit 6 are kept.
-   * - link
-     - A partial input packet and the command FIFO are dropped. The record being sent is
-       cut, and the core discards the rest of it. Later records are sent whole. The
+       rows stay readable. The pixel FIFO is emptied and the aligned flag is cleared, so a
+       waiting ROI is answered at once with an expired record with the unaligned flag.
+       Writing restarts at the next pix_sof. Pending register reads are answered. The
        counters and STATUS bit 6 are kept.
+   * - link
+     - A partial input packet and the command FIFO are dropped, register reads waiting
+       there included. The record being sent is cut, and the rest of it is discarded at
+       one word per link cycle, so the output stays idle for as long as the rest would
+       have taken to send. Later records, and a register read held in the core, are sent
+       whole after it. The counters and STATUS bit 6 are kept.
    * - trst_n, Test-Logic-Reset
      - The TAP returns to IDCODE, which leaves any test mode. No functional logic is
        reset, and no BIST run is started.
@@ -607,7 +622,7 @@ Requests that meet
    * - packet at a full command FIFO
      - dropped, counted in LINK_ERRORS bits 31:16
    * - register write while the core is in reset
-     - dropped
+     - dropped, except a SOFT_RESET write, whose domains join the reset
    * - register write while the link is in reset
      - not received
    * - register read and ROIs waiting in the queue
@@ -617,8 +632,12 @@ Requests that meet
    * - BIST entry with a record in flight
      - the record is cut and not completed; the next record starts with a marker
    * - link reset with a record in flight
-     - the record is cut; the rest of it is still read and discarded in the core, so
-       later records follow after that walk
+     - the record is cut between two output cycles; the rest of it is still read and is
+       discarded at the link output, one word per link cycle, so later records follow
+       after that time
+   * - SOFT_RESET write with register reads pending
+     - the reset acts when the write's packet ends; a core reset drops the pending reads,
+       and a link reset drops those waiting in the command FIFO
    * - pix_sof before row 768
      - the frame ends short; the row in progress is dropped
    * - beat after row 767

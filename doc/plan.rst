@@ -68,7 +68,7 @@ Units
      - frame numbers, ring state, bank and address of each word, write pointer
    * - link_receiver
      - link_clk
-     - packet parser: ROI, register write, register read, malformed packets
+     - packet parser: ROI, register write, register read, malformed packets, SOFT_RESET writes
    * - command_decoder
      - core_clk
      - ROI push or drop, register writes, register read requests
@@ -404,29 +404,50 @@ status is read by the TAP only after its done flag has been synchronized.
      - resets
    * - core_por_n
      - rst_n
-     - soft-reset pulse generator, aligned flag, mbist, BIST side of the banks
+     - soft-reset pulse generator, aligned flag, mbist, BIST side of the banks, core side of
+       the three FIFOs
    * - core_reset_n
      - rst_n or core soft reset
      - register file, command decoder
    * - core_func_reset_n
      - core_reset_n, bist mode or A_BIST_EN
      - frame writer, ROI queue, extractor, hazard unit, banks, read mux, column packer, output FIFO, framer
+   * - pixel_por_n
+     - rst_n
+     - pixel side of the pixel FIFO, pixel soft-reset synchronizer
    * - pixel_reset_n
      - rst_n, pixel or core soft reset
-     - pixel receiver, pixel FIFO
+     - pixel receiver
+   * - link_por_n
+     - rst_n
+     - link side of the command and record FIFOs, link soft-reset synchronizer, SOFT_RESET
+       writes in the link receiver
    * - link_reset_n
      - rst_n or link soft reset
-     - link receiver, link transmitter, command and record FIFOs
+     - link receiver, link transmitter
    * - trst_n
      - pad or Test-Logic-Reset
      - TAP
 
-Each reset asserts asynchronously and releases through a ``reset_sync`` in its own clock.
-A soft reset is a self-clearing pulse of 32 core cycles, which covers at least eight cycles
-of the slowest functional clock, so a link reset cannot hold the link that would clear it.
-An async FIFO is reset as a whole when either of its domains resets, and the other side
-sees it empty or full until the release has crossed. What each reset does at the pins is
-given in the interface manual (section "Resets").
+Each reset asserts asynchronously and releases through a ``reset_sync`` in its own clock,
+and no reset reaches a domain other than its own. A soft reset is a self-clearing pulse of
+32 core cycles, which covers at least eight cycles of the slowest functional clock, so a
+link reset cannot hold the link that would clear it. The pixel and link pulses pass a
+two-flop synchronizer in their own clock before they assert. A SOFT_RESET write is taken
+from the link receiver beside the command FIFO, as a toggle and the domains it sets, so it
+never waits behind a held register read.
+
+Only rst_n clears an async FIFO directly, on both sides at once. A soft reset of either side
+flushes it instead. The flush is a level in that side's clock, and a four-phase handshake
+carries it to the other side. Each side clears its own pointer on its own clock while the
+other side is frozen, and a frozen side reads empty or full. A side stays frozen for two
+cycles after the handshake, until its synchronizers hold the other pointer again. Thus no
+pointer jumps under a synchronizer whose output is in use. A link reset does not flush the
+record FIFO. The link transmitter drops the words up to the next record start instead, so
+that only the record on the link is cut. Its beat registers and the DDR stage have no
+reset: the logic in front of them is cleared, so a reset falls between two output cycles
+and the forwarded clock keeps running. What each reset does at the pins is given in the
+interface manual (section "Resets").
 
 Modes and test
 --------------
