@@ -461,6 +461,36 @@ on the placed design. Area is standard cells and macros over the core.
      - 
      - 
      - `dropped commands <b04_dropped_commands.rst>`_
+   * - R41
+     - 8db85a0
+     - ``make signoff`` in a fresh clone, the clean run of the reset repairs: SIGNOFF OPEN under knifefish and knifefish-133 on the 'tool:' rows, 28 passed each, recorded; readout core power 28.13 mW over its 28.0 mW cap (pending)
+     - +0.459 (8.333 ns), +0.338 (7.5 ns)
+     - 0
+     - +0.064 (fast)
+     - 0
+     - 0
+     - 51.57%
+     - `the reset repairs <r41_reset_repairs_clean_run.rst>`__
+   * - R42
+     - 80f16f1
+     - sign-off crossings on floorplan databases: release 1.4 without the domain reset entry fails (12 unlisted crossings), the reset repairs pass (21 of 21)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `the reset repairs <r41_reset_repairs_clean_run.rst>`__
+   * - R43
+     - 8db85a0
+     - working builds of the reset repairs: -1.368 at global route with the flush in write_full, then -0.697 at global route and -0.035 after ECO round 2; stopped in ECO round 3 on RSZ-0074
+     - -0.035 (7.5 ns, flow readings)
+     - -0.04
+     - +0.077 (fast)
+     - 0
+     - 
+     - 
+     - `the reset repairs <r41_reset_repairs_clean_run.rst>`__
    * - B05
      - 2ec7930
      - sign-off coverage and mutants of release 1.4, and coverage of release 1.3 at f0108ab, each over every bench and over the own testbench alone

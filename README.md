@@ -10,19 +10,21 @@ scan in eight chains, March SS memory BIST on all twelve macros, and an IEEE 114
 
 ![layout](doc/images/knifefish_layout.png)
 
-The design is not signed off. Release 1.4 is a full build of the flow at the 133.3 MHz
-period (7.5 ns), signed by `make signoff` under `knifefish` (120 MHz) and `knifefish-133`
-(133.3 MHz). Its clean run R38 ([record](runs/r38_release_clean_run.rst)) is `make
-signoff` in a fresh clone of commit 2ec7930 with an empty build folder, which ended with
-exit 0 after 254 minutes. The flow reached the GDS in 126 minutes of stage time (final
-database sha256 72a150ced6fa), both sign-offs ended SIGNOFF OPEN with 28 checks passed,
-open only on the bond pad rows below, and every project script passed. Both sign-offs are
-recorded in `runs/signoff.csv`. As in every release, the slew rows of the 19 output bond
+The design is not signed off. The current layout is release 1.4 with six reset repairs
+(below), a full build of the flow at the 133.3 MHz period (7.5 ns), signed by `make
+signoff` under `knifefish` (120 MHz) and `knifefish-133` (133.3 MHz). Its clean run R41
+([record](runs/r41_reset_repairs_clean_run.rst)) is `make signoff` in a fresh clone of
+commit 8db85a0 with an empty build folder, which ended with exit 0 after 244
+minutes. The flow reached the GDS in 123 minutes of stage time (final database sha256
+de6ce7d7ba41), both sign-offs ended SIGNOFF OPEN with 28 checks passed, open only on the
+bond pad rows below, and the project scripts all passed. Both sign-offs are recorded in
+`runs/signoff.csv`. The core power at readout at 120 MHz, 28.13 mW, is over its 28.0 mW cap
+and stands in [signoff/pending](signoff/pending). As in every release, the slew rows of the 19 output bond
 pad pins stand open in [signoff/pending](signoff/pending) as limits of the command ('tool:'
 rows), for both configurations, and the project's own `make bondpad-slew` stands in for
 them.
 
-The picture is the routed chip of R38 (6,761 x 1,587 um): seal ring, pad ring with the
+The picture is the routed chip of R41 (6,761 x 1,587 um): seal ring, pad ring with the
 pixel bus on the south edge and the link buses on the north, core supply pads spread along
 both long edges, the two macro rows with their pin edges facing the central channel, and
 the logic in the channel.
@@ -51,17 +53,22 @@ of that commit, since later commits have removed the machinery of 1.3:
   `signoff/knifefish_status.toml` and writes its views into `build/eco/views/` (R30, 1 h
   51 min).
 
-Release 1.4 is built by `make signoff` in a fresh clone of its commit with an empty
-`build/`. The target builds the flow at 7.5 ns to GDS, runs the sign-off command under
+Release 1.4 and the current layout are built by `make signoff` in a fresh clone of their
+commit with an empty `build/`. The target builds the flow at 7.5 ns to GDS, runs the sign-off command under
 `signoff/knifefish.toml` and `signoff/knifefish-133.toml`, each with `--record` so that
 `runs/signoff.csv` holds a row set for `knifefish` and one for `knifefish-133`, and runs the
 project's scripts on the final layout (`make signoff-scripts`). `make views` and `make
-views-check` then write and read back its views. Release 1.4 is commit 2ec7930. Later
-commits change no file of `rtl/`, `flow/`, the design files or the sign-off configurations,
-and add runs to the wait-limit bench of `make wait-limit-bench`. R38's final database
-differs from R35's, built from the same flow inputs on another machine, by one flop's drive
-strength and a few routes, so a rebuild is not bit for bit across machines; its figures
-stay within a few picoseconds.
+views-check` then write and read back its views. Release 1.4 is commit 2ec7930, and the
+current layout is commit 8db85a0 (R41). Later commits change no file of `rtl/`, `flow/`,
+the design files or the sign-off configurations. The release runs (`signoff run
+--release`) and `make views` have not been run on R41's build. A rebuild is not bit for bit across machines: R38's final
+database differs from R35's, built from the same flow inputs on another machine, by one
+flop's drive strength and a few routes, with figures within a few picoseconds.
+
+Release 1.3's metal-only change (its ECO stage, RTL patch, bench and sign-off
+configuration) is kept in `eco/release-1.3/` as it stands at f0108ab. No make target or CI
+step reads that folder, and it runs only at f0108ab, by `make release-1.3` in a fresh clone
+of that commit.
 
 The sign-off lock, which fixes the limits files and the pending list, now also holds
 `signoff/knifefish-133.limits.toml`. Commits before 9d88200 lack that file, so release 1.0,
@@ -129,6 +136,27 @@ both grades. It changes the following against release 1.3:
   buffer of its own. R38's link_clk port skew is 0.329 ns at slow, where R34 missed the
   0.6 ns limit with 0.718 ns.
 
+The current layout, R41, is a new set of base layers, built and signed like release 1.4. It
+changes the resets, for six cases in which release 1.4 broke the interface manual's rules
+(review findings L1 to L5 and W8 in doc/design_review.rst):
+
+- A reset, rst_n included, cuts the link output between two output cycles, and
+  link_out_clk runs through every reset. The beat registers and the DDR stage have no reset.
+- A SOFT_RESET write goes from the link receiver to the register file beside the command
+  FIFO, so it acts when its packet ends even behind held register reads.
+- A pixel reset with no frame being written resolves a waiting ROI again at once.
+- A link reset leaves the record FIFO and the framer alone. The link transmitter drops the
+  rest of the cut record, so later records are sent whole.
+- The link receiver leaves reset with byte_valid high, so a packet in flight across a
+  release is ignored.
+- No reset reaches a domain other than its own. Only rst_n clears an async FIFO directly,
+  and a soft reset of either side flushes it by a handshake. The sign-off crossing entry that
+  waived every domain reset's fan-out is removed, and the crossings check passes without it.
+
+The new testbench `tb/knifefish_reset_tb.sv` (`make reset-bench`, nine runs at both core
+periods) failed every run on release 1.4 and passes on 8db85a0, and each mend undone
+alone fails its run (`make test-reset-bench`).
+
 The constraints of func, capture and bist read the core period from CORE_PERIOD. The flow
 is driven at 7.5 ns (`CORE_PERIOD ?= 7.5` in the Makefile), and each sign-off configuration
 sets the period of its grade. The specification's section on core speed grades gives the
@@ -137,19 +165,19 @@ configurations and the figures counted in core cycles at each grade.
 ## RTL freeze
 
 The RTL is frozen at commit 61deeda. A later change to `rtl/` needs a reason from a
-report, a review or a failing test, and its commit names that reason. Two changes have been
-made since: 2e4fe89, the clock gates of release 1.1, for the power report of R16 and after
-the review of the power plan (P1 to P6 in the design review), and 9d88200, the RTL of
+report, a review or a failing test, and its commit names that reason. Three changes have
+been made since: 2e4fe89, the clock gates of release 1.1, for the power report of R16 and after
+the review of the power plan (P1 to P6 in the design review), 9d88200, the RTL of
 release 1.4, which takes STATUS bits 5 and 6 from release 1.3's change, sets the wait
 limit after review findings G3 and W1, and synchronizes the link soft reset after finding
-L1.
+L1, and the reset repairs after release 1.4 (d134dcd, 80f16f1 and 8db85a0), for review
+findings L1 to L5 and W8, each a failing run of the reset testbench.
 
 ## Targets
 
-Figures name the run that made them (see [runs](runs/README.rst)). They are those of R38,
-the clean run of release 1.4, with the project's scripts of its `make signoff` on the final
-layout. The bank grant rows come from `make path-classes` of ac4cae8 on R38's database,
-after the target. Timing is at the slow corner with a 5% derate unless a corner
+Figures name the run that made them (see [runs](runs/README.rst)). They are those of R41,
+the clean run of the current layout, with the project's scripts of its `make signoff` on
+the final layout (release 1.4's are in R38's record). Timing is at the slow corner with a 5% derate unless a corner
 is named. Both grades sign the same layout, so the cells without a grade hold for both.
 The pin-level bench takes extraction as the reads of four back-to-back one-column ROIs of a
 held frame over the core cycles from the end of the record before them to the end of the
@@ -158,31 +186,31 @@ cycles from the first record's marker to the last record's end.
 
 | target | specification | 120 MHz (`knifefish`) | 133.3 MHz (`knifefish-133`) | run |
 |---|---|---|---|---|
-| core clock | 8.333 ns with 0.25 ns setup uncertainty, or 7.5 ns with 0.225 ns; slow and fast corners, 5% OCV | +0.389 ns setup slack in func and bist, at fast on pix_data[5] to scan_head_5 (+0.545 ns at slow, on tdo); core_clk paths +1.123 ns at slow | +0.315 ns in func, capture and bist at slow (output_fifo head_entry[33] to framer map_bits[2]); +0.389 ns at fast | R38 |
-| read capture and bank grant | one cycle each, held with the clock arrivals of the specification's read and grant budgets | worst read capture +1.249 ns (bank 0), worst grant +1.630 ns (bank 11) | worst read capture +0.441 ns (bank 0), worst grant +0.822 ns (bank 11), each bank's grant taken in func from a register | R38, `make path-classes` |
-| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | the same | R38 |
-| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner, setup +1.730 ns at slow (link_out_data[7]), hold +0.112 ns at fast (link_out_data[12]) | the same | R38 |
-| hold | 50 ps uncertainty, slow and fast | met in every mode, link output +0.112 ns at fast, elsewhere +0.094 ns at fast (bank 1's compare_delay[0] into the scan input of frame_writer write_data[30]) | the same | R38 |
-| port skew | sign-off's limits at slow: 0.5 ns of the mean for pix_clk, 0.6 ns for link_clk, 3 ns for tck | pix_clk 0.219 ns, link_clk 0.329 ns, tck 0.580 ns | the same | R38 |
-| clock pin slew | 150 ps at typical | 128 ps | the same | R38 |
-| core power at full readout | at most 28.0 mW at 120 MHz (release 1.1's 27.70 mW and the spares' leakage) and 31.0 mW at 133.3 MHz, typical, pads aside | 27.77 mW | 28.84 mW | R38, `make power-loads` |
-| power with BIST on all macros | at most 115 mW at 120 MHz and 127 mW at 133.3 MHz | 112.65 mW | 124.39 mW | R38 |
-| static IR drop | 1.6% at the heavier load | 0.28% at BIST (112.7 mW); readout 0.12% at 58.4 mW | 0.31% at BIST (124.4 mW); readout 0.13% at 59.5 mW | R38 |
-| cells | about 31,000 | 29,322 synthesized, 29,045 by sign-off's count, 8,580 registers (ROI_QUEUE_DEPTH 40), and 390 spare cells with 120 ties | the same netlist | R38 |
-| spare cells | 1 to 2% of the standard cells, every register within 350 um of a cluster | 390 (1.3%) in 30 clusters, none in use; reach 319.30 um (bank 9's read_data[22] to cluster 14) | the same | R38, `make check-spares` |
-| core utilization | 52% | 51.48% routed | the same | R38 |
-| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | the same | R38 |
-| scan chains | within 10 flops | 8 chains of 1,064 to 1,065 scan flops and a head; the shift simulation on the final netlist measured 1,065 and 1,066 shift cycles | the same | R38, `make scan-shift` |
-| observation of macro inputs | every functional macro input observed on the net of its pin | 0 of 912 inputs unobserved (R34, before the fix of a22dd87: 288; release 1.3: 261) | the same | R38, `make check-macro-taps` |
-| BIST | under 12,000 cycles | 11,322 (bench and final netlist, polled upper bound) | 11,313 | R38 |
-| extraction | 0.95 words per cycle | 0.9984 | 0.9983 | R38 |
-| link utilization | 90% | 98.83% | 98.85% | R38 |
-| layers | signals on Metal1 to Metal5 | met, port terminals included | the same | R38 |
-| DRC | clean | 0 markers; the kit's extra rules left out, as sign-off does above 10,000 cells | the same | R38 |
-| LVS | clean | passed (25 of 25 items) | the same | R38 |
-| equivalence | final netlist equal to RTL | proved (6 of 6 items) | the same | R38 |
-| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included | passed (24 of 24) at 7.5 ns | R38 |
-| coverage and mutants | 90% of lines and branches; the sign-off bars | 99.26% and 98.63% (97.9% and 97.7% by the pin-level bench alone); 30 of 30 and 18 of 20 mutants caught (28 of 30 by the pin-level bench alone; control survivors 96 and 104) | the same | R38 |
+| core clock | 8.333 ns with 0.25 ns setup uncertainty, or 7.5 ns with 0.225 ns; slow and fast corners, 5% OCV | +0.345 ns setup slack in func and bist at fast, +0.459 ns at slow | +0.338 ns in func, capture and bist at slow (framer crc32 remainder[1] to remainder[21]) | R41 |
+| read capture and bank grant | one cycle each, held with the clock arrivals of the specification's read and grant budgets | worst read capture +1.295 ns (bank 3), worst grant +1.834 ns (bank 11) | worst read capture +0.487 ns (bank 3), worst grant +1.026 ns (bank 11), each bank's grant taken in func from a register | R41, `make path-classes` |
+| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | the same | R41 |
+| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner (sign-off's port budgets) | the same | R41 |
+| hold | 50 ps uncertainty, slow and fast | met in every mode, +0.064 ns at fast in func and bist, +0.094 ns in capture and shift | the same | R41 |
+| port skew | sign-off's limits at slow: 0.5 ns of the mean for pix_clk, 0.6 ns for link_clk, 3 ns for tck | pix_clk 0.196 ns, link_clk 0.338 ns, tck 0.569 ns | the same | R41 |
+| clock pin slew | 150 ps at typical | 140 ps | the same | R41 |
+| core power at full readout | at most 28.0 mW at 120 MHz (release 1.1's 27.70 mW and the spares' leakage) and 31.0 mW at 133.3 MHz, typical, pads aside | 28.13 mW, over the cap (pending) | 29.23 mW | R41, `make power-loads` |
+| power with BIST on all macros | at most 115 mW at 120 MHz and 127 mW at 133.3 MHz | 113.18 mW | 124.95 mW | R41 |
+| static IR drop | 1.6% at the heavier load | 0.29% at BIST (113.2 mW); readout 0.12% at 58.8 mW | 0.32% at BIST (124.9 mW); readout 0.13% at 59.9 mW | R41 |
+| cells | about 31,000 | 29,439 synthesized, 29,164 by sign-off's count, 8,620 registers (ROI_QUEUE_DEPTH 40), and 390 spare cells with 120 ties | the same netlist | R41 |
+| spare cells | 1 to 2% of the standard cells, every register within 350 um of a cluster | 390 (1.3%) in 30 clusters, none in use; reach 315.77 um (bank 2's bist_address_pin[2] to cluster 8) | the same | R41, `make check-spares` |
+| core utilization | 52% | 51.57% routed | the same | R41 |
+| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | the same | R41 |
+| scan chains | within 10 flops | 8 chains of 1,069 to 1,070 scan flops and a head; the shift simulation on the final netlist measured 1,070 and 1,071 shift cycles | the same | R41, `make scan-shift` |
+| observation of macro inputs | every functional macro input observed on the net of its pin | 0 of 912 inputs unobserved | the same | R41, `make check-macro-taps` |
+| BIST | under 12,000 cycles | 11,322 (bench and final netlist, polled upper bound) | 11,313 | R41 |
+| extraction | 0.95 words per cycle | 0.9984 | 0.9983 | R41 |
+| link utilization | 90% | 98.83% | 98.85% | R41 |
+| layers | signals on Metal1 to Metal5 | met, port terminals included | the same | R41 |
+| DRC | clean | 0 markers; the kit's extra rules left out, as sign-off does above 10,000 cells | the same | R41 |
+| LVS | clean | passed (25 of 25 items) | the same | R41 |
+| equivalence | final netlist equal to RTL | proved (6 of 6 items) | the same | R41 |
+| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included | passed (24 of 24) at 7.5 ns | R41 |
+| coverage and mutants | 90% of lines and branches; the sign-off bars | 99.28% and 98.84% (97.9% and 97.9% by the pin-level bench alone); 90% of the draw and 85% of the control draw caught (83.3% and 85.0% by the pin-level bench alone; survivors 13, 23, 25, 97, 104 and 109) | the same | R41 |
 
 ## Use
 
@@ -195,15 +223,16 @@ period from `CORE_PERIOD` (7.5 by default, 8.333 for the 120 MHz grade).
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | sign-off lock, design, bench, coverage and mutants, the March SS fault list, and the STATUS and wait-limit benches at both core periods with their bad inputs, beside the flow to placement, the early sign-off on the placed database under `knifefish` and `knifefish-133`, the floorplan and spare cell checks, the reset four-state check, the scan shift and observation simulations and the failing cases of the project's checks |
+| `make ci` | sign-off lock, design, bench, coverage and mutants, the March SS fault list, and the STATUS, wait-limit and reset benches at both core periods with their bad inputs, beside the flow to placement, the early sign-off on the placed database under `knifefish` and `knifefish-133`, the floorplan and spare cell checks, the reset four-state check, the scan shift and observation simulations and the failing cases of the project's checks |
 | `make place` | synthesis, floorplan, power grid, placement, scan stitching and spare cells into `build/knifefish/` |
 | `make gds` | clock tree with test-mode hold repair, routing, two ECO rounds each on parasitics extracted from its input, delay cells on the scan outputs and a third ECO round, final database and netlist, GDS with seal ring and fill |
 | `make signoff` | the sign-off command under `knifefish` and then `knifefish-133`, each writing its figures to `runs/signoff.csv`, with the project's scripts on the final layout (`make signoff-scripts`) beside the second; fails if any step fails |
-| `make signoff-scripts` | the project's scripts alone: the STATUS and wait-limit benches and their bad inputs, the STATUS bench on the final netlist, scan shift, reset four-state check, clock report, DDR data checks, pin edges, bond pad slew, chain map, floorplan, spare map and spare check, dangling cells, macro taps, clock tree count, path classes at both periods, and power and IR drop at both heavy loads under each configuration |
+| `make signoff-scripts` | the project's scripts alone: the STATUS, wait-limit and reset benches and their bad inputs, the STATUS bench on the final netlist, scan shift, reset four-state check, clock report, DDR data checks, pin edges, bond pad slew, chain map, floorplan, spare map and spare check, dangling cells, macro taps, clock tree count, path classes at both periods, and power and IR drop at both heavy loads under each configuration |
 | `make views` | hand-off views in `build/knifefish/views/`: GDS, LEF, Liberty and SPEF for each corner, final and synthesized netlists, and the SDC of each mode at each grade (`sdc/knifefish.MODE.sdc`, `sdc/knifefish-133.MODE.sdc`) |
 | `make views-check` | reads every view back with a tool that uses it, 72 checks (`make test-views-check` runs its seven failing cases) |
 | `make status-bench` | the bench of STATUS bits 5 and 6 at 8.333 and 7.5 ns (`make test-status-bench` runs its three bad inputs, `make status-bench-gates` runs it on a netlist) |
-| `make wait-limit-bench` | the bench of the ROI wait limit at 8.333 and 7.5 ns (`make test-wait-limit-bench` runs its four bad inputs) |
+| `make wait-limit-bench` | the bench of the ROI wait limit at 8.333 and 7.5 ns (`make test-wait-limit-bench` runs its bad inputs) |
+| `make reset-bench` | the reset testbench at 8.333 and 7.5 ns: record cuts on the link output, SOFT_RESET behind held register reads, a pixel reset with a waiting ROI, records behind a cut one, packets in flight across a release (`make test-reset-bench` runs its five bad inputs) |
 | `make scan-shift` | scan shift through all eight chains on the netlist of a database (`make test-scan-shift` runs its two failing netlists, one of them the netlist form of mutant 24) |
 | `make scan-observe` | stuck macro inputs of bank 3 compared in capture against the fault-free netlist |
 | `make check-macro-taps` | traces the 912 functional macro inputs and fails on any input whose pin net no observation fold reads (`make test-macro-taps` runs its failing case) |
@@ -233,7 +262,7 @@ period from `CORE_PERIOD` (7.5 by default, 8.333 for the 120 MHz grade).
 - [doc/interface.rst](doc/interface.rst): everything seen at the pins and registers, with
   the figures of each speed grade.
 - [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover
-  them, the 133 MHz grade's among them (G1 to G4, W1 to W10, L1).
+  them, the 133 MHz grade's among them (G1 to G4, W1 to W10), and the resets (L1 to L5).
 - [doc/test_modes.rst](doc/test_modes.rst): scan, BIST and TAP sequences for the tester, and
   the March SS fault coverage.
 - [doc/integration.rst](doc/integration.rst): outline, pads, supplies, clocks, resets, port
@@ -241,18 +270,18 @@ period from `CORE_PERIOD` (7.5 by default, 8.333 for the 120 MHz grade).
 - [doc/pad_order.csv](doc/pad_order.csv): the pad order, generated by `scripts/pad_order.tcl`.
 - [doc/scan_chains.csv](doc/scan_chains.csv) and [doc/scan_chains.rst](doc/scan_chains.rst):
   the scan chain map, generated by `scripts/chain_map.tcl`. The committed map names the
-  database it was written from, R38's final database (sha256 72a150ced6fa).
+  database it was written from, R41's final database (sha256 de6ce7d7ba41).
 - [doc/spare_cells.csv](doc/spare_cells.csv): the spare cell map (name, cell, centre,
   cluster, nearest unit, release that uses it), generated by `scripts/spare_map.tcl`. `make
   signoff` writes it again from the final database before the spare check. The committed
-  map is R38's, with no spare in use.
+  map is R41's, with no spare in use.
 - [runs/README.rst](runs/README.rst): the table of runs and their records.
 
 ## Open items
 
-The open list in [signoff/pending](signoff/pending) holds four rows, the two bond pad slew
-rows under each configuration, all limits of the sign-off command rather than of the
-design:
+The open list in [signoff/pending](signoff/pending) holds five rows. Four are the two bond
+pad slew rows under each configuration, limits of the sign-off command rather than of the
+design, and the fifth is the readout core power at 120 MHz of R41 (below):
 
 - Output bond pad slew at slow, and the same at typical, under `knifefish` and under
   `knifefish-133`. The 19 output bond pad pins are judged against the core's 1.0 ns slew
@@ -267,6 +296,37 @@ design:
   stands in: each bond pad pin's slew is at most its pad pin's (R38: 1.563 against
   2.084 ns, tdo 1.988 against 2.651 ns at slow) and each pad works inside its own tables.
   It passed on R19's, R24's, R35's and R38's layout, and its failing case (a 20 pF board) fails.
+
+After R41, the clean run of the reset repairs:
+
+- The core power at full readout at 120 MHz is 28.13 mW against the 28.0 mW cap (R38:
+  27.77 mW), a miss of 0.13 mW that stands in signoff/pending under
+  `readout_core_power_120`. It has not been repaired.
+- The draw of mutants follows the RTL, so the reset repairs changed it. Survivors of every
+  bench: 13 (the scan-mode mask of the command FIFO's link flush stuck open), 23 (a reset
+  synchronizer's scan bypass inverted, the class of release 1.4's survivor 104) and 25 (the
+  soft reset counter's idle condition stuck at 1, which only lets the idle counter run).
+  Control survivors: 97 (the BIST observe sampling condition, release 1.4's 96), 104 (the
+  frame event of a pixel reset stuck at 1, which re-resolves a waiting ROI every cycle) and
+  109 (the pixel FIFO's write side never frozen during a flush, which matters only when a
+  pointer is sampled in mid-change and so never in a zero-delay simulation). None has a
+  better test yet. The reset testbench is a make target, not a sign-off extra bench, so it
+  does not take part in the draw.
+- rst_n asserts asynchronously. The beat registers in front of the DDR stage take the
+  cleared logic at the next rising edge, which the reset testbench checks at eight phases,
+  but an rst_n edge inside their setup window can still split one word in silicon.
+- A link reset discards the rest of the cut record at one word per link cycle, so the link
+  output is idle for as long as the rest would have taken (up to about 123 us).
+- A SOFT_RESET write acts ahead of commands that wait in the command FIFO behind a held
+  read, so a pixel reset can act before an earlier FRAME_NEXT write that still waits. The
+  interface manual states the rule.
+- A build of the same inputs in the working folder stopped in the third ECO round with an
+  error of the repair tool (RSZ-0074, no tree from the global routes for a framer net); the
+  clean run R41 passed that round. The stage was not changed.
+- The spare and chain maps are R41's. The release runs, `make views`, `make views-check`
+  and `make scan-observe` have not been run on R41's build. The integration notes, the
+  test-mode description and the specification still quote release 1.4's figures (R38)
+  wherever they do not name R41.
 
 Release 1.4 after R38:
 
