@@ -323,6 +323,9 @@ After R41, the clean run of the reset repairs:
 - A build of the same inputs in the working folder stopped in the third ECO round with an
   error of the repair tool (RSZ-0074, no tree from the global routes for a framer net); the
   clean run R41 passed that round. The stage was not changed.
+- A local CI run at 9a5e9af in a fresh clone with an empty HOME passed in 25 min 39 s,
+  against the aim of about 20 minutes. The reset bench and its five bad inputs add about two
+  minutes to the function half.
 - The spare and chain maps are R41's. The release runs, `make views`, `make views-check`
   and `make scan-observe` have not been run on R41's build. The integration notes, the
   test-mode description and the specification still quote release 1.4's figures (R38)
