@@ -179,20 +179,34 @@ test-ddr-checks: $(CLOCK_REPORT_DB)
 POWER_CONFIG ?= signoff/knifefish.toml
 POWER_GDS ?= $(BUILD)/6_final.gds
 POWER_OUT ?= $(SIGNOFF_OUT)
+# the README's cap on the core power at full readout: 28.0 mW at 120 MHz, 31.0 mW at 133.3 MHz
+POWER_CAP_MW ?= 28.0
 
 power-loads: $(POWER_GDS)
 	signoff run $(POWER_CONFIG) --only power,ir --out $(POWER_OUT)/power_bist
 	signoff run $(POWER_CONFIG) --only power,ir -D workload=test=workload -D power_mode=func \
 	  -D power_from=readout_start_ns -D power_to=readout_end_ns --out $(POWER_OUT)/power_readout
-	python3 scripts/power_loads.py $(POWER_OUT)/power_bist/report.json $(POWER_OUT)/power_readout/report.json
+	python3 scripts/power_loads.py $(POWER_OUT)/power_bist/report.json $(POWER_OUT)/power_readout/report.json $(POWER_CAP_MW)
 
-# a readout heavier than BIST, with its drop over the limit, must fail the comparison
+# a readout heavier than BIST, with its drop over the limit, must fail the comparison, and a
+# readout whose core power is over the cap must fail on that alone
 test-power-loads:
 	@if python3 scripts/power_loads.py tests/cases/power_loads_light_bist.json \
-	  tests/cases/power_loads_heavy_readout.json; then \
-	  echo "tests/cases/power_loads_*.json: passed the check but must fail"; exit 1; \
+	  tests/cases/power_loads_heavy_readout.json 28.0; then \
+	  echo "tests/cases/power_loads_heavy_readout.json: passed the check but must fail"; exit 1; \
 	else \
-	  echo "tests/cases/power_loads_*.json: fails as it must"; \
+	  echo "tests/cases/power_loads_heavy_readout.json: fails as it must"; \
+	fi
+	@python3 scripts/power_loads.py tests/cases/power_loads_bist.json \
+	  tests/cases/power_loads_readout_over_cap.json 28.0 > $(LOGS)/power_loads_over_cap.log; \
+	if [ $$? -eq 0 ]; then \
+	  echo "tests/cases/power_loads_readout_over_cap.json: passed the check but must fail"; exit 1; \
+	elif [ "$$(grep -c '^FAIL' $(LOGS)/power_loads_over_cap.log)" != 1 ] || \
+	  ! grep -q '^FAIL core power at full readout' $(LOGS)/power_loads_over_cap.log; then \
+	  echo "tests/cases/power_loads_readout_over_cap.json: failed, but not on the cap alone"; \
+	  cat $(LOGS)/power_loads_over_cap.log; exit 1; \
+	else \
+	  echo "tests/cases/power_loads_readout_over_cap.json: fails on the cap as it must"; \
 	fi
 
 # the whole sign-off: the command at both grades, then the project's own scripts on the final
@@ -229,7 +243,7 @@ signoff-scripts: $(BUILD)/6_final.gds
 	    PATH_CLASSES_PERIOD=$$period REPORT=$(REPORTS)/path_classes_$$period.txt || status=1; \
 	done; \
 	$(MAKE) power-loads || status=1; \
-	$(MAKE) power-loads POWER_CONFIG=signoff/knifefish-133.toml POWER_OUT=$(SIGNOFF_OUT)/grade_133 || status=1; \
+	$(MAKE) power-loads POWER_CONFIG=signoff/knifefish-133.toml POWER_OUT=$(SIGNOFF_OUT)/grade_133 POWER_CAP_MW=31.0 || status=1; \
 	exit $$status
 
 # protocol models, outside CI

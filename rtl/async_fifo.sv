@@ -59,8 +59,31 @@ module async_fifo #(
   logic       read_frozen;
   logic       read_clear;
 
+  // handshake clocks
+  // outside a flush every handshake register loads its own value, so each side clocks
+  // them through a gate that is open while the side is frozen or its answer is high.
+  // The gate closes only with the request, the answer and the frozen tail all low, and
+  // then the answer synchronizer's input, the other side's echo of the request, is low
+  // too, since the answer stays high until that echo has fallen.
+  logic write_handshake_clock;
+  logic read_handshake_clock;
+
+  clock_gate u_write_handshake_gate (
+    .clock       (write_clock),
+    .enable      (write_frozen | write_answered),
+    .test_enable (scan_enable),
+    .gated_clock (write_handshake_clock)
+  );
+
+  clock_gate u_read_handshake_gate (
+    .clock       (read_clock),
+    .enable      (read_frozen | read_answered),
+    .test_enable (scan_enable),
+    .gated_clock (read_handshake_clock)
+  );
+
   // write side handshake
-  always_ff @(posedge write_clock or negedge write_reset_n) begin
+  always_ff @(posedge write_handshake_clock or negedge write_reset_n) begin
     if (!write_reset_n) begin
       write_request <= 1'b0;
       write_frozen_tail <= 2'b00;
@@ -78,7 +101,7 @@ module async_fifo #(
   assign write_clear = (write_request & write_answered) | write_read_request_seen;
 
   // read side handshake
-  always_ff @(posedge read_clock or negedge read_reset_n) begin
+  always_ff @(posedge read_handshake_clock or negedge read_reset_n) begin
     if (!read_reset_n) begin
       read_request <= 1'b0;
       read_frozen_tail <= 2'b00;
@@ -118,7 +141,7 @@ module async_fifo #(
   sync_cell #(
     .WIDTH (1)
   ) u_write_answer_sync (
-    .clock    (write_clock),
+    .clock    (write_handshake_clock),
     .reset_n  (write_reset_n),
     .data_in  (read_write_request_seen),
     .data_out (write_answered)
@@ -127,7 +150,7 @@ module async_fifo #(
   sync_cell #(
     .WIDTH (1)
   ) u_read_answer_sync (
-    .clock    (read_clock),
+    .clock    (read_handshake_clock),
     .reset_n  (read_reset_n),
     .data_in  (write_read_request_seen),
     .data_out (read_answered)

@@ -346,6 +346,7 @@ module knifefish_core #(
     .clock              (link_clock),
     .reset_n            (link_reset_n),
     .por_n              (link_por_n),
+    .scan_enable        (scan_enable),
     .link_in_valid      (link_in_valid),
     .link_in_data       (link_in_data),
     .command_write      (command_write),

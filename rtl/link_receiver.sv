@@ -2,6 +2,7 @@ module link_receiver (
   input  logic        clock,
   input  logic        reset_n,
   input  logic        por_n,
+  input  logic        scan_enable,
 
   input  logic        link_in_valid,
   input  logic [7:0]  link_in_data,
@@ -96,11 +97,21 @@ module link_receiver (
   // a SOFT_RESET write goes to the core beside the command fifo, so that it never waits
   // behind a register read held there. The toggle and the domains are on rst_n alone,
   // because the link reset that such a write starts must not move them.
-  always_ff @(posedge clock or negedge por_n) begin
+  // They load only at such a write, so they take the clock through a gate.
+  logic soft_reset_clock;
+
+  clock_gate u_soft_reset_gate (
+    .clock       (clock),
+    .enable      (packet_end & packet_good & packet_soft_reset),
+    .test_enable (scan_enable),
+    .gated_clock (soft_reset_clock)
+  );
+
+  always_ff @(posedge soft_reset_clock or negedge por_n) begin
     if (!por_n) begin
       soft_reset_toggle <= 1'b0;
       soft_reset_domains <= 3'd0;
-    end else if (packet_end && packet_good && packet_soft_reset) begin
+    end else begin
       soft_reset_toggle <= ~soft_reset_toggle;
       soft_reset_domains <= payload[2:0];
     end
