@@ -250,7 +250,9 @@ bits 4:0. Other bits are ignored. A packet of another type, or with another leng
 its type gives, is dropped and counted in LINK_ERRORS. Packets are taken in the order of
 arrival, and packets that arrive faster than the core takes them wait in a command FIFO
 of 8 entries. A packet that finds the command FIFO full is dropped and counted in
-LINK_ERRORS. A register read is held while a record is being sent. The held read takes no
+LINK_ERRORS. Both LINK_ERRORS counts are taken when the FIFO next has room, so a count
+still waiting when a core soft reset empties the FIFO is added after the reset. A register
+read is held while a record is being sent. The held read takes no
 FIFO entry, and the packets after it are still taken. A second register read waits at the
 head of the FIFO until the first has been answered, and the packets after it wait too, so
 register reads sent during a long record can fill the FIFO. Otherwise the core takes one

@@ -105,11 +105,10 @@ the first net below the pix_clk pad driver, which brings the pix_clk port skew f
 takes the clock tree from 2,247 to 1,623 buffers and inverters at the tree stage (R24's
 record).
 
-Release 1.3 was a metal-only change on release 1.2's masks: STATUS bit 5, high while the
-ROI at the head of the queue waits for its frame and its record has not started, and bit
-6, set by a record with the wait-limit flag and cleared with the counters. It took six
+Release 1.3 was a metal-only change on release 1.2's masks: STATUS bits 5 and 6, the head
+ROI's waiting flag and the wait-limit flag. It took six
 spare cells of cluster 19 into use and stitched one spare flop into chain 3. Its ECO stage,
-patch, configuration and mask layer comparison exist only at its own commits.
+patch and configuration are the ones in `eco/release-1.3/`.
 
 Release 1.4 is a new set of base layers, built by the whole flow at 7.5 ns and signed at
 both grades. It changes the following against release 1.3:
