@@ -832,10 +832,16 @@ module knifefish_reset_tb;
         end
       end
       RESET_LINK: begin
-        // the held reads may be dropped with the command FIFO or answered
+        // the read of ROI_DROPPED is held in the core and answered after the cut record; the
+        // read of LINK_ERRORS waits in the command FIFO, which the link reset empties
         check(long_record == null, "record of all of frame 0 completed across the link reset");
+        check(replies.size() == 2, $sformatf("%0d replies to three reads, one of them dropped with the command FIFO",
+                                             replies.size()));
         foreach (replies[index]) begin
-          if (is_reply(replies[index], REG_SCRATCH)) begin
+          if (is_reply(replies[index], REG_LINK_ERRORS)) begin
+            fail($sformatf("read of LINK_ERRORS answered at %0.1f ns, though it waited in the command FIFO at the link reset",
+                           replies[index].start_time));
+          end else if (is_reply(replies[index], REG_SCRATCH)) begin
             check_reply("SCRATCH after link reset", replies[index], REG_SCRATCH, SCRATCH_VALUE, 32'hFFFFFFFF);
           end else begin
             check_words($sformatf("read of 0x%02h", replies[index].words[0][23:16]), replies[index],
