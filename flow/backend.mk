@@ -13,7 +13,7 @@ eco3: $(BUILD)/5_6_eco.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 
-CTS_INPUTS := flow/cts.tcl flow/test_hold.tcl flow/macro_taps.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/3_place.odb
+CTS_INPUTS := flow/cts.tcl flow/clock_hold.tcl flow/test_hold.tcl flow/macro_taps.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/3_place.odb
 GLOBAL_ROUTE_INPUTS := flow/global_route.tcl flow/layers.tcl $(SDC_FILES) $(BUILD)/4_cts.odb
 DETAIL_ROUTE_INPUTS := flow/detail_route.tcl flow/layers.tcl $(BUILD)/5_1_grt.odb
 FINISH_INPUTS := flow/finish.tcl $(BUILD)/5_6_eco.odb
@@ -63,7 +63,7 @@ $$(BUILD)/$(3).spef: $$(STAMPS)/$(1).hash
 	  $$(call TIME,$(1)) $$(OPENROAD) flow/extract.tcl > $$(LOGS)/$(1).log 2>&1
 
 $$(STAMPS)/$(2).hash: $$(BUILD)/$(3).odb $$(BUILD)/$(3).spef FORCE
-	$$(call stamp,kit synth place,flow/eco.tcl flow/legalize.tcl flow/macro_taps.tcl flow/layers.tcl $$(SDC_FILES) $$(BUILD)/$(3).odb \
+	$$(call stamp,kit synth place,flow/eco.tcl flow/clock_hold.tcl flow/legalize.tcl flow/macro_taps.tcl flow/layers.tcl $$(SDC_FILES) $$(BUILD)/$(3).odb \
 	  $$(BUILD)/$(3).spef NUM_CORES=$$(NUM_CORES) ROUTE_CORES=$$(ROUTE_CORES),$(2))
 
 $$(BUILD)/$(4).odb: $$(STAMPS)/$(2).hash

@@ -1,5 +1,6 @@
 source flow/config.tcl
 source flow/macro_taps.tcl
+source flow/clock_hold.tcl
 
 read_db $build/3_place.odb
 define_corners slow fast
@@ -399,18 +400,17 @@ set_false_path -to $forwarded_outputs
 foreach {kind name value} $place(repair_free) {
   unset_case_analysis [get_$kind $name]
 }
-# Clock nets are held while repair runs. Setup repair otherwise put a buffer into the tck
-# tree, which moved the tdo launch 0.16 ns later and spread tck's registers by 0.4 ns.
+# Clock nets and the cells that drive them are held while repair runs. Setup repair
+# otherwise put a buffer into the tck tree, which moved the tdo launch 0.16 ns later and
+# spread tck's registers by 0.4 ns, and with the nets alone held it sized a root-to-leaf
+# branch of the macros' core_clk tree up to sg13g2_buf_16 (five buffers, found after the
+# gated handshake registers went in), which adds readout power in every cycle.
 set block [ord::get_db_block]
 set clock_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
-foreach net $clock_nets {
-  $net setDoNotTouch 1
-}
+set clock_drivers [hold_clock_tree $clock_nets]
 repair_timing -setup -repair_tns 100 -max_utilization $place(max_utilization_pct)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_utilization $place(max_utilization_pct)
-foreach net $clock_nets {
-  $net setDoNotTouch 0
-}
+release_clock_tree $clock_nets $clock_drivers
 foreach {kind name value} $place(repair_free) {
   set_case_analysis $value [get_$kind $name]
 }

@@ -1,6 +1,7 @@
 source flow/config.tcl
 source flow/legalize.tcl
 source flow/macro_taps.tcl
+source flow/clock_hold.tcl
 
 # the round
 # Round one repairs the routed database, round two round one's result, and round three the
@@ -70,6 +71,9 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
   foreach {kind name value} $place(repair_free) {
     unset_case_analysis [get_$kind $name]
   }
+  # the clock tree is held as at the tree stage (flow/clock_hold.tcl)
+  set clock_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
+  set clock_drivers [hold_clock_tree $clock_nets]
   # R07's routed database kept 136 slew and 85 capacitance misses at sign-off, more than
   # repair saw on its estimate: slew and capacitance are repaired with 20% to spare.
   repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
@@ -79,6 +83,7 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
   repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 \
     -max_utilization $place(max_utilization_pct)
   repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $place(max_utilization_pct)
+  release_clock_tree $clock_nets $clock_drivers
   foreach {kind name value} $place(repair_free) {
     set_case_analysis $value [get_$kind $name]
   }
