@@ -16,7 +16,7 @@ export DESIGN_JSON SDC_FUNC NUM_CORES CORE_PERIOD
 .DELETE_ON_ERROR:
 
 .PHONY: synth floorplan pdn place check-floorplan test-floorplan clean FORCE
-.PHONY: ci ci-function ci-flow model signoff-scripts clock-report clock-tree-levels test-clock-tree-levels ddr-checks test-ddr-checks pin-edge bondpad-slew test-bondpad-slew power-loads test-power-loads signoff
+.PHONY: ci ci-function ci-flow model signoff-scripts clock-report clock-tree-levels test-clock-tree-levels ddr-checks test-ddr-checks pin-edge bondpad-slew test-bondpad-slew slew-scope test-slew-scope power-loads test-power-loads signoff
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_1_floorplan.odb
@@ -157,6 +157,18 @@ bondpad-slew: $(BONDPAD_DB)
 	done > $(REPORTS)/bondpad_slew.txt; status=$$?; \
 	grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $(REPORTS)/bondpad_slew.txt; exit $$status
 
+# the pending slew rows stand open for the pads alone: any other pin over its limit fails
+slew-scope:
+	python3 scripts/slew_scope.py $(SIGNOFF_OUT)/knifefish/timing $(SIGNOFF_OUT)/knifefish-133/timing
+
+# a macro data pin over its limit among the pad rows must fail
+test-slew-scope:
+	@if python3 scripts/slew_scope.py tests/cases/slew_scope_macro_pin; then \
+	  echo "tests/cases/slew_scope_macro_pin: passed the check but must fail"; exit 1; \
+	else \
+	  echo "tests/cases/slew_scope_macro_pin: fails as it must"; \
+	fi
+
 # a board load beyond the pad's tables must fail
 test-bondpad-slew: $(BONDPAD_DB)
 	@if CASE=tests/cases/bondpad_overload.tcl DATABASE=$(BONDPAD_DB) CORNER=slow \
@@ -232,6 +244,7 @@ signoff-scripts: $(BUILD)/6_final.gds
 	$(MAKE) reset-xcheck XCHECK_NETLIST=$(BUILD)/6_final.v || status=1; \
 	$(MAKE) clock-report ddr-checks pin-edge CLOCK_REPORT_DB=$(BUILD)/6_final.odb PARASITICS=$(SIGNOFF_OUT)/knifefish/parasitics || status=1; \
 	$(MAKE) bondpad-slew test-bondpad-slew PARASITICS=$(SIGNOFF_OUT)/knifefish/parasitics || status=1; \
+	$(MAKE) slew-scope test-slew-scope || status=1; \
 	$(MAKE) chain-map check-chain-map test-chain-map CHAIN_MAP_DB=$(BUILD)/6_final.odb || status=1; \
 	FLOORPLAN_DB=$(BUILD)/6_final.odb $(MAKE) check-floorplan || status=1; \
 	$(MAKE) spare-map check-spares SPARE_DB=$(BUILD)/6_final.odb || status=1; \
@@ -276,7 +289,7 @@ ci-flow:
 	signoff run signoff/knifefish-133.toml --early $(BUILD)/3_place.odb --out $(SIGNOFF_OUT)/ci_early_133
 	$(MAKE) check-floorplan test-floorplan check-spares test-spares
 	$(MAKE) reset-xcheck test-reset-xcheck
-	$(MAKE) scan-shift test-scan-shift scan-observe test-power-loads test-ddr-checks
+	$(MAKE) scan-shift test-scan-shift scan-observe test-power-loads test-ddr-checks test-slew-scope
 
 include flow/backend.mk
 include scripts/reset_xcheck.mk

@@ -64,15 +64,15 @@ $$(BUILD)/$(3).spef: $$(STAMPS)/$(1).hash
 
 $$(STAMPS)/$(2).hash: $$(BUILD)/$(3).odb $$(BUILD)/$(3).spef FORCE
 	$$(call stamp,kit synth place,flow/eco.tcl flow/clock_hold.tcl flow/legalize.tcl flow/macro_taps.tcl flow/layers.tcl $$(SDC_FILES) $$(BUILD)/$(3).odb \
-	  $$(BUILD)/$(3).spef NUM_CORES=$$(NUM_CORES) ROUTE_CORES=$$(ROUTE_CORES),$(2))
+	  $$(BUILD)/$(3).spef NUM_CORES=$$(NUM_CORES) ROUTE_CORES=$$(ROUTE_CORES) ECO_RECOVER_POWER=$(5),$(2))
 
 $$(BUILD)/$(4).odb: $$(STAMPS)/$(2).hash
-	ECO_PREFIX=$(2) ECO_INPUT=$$(BUILD)/$(3).odb ECO_PARASITICS=$$(BUILD)/$(3) ECO_OUTPUT=$$@ \
+	ECO_PREFIX=$(2) ECO_INPUT=$$(BUILD)/$(3).odb ECO_PARASITICS=$$(BUILD)/$(3) ECO_OUTPUT=$$@ ECO_RECOVER_POWER=$(5) \
 	  $$(call TIME,$(2)) openroad -threads $$(ROUTE_CORES) -exit -no_init flow/eco.tcl > $$(LOGS)/$(2).log 2>&1
 endef
 
-$(eval $(call eco_round,extract,eco,5_2_route,5_3_eco))
-$(eval $(call eco_round,extract2,eco2,5_3_eco,5_4_eco))
+$(eval $(call eco_round,extract,eco,5_2_route,5_3_eco,0))
+$(eval $(call eco_round,extract2,eco2,5_3_eco,5_4_eco,0))
 
 # delay cells on the scan outputs, then a third round on the result's parasitics
 $(STAMPS)/scan_out.hash: $(BUILD)/5_4_eco.odb FORCE
@@ -82,7 +82,8 @@ $(BUILD)/5_5_scan_out.odb: $(STAMPS)/scan_out.hash
 	$(call TIME,scan_out) openroad -threads $(ROUTE_CORES) -exit -no_init flow/scan_out_delay.tcl \
 	  > $(LOGS)/scan_out.log 2>&1
 
-$(eval $(call eco_round,extract3,eco3,5_5_scan_out,5_6_eco))
+# the last round also recovers power along half of the paths with slack
+$(eval $(call eco_round,extract3,eco3,5_5_scan_out,5_6_eco,50))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish.hash
 	$(call TIME,finish) $(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1

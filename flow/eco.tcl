@@ -52,14 +52,43 @@ set eco(hold_margin) 0.1
 set eco(slew_margin) 20
 set eco(cap_margin) 20
 set eco(far_sink_um) 300
+# power recovery in the last round: the share of paths with slack to downsize along, and
+# the setup slack at slow that the downsizing leaves
+set eco(recover_power_pct) [expr {[info exists ::env(ECO_RECOVER_POWER)] ? $::env(ECO_RECOVER_POWER) : 0}]
+set eco(recover_margin) 0.3
 set eco(far_sink_buffer) sg13g2_buf_4
 # the data ports with input or output delays (flow/sdc/ports.sdc)
 set eco(port_inputs) {pix_valid pix_sof pix_data* link_in_valid link_in_data* tms tdi}
 set eco(port_outputs) {link_out_valid link_out_data* tdo}
 
+# slew and capacitance misses off the pads
+# The output pad pins and their bond pads carry the board load and are judged by their own
+# tables, so they never start a round. Any other miss does, even with timing met: R45's
+# second and third rounds met timing and left a macro data pin at 0.64 ns against 0.595.
+proc electrical_misses {path} {
+  report_check_types -max_slew -max_capacitance -violators -digits 3 > $path
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  set misses {}
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    if {[string first / $pin] < 0 || [regexp {^(u_pad_[^/]+|gen_pad_[^/]+\.u_pad|IO_BOND_.*)/pad$} $pin]} {
+      continue
+    }
+    dict set misses $pin 1
+  }
+  return [dict keys $misses]
+}
+
 set db [ord::get_db]
 set block [ord::get_db_block]
-if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
+set misses [electrical_misses $build/reports/${prefix}_electrical_before.txt]
+puts "$prefix: [llength $misses] slew or capacitance misses off the pads [lrange $misses 0 9]"
+if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0 || [llength $misses] > 0
+    || $eco(recover_power_pct) > 0} {
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -74,6 +103,12 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0} {
   # the clock tree is held as at the tree stage (flow/clock_hold.tcl)
   set clock_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
   set clock_drivers [hold_clock_tree $clock_nets]
+  # Repair buffers sized for placement's estimates drive routed nets with slack to spare in
+  # every readout cycle, so the last round downsizes along paths with slack first, and the
+  # repairs below then restore any slew, capacitance or timing that this gives up.
+  if {$eco(recover_power_pct) > 0} {
+    repair_timing -recover_power $eco(recover_power_pct) -setup_margin $eco(recover_margin)
+  }
   # R07's routed database kept 136 slew and 85 capacitance misses at sign-off, more than
   # repair saw on its estimate: slew and capacitance are repaired with 20% to spare.
   repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
