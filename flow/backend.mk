@@ -82,8 +82,9 @@ $(BUILD)/5_5_scan_out.odb: $(STAMPS)/scan_out.hash
 	$(call TIME,scan_out) openroad -threads $(ROUTE_CORES) -exit -no_init flow/scan_out_delay.tcl \
 	  > $(LOGS)/scan_out.log 2>&1
 
-# the last round also recovers power along half of the paths with slack
-$(eval $(call eco_round,extract3,eco3,5_5_scan_out,5_6_eco,50))
+# power recovery in the last round stopped R46 with RSZ-0074 in the slew repair after it,
+# so it stays off (0) until the round keeps the global routes in step
+$(eval $(call eco_round,extract3,eco3,5_5_scan_out,5_6_eco,0))
 
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish.hash
 	$(call TIME,finish) $(OPENROAD) flow/finish.tcl > $(LOGS)/finish.log 2>&1
