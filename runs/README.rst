@@ -491,6 +491,46 @@ on the placed design. Area is standard cells and macros over the core.
      - 
      - 
      - `the reset repairs <r41_reset_repairs_clean_run.rst>`__
+   * - R44
+     - e4ad9f9
+     - ``make signoff`` in a fresh clone, the repairs' handshake registers behind clock gates: SIGNOFF OPEN under knifefish, 28 passed, with one macro pin over its slew limit behind the pending rows; readout core power 28.21 mW; stopped in the 133 MHz sign-off
+     - +0.453 (8.333 ns)
+     - 0
+     - +0.086 (fast)
+     - 0
+     - 0
+     - 51.74%
+     - `readout power <r44_readout_power.rst>`__
+   * - R45
+     - c598b18
+     - ``make signoff`` in a fresh clone, R44 with the clock tree held during repair: SIGNOFF OPEN under knifefish, 28 passed, with one macro pin over its slew limit behind the pending rows; readout core power 28.16 mW; stopped in the 133 MHz sign-off
+     - +0.424 (8.333 ns)
+     - 0
+     - +0.025 (fast)
+     - 0
+     - 0
+     - 51.75%
+     - `readout power <r44_readout_power.rst>`__
+   * - R46
+     - e2b1496
+     - ``make signoff`` in a fresh clone from R45's build folder, rerun from the first ECO round: stopped in the third round on RSZ-0074 after downsizing 1,437 cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `readout power <r44_readout_power.rst>`__
+   * - R47
+     - 4d31c5a
+     - make of the GDS in R46's folder (third round without power recovery), then sign-off's power and electrical checks alone: readout core power 28.16 mW; bank 4 A_DIN[61] still 0.641 ns behind the pending slew rows
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `readout power <r44_readout_power.rst>`__
    * - B05
      - 2ec7930
      - sign-off coverage and mutants of release 1.4, and coverage of release 1.3 at f0108ab, each over every bench and over the own testbench alone

@@ -59,8 +59,9 @@ commit with an empty `build/`. The target builds the flow at 7.5 ns to GDS, runs
 `runs/signoff.csv` holds a row set for `knifefish` and one for `knifefish-133`, and runs the
 project's scripts on the final layout (`make signoff-scripts`). `make views` and `make
 views-check` then write and read back its views. Release 1.4 is commit 2ec7930, and the
-current layout is commit 8db85a0 (R41). Later commits change no file of `rtl/`, `flow/`,
-the design files or the sign-off configurations. The release runs (`signoff run
+current layout is commit 8db85a0 (R41). Later commits change `rtl/` and `flow/` for the
+readout power and the slew repair (e4ad9f9, c598b18 and e2b1496), and their layouts R44 to
+R46 are described in the [record](runs/r44_readout_power.rst). The release runs (`signoff run
 --release`) and `make views` have not been run on R41's build. A rebuild is not bit for bit across machines: R38's final
 database differs from R35's, built from the same flow inputs on another machine, by one
 flop's drive strength and a few routes, with figures within a few picoseconds.
@@ -169,8 +170,10 @@ been made since: 2e4fe89, the clock gates of release 1.1, for the power report o
 the review of the power plan (P1 to P6 in the design review), 9d88200, the RTL of
 release 1.4, which takes STATUS bits 5 and 6 from release 1.3's change, sets the wait
 limit after review findings G3 and W1, and synchronizes the link soft reset after finding
-L1, and the reset repairs after release 1.4 (d134dcd, 80f16f1 and 8db85a0), for review
-findings L1 to L5 and W8, each a failing run of the reset testbench.
+L1, the reset repairs after release 1.4 (d134dcd, 80f16f1 and 8db85a0), for review
+findings L1 to L5 and W8, each a failing run of the reset testbench, and e4ad9f9, which
+clocks the repairs' flush handshake registers and the SOFT_RESET toggle and domains
+through clock gates, for R41's readout core power over its cap (`make power-loads`).
 
 ## Targets
 
@@ -243,12 +246,13 @@ period from `CORE_PERIOD` (7.5 by default, 8.333 for the 120 MHz grade).
 | `make ddr-checks` | worst slack of the data checks at the link output muxes, every mode at both corners |
 | `make pin-edge` | distances from the read data capture registers to their A_DOUT pins, and from each link output's stage to its pad |
 | `make bondpad-slew` | the project's check that stands in for sign-off at the output bond pad pins, at every corner |
+| `make slew-scope` | holds the open slew rows of signoff/pending to the pads: fails on any other pin over its limit in sign-off's slew reports of both configurations (`make test-slew-scope` runs its failing case) |
 | `make chain-map` | the scan chain map `doc/scan_chains.csv` from the final database (`make check-chain-map` compares it with the shift script's trace) |
 | `make check-spares` | holds a database of a release (`SPARE_RELEASE`, default 1.4) to the spare cell map and plan: cells and positions, cluster contents, the spares in use against the map's marks, tied inputs and open outputs of the others, supplies, fixed status and dont_touch, keep-outs, and every register within reach of a cluster (`make test-spares` runs its eight failing cases) |
 | `make spare-map` | the spare cell map `doc/spare_cells.csv` from a database (`SPARE_DB`) |
 | `make clock-tree-levels` | the clock tree's buffers and inverters by level and by gated branch, against a fanout-8 tree (`make test-clock-tree-levels` runs its failing case) |
 | `make mbist-faults` | every March SS fault primitive through the RTL MBIST, with first failing bank and address checked |
-| `make power-loads` | power and IR drop at both heavy loads under `POWER_CONFIG` (`signoff/knifefish.toml` by default) |
+| `make power-loads` | power and IR drop at both heavy loads under `POWER_CONFIG` (`signoff/knifefish.toml` by default), and the readout core power against `POWER_CAP_MW` (28.0 mW by default, 31.0 mW for the 133.3 MHz grade; `make test-power-loads` runs its failing cases) |
 | `scripts/power_breakdown.py` | sign-off's power by group and by unit, as tables for the run records |
 | `scripts/power_estimate.tcl` | power of a placed or tree database with a sign-off run's activity, for choosing fixes |
 | `make drc` | quick DRC with the kit's deck on the GDS |
@@ -278,9 +282,10 @@ period from `CORE_PERIOD` (7.5 by default, 8.333 for the 120 MHz grade).
 
 ## Open items
 
-The open list in [signoff/pending](signoff/pending) holds five rows. Four are the two bond
+The open list in [signoff/pending](signoff/pending) holds six rows. Four are the two bond
 pad slew rows under each configuration, limits of the sign-off command rather than of the
-design, and the fifth is the readout core power at 120 MHz of R41 (below):
+design. The fifth is the readout core power at 120 MHz of R41, and the sixth the three
+pins of R41 over their slew limit behind the bond pad rows (both below):
 
 - Output bond pad slew at slow, and the same at typical, under `knifefish` and under
   `knifefish-133`. The 19 output bond pad pins are judged against the core's 1.0 ns slew
@@ -300,7 +305,21 @@ After R41, the clean run of the reset repairs:
 
 - The core power at full readout at 120 MHz is 28.13 mW against the 28.0 mW cap (R38:
   27.77 mW), a miss of 0.13 mW that stands in signoff/pending under
-  `readout_core_power_120`. It has not been repaired.
+  `readout_core_power_120`. `make power-loads` now fails on it. Clock gates on the
+  repairs' handshake registers (e4ad9f9, R44: 28.21 mW) and a clock tree held during repair
+  (c598b18, R45 and R47: 28.16 mW) did not bring it under the cap, because the layouts'
+  clock and combinational groups moved by as much as the gates saved. Power recovery in the
+  last ECO round (R46) stopped that round on a repair tool error (RSZ-0074) and is switched
+  off ([record](runs/r44_readout_power.rst)). None of these layouts is signed, so R41
+  stays the current layout.
+- The slew items at slow stand open on the bond pad rows, but R41 has three more pins over
+  their limit behind them: bank 4's A_DIN[62] and A_DIN[63] (0.649 and 0.636 ns against the
+  macro's 0.595 ns) and a bank 9 write data input (1.021 ns against 1.0 ns). R44 and R45
+  have one such macro pin each. An ECO round ran only on negative slack, so the slew repair
+  never saw them. `make slew-scope` now fails on any pin over its limit off the pads, and
+  the miss stands in signoff/pending under `slew_scope`. A round now also runs on such a
+  miss, but its repair works on the global-route estimate, which does not show the miss
+  that the routed extraction shows: R47 still has bank 4's A_DIN[61] at 0.641 ns.
 - The draw of mutants follows the RTL, so the reset repairs changed it. Survivors of every
   bench: 13 (the scan-mode mask of the command FIFO's link flush stuck open), 23 (a reset
   synchronizer's scan bypass inverted, the class of release 1.4's survivor 104) and 25 (the
@@ -311,6 +330,13 @@ After R41, the clean run of the reset repairs:
   pointer is sampled in mid-change and so never in a zero-delay simulation). None has a
   better test yet. The reset testbench is a make target, not a sign-off extra bench, so it
   does not take part in the draw.
+- The clock gates of e4ad9f9 changed the draw again (R45: 86.7% of the draw and 85.0% of the
+  control draw caught). Survivor 12 of every bench takes the flush, the request and the
+  seen request out of the command FIFO's write_frozen, which keeps the write side's gate
+  closed, so a link reset no longer empties the command FIFO. The reset testbench's
+  link_reset_behind_reads run now requires the read waiting in the FIFO to be dropped, and
+  it fails on that behaviour (`tests/cases/reset_bench_link_fifo_kept.patch`), but the
+  sign-off benches do not catch it.
 - rst_n asserts asynchronously. The beat registers in front of the DDR stage take the
   cleared logic at the next rising edge, which the reset testbench checks at eight phases,
   but an rst_n edge inside their setup window can still split one word in silicon.
