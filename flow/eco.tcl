@@ -103,12 +103,6 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0 || [llength $
   # the clock tree is held as at the tree stage (flow/clock_hold.tcl)
   set clock_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
   set clock_drivers [hold_clock_tree $clock_nets]
-  # Repair buffers sized for placement's estimates drive routed nets with slack to spare in
-  # every readout cycle, so the last round downsizes along paths with slack first, and the
-  # repairs below then restore any slew, capacitance or timing that this gives up.
-  if {$eco(recover_power_pct) > 0} {
-    repair_timing -recover_power $eco(recover_power_pct) -setup_margin $eco(recover_margin)
-  }
   # R07's routed database kept 136 slew and 85 capacitance misses at sign-off, more than
   # repair saw on its estimate: slew and capacitance are repaired with 20% to spare.
   repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
@@ -118,6 +112,12 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0 || [llength $
   repair_timing -setup -setup_margin $eco(setup_margin) -repair_tns 100 \
     -max_utilization $place(max_utilization_pct)
   repair_timing -hold -hold_margin $eco(hold_margin) -max_utilization $place(max_utilization_pct)
+  # Repair buffers sized for placement's estimates drive routed nets with slack to spare in
+  # every readout cycle, so the last round can downsize along paths with slack. It comes
+  # after the repairs, because slew repair after it stopped R46 with RSZ-0074.
+  if {$eco(recover_power_pct) > 0} {
+    repair_timing -recover_power $eco(recover_power_pct) -setup_margin $eco(recover_margin)
+  }
   release_clock_tree $clock_nets $clock_drivers
   foreach {kind name value} $place(repair_free) {
     set_case_analysis $value [get_$kind $name]

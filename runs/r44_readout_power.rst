@@ -179,5 +179,7 @@ fail. R47 was not signed: the rest of sign-off, the project scripts, the 133.3 M
 the views and the release runs were not run on it.
 
 A trial of the third round with the recovery moved after the hold repair, run by hand
-outside the repository on R46's folder, downsized 1,442 cells and passed the point where
-R46 stopped. Its layout and power had not been measured when this record was written.
+outside the repository on R46's folder, downsized 1,442 cells, passed the point where R46
+stopped and went on to finish and GDS. Sign-off's power check alone reads 28.01 mW at
+readout on it (clock 7.73, sequential 9.39, combinational 7.82 mW), 0.15 mW below R47 and
+still 0.01 mW over the cap. Nothing else was checked on that trial.

@@ -310,8 +310,9 @@ After R41, the clean run of the reset repairs:
   repairs' handshake registers (e4ad9f9, R44: 28.21 mW) and a clock tree held during repair
   (c598b18, R45 and R47: 28.16 mW) did not bring it under the cap, because the layouts'
   clock and combinational groups moved by as much as the gates saved. Power recovery in the
-  last ECO round (R46) stopped that round on a repair tool error (RSZ-0074) and is switched
-  off ([record](runs/r44_readout_power.rst)). None of these layouts is signed, so R41
+  last ECO round (R46) stopped that round on a repair tool error (RSZ-0074). Moved after
+  the hold repair, it ran through in a trial on R46's folder and read 28.01 mW, still over
+  the cap, and it is switched off ([record](runs/r44_readout_power.rst)). None of these layouts is signed, so R41
   stays the current layout.
 - The slew items at slow stand open on the bond pad rows, but R41 has three more pins over
   their limit behind them: bank 4's A_DIN[62] and A_DIN[63] (0.649 and 0.636 ns against the
@@ -349,8 +350,8 @@ After R41, the clean run of the reset repairs:
 - A build of the same inputs in the working folder stopped in the third ECO round with an
   error of the repair tool (RSZ-0074, no tree from the global routes for a framer net); the
   clean run R41 passed that round. The stage was not changed.
-- A local CI run at 9a5e9af in a fresh clone with an empty HOME passed in 25 min 39 s,
-  against the aim of about 20 minutes. The reset bench and its five bad inputs add about two
+- A local CI run at 75bc067 in a fresh clone with an empty HOME passed in 24 min 33 s,
+  against the aim of about 20 minutes. The reset bench and its six bad inputs add about two
   minutes to the function half.
 - The spare and chain maps are R41's. The release runs, `make views`, `make views-check`
   and `make scan-observe` have not been run on R41's build. The integration notes, the
