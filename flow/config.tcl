@@ -99,7 +99,16 @@ set place(tie_fanout) 8
 set place(repair_free) {ports scan_en 0 pins u_core.u_tap_controller.scan_mode_tck_reg/Q 0}
 set place(max_utilization_pct) 60
 # repeaters on the long bank buses; the fanout repair alone left 4 mm wires
-set place(max_wire_length_um) 600
+# Repair gives about 1,500 um as the repeater spacing of least delay on these layers. At
+# 600 um, placement put 2,186 buf_8 repeaters on the bank buses, which toggle in every
+# readout cycle; 1,000 um with buffers up to buf_4 took 0.87 mW off the readout estimate at
+# the tree stage, for 0.05 ns of slow-corner setup before the routed repairs.
+set place(max_wire_length_um) 1000
+# cells that placement's electrical repair leaves out: the strong buffers, which it sizes
+# long-wire repeaters to, and the delay cells, which it would take as its weakest buffer for
+# fanout repair once a cell is left out
+set place(repair_dont_use) {sg13g2_buf_8 sg13g2_buf_16 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+  sg13g2_dlygate4sd3_1}
 # the kit's fanout limit, which a moved observation tap must keep, and the buffer that carries
 # a moved tap from beside the driver of the macro pin's net
 set place(max_fanout) 8

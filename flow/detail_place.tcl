@@ -31,7 +31,9 @@ foreach {kind name value} $place(repair_free) {
   unset_case_analysis [get_$kind $name]
 }
 estimate_parasitics -placement
+set_dont_use $place(repair_dont_use)
 repair_design -max_wire_length $place(max_wire_length_um)
+unset_dont_use $place(repair_dont_use)
 detailed_placement
 foreach {kind name value} $place(repair_free) {
   set_case_analysis $value [get_$kind $name]
