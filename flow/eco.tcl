@@ -86,14 +86,12 @@ proc electrical_misses {path} {
 # drivers of the misses sized up on the routed wires
 # Repair reads the nets that it changes from the global routes, and on those R45's and R47's
 # bank 4 A_DIN[61] met its limit, while the extraction gave 0.64 ns against 0.595 ns: a
-# buf_2 drove the macro pin, a tap and a repeater 400 um apart. The driver of each net with
-# a miss on the extracted wires is sized one step up within its family (buf_2 to buf_4), and
-# is held through the round's repairs, which would otherwise size it down on the estimate.
-# A driver that has no larger size, a port, a held cell or a clock net driver is left as it
-# is and named, and the sign-off's slew check and make slew-scope judge the round's result.
-proc size_up_drivers {misses} {
-  set db [ord::get_db]
-  set sized {}
+# buf_2 drove the macro pin, a tap and a repeater 400 um apart. After the round's repairs,
+# a miss whose net still has the driver and size that it had on the extracted wires gets
+# that driver one size larger within its family (buf_2 to buf_4). A driver with no larger
+# size, a port or a clock net driver is named and left, and the next extraction judges it.
+proc miss_drivers {misses} {
+  set drivers {}
   foreach pin $misses {
     set sta_pin [get_pins -quiet $pin]
     if {$sta_pin eq ""} {
@@ -105,15 +103,39 @@ proc size_up_drivers {misses} {
       set driver_pin [get_pins -quiet -of_objects [get_nets -of_objects $sta_pin] -filter "direction == output"]
     }
     if {[llength $driver_pin] != 1} {
-      puts "slew miss at $pin: no single driving cell, left"
+      dict set drivers $pin {}
       continue
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+    dict set drivers $pin [list [get_full_name $driver_pin] [$inst getName] [[$inst getMaster] getName]]
+  }
+  return $drivers
+}
+
+proc size_up_drivers {drivers} {
+  set db [ord::get_db]
+  set sized {}
+  dict for {pin driver} $drivers {
+    if {$driver eq ""} {
+      puts "slew miss at $pin: no single driving cell, left"
+      continue
+    }
+    lassign $driver driver_name inst_name master
+    set driver_pin [get_pins -quiet $driver_name]
+    set inst [[ord::get_db_block] findInst $inst_name]
+    set drivers_now [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction == output"]
+    if {$driver_pin eq "" || $inst eq "NULL" || [[$inst getMaster] getName] ne $master
+        || [llength $drivers_now] != 1 || [get_full_name $drivers_now] ne $driver_name} {
+      puts "slew miss at $pin: net or driver changed by the repairs"
+      continue
+    }
+    if {$inst_name in $sized} {
+      continue
+    }
     set net [[sta::sta_to_db_pin $driver_pin] getNet]
-    set master [[$inst getMaster] getName]
     if {[$inst isDoNotTouch] || [$net getSigType] eq "CLOCK"
         || ![regexp {^(sg13g2_\w+?)_(\d+)$} $master -> family size]} {
-      puts "slew miss at $pin: driver [$inst getName] ($master) left"
+      puts "slew miss at $pin: driver $inst_name ($master) left"
       continue
     }
     set larger {}
@@ -127,13 +149,12 @@ proc size_up_drivers {misses} {
       }
     }
     if {$larger eq ""} {
-      puts "slew miss at $pin: driver [$inst getName] ($master) has no larger size, left"
+      puts "slew miss at $pin: driver $inst_name ($master) has no larger size, left"
       continue
     }
     replace_cell [get_cells -of_objects $driver_pin] [lindex $larger 0]
-    $inst setDoNotTouch 1
-    lappend sized $inst
-    puts "slew miss at $pin: driver [$inst getName] $master to [lindex $larger 0]"
+    lappend sized $inst_name
+    puts "slew miss at $pin: driver $inst_name $master to [lindex $larger 0]"
   }
   return $sized
 }
@@ -158,7 +179,7 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0 || [llength $
   # the clock tree is held as at the tree stage (flow/clock_hold.tcl)
   set clock_nets [lmap net [$block getNets] {expr {[$net getSigType] eq "CLOCK" ? $net : [continue]}}]
   set clock_drivers [hold_clock_tree $clock_nets]
-  set sized_drivers [size_up_drivers $misses]
+  set drivers [miss_drivers $misses]
   # R07's routed database kept 136 slew and 85 capacitance misses at sign-off, more than
   # repair saw on its estimate: slew and capacitance are repaired with 20% to spare.
   repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
@@ -174,10 +195,8 @@ if {[sta::worst_slack -max] < 0.0 || [sta::worst_slack -min] < 0.0 || [llength $
   if {$eco(recover_power_pct) > 0} {
     repair_timing -recover_power $eco(recover_power_pct) -setup_margin $eco(recover_margin)
   }
+  size_up_drivers $drivers
   release_clock_tree $clock_nets $clock_drivers
-  foreach inst $sized_drivers {
-    $inst setDoNotTouch 0
-  }
   foreach {kind name value} $place(repair_free) {
     set_case_analysis $value [get_$kind $name]
   }
