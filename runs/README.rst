@@ -531,6 +531,26 @@ on the placed design. Area is standard cells and macros over the core.
      - 
      - 
      - `readout power <r44_readout_power.rst>`__
+   * - R48
+     - 0b69ec4
+     - ``make signoff`` in a fresh clone from R47's build folder, rerun from global placement: SIGNOFF OPEN under knifefish, 28 passed, open on the bond pad rows alone; SIGNOFF FAIL under knifefish-133, setup -0.108 ns at slow on one endpoint; readout core power 27.28 mW; check-dangling failed on two buffers left by the third ECO round
+     - -0.108 (7.5 ns); +0.287 (8.333 ns)
+     - -0.108 (7.5 ns)
+     - +0.082 (fast)
+     - 0
+     - 0
+     - 51.08%
+     - `readout power under its cap <r48_readout_power_clean_run.rst>`__
+   * - R49
+     - 0b69ec4
+     - ``signoff run signoff/knifefish.toml --release`` on R48's build: SIGNOFF FAIL, 28 passed, failed on the bond pad rows and on the mutants of the own testbench (83.3% against 85%); record 23 of 23
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `readout power under its cap <r48_readout_power_clean_run.rst>`__
    * - B05
      - 2ec7930
      - sign-off coverage and mutants of release 1.4, and coverage of release 1.3 at f0108ab, each over every bench and over the own testbench alone
