@@ -10,7 +10,9 @@ sign-off under ``knifefish`` ended SIGNOFF OPEN with 28 checks passed, open only
 of the 19 output bond pad pins, the 'tool:' rows of every release. The sign-off under
 ``knifefish-133`` ended SIGNOFF FAIL with 27 passed: setup at slow misses by 0.108 ns on one
 endpoint in func, capture and bist. R48 is therefore not signed, and R41 stays the current
-layout. The figures of both sign-offs are committed in ``runs/signoff.csv``.
+layout. The figures of both sign-offs are committed in ``runs/signoff.csv``. Of the
+project scripts only ``make check-dangling`` failed (below), and the target ended with exit
+2.
 
 R48 has the RTL of R44 to R47 (e4ad9f9) and two flow changes:
 
@@ -86,6 +88,9 @@ Results
    * - readout core power, 120 MHz (make power-loads)
      - 28.13 mW
      - 27.28 mW
+   * - readout core power, 133.3 MHz
+     - 29.23 mW
+     - 28.37 mW
    * - clock, sequential, combinational, macros at 120 MHz
      - 7.70, 9.53, 7.84, 3.06 mW
      - 7.67, 9.40, 7.15, 3.06 mW
