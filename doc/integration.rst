@@ -163,6 +163,7 @@ The five VDD and five VSS pads alternate along both long edges, about a fifth of
 apart, and each has its own strap to the core ring. The IR figures below assume that all
 ten are bonded. Four corner cells and pad fillers close the pad ring, so IOVDD and IOVSS
 run around the whole die, the east end included.
+
 Clocks
 ------
 

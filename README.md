@@ -360,7 +360,7 @@ After R41, the clean run of the reset repairs:
 - A build of the same inputs in the working folder stopped in the third ECO round with an
   error of the repair tool (RSZ-0074, no tree from the global routes for a framer net); the
   clean run R41 passed that round. The stage was not changed.
-- A local CI run at 75bc067 in a fresh clone with an empty HOME passed in 24 min 33 s,
+- A local CI run at 50ae255 in a fresh clone with an empty HOME passed in 22 min 13 s,
   against the aim of about 20 minutes. The reset bench and its six bad inputs add about two
   minutes to the function half.
 - The spare and chain maps are R48's. The release runs, `make views`, `make views-check`
