@@ -150,10 +150,11 @@ check-dangling`` finds on the final database (fanout19730 and fanout19736, both
 sg13g2_buf_2). A repair on the final routed database, timed again on its own extraction,
 and the removal of those two buffers are the next step; neither was made.
 
-After the target
-----------------
+Beside the target
+-----------------
 
-On R48's build, in a second clone of 0b69ec4:
+On R48's final database, in a second clone of 0b69ec4, while ``make signoff`` was still
+running its sign-offs and scripts:
 
 - ``make views views-check test-views-check`` passed 72 of 72 checks, and each of the seven
   damaged copies failed at its named check.
