@@ -576,9 +576,11 @@ Metal1 rails. Signals stay on Metal1 to Metal5.
 The ring meets the pad rows of the short edges along their length, but it would meet the long
 edges only at the corners, through the pad cells' own supply bus (TopMetal1, 18 um wide).
 Each core supply pad on a long edge therefore has its own strap to the ring. A VDD pad joins
-the outer ring with a TopMetal2 strap as wide as its TopMetal2 pin (65 um). A VSS pad joins the
-inner ring with TopMetal1 straps that leave its bus, pass under the VDD ring clear of the core
-straps by 3 um, and land on the ring through TopVia2 arrays. The macro grid's halo is 2 um
+the outer ring with two TopMetal2 straps of 29.5 um, 6 um apart, across its TopMetal2 pin
+(65 um). A VSS pad joins the inner ring with TopMetal1 straps that leave its bus, pass under
+the VDD ring clear of the core straps by 3 um, and land on the ring through TopVia2 arrays.
+No strap is wider than 29.5 um: the kit's slit rules (Slt.c) require slits in metal wider
+than 30 um, so a wider span is drawn as straps at least 5 um apart. The macro grid's halo is 2 um
 narrower than the placement keep-out, so that the rails along the keep-out keep their vias to
 the TopMetal1 straps. At the BIST load of the routed R06 database (116 mW at 1.2 V) the static
 drop is 0.30% on VDD and 0.33% on VSS with this grid, against 3.70% and 5.79% with the ring

@@ -81,6 +81,10 @@ set pdn(rail_width_um) 0.44
 # straps from the supply pads on the long edges to the core ring
 set pdn(pad_strap_spacing_um) 3.0
 set pdn(pad_strap_min_um) 5.0
+# Metal wider than 30 um needs slits (the kit's slit rules, Slt.c), so a wider pad pin gets
+# straps of at most 29.5 um, at least 5 um apart (TopMetal2 space of wide lines, TM2.bR).
+set pdn(pad_strap_max_um) 29.5
+set pdn(pad_strap_gap_um) 5.0
 set pdn(macro_strap_offset_um) 4.0
 set pdn(macro_grid_inset_um) 2.0
 set pdn(macro_strap_width_um) 3.0

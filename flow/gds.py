@@ -112,6 +112,10 @@ def layer_shapes(layer, datatype):
 
 # Each fill raster is placed to suit each polygon of the area. The footprint is the box that
 # must fit inside the area, the fill shapes themselves unless a cell brings its own margins.
+# Footprints of one call never overlap, and a later call fills only what an earlier one left
+# outside its footprints. Two polygons of an area can meet across a corner, where the
+# keep-outs of two wires overlap diagonally, and their rasters are not aligned, so a fill
+# shape keeps its spacing to other fill only as far as its footprint reaches beyond it.
 def fill(name, area, boxes, step_x, step_y, remaining=None, margin=0.0, footprint=None):
     cell = layout.create_cell(name)
     for layer, box in boxes:
@@ -137,7 +141,9 @@ fill("knifefish_gatpoly_fill", remaining, [(5, pya.Box(0, 0, um(1.4), um(3.4)))]
 # metal fill
 # Squares of 4 um go into open ground, then 1 x 4 um bars along the routing direction into
 # the gaps between wires and between the rails of rows that hold only fill cells, then 1 um
-# squares. Each keeps 0.42 um from drawn metal of its layer and 0.45 um from other fill.
+# squares. Each keeps 0.42 um from drawn metal of its layer and 0.45 um from other fill: its
+# footprint reaches half of the 0.45 um beyond it on every side, and the open area keeps the
+# other 0.195 um from metal. That holds between fill of different polygons and passes too.
 # The logic between the macro rows has too little Metal2 routing for the 800 um windows and
 # the global density without the bars. The macros hold no Metal5, so Metal5 fills over them.
 # Metal4 and Metal5 squares stand 2 um apart with no bars between them, because at 1 um
@@ -145,19 +151,23 @@ fill("knifefish_gatpoly_fill", remaining, [(5, pya.Box(0, 0, um(1.4), um(3.4)))]
 metal_layers = [("Metal1", 8, "x", 5.0, block_outlines), ("Metal2", 10, "y", 5.0, block_outlines),
                 ("Metal3", 30, "x", 5.0, block_outlines), ("Metal4", 50, "y", 6.0, block_outlines),
                 ("Metal5", 67, "x", 6.0, pad_outlines)]
+half_space = 0.225
 for name, layer, direction, square_step, keepout_cells in metal_layers:
     keepout = layer_shapes(layer, 0) + layer_shapes(layer, 2)
-    keepout.size(um(0.42))
-    area = inside - keepout_cells.sized(um(0.42)) - keepout
+    keepout.size(um(0.42 - half_space))
+    area = inside - keepout_cells.sized(um(0.42 - half_space)) - keepout
+    square = pya.Box(0, 0, um(4.0), um(4.0))
     bar = pya.Box(0, 0, um(4.0), um(1.0)) if direction == "x" else pya.Box(0, 0, um(1.0), um(4.0))
     bar_step = (4.45, 1.45) if direction == "x" else (1.45, 4.45)
+    small = pya.Box(0, 0, um(1.0), um(1.0))
     squares_left = pya.Region()
-    fill(f"knifefish_{name.lower()}_fill", area, [(layer, pya.Box(0, 0, um(4.0), um(4.0)))],
-         square_step, square_step, squares_left, (square_step - 4.0) / 2)
+    fill(f"knifefish_{name.lower()}_fill", area, [(layer, square)], square_step, square_step, squares_left,
+         (square_step - 4.0) / 2 - half_space, square.enlarged(um(half_space), um(half_space)))
     bars_left = pya.Region()
-    fill(f"knifefish_{name.lower()}_fill_bar", squares_left, [(layer, bar)], *bar_step, bars_left, 0.45)
-    fill(f"knifefish_{name.lower()}_fill_small", bars_left, [(layer, pya.Box(0, 0, um(1.0), um(1.0)))],
-         1.45, 1.45)
+    fill(f"knifefish_{name.lower()}_fill_bar", squares_left, [(layer, bar)], *bar_step, bars_left,
+         0.45 - half_space, bar.enlarged(um(half_space), um(half_space)))
+    fill(f"knifefish_{name.lower()}_fill_small", bars_left, [(layer, small)], 1.45, 1.45,
+         footprint=small.enlarged(um(half_space), um(half_space)))
 
 # top metal fill, 5 x 10 um at 3.05 um as in the kit's filler, 3 um from top metal
 for name, layer in [("TopMetal1", 126), ("TopMetal2", 134)]:

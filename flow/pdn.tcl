@@ -118,6 +118,27 @@ proc via_array {swire x0 y0 x1 y1} {
     [expr {($y0 + $y1) / $grid * $grid / 2}] STRIPE
 }
 
+# pieces of at most pad_strap_max_um that span a to b, the first at a and the last at b,
+# at least pad_strap_gap_um apart
+proc split_span {a b} {
+  global pdn dbu
+  set max [expr {round($pdn(pad_strap_max_um) * $dbu)}]
+  set gap [expr {round($pdn(pad_strap_gap_um) * $dbu)}]
+  set count [expr {int(ceil(double($b - $a) / ($max + $gap)))}]
+  if {$count <= 1 && $b - $a <= $max} {
+    return [list [list $a $b]]
+  }
+  set count [expr {max($count, 2)}]
+  set width [expr {min($max, ($b - $a - ($count - 1) * $gap) / $count / 10 * 10)}]
+  set pitch [expr {double($b - $a - $width) / ($count - 1)}]
+  set pieces {}
+  for {set i 0} {$i < $count} {incr i} {
+    set x0 [expr {$i == $count - 1 ? $b - $width : $a + round($i * $pitch / 10) * 10}]
+    lappend pieces [list $x0 [expr {$x0 + $width}]]
+  }
+  return $pieces
+}
+
 set core_straps {}
 foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   foreach swire [$net getSWires] {
@@ -148,7 +169,10 @@ foreach inst [$block getInsts] {
   }
 
   if {$net_name eq "VDD"} {
-    odb::dbSBox_create $swire [$tech findLayer TopMetal2] $x0 $y0 $x1 $y1 STRIPE
+    foreach piece [split_span $x0 $x1] {
+      lassign $piece a b
+      odb::dbSBox_create $swire [$tech findLayer TopMetal2] $a $y0 $b $y1 STRIPE
+    }
     continue
   }
 
@@ -180,8 +204,11 @@ foreach inst [$block getInsts] {
     if {$b - $a < $pdn(pad_strap_min_um) * $dbu} {
       continue
     }
-    odb::dbSBox_create $swire [$tech findLayer TopMetal1] $a $y0 $b $y1 STRIPE
-    via_array $swire $a $ring_low $b $ring_high
+    foreach part [split_span $a $b] {
+      lassign $part a b
+      odb::dbSBox_create $swire [$tech findLayer TopMetal1] $a $y0 $b $y1 STRIPE
+      via_array $swire $a $ring_low $b $ring_high
+    }
   }
 }
 

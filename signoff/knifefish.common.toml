@@ -13,9 +13,10 @@ power_to = "bist_end_ns"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# the kit's extra rules, which a release leaves out at this size, took over an hour a run
+# The kit's extra rules (fill and slit rules among them) run at every sign-off; a release
+# leaves them out at this size. With them a grade's drc takes over an hour.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # scan mode at RTL, where the chains are not stitched yet, checked at every clock gate
 [[extra_bench]]
