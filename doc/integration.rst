@@ -9,13 +9,16 @@ pads. The chip is one flat level, ``knifefish``, and is handed over as the views
 under "Hand-off views".
 
 The design is not signed off. The current layout is a full build of the flow at the
-133.3 MHz period, signed at two core speed grades. The figures in these notes are those of
-its clean run R50, ``make signoff`` in a fresh clone of commit 04048c3 with an empty build
-folder (final database sha256 42afff548578). Both sign-offs of R50 ended SIGNOFF OPEN with
-28 checks passed, open only on the bond pad slew rows that stand open in every release
-(see "Open items"), and both were recorded. The same target measured the power of the
-readout load at each grade, and the views were built and read back on R50's build. Each
-figure names the run that made it.
+133.3 MHz period, judged at two core speed grades. The figures in these notes are those of
+its clean run R53, a build of commit 6df6261 in a fresh clone with an empty build folder
+(final database sha256 44a131cd32ba). Its two sign-offs ran side by side on that build with
+the kit's extra DRC rules, and ``make signoff-scripts`` ran the project scripts, which
+measured the power of the readout load at each grade. Every check of both sign-offs other
+than drc passed or stood open only on the bond pad slew rows that stand open in every
+release (see "Open items"). The drc of ``knifefish`` failed when the front-end part of the
+extra rules had not finished after sign-off's time-out, and that of ``knifefish-133`` was
+stopped with its run by the machine's out-of-memory killer. The views were built and read
+back on R53's build. Each figure names the run that made it.
 
 Speed grades
 ------------
@@ -160,7 +163,7 @@ Supplies
      - pad drivers and receivers
 
 The five VDD and five VSS pads alternate along both long edges, about a fifth of the core
-apart, and each has its own strap to the core ring. The IR figures below assume that all
+apart, and each has its own straps to the core ring. The IR figures below assume that all
 ten are bonded. Four corner cells and pad fillers close the pad ring, so IOVDD and IOVSS
 run around the whole die, the east end included.
 
@@ -218,7 +221,7 @@ The interface manual (Knifefish-DHP interface, section "Resets") gives the full 
 each reset at the pins. The bench runs in the table are those of the locked testbench and,
 after the semicolon, of the reset testbench (``knifefish_reset_tb``, ``make reset-bench``).
 They pass under both configurations, the first in sign-off and the second at both core
-periods (R50).
+periods (R53).
 
 .. list-table::
    :header-rows: 1
@@ -304,15 +307,15 @@ of 3% of the core period and 50 ps for hold.
      - run
    * - setup and hold in every mode, at each grade
      - met at every corner (sign-off's slack check, 78 of 78 items under each configuration)
-     - R50
+     - R53
    * - port register skew from the mean, slow, over sign-off's port registers (for
        link_clk the 9 input registers; the output stages are judged by the DDR data checks)
      - pix_clk 0.132 ns and link_clk 0.309 ns against 0.5 and 0.6 ns, tck 0.604 ns
-     - R50
+     - R53
    * - data checks at the DDR output multiplexers, 36 in each mode (``make ddr-checks``)
      - func, capture and bist setup 7.288 ns at slow, shift setup 16.687 ns at slow, hold
        0.173 ns at fast in every mode
-     - R50
+     - R53
 
 .. list-table:: Worst slack of each mode over the whole chip (ns)
    :header-rows: 1
@@ -334,7 +337,7 @@ of 3% of the core period and 50 ps for hold.
      - 0.562, 2.903, 2.887
      - 0.288, 0.172, 0.094
 
-The slacks above and the port slacks below are those of R50's sign-off timing, on
+The slacks above and the port slacks below are those of R53's sign-off timing, on
 sign-off's own extraction of the final database with 5% OCV, and include the port paths.
 The pixel inputs at the scan heads set the setup slack of func and bist at both grades.
 The worst core_clk path of those modes at slow keeps 0.342 ns at 133.3 MHz and 1.150 ns at
@@ -345,7 +348,7 @@ mode only. At slow, tdo sets the figure of shift at both grades and of capture a
 func and bist take the same port budgets and give the same port slacks, which are equal at
 both grades.
 
-.. list-table:: Port slacks in func and bist, R50 sign-off, both grades (ns)
+.. list-table:: Port slacks in func and bist, R53 sign-off, both grades (ns)
    :header-rows: 1
 
    * - corner
@@ -375,7 +378,7 @@ bist. The worst link output hold is link_out_data[11] at the fast corner.
 Sign-off's reports list five paths a clock, which hold no input hold path, so the input
 hold slacks are not given here. Sign-off's hold check passed on every endpoint. In shift
 the scan outputs on link_out_data[7:0] keep 0.211 ns of hold at fast (link_out_data[3])
-against link_out_clk at its pad (R50). Two delay cells (``sg13g2_dlygate4sd3_1``) between
+against link_out_clk at its pad (R53). Two delay cells (``sg13g2_dlygate4sd3_1``) between
 each chain's last flip-flop and its scan-out gate, added on the routed database, give that
 hold. The strobe point is given in the test-mode description (Knifefish-DHP test modes,
 section "Shift").
@@ -384,7 +387,7 @@ The Liberty views give the delays below at the board load of 5 pF. The forwarded
 edge arcs from link_clk like the data, so a module's timing takes the data against
 link_out_clk from the two delays. They are those of abstract timing models, and so
 estimates of the flat timing. No clock in these arcs changes with the grade. The table
-gives the views of R50's build as read by ``make views-check``.
+gives the views of R53's build as read by ``make views-check``.
 
 .. list-table::
    :header-rows: 1
@@ -429,35 +432,35 @@ checks once for each load, and ``make signoff`` runs it under both configuration
      - 113.05 mW
      - 3.65 mW
      - VDD 0.26%, VSS 0.28% (3.38 mV)
-     - R50
+     - R53
    * - BIST on all twelve macros
      - 133.3 MHz
      - 124.81 mW
      - 3.65 mW
      - VDD 0.29%, VSS 0.31% (3.74 mV)
-     - R50
+     - R53
    * - full readout with extraction at link rate
      - 120 MHz
      - 57.93 mW (core 27.28 mW)
      - 30.65 mW
-     - VDD 0.11%, VSS 0.12% (1.43 mV)
-     - R50
+     - VDD 0.12%, VSS 0.12% (1.43 mV)
+     - R53
    * - full readout with extraction at link rate
      - 133.3 MHz
      - 59.02 mW (core 28.37 mW)
      - 30.65 mW
      - VDD 0.12%, VSS 0.13% (1.51 mV)
-     - R50
+     - R53
 
 The core at full readout, pads aside, is held to 28.0 mW at 120 MHz and 31.0 mW at
 133.3 MHz, and the chip with BIST on all macros to 115 mW and 127 mW. The readout rows come
-from ``make power-loads`` under each configuration, which R50's ``make signoff`` runs among
-its project scripts.
+from ``make power-loads`` under each configuration, which R53's ``make signoff-scripts`` ran
+among the project scripts.
 
 BIST is the heavier load, and it is heaviest at 133.3 MHz. The specification allows 2% per
 rail at 1.25 times that load, which is 1.6% at the load itself. Static drop scales with
 current, so at 1.25 times the BIST load the die drops 0.35% on VSS at 120 MHz and 0.39% at
-133.3 MHz (R50). The drop between the module's supply and the bond pads adds to this, so
+133.3 MHz (R53). The drop between the module's supply and the bond pads adds to this, so
 the module's share of the 2% is 1.61% at the current of the faster grade. Taken as core
 current, 124.81 mW is about 104 mA at 1.20 V, and 130 mA at 1.25 times, which is about
 26 mA for each VDD pad.
@@ -529,8 +532,8 @@ warning, or disagrees with another view.
 
    * - run
      - result
-   * - ``make views-check`` on R50's final database (sha256 42afff548578), in a second
-       clone of 04048c3 on R50's build
+   * - ``make views-check`` on R53's final database (sha256 44a131cd32ba), in a second
+       clone of 6df6261 on R53's build
      - 72 of 72 checks passed, with the SDC views of both grades
    * - ``make test-views-check``, the same views
      - each of the seven damaged copies in ``tests/cases/views_*.sh`` fails at its named check
@@ -544,27 +547,31 @@ warning, or disagrees with another view.
        copy), R24, and release 1.3's views in R27 and R30
      - 52 of 52 checks passed each time
 
-``make signoff`` does not write the views, so those of R50 were written by ``make views``
-and read back by ``make views-check`` on its build once the final database was written,
-with the damaged cases, in 2,399 s beside the rest of R50's ``make signoff``. Some of the
-hand-off is not checked by the read-back. The SPEF is the flow's own extraction, not
-sign-off's, and the Liberty models carry func mode only. Every supply pin of the LEF also
-lists the core ring and straps on TopMetal1 and TopMetal2, which are not bonding points.
-IOVDD and IOVSS were not analysed for drop.
+``make signoff`` does not write the views, so those of R53 were written by ``make views``
+and read back by ``make views-check`` in a second clone on its build, with the damaged
+cases, beside its sign-offs. Together with the scan observation and damaged scan shift
+runs that followed in the same clone, this took 2,486 s. Some of the hand-off is not
+checked by the read-back. The SPEF is the flow's own extraction, not sign-off's, and the
+Liberty models carry func mode only. Every supply pin of the LEF also lists the core ring
+and straps on TopMetal1 and TopMetal2, which are not bonding points. IOVDD and IOVSS were
+not analysed for drop.
 
 The 71 nets that carry no parasitics each join a pad cell to its bond pad by abutment. In
-R50's final database every cell output drives a load except the 390 spare cell outputs,
+R53's final database every cell output drives a load except the 390 spare cell outputs,
 which are open by design (``make check-dangling`` finds 0 of 42,581 cells).
 
 Open items
 ----------
 
-The only rows of R50's sign-off, under either configuration, that stand open are the slew
-of the 19 output bond pad pins, at the slow and typical corners in every mode. They stand
-in ``signoff/pending`` with a ``tool:`` reason for each configuration and in the run
-records. A release run does not accept them. The release runs of R50's build, R51 under
-``knifefish`` and R52 under ``knifefish-133``, failed on these rows alone, with 29 checks
-passed and their record checks passed (23 of 23 each).
+The rows of R53's sign-off that stand open under either configuration are the slew of the
+19 output bond pad pins, at the slow and typical corners in every mode, and the drc run.
+The slew rows stand in ``signoff/pending`` with a ``tool:`` reason for each configuration
+and in the run records. The front-end part of the kit's extra DRC rules had not finished
+after sign-off's 180-minute time-out under ``knifefish``, and every other part gave no
+marker. A release run leaves the extra rules out at this size and does not accept the slew
+rows. The release runs of R53's build, R54 under ``knifefish`` and R55 under
+``knifefish-133``, failed on these rows alone, with 29 checks passed and their record
+checks passed (23 of 23 each).
 
 .. list-table::
    :header-rows: 1
@@ -575,21 +582,21 @@ passed and their record checks passed (23 of 23 each).
    * - output bond pad slew, slow
      - 19 pins against the core slew limit of 1.0 ns, tdo 2.075 ns and the link outputs
        1.563 ns, at both grades
-     - R50
+     - R53
    * - output bond pad slew, typical
      - 19 pins against the core slew limit of 1.0 ns, tdo 1.081 ns and the link outputs
        1.026 ns, at both grades
-     - R50
+     - R53
 
 The bond pad pin is the board-facing node of its output pad. The sign-off command takes
 the output pads' own pad pins under ``[[timing.macro_pin]]`` and holds them to the pads'
 delay tables, but it will not take the bond pad pins, because the kit's bond pad is a
 COVER cell, so it judges them by the core limit. ``make bondpad-slew`` stands in for
 these rows. It requires each bond pad pin's slew to be at most that of its pad's listed
-pin, with the pad inside its tables. In R50 it passed for all 19 output pads at slow,
+pin, with the pad inside its tables. In R53 it passed for all 19 output pads at slow,
 typical and fast, and its failing case, a board of 20 pF, failed as it must.
 
-.. list-table:: make bondpad-slew on R50, 5 pF load (tdo 5.25 pF at slow, 5.24 pF otherwise)
+.. list-table:: make bondpad-slew on R53, 5 pF load (tdo 5.25 pF at slow, 5.24 pF otherwise)
    :header-rows: 1
 
    * - corner

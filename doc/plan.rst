@@ -978,7 +978,7 @@ Read and grant budgets
 The derivation below gives the terms of the bank grant and of the read capture. The routed
 slack of both at each grade comes from ``make path-classes`` on the final database with
 sign-off's parasitics, which lists every bank's paths with the clock arrival at each end.
-On the current layout (run R50) the worst read capture is bank 3's, +1.211 ns at 120 MHz
+On the current layout (run R53) the worst read capture is bank 3's, +1.211 ns at 120 MHz
 and +0.403 ns at 133.3 MHz, with A_CLK at 3.129 ns and the capture register's clock at
 3.241 ns at slow. Each bank's grant is taken as the worst path from a register to A_MEN in
 func. At 133.3 MHz the grants have +0.435 ns (bank 11) to +2.307 ns (bank 3), and all

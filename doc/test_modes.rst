@@ -8,20 +8,21 @@ results of each mode. The port list, the port timing in functional operation and
 register map are in the interface manual (Knifefish-DHP interface).
 
 The figures below are those of the current layout, a full build of the flow at the
-133.3 MHz period, signed at both core speed grades. They come from its clean run R50,
-``make signoff`` in a fresh clone of commit 04048c3 (final database sha256 42afff548578).
+133.3 MHz period, signed at both core speed grades. They come from its clean run R53, a
+build of commit 6df6261 in a fresh clone with an empty build folder (final database sha256
+44a131cd32ba).
 The chains are stitched in the order of this layout's own placement, so its chain map and
 scan patterns are its own. The metal-only change of release 1.3, which stitched a spare
 flip-flop into chain 3, is not part of it. STATUS bits 5 and 6 of that change are built
 from the RTL, and every spare cell is unused.
 
-The gate-level BIST runs and the timing of each mode are those of R50's sign-off under
+The gate-level BIST runs and the timing of each mode are those of R53's sign-off under
 both configurations. The scan shift simulation, the chain map and its comparison ran in
-R50's ``make signoff`` on the final database, and the scan observation simulation and the
-damaged scan shift cases ran on the same database beside it. CI runs the shift and
-observation simulations on the placed database of every landing. The March SS fault list
-runs on the RTL, whose MBIST and banks are those of release 1.2. Each section names its
-simulations and what they leave out.
+R53's ``make signoff-scripts`` on the final database, and the scan observation simulation
+and the damaged scan shift cases ran on the same database in a second clone. CI runs the
+shift and observation simulations on the placed database of every landing. The March SS
+fault list runs on the RTL, whose MBIST and banks are those of release 1.2. Each section
+names its simulations and what they leave out.
 The simulations use the kit's functional cell models without delays, so the timing that
 they do not show is taken from sign-off's timing of the shift, capture and bist modes. The
 sequences are the same at both grades, apart from the rate of core_clk in bist.
@@ -124,7 +125,7 @@ Run-Test/Idle.
 In scan mode rst_n drives every asynchronous reset directly, so rst_n low clears every
 chain flip-flop that has a reset. In bist mode the link outputs carry no record and are
 masked for that reason. Their timing is met all the same, since bist takes the func
-budgets (R50: worst link output setup slack 1.733 ns at the slow corner, on
+budgets (R53: worst link output setup slack 1.733 ns at the slow corner, on
 link_out_data[7], at both grades).
 
 TAP
@@ -236,7 +237,7 @@ pads.
      - next rising edge
 
 The input window is that of the shift constraints (inputs 0 to 40% of the period after
-the edge). The output times are those of R50's sign-off timing in shift mode, on its own
+the edge). The output times are those of R53's sign-off timing in shift mode, on its own
 parasitics at the 5 pF board load, from the clock edge at the pads. The latest scan output
 settled 7.91 ns after the edge (chain 1 at the slow corner) and the earliest changed
 2.50 ns after the next edge (chain 3 at the fast corner), so the strobe at 35 ns has
@@ -248,13 +249,13 @@ Each chain's last flip-flop reaches its scan-out gate through two delay cells
 (``sg13g2_dlygate4sd3_1``), which are added on the routed database. The output pad falls
 sooner than it rises at the fast corner, and in shift the scan data can fall where the
 forwarded clock rises, so without the delay the scan outputs missed hold against
-link_out_clk at its pad. With them R50 meets hold in shift at every corner. At the fast
+link_out_clk at its pad. With them R53 meets hold in shift at every corner. At the fast
 corner the scan outputs keep 0.211 ns (link_out_data[3]) and the worst path inside the
 chip keeps 0.094 ns (``u_core.u_pixel_receiver.low_half[23]_reg`` into the scan input of
 ``u_core.u_pixel_fifo.gen_entry[1].entry_data[20]_reg``).
 
 scan_en is a constant in the constraints of every mode, so its delay to the 8,554 scan
-flip-flops (R50) and the clock gates is not timed. Changing it in the input window leaves
+flip-flops (R53) and the clock gates is not timed. Changing it in the input window leaves
 it at least 24 ns to settle before the next rising edge.
 
 Each chain begins with a head flip-flop on the falling edge of pix_clk, which takes the
@@ -275,7 +276,8 @@ The chains are stitched in placement order after global placement, so their orde
 property of the final database. ``make chain-map`` writes it from there: the summary below
 and ``doc/scan_chains.csv``, which lists every element of every chain in shift order.
 Positions count from 0 at the head. The map names the database that it was written from.
-The committed map is R50's, written by its ``make signoff`` from its final database.
+The committed map is R53's, written by its ``make signoff-scripts`` from its final
+database.
 Chains 0 to 5 hold 1,069 scan flip-flops and chains 6 and 7 hold 1,070, each behind its
 head, so they shift 1,070 and 1,071 cycles. Scan patterns must be generated from the map
 of the layout under test.
@@ -368,24 +370,24 @@ must fail on that pin.
      - 288 of 912
      - 520
      - R34
-   * - current layout (sha256 42afff548578)
+   * - current layout (sha256 44a131cd32ba)
      - 0 of 912
      - 0
-     - R50
+     - R53
 
-The first three rows were checked with the script of a22dd87, and the last in R50's
-``make signoff``, where the failing case failed as it must. On release 1.3 banks 5 and 11
-have the most (40 and 42 A_DIN inputs). Two of these inputs were known from the scan
+The first three rows were checked with the script of a22dd87, and the last in R53's
+``make signoff-scripts``, where the failing case failed as it must. On release 1.3 banks 5
+and 11 have the most (40 and 42 A_DIN inputs). Two of these inputs were known from the scan
 observation simulation of release 1.2, in which bank 11's fold read A_DIN[32] from another
 branch of the write data tree and missed a stuck pin. The others were not traced before
-the check. On R50's layout the simulation sees that fault in bank 11 (see "Scan
+the check. On R53's layout the simulation sees that fault in bank 11 (see "Scan
 simulations").
 
 Spare flip-flops
 ~~~~~~~~~~~~~~~~
 
 The base layers carry 390 spare cells in 30 clusters, among them 60 spare flip-flops
-(``sg13g2_sdfrbpq_1``), two in each cluster. R50's layout uses none of them. An unused spare
+(``sg13g2_sdfrbpq_1``), two in each cluster. R53's layout uses none of them. An unused spare
 flip-flop has its clock, reset, data, scan data and scan enable pins tied low, so it is in
 no chain and is held in reset. The scan shift simulation and the chain map count it apart
 from the chains, and fail on a spare flip-flop that is clocked but not stitched. A later
@@ -405,7 +407,7 @@ before the rising edge. Its inputs and scan_en change 10 ns before the edge, out
 timed window, which makes no difference without delays. CI runs it on the placed database
 of every landing, and ``make signoff`` on the final one.
 
-On R50's final database it passed 10 of 10 checks, with 8,554 scan flip-flops, 8 heads,
+On R53's final database it passed 10 of 10 checks, with 8,554 scan flip-flops, 8 heads,
 66 flip-flops on tck and 60 spare flip-flops with a tied clock, and Capture-IR read 0001.
 Every chain shifted its length from the chain report (1,070 cycles for chains 0 to 5 and
 1,071 for chains 6 and 7, head included) before and after the capture, and the capture
@@ -420,13 +422,13 @@ SCE pin of bank 0's read capture gate low, so the 64 capture flip-flops of that 
 clocked in shift only after a read. The chain that holds them then matches no shift delay.
 On release 1.2's final database (R24) both failed as they must, the first on chain 3,
 which measured 407 shift cycles, and the second on chain 7. ``make signoff`` does not run
-them, so they were run on R50's final database beside it, where both failed as they must,
-the first on chain 3, which measured 445 shift cycles, and the second on chain 7. CI runs
-them on the placed database of every landing.
+them, so they were run on R53's final database in a second clone, where both failed as
+they must, the first on chain 3, which measured 445 shift cycles, and the second on
+chain 7. CI runs them on the placed database of every landing.
 
 ``make scan-observe SCAN_SHIFT_DB=<final database>`` sticks the net on A_DIN[5] and then
 the net on A_DIN[32] of bank 3's macro at 0 and compares four capture patterns with the
-fault-free netlist. On R50's final database it passed 6 of 6 checks. With A_DIN[32] stuck,
+fault-free netlist. On R53's final database it passed 6 of 6 checks. With A_DIN[32] stuck,
 every chain still shifted, so only a capture can detect the fault. Bit 0 of the
 observation flip-flops of banks 3, 9, 10 and 11 differed in all four patterns, at the
 positions that the chain map gives them. That is the bit that A_DIN[32] folds into. The
@@ -434,7 +436,7 @@ stuck net also feeds A_DIN[32] of banks 9, 10 and 11, and the fold of each bank 
 net of its own pin, so all four banks see the fault. The read capture flip-flops
 read_data[32] of bank 9 in the third pattern and of bank 10 in the fourth differed as
 well, and they are masked on unload (see "Capture"). In all, 18 unloaded bits differed
-over the four patterns. In R50's layout the net on A_DIN[5] also feeds the scan input of
+over the four patterns. In R53's layout the net on A_DIN[5] also feeds the scan input of
 ``u_core.u_frame_writer.write_data[35]_reg`` in chain 3. With that net stuck, chain 3 no
 longer shifts its length, and the chain test detects the fault. The captures of that case
 start from corrupted loads and do not show whether the folds see the pin. The A_DIN[32]
@@ -447,7 +449,7 @@ delays. A capture of one domain alone, the exit from scan mode and the shift tim
 not simulated.
 
 ``make check-chain-map`` compares the chain map with the chain trace of the scan shift
-script on the same database, position by position. On R50's final database it passed 9
+script on the same database, position by position. On R53's final database it passed 9
 of 9 checks: all eight chains agree, and the map names that database's hash.
 Its three failing cases (a forked chain head, an unstitched spare flip-flop and two swapped
 positions) failed as they must. The two traces read the same connections, so they agree on
@@ -520,7 +522,7 @@ starts a new run.
 BIST simulations
 ~~~~~~~~~~~~~~~~
 
-The gate-level simulation of R50's sign-off runs the twelve tests of the testbench on the
+The gate-level simulation of R53's sign-off runs the twelve tests of the testbench on the
 synthesized and on the final netlist, each from three random initial states and one of all
 ones. All 24 items passed under each configuration, with core_clk at 8.333 ns and at
 7.5 ns. Three of the tests run BIST, and their runs on the final netlist gave the results
@@ -531,7 +533,7 @@ below. The testbench checks each status against the expected word shown.
 
    * - test
      - sequence
-     - result on R50's final netlist
+     - result on R53's final netlist
    * - bist_pass
      - IDCODE, BYPASS and SCAN_MODE loads, observation capture in scan mode, a run left
        halfway, a full run with status read in MBIST_RUN and MBIST_STATUS, exit, TAP

@@ -601,3 +601,33 @@ on the placed design. Area is standard cells and macros over the core.
      - 
      - 
      - `readout power under its cap in a signed layout <r50_last_eco_clean_run.rst>`__
+   * - R53
+     - 6df6261
+     - the flow from an empty build folder in a fresh clone, then both sign-offs side by side with the kit's extra DRC rules and ``make signoff-scripts``: fill spacing and pad straps mended; knifefish SIGNOFF FAIL, 27 passed, drc failed when the front-end part of the extra rules had not finished after 180 minutes, open on the bond pad rows; knifefish-133 stopped by the out-of-memory killer in its drc; every project script passed
+     - +0.262 (7.5 ns); +0.287 (8.333 ns)
+     - 0
+     - +0.082 (fast)
+     - 0
+     - 0 in the parts that finished
+     - 51.08%
+     - `fill spacing and pad strap widths <r53_fill_spacing_and_slits.rst>`__
+   * - R54
+     - 6df6261
+     - ``signoff run signoff/knifefish.toml --release`` on R53's build: SIGNOFF FAIL, 29 passed, failed on the bond pad rows alone; drc passed without the extra rules, as at every release of this size; record 23 of 23
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `fill spacing and pad strap widths <r53_fill_spacing_and_slits.rst>`__
+   * - R55
+     - 6df6261
+     - ``signoff run signoff/knifefish-133.toml --release`` on R53's build, started again after its first start was killed by the out-of-memory killer: SIGNOFF FAIL, 29 passed, failed on the bond pad rows alone; record 23 of 23
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - `fill spacing and pad strap widths <r53_fill_spacing_and_slits.rst>`__

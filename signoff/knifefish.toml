@@ -1,5 +1,7 @@
 include = ["signoff/knifefish.limits.toml", "signoff/knifefish.common.toml"]
 design = "design.json"
+# the front-end part of the kit's extra rules ran past 180 minutes at patience 3 (R53)
+patience = 8
 
 # modes, func first, at the grade's core period
 [[mode]]

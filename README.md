@@ -10,20 +10,27 @@ scan in eight chains, March SS memory BIST on all twelve macros, and an IEEE 114
 
 ![layout](doc/images/knifefish_layout.png)
 
-The design is not signed off. The current layout is R50, a full build of the flow at the
-133.3 MHz period (7.5 ns), signed by `make signoff` under `knifefish` (120 MHz) and
-`knifefish-133` (133.3 MHz). R50 ([record](runs/r50_last_eco_clean_run.rst)) is `make
-signoff` in a fresh clone of commit 04048c3 with an empty build folder, which ended with
-exit 0 after 219 minutes. The flow reached the GDS in 96 minutes of stage time (final
-database sha256 42afff548578), both sign-offs ended SIGNOFF OPEN with 28 checks passed,
-open only on the bond pad rows below, and the project scripts all passed. Both sign-offs
-are recorded in `runs/signoff.csv`. The release runs on its build, R51 and R52, failed on
-those rows alone, and `make views-check` passed 72 of 72 checks and `make scan-observe` 6
-of 6 on it. As in every release, the slew rows of the 19 output bond pad pins stand open
-in [signoff/pending](signoff/pending) as limits of the command ('tool:' rows), for both
-configurations, and the project's own `make bondpad-slew` stands in for them.
+The design is not signed off. The current layout is R53, a full build of the flow at the
+133.3 MHz period (7.5 ns), judged under `knifefish` (120 MHz) and `knifefish-133` (133.3
+MHz), now with the kit's extra DRC rules. R53 ([record](runs/r53_fill_spacing_and_slits.rst))
+is the flow of commit 6df6261 built from an empty build folder in a fresh clone, with the
+two sign-offs run side by side and `make signoff-scripts` beside them. The flow reached the
+GDS in 91 minutes of stage time (final database sha256 44a131cd32ba), and the project
+scripts all passed. The `knifefish` sign-off ended SIGNOFF FAIL with 27 checks passed, open
+on the bond pad rows below and failed on its drc, whose front-end part of the extra rules
+had not finished after its 180-minute time-out. Every other part of the deck, the fill,
+slit and density rules among them, gave no marker. The `knifefish-133` sign-off was stopped
+by the machine's out-of-memory killer during its drc, after its other 26 checks had passed
+or stood open on the same rows. Both drc runs stand in [signoff/pending](signoff/pending),
+and the configurations now allow the deck more time (patience 8), which has not been run.
+The `knifefish` figures in `runs/signoff.csv` are R53's and equal R50's. The release runs
+on its build, R54 and R55, failed on the bond pad rows alone, and `make views-check` passed
+72 of 72 checks and `make scan-observe` 6 of 6 on it. As in every release, the slew rows
+of the 19 output bond pad pins stand open in [signoff/pending](signoff/pending) as limits
+of the command ('tool:' rows), for both configurations, and the project's own `make
+bondpad-slew` stands in for them.
 
-The picture is the routed chip of R50 (6,761 x 1,587 um): seal ring, pad ring with the
+The picture is the routed chip of R53 (6,761 x 1,587 um): seal ring, pad ring with the
 pixel bus on the south edge and the link buses on the north, core supply pads spread along
 both long edges, the two macro rows with their pin edges facing the central channel, and
 the logic in the channel.
@@ -59,7 +66,7 @@ sign-off command under `signoff/knifefish.toml` and `signoff/knifefish-133.toml`
 `knifefish-133`, and runs the project's scripts on the final layout (`make
 signoff-scripts`). `make views` and `make views-check` then write and read back its views,
 and `signoff run CONFIG --release` signs it for a release. Release 1.4 is commit 2ec7930,
-and the current layout is commit 04048c3 (R50). A rebuild is not bit for bit across
+and the current layout is commit 6df6261 (R53). A rebuild is not bit for bit across
 machines: R38's final database differs from R35's, built from the same flow inputs on
 another machine, by one flop's drive strength and a few routes, with figures within a few
 picoseconds.
@@ -134,7 +141,7 @@ both grades. It changes the following against release 1.3:
   buffer of its own. R38's link_clk port skew is 0.329 ns at slow, where R34 missed the
   0.6 ns limit with 0.718 ns.
 
-The current layout, R50, is a new set of base layers, built and signed like release 1.4. It
+The current layout is a new set of base layers, built and signed like release 1.4. It
 changes the resets, for six cases in which release 1.4 broke the interface manual's rules
 (review findings L1 to L5 and W8 in doc/design_review.rst):
 
@@ -189,7 +196,7 @@ through clock gates, for R41's readout core power over its cap (`make power-load
 
 ## Targets
 
-Figures name the run that made them (see [runs](runs/README.rst)). They are those of R50,
+Figures name the run that made them (see [runs](runs/README.rst)). They are those of R53,
 the clean run of the current layout, with the project's scripts of its `make signoff` on
 the final layout (release 1.4's are in R38's record). Timing is at the slow corner with a 5% derate unless a corner
 is named. Both grades sign the same layout, so the cells without a grade hold for both.
@@ -200,31 +207,31 @@ cycles from the first record's marker to the last record's end.
 
 | target | specification | 120 MHz (`knifefish`) | 133.3 MHz (`knifefish-133`) | run |
 |---|---|---|---|---|
-| core clock | 8.333 ns with 0.25 ns setup uncertainty, or 7.5 ns with 0.225 ns; slow and fast corners, 5% OCV | +0.287 ns setup slack in func and bist at fast, +0.336 ns at slow (pix_data[6] to its scan head register in bist) | +0.262 ns in capture at slow (frame_writer write_data[14] to bank 11's observe_register[6]), +0.336 ns in func and bist | R50 |
-| read capture and bank grant | one cycle each, held with the clock arrivals of the specification's read and grant budgets | worst read capture +1.211 ns (bank 3), worst grant +1.243 ns (bank 11) | worst read capture +0.403 ns (bank 3), worst grant +0.435 ns (bank 11), each bank's grant taken in func from a register | R50, `make path-classes` |
-| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | the same | R50 |
-| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner (sign-off's port budgets) | the same | R50 |
-| hold | 50 ps uncertainty, slow and fast | met in every mode, +0.082 ns at fast in func and bist, +0.094 ns in capture and shift | the same | R50 |
-| port skew | sign-off's limits at slow: 0.5 ns of the mean for pix_clk, 0.6 ns for link_clk, 3 ns for tck | pix_clk 0.132 ns, link_clk 0.309 ns, tck 0.604 ns | the same | R50 |
-| clock pin slew | 150 ps at typical | 147.7 ps | the same | R50 |
-| core power at full readout | at most 28.0 mW at 120 MHz (release 1.1's 27.70 mW and the spares' leakage) and 31.0 mW at 133.3 MHz, typical, pads aside | 27.28 mW | 28.37 mW | R50, `make power-loads` |
-| power with BIST on all macros | at most 115 mW at 120 MHz and 127 mW at 133.3 MHz | 113.05 mW | 124.81 mW | R50 |
-| static IR drop | 1.6% at the heavier load | 0.28% at BIST (113.1 mW); readout 0.12% at 57.9 mW | 0.31% at BIST (124.8 mW); readout 0.13% at 59.0 mW | R50 |
-| cells | about 31,000 | 29,467 synthesized, 29,192 by sign-off's count, 8,620 registers (ROI_QUEUE_DEPTH 40), and 390 spare cells with 120 ties | the same netlist | R50 |
-| spare cells | 1 to 2% of the standard cells, every register within 350 um of a cluster | 390 (1.3%) in 30 clusters, none in use; reach 325.00 um (bank 3's read_data[28] to cluster 15) | the same | R50, `make check-spares` |
-| core utilization | 52% | 51.08% routed | the same | R50 |
-| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | the same | R50 |
-| scan chains | within 10 flops | 8 chains of 1,069 to 1,070 scan flops and a head; the shift simulation on the final netlist measured 1,070 and 1,071 shift cycles | the same | R50, `make scan-shift` |
-| observation of macro inputs | every functional macro input observed on the net of its pin | 0 of 912 inputs unobserved | the same | R50, `make check-macro-taps` |
-| BIST | under 12,000 cycles | 11,322 (bench and final netlist, polled upper bound) | 11,313 | R50 |
-| extraction | 0.95 words per cycle | 0.9984 | 0.9983 | R50 |
-| link utilization | 90% | 98.83% | 98.85% | R50 |
-| layers | signals on Metal1 to Metal5 | met, port terminals included | the same | R50 |
-| DRC | clean | 0 markers; the kit's extra rules left out, as sign-off does above 10,000 cells | the same | R50 |
-| LVS | clean | passed (25 of 25 items) | the same | R50 |
-| equivalence | final netlist equal to RTL | proved (6 of 6 items) | the same | R50 |
-| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included | passed (24 of 24) at 7.5 ns | R50 |
-| coverage and mutants | 90% of lines and branches; the sign-off bars | 99.28% and 98.84%, 97.13% and 97.30% by the pin-level testbench alone; 27 of 30 of the draw and 17 of 20 of the control draw caught, 26 of 30 and 17 of 20 by the pin-level testbench alone (survivors 13, 23, 24 and 25, and 97, 104 and 109 in control logic) | the same | R50, R51 and R52; pin-level alone [B06](runs/b06_pin_level_mutants.rst) |
+| core clock | 8.333 ns with 0.25 ns setup uncertainty, or 7.5 ns with 0.225 ns; slow and fast corners, 5% OCV | +0.287 ns setup slack in func and bist at fast, +0.336 ns at slow (pix_data[6] to its scan head register in bist) | +0.262 ns in capture at slow (frame_writer write_data[14] to bank 11's observe_register[6]), +0.336 ns in func and bist | R53 |
+| read capture and bank grant | one cycle each, held with the clock arrivals of the specification's read and grant budgets | worst read capture +1.211 ns (bank 3), worst grant +1.243 ns (bank 11) | worst read capture +0.403 ns (bank 3), worst grant +0.435 ns (bank 11), each bank's grant taken in func from a register | R53, `make path-classes` |
+| pixel, link clocks, TCK | 100, 50, 10 MHz | met at every corner in every mode | the same | R53 |
+| link output | 4.0 ns per DDR edge, hold 0 | met in func and bist at every corner (sign-off's port budgets) | the same | R53 |
+| hold | 50 ps uncertainty, slow and fast | met in every mode, +0.082 ns at fast in func and bist, +0.094 ns in capture and shift | the same | R53 |
+| port skew | sign-off's limits at slow: 0.5 ns of the mean for pix_clk, 0.6 ns for link_clk, 3 ns for tck | pix_clk 0.132 ns, link_clk 0.309 ns, tck 0.604 ns | the same | R53 |
+| clock pin slew | 150 ps at typical | 147.7 ps | the same | R53 |
+| core power at full readout | at most 28.0 mW at 120 MHz (release 1.1's 27.70 mW and the spares' leakage) and 31.0 mW at 133.3 MHz, typical, pads aside | 27.28 mW | 28.37 mW | R53, `make power-loads` |
+| power with BIST on all macros | at most 115 mW at 120 MHz and 127 mW at 133.3 MHz | 113.05 mW | 124.81 mW | R53 |
+| static IR drop | 1.6% at the heavier load | 0.28% at BIST (113.1 mW); readout 0.12% at 57.9 mW | 0.31% at BIST (124.8 mW); readout 0.13% at 59.0 mW | R53 |
+| cells | about 31,000 | 29,467 synthesized, 29,192 by sign-off's count, 8,620 registers (ROI_QUEUE_DEPTH 40), and 390 spare cells with 120 ties | the same netlist | R53 |
+| spare cells | 1 to 2% of the standard cells, every register within 350 um of a cluster | 390 (1.3%) in 30 clusters, none in use; reach 325.00 um (bank 3's read_data[28] to cluster 15) | the same | R53, `make check-spares` |
+| core utilization | 52% | 51.08% routed | the same | R53 |
+| outline | about 94 pads, die roughly 4:1 | 93 pads, die 6,761 x 1,587 um, core 6,060 x 884.5 um | the same | R53 |
+| scan chains | within 10 flops | 8 chains of 1,069 to 1,070 scan flops and a head; the shift simulation on the final netlist measured 1,070 and 1,071 shift cycles | the same | R53, `make scan-shift` |
+| observation of macro inputs | every functional macro input observed on the net of its pin | 0 of 912 inputs unobserved | the same | R53, `make check-macro-taps` |
+| BIST | under 12,000 cycles | 11,322 (bench and final netlist, polled upper bound) | 11,313 | R53 |
+| extraction | 0.95 words per cycle | 0.9984 | 0.9983 | R53 |
+| link utilization | 90% | 98.83% | 98.85% | R53 |
+| layers | signals on Metal1 to Metal5 | met, port terminals included | the same | R53 |
+| DRC | clean | not met: the front-end part of the kit's extra rules had not finished after sign-off's 180-minute time-out; 0 markers in every other part, the fill, slit, latch-up and density rules included | the 133.3 MHz sign-off's drc was stopped by the out-of-memory killer; the same GDS | R53 |
+| LVS | clean | passed (25 of 25 items) | the same | R53 |
+| equivalence | final netlist equal to RTL | proved (6 of 6 items) | the same | R53 |
+| gate-level simulation | every bench run on both netlists | passed (24 of 24), BIST on the final netlist included | passed (24 of 24) at 7.5 ns | R53 |
+| coverage and mutants | 90% of lines and branches; the sign-off bars | 99.28% and 98.84%, 97.13% and 97.30% by the pin-level testbench alone; 27 of 30 of the draw and 17 of 20 of the control draw caught, 26 of 30 and 17 of 20 by the pin-level testbench alone (survivors 13, 23, 24 and 25, and 97, 104 and 109 in control logic) | the same | R53, R54 and R55; pin-level alone [B06](runs/b06_pin_level_mutants.rst) |
 
 ## Use
 
@@ -285,43 +292,55 @@ period from `CORE_PERIOD` (7.5 by default, 8.333 for the 120 MHz grade).
 - [doc/pad_order.csv](doc/pad_order.csv): the pad order, generated by `scripts/pad_order.tcl`.
 - [doc/scan_chains.csv](doc/scan_chains.csv) and [doc/scan_chains.rst](doc/scan_chains.rst):
   the scan chain map, generated by `scripts/chain_map.tcl`. The committed map names the
-  database it was written from, R50's final database (sha256 42afff548578).
+  database it was written from, R53's final database (sha256 44a131cd32ba).
 - [doc/spare_cells.csv](doc/spare_cells.csv): the spare cell map (name, cell, centre,
   cluster, nearest unit, release that uses it), generated by `scripts/spare_map.tcl`. `make
   signoff` writes it again from the final database before the spare check. The committed
-  map is written from R50's final database (sha256 42afff548578), with no spare in use.
+  map is written from R53's final database (sha256 44a131cd32ba), with no spare in use.
 - [runs/README.rst](runs/README.rst): the table of runs and their records.
 
 ## Open items
 
-The open list in [signoff/pending](signoff/pending) holds four rows, the two bond pad slew
-rows under each configuration. They are limits of the sign-off command rather than of the
-design:
+The open list in [signoff/pending](signoff/pending) holds six rows. Two are the drc runs of
+R53 under each configuration:
+
+- The front-end part of the kit's extra rules (well, Activ, gate, implant, contact and
+  front-end fill rules among them), which sign-off runs flat on one thread, had not
+  finished after the 180-minute time-out of patience 3 under `knifefish`, so the drc check
+  failed. Its other
+  parts took up to 92 minutes and gave no marker. Under `knifefish-133` the run was stopped
+  by the machine's out-of-memory killer while its drc ran, when four sign-off runs shared
+  the 48 GB machine, so that grade has no drc result of its own. Both configurations now
+  set patience 8 (480 minutes for the deck), which has not yet been run.
+
+The other four are the two bond pad slew rows under each configuration. They are limits of
+the sign-off command rather than of the design:
 
 - Output bond pad slew at slow, and the same at typical, under `knifefish` and under
   `knifefish-133`. The 19 output bond pad pins are judged against the core's 1.0 ns slew
-  limit (R50 at both grades: tdo 2.075 ns and the link outputs 1.563 ns at slow, 1.081 and
+  limit (R53 at both grades: tdo 2.075 ns and the link outputs 1.563 ns at slow, 1.081 and
   1.026 ns at typical). They lie on the board-facing node of the output pads' pad pins,
   which are listed under [[timing.macro_pin]] and held to the pads' tables, but the command
   takes only macro and pad pins there, and the kit's bond pad is a cover cell (signoff
   1.6d: "matches no macro or pad pin"; the rows were tried again with signoff 1.6d in R22,
-  R24, R38 and R50, with the same answer). Every output pad of the kit, by its own tables at
-  slow, has an edge slower than 1.0 ns into a board load of 2 pF (sg13g2_IOPadOut30mA falls
+  R24, R38, R50 and R53, with the same answer). Every output pad of the kit, by its own
+  tables at slow, has an edge slower than 1.0 ns into a board load of 2 pF (sg13g2_IOPadOut30mA falls
   in 1.47 ns), so no choice of pad meets the core limit at that node. `make bondpad-slew`
-  stands in: each bond pad pin's slew is at most its pad pin's (R50: 1.563 against
+  stands in: each bond pad pin's slew is at most its pad pin's (R53: 1.563 against
   2.084 ns, tdo 2.075 against 2.766 ns at slow) and each pad works inside its own tables.
-  It passed on R19's, R24's, R35's, R38's and R50's layout, and its failing case (a 20 pF
-  board) fails. `make slew-scope` holds these rows to the pads: on R50 no other pin is over
+  It passed on R19's, R24's, R35's, R38's, R50's and R53's layout, and its failing case (a
+  20 pF board) fails. `make slew-scope` holds these rows to the pads: on R53 no other pin is over
   its limit at either grade.
 
-A release run does not admit these rows as open. R51 and R52, the release runs on R50's
+A release run does not admit these rows as open. R54 and R55, the release runs on R53's
 build, ended SIGNOFF FAIL on them alone with 29 checks passed, as the release runs of every
-release did, and passed their record and mutants checks.
+release did, and passed their record and mutants checks. A release run leaves the kit's
+extra rules out at this size, so its drc passed.
 
-After R50:
+After R53:
 
-- Clock pin slew at typical is 147.7 ps against the 150 ps limit, as in R48 (R41: 140.5
-  ps). The cause of the rise was not looked into, so a change to the clock tree or
+- Clock pin slew at typical is 147.7 ps against the 150 ps limit, as in R48 and R50 (R41:
+  140.5 ps). The cause of the rise was not looked into, so a change to the clock tree or
   placement can reach the limit first.
 - The last ECO stage repairs by sizing alone. A miss that needs a new buffer after the
   third round stops the flow at `make eco-final` rather than being mended there.
@@ -345,7 +364,7 @@ After R50:
   interface manual states the rule.
 - A build of the inputs of R41 in the working folder stopped in the third ECO round with
   an error of the repair tool (RSZ-0074, no tree from the global routes for a framer net),
-  as did R46. The clean runs R41 and R50 passed that round. The stage was not changed.
+  as did R46. The clean runs R41, R50 and R53 passed that round. The stage was not changed.
 - A local CI run at 741cb03 in a fresh clone with an empty HOME passed in 22 min 6 s,
   against the aim of about 20 minutes. The reset bench and its six bad inputs add about two
   minutes to the function half.
@@ -400,7 +419,7 @@ repeats extra-bench runs for mutants and `queue_drain` alone takes about 15 s.
 
 Other weaknesses, which sign-off does not fail:
 
-- At 133.3 MHz BIST draws 124.81 mW (R50) against 127 mW, a margin of 1.7%, so a change that
+- At 133.3 MHz BIST draws 124.81 mW (R53) against 127 mW, a margin of 1.7%, so a change that
   adds clock or macro activity can reach the limit at that grade first.
 - The flow reads the kit's slow standard-cell Liberty (`sg13g2_stdcell_slow_1p08V_125C.lib`,
   revision 0.1.4), and sign-off reads the platform's copy in OpenROAD-flow-scripts
@@ -411,12 +430,12 @@ Other weaknesses, which sign-off does not fail:
 - The BIST observation parity path (bank observation flip-flops to
   `u_core.u_mbist.observe_sampled_reg`) is timed only in capture mode, which the ECO
   rounds do not repair, so its slack follows placement. With the tree builder's own tree
-  (R22) it missed by 0.029 ns at slow; R24, R34, R35, R38 and R50 meet it. In R50 the
+  (R22) it missed by 0.029 ns at slow; R24, R34, R35, R38, R50 and R53 meet it. In R53 the
   worst setup path at 133.3 MHz is of the same kind, capture mode into bank 11's
   observation register (+0.262 ns).
 - The leaves of the gated clock branches are sg13g2_buf_8, not the plan's sg13g2_buf_4,
   because the tree builder's leaf buffer applies only to the nets it clusters.
-- The worst register lies 325.00 um from a spare cluster against the plan's 350 um (R50,
+- The worst register lies 325.00 um from a spare cluster against the plan's 350 um (R53,
   343 um in release 1.3), so a placement change can break the spare check's reach.
 - Pixel input registers on port paths keep their tree net, since the flow's ECO rounds do
   not buffer registers on port paths.
@@ -431,8 +450,10 @@ Other weaknesses, which sign-off does not fail:
   negative setup or hold slack. Its repair sizes cells only, so a miss that needs a new
   buffer stops the flow rather than being mended there.
 - Sign-off's DRC leaves out 1,076 markers inside the kit's pad cells where a bond pad meets
-  its I/O cell (Pad.fR rules on Metal2 to TopMetal2), as black-box content, and the kit's
-  extra rules, as sign-off does above 10,000 cells.
+  its I/O cell (Pad.fR rules on Metal2 to TopMetal2), as black-box content. A release run
+  leaves out the kit's extra rules above 10,000 cells, so they are judged only by the
+  sign-offs of `make signoff`, where their front-end part alone ran past 180 minutes in
+  R53. Two sign-offs and two release runs at once need more than the machine's 48 GB.
 - The hand-off SPEF is the flow's own extraction, not sign-off's; the Liberty views carry
   func mode only; every supply pin of the LEF also lists the core ring and straps on
   TopMetal1 and TopMetal2, which are not bonding points.
