@@ -365,7 +365,7 @@ After R53:
 - A build of the inputs of R41 in the working folder stopped in the third ECO round with
   an error of the repair tool (RSZ-0074, no tree from the global routes for a framer net),
   as did R46. The clean runs R41, R50 and R53 passed that round. The stage was not changed.
-- A local CI run at 741cb03 in a fresh clone with an empty HOME passed in 22 min 6 s,
+- A local CI run at 35d55d9 in a fresh clone with an empty HOME passed in 21 min 44 s,
   against the aim of about 20 minutes. The reset bench and its six bad inputs add about two
   minutes to the function half.
 
