@@ -45,7 +45,8 @@ Fix
 - ``signoff/knifefish.common.toml``: ``extra_rules = true``, so every sign-off runs the
   extra rules. A release run leaves them out at this size, as the command does.
 - After R53, ``signoff/knifefish.toml`` and ``signoff/knifefish-133.toml`` set
-  ``patience = 8`` for the deck's front-end part (see "Failed and not run").
+  ``patience = 8``, which allows each KLayout run of the decks 1,440 minutes and
+  multiplies every other time-out too (see "Failed and not run").
 
 Before the full run, the kit's decks (``run_drc.py`` with the extra rules, density left
 out) ran on windows cut from the GDS of both scripts on R53's routed database. Markers at
@@ -86,6 +87,11 @@ and its drc folder:
    extra4 (LU.c, LU.c1): 0 markers, 5,538 s
    extra5 (Metal1 to Metal5 and via rules, M1Fil to TM2Fil, Slt on every metal): 0 markers
    extra0 (NW, PWB, NBL, Act, AFil, TGO, Gat, GFil, pSD, nSDB, EXTB, Sal, Cnt, CntB and more): not finished after 180 minutes
+
+The configurations of commit 6df6261 set no ``patience``, so the command ran at patience 1
+and the 180 minutes are its own time-out for each KLayout run of the decks on a die over
+1 mm2. The words "(patience = 3 triples every time-out)" in its message are its general
+hint, not the setting of this run.
 
 Under ``knifefish-133`` the same parts except extra0 had ended with 0 markers when the run
 was killed (extra4 in 5,882 s). The machine then held both sign-offs and the two release
@@ -197,10 +203,10 @@ The 'tool:' rows were tried again on R53's build with signoff 1.6d, with
 Failed and not run
 ------------------
 
-- The front-end part of the extra rules under ``knifefish`` did not finish within the
-  time-out, and the drc check failed. Both configurations now set ``patience = 8`` (480
-  minutes for the deck), and ``signoff/pending`` lists the drc run under each; that setting
-  has not been run.
+- The front-end part of the extra rules under ``knifefish`` had not finished after
+  sign-off's 180-minute time-out (no patience was set), and the drc check failed. Both
+  configurations now set ``patience = 8`` (see "Fix"), and ``signoff/pending`` lists the
+  drc run under each; that setting has not been run.
 - The ``knifefish-133`` sign-off has no drc result and no verdict of its own.
 - The extra rules at a release, which the command leaves out above 10,000 cells.
 - The kit's deck on the old script's full GDS; the old faults were counted on windows and

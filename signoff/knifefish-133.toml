@@ -1,7 +1,8 @@
 include = ["signoff/knifefish-133.limits.toml", "signoff/knifefish.common.toml"]
 name = "knifefish-133"
 design = "design-133.json"
-# the front-end part of the kit's extra rules ran past 180 minutes at patience 3 (R53)
+# patience 8, which allows each KLayout run of the decks 1,440 minutes and multiplies every other time-out too:
+# the front-end part of the kit's extra rules had not finished after sign-off's 180-minute time-out (R53)
 patience = 8
 
 # modes, func first, at the grade's core period

@@ -306,12 +306,13 @@ R53 under each configuration:
 
 - The front-end part of the kit's extra rules (well, Activ, gate, implant, contact and
   front-end fill rules among them), which sign-off runs flat on one thread, had not
-  finished after the 180-minute time-out of patience 3 under `knifefish`, so the drc check
+  finished after sign-off's 180-minute time-out under `knifefish`, so the drc check
   failed. Its other
   parts took up to 92 minutes and gave no marker. Under `knifefish-133` the run was stopped
   by the machine's out-of-memory killer while its drc ran, when four sign-off runs shared
   the 48 GB machine, so that grade has no drc result of its own. Both configurations now
-  set patience 8 (480 minutes for the deck), which has not yet been run.
+  set patience 8, which allows each KLayout run of the decks 1,440 minutes and multiplies
+  every other time-out too; that setting has not yet been run.
 
 The other four are the two bond pad slew rows under each configuration. They are limits of
 the sign-off command rather than of the design:
